@@ -1,0 +1,349 @@
+Zenith-ICAL interface
+=====================
+
+This document gives what you see at the ports and in the registers of
+Zenith-ICAL, fully enough to verify the block from. The arithmetic behind the
+values is in *Zenith-ICAL specification*, sections *Lanes*, *Despread* and
+*Tracker*.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Budget
+     - Meaning
+   * - clk_tx
+     - input
+     - 1
+     -
+     -
+     - 1.475 GHz from the DAC PLL
+   * - clk_ring
+     - input
+     - 1
+     -
+     -
+     - 100 MHz ring clock, asynchronous
+   * - clk_scan
+     - input
+     - 1
+     -
+     -
+     - 100 MHz shift clock, scan shift only
+   * - rst_n
+     - input
+     - 1
+     - asynchronous
+     -
+     - reset of the clk_tx family, active low, at least 3 clk_tx cycles
+   * - ring_rst_n
+     - input
+     - 1
+     - asynchronous
+     -
+     - reset of the ring node, active low, at least 4 clk_ring cycles
+   * - tx_data
+     - input
+     - 256
+     - clk_tx
+     - 340 ps
+     - 16 samples, signed 16-bit, sample i in bits 16i+15:16i
+   * - dac_data
+     - output
+     - 224
+     - clk_tx
+     - 270 ps
+     - 16 results, signed 14-bit, lane i in bits 14i+13:14i
+   * - dac_phase
+     - output
+     - 2
+     - clk_tx
+     - 270 ps
+     - divider phase, 0 in the cycle after a common rising edge of the
+       divided clocks
+   * - obs_data
+     - input
+     - 96
+     - clk_div2
+     - 610 ps
+     - 8 ADC samples, signed 12-bit, sample j in bits 12j+11:12j
+   * - obs_select
+     - output
+     - 3
+     - clk_div4
+     - 1,085 ps
+     - 4: sum of all channels; 0 to 3: that channel alone
+   * - trim_skew
+     - output
+     - 128
+     - clk_div4
+     - 1,085 ps
+     - skew trim of sub-DAC s in bits 8s+7:8s, signed
+   * - trim_delay
+     - output
+     - 32
+     - clk_div4
+     - 1,085 ps
+     - delay trim of channel c in bits 8c+7:8c, signed
+   * - trim_update
+     - output
+     - 1
+     - clk_div4
+     - 1,085 ps
+     - 1 for one clk_div4 cycle at each commit
+   * - ring_in_data, ring_in_valid
+     - input
+     - 8, 1
+     - clk_ring
+     - 5 ns
+     - ring bytes from the previous node
+   * - ring_out_data, ring_out_valid
+     - output
+     - 8, 1
+     - clk_ring
+     - 5 ns
+     - ring bytes to the next node
+   * - scan_in, scan_out
+     - input, output
+     - 32, 32
+     - clk_scan
+     - 5 ns in shift
+     - scan chains; scan_out is 0 until the chains are stitched
+   * - scan_en, test_mode
+     - input
+     - 1, 1
+     -
+     -
+     - both 0 in func mode and 1 in shift mode
+
+Budgets count from the mean clock arrival at the port registers. Minimum
+delays are 0. Every port is driven by BUFx4_ASAP7_75t_L and loaded with
+5 fF. obs_data is sampled at clk_div2 edges, which are the clk_tx edges at
+which dac_phase becomes 0 or 2. The clk_div4 outputs change only at clk_tx
+edges at which dac_phase becomes 0.
+
+Transmit path
+-------------
+
+The sample on ``tx_data`` at clk_tx edge ``e`` leaves on ``dac_data`` after
+edge ``e + 7``, corrected as *Lanes* in the specification says. The latency
+is exactly 7 cycles for every setting. After reset every lane has unit gain,
+zero offset and no pilot, so ``dac_data`` is ``sat_14(x)``. While rst_n or
+the internal reset that follows it is active, dac_data is 0 and tx_data is
+not accepted.
+
+A commit changes the coefficients of every lane for the samples registered
+at or after the first clk_tx edge after the clk_div4 edge at which
+trim_update rises. trim_skew and trim_delay change at that clk_div4 edge.
+
+Reset
+-----
+
+After rst_n rises, the block is in its internal reset for 18 more clk_tx
+cycles (2 in the synchronizer and 16 in the release counter). During the
+reset and until the domains are released, all outputs are held as follows:
+dac_data 0, dac_phase 0, trim_skew 0, trim_delay 0, trim_update 0 and
+obs_select 4. These values are reached by the third clk_tx edge after rst_n
+falls and are never unknown, even from an unknown start state. The first
+sample accepted is the one at the release edge R + 1 (see *Resets* in the
+specification), and the first dac_data result of it appears 7 edges later.
+
+The ring node keeps passing frames while the clk_tx family is in reset. A
+ring reset alone has no effect on the transmit path or the loop.
+
+Ring frames
+-----------
+
+The ring carries frames of 8 bytes, one byte per clk_ring cycle with
+ring_in_valid high. A frame's bytes come in 8 consecutive cycles, and frames
+are separated by at least one cycle with valid low. A frame starts at the
+first valid byte after a cycle with valid low, and also at the ninth
+consecutive valid byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Content
+   * - 0
+     - node identifier (this block: 0x5A)
+   * - 1
+     - command: 0x01 write, 0x02 read; other values pass unchanged
+   * - 2, 3
+     - register address, high byte first (12 bits used)
+   * - 4, 5, 6
+     - data, high byte first (24 bits); a read returns the value here
+   * - 7
+     - status, set by the addressed node
+
+Every byte passes from ring_in to ring_out with a fixed delay of 8 clk_ring
+cycles, valid included. A frame whose byte 0 is 0x5A and whose command is a
+read or a write is served. The node replaces its data bytes (reads) and its
+status byte and leaves the other bytes as they came. Every other frame,
+including one with another identifier, passes unchanged.
+
+Status byte of a served frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Meaning
+   * - 0
+     - done: the access was made (write applied, or read data valid)
+   * - 1
+     - busy: the access was not made because the node was still serving an
+       earlier frame, or the read data did not come back in time; repeat the
+       frame
+   * - 2
+     - reset: the clk_tx family was in reset; the access was not made
+   * - 3
+     - address: no register at this address; a read returns 0
+   * - 7 to 4
+     - 0
+
+A write or read is made through a four-phase handshake with the clk_div4
+domain. It starts when byte 3 arrives. A read's data must be back before
+byte 4 leaves the node, 8 cycles later; otherwise the frame leaves with busy
+set and the returned data is dropped. A write's status is done if the
+handshake has reached the clk_div4 side before byte 7 leaves, else busy; a
+busy write may still be made later, which is harmless since writes only set
+a value. The node serves one access at a time: a frame that arrives while an
+access is in flight leaves with busy.
+
+Register map
+------------
+
+Addresses are 12-bit. Registers are 24 bits wide on the ring; narrower
+registers read with zeros above their width. Writes to read-only addresses
+are ignored with status done. Reset values hold after every clk_tx family
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - CONTROL
+     - read/write
+     - 0
+     - bit 0 loop enable; bit 1 pilot enable; bits 4:2 pilot exponent a
+   * - 0x001
+     - LAG_BASE
+     - read/write
+     - 0
+     - bits 9:0 lag base, in channel samples; values above 960 act as 960
+   * - 0x002
+     - STATUS
+     - read
+     - 0
+     - bit 0 initialization done; bit 1 loop running (a record or set in
+       progress); bits 23:8 commit count (wraps)
+   * - 0x003
+     - ENGINES
+     - read
+     - ENGINES
+     - number of despread engines
+   * - 0x010 + s
+     - CODE[s]
+     - read/write
+     - 0
+     - bits 7:0 Walsh code of sub-DAC s
+   * - 0x020 + i
+     - Q[i]
+     - read/write
+     - 0x000010
+     - process noise of state i (0 gain, 1 offset, 2 skew, 3 delay), Q8.16
+   * - 0x024 + i
+     - R[i]
+     - read/write
+     - 0x010000
+     - measurement noise of state i, Q8.16; values below 512 act as 512
+   * - 0x100 + 4s + i
+     - STATE[s][i]
+     - read
+     - init
+     - state i of sub-DAC s, Q8.16
+   * - 0x140 + 16s + j
+     - COV[s][j]
+     - read
+     - init
+     - covariance term j (00, 01, 02, 03, 11, 12, 13, 22, 23, 33) of
+       sub-DAC s; j = 10 to 15 read 0
+   * - 0x240 + s
+     - COEF[s]
+     - read
+     - 0x004000
+     - working gain coefficient of lane s, bits 15:0
+   * - 0x250 + s
+     - OFFSET[s]
+     - read
+     - 0
+     - offset coefficient of lane s, bits 8:0
+   * - 0x260 + s
+     - TRIM_SKEW[s]
+     - read
+     - 0
+     - committed skew trim of sub-DAC s, bits 7:0
+   * - 0x270 + c
+     - TRIM_DELAY[c]
+     - read
+     - 0
+     - committed delay trim of channel c, bits 7:0
+
+CONTROL's loop enable and Q and R act at the next clk_div4 edge and the next
+sub-DAC update. CODE, LAG_BASE and CONTROL's pilot fields are written into
+shadow registers, which a read returns; they take effect at the rising edge
+of the loop enable or at the next commit, never inside a record or a set.
+
+Cycle of effect
+---------------
+
+A write is applied at the clk_div4 edge at which its handshake request is
+seen by the clk_div4 side (after its two-flop synchronizer). The number of
+clk_ring cycles from byte 3 to that edge depends on the clock phases, so a
+testbench must not rely on it. What it can rely on is the order: a write
+that completed with status done before a frame is sent is seen by that
+frame's read, and shadow values act at the next commit after the write.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Ring write to Q or R and a tracker update that reads it
+     - The update uses the value held when it starts; a write during an
+       update acts from the next sub-DAC.
+   * - Ring write to CODE, LAG_BASE or pilot and a commit in the same
+       clk_div4 cycle
+     - The commit moves the shadow value as it was before the write; the
+       new value acts at the following commit.
+   * - Ring readback of COEF, OFFSET or trims during a commit
+     - The read returns either the whole old set or the whole new set of
+       that register, never a mixture.
+   * - Ring readback of STATE or COV while the tracker uses its memory
+     - The tracker has priority. The read waits; if it is not served within
+       the node's 8-cycle window, the frame leaves with busy.
+   * - Fold write and engine read of the fold buffer
+     - Never the same half: a record is written into one half while the set
+       reads the other. A set starts only after its record is complete.
+   * - Tracker read and write sequencer on one accumulator word
+     - Cannot meet: the tracker reads a channel's words within 1,024
+       clk_div4 cycles after they are written, and the next set writes them
+       4,096 cycles after the last write (at 16 engines). The testbench
+       asserts it.
+   * - Initialization sequencer and ring readback of STATE or COV
+     - The read waits for the sequencer, and may leave with busy.

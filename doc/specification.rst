@@ -1,0 +1,475 @@
+Zenith-ICAL specification
+=========================
+
+Zenith-ICAL corrects the 16 sub-DACs of a four-channel, four-way interleaved
+transmit DAC and tracks their mismatch. Sixteen transmit lanes apply gain,
+offset and a Walsh-coded pilot to every sample at 1.475 GHz. A fold unit
+averages the observation ADC's record of the transmitted signal, despread
+engines correlate the record with each sub-DAC's code, and a tracker runs a
+Kalman update for each sub-DAC. The tracker returns gain and offset to the
+lanes, and skew and delay trim words to the DAC's analog timing. A register
+ring sets the loop up and reads its state back.
+
+The block is one flat level, ``zenith_ical``, on ASAP7, timed at SS 0.63 V
+100 C and at FF. Everything seen at the ports and registers is given in the
+interface document (*Zenith-ICAL interface*). This document gives the
+arithmetic, the timing of every internal event that an output depends on,
+and the sizes and margins of the implementation.
+
+Notation
+--------
+
+All numbers are two's complement unless marked unsigned. ``a >>> n`` is an
+arithmetic shift right (rounding toward minus infinity). ``sat_n(v)`` clamps
+``v`` to the range of an ``n``-bit signed number. ``parity(v)`` is the XOR of
+the bits of ``v``. Tracker values are 24-bit signed numbers with 16 fraction
+bits (Q8.16, so 1.0 is 65536), unless stated otherwise. Two helper operations
+are used throughout the tracker:
+
+- ``mulq(a, b) = sat_24((a * b) >>> 16)``, the product of two Q8.16 numbers.
+- ``divq(n, d)``: the quotient ``n / d`` truncated toward zero and then
+  saturated with ``sat_24``. ``n`` is at most 56 bits signed, ``d`` at most
+  32 bits and greater than zero. Where ``d`` could be zero or negative the
+  text says what is done instead.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Logic
+   * - clk_tx
+     - port
+     - 677.966 ps
+     - lanes, chip counter, divider phase, working coefficients, transmit
+       slot sums, dac_phase
+   * - clk_div2
+     - clk_tx gated every second cycle
+     - 1355.932 ps
+     - observation register, fold unit, fold buffers
+   * - clk_div4
+     - clk_tx gated every fourth cycle
+     - 2711.864 ps
+     - despread scheduler and engines, write sequencer, accumulator
+       memories, tracker and its memories, register file, coefficient and
+       trim staging, trim outputs
+   * - clk_ring
+     - port
+     - 10 ns
+     - ring node, asynchronous to all other clocks
+   * - clk_scan
+     - port
+     - 10 ns
+     - every flop, in scan shift only
+
+The divided clocks are made by two clock gates on the root of clk_tx. A 2-bit
+phase counter on clk_tx (``phase``) enables the clk_div2 gate in the cycles
+before phase 0 and phase 2, and the clk_div4 gate in the cycle before phase
+0. The divided clocks therefore rise together on every clk_tx edge at which
+``phase`` becomes 0, and clk_div2 also rises when ``phase`` becomes 2. Their
+high time is one clk_tx high phase. The timing constraints create clk_div2
+and clk_div4 as generated clocks on the gate outputs, with edges 1, 2, 5 and
+1, 2, 9 of clk_tx.
+
+This replaces the divide-by-flop of the first plan. A gate whose enable is
+forced on while the clk_tx family is in reset gives the divided domains a
+clock edge in every clk_tx cycle of the reset, from a definite enable, so
+that their synchronous resets act even in a four-state simulation that starts
+unknown (see design review finding DR-4).
+
+Every transfer among clk_tx, clk_div2 and clk_div4 is a single-cycle
+synchronous path at the faster clock. There is no synchronizer, false path or
+multicycle path among them. A slow-to-fast transfer is loaded with an enable
+in the fast cycle that follows the slow edge. A fast-to-slow transfer comes
+from a register that holds its value for the whole slow cycle. Only clk_ring
+crossings are asynchronous, through the ring handshake.
+
+``dac_phase`` is two clk_tx registers beside the east-edge pins. It equals 0
+in the clk_tx cycle that starts at a common rising edge of clk_div2 and
+clk_div4, and counts 0, 1, 2, 3. clk_div2 rises at the start of dac_phase 0
+and 2.
+
+Modes
+-----
+
+In ``func`` mode test_mode and scan_en are 0. In ``shift`` mode both are 1:
+a clock mux at each port root (clk_tx, clk_ring) selects clk_scan, the
+divider gates and every functional clock gate pass their clock through the
+test enable, the internal resets are held inactive and the scan chains shift
+on clk_scan. test_mode is static in both modes.
+
+Resets
+------
+
+Two resets are active low and asynchronous at the port. ``rst_n`` resets the
+clk_tx family (clk_tx, clk_div2 and clk_div4 logic). ``ring_rst_n`` resets
+the ring node only. Every reset is applied synchronously, since the scan
+flops of ASAP7 have no asynchronous reset.
+
+The clk_tx reset sequence is as follows.
+
+1. ``rst_n`` passes a two-flop synchronizer on clk_tx.
+2. While the synchronized reset is low, a 5-bit release counter is 0, the
+   phase counter is 0 and both divider gates are enabled in every cycle.
+3. Once the synchronized reset is high, the release counter counts up. When
+   it reaches 16 the reset is released: the three domain resets, each a
+   clk_tx register, deassert together at clk_tx edge R. If ``t`` is the
+   first clk_tx edge at which rst_n is high, ``R = t + 18``. From edge R on the
+   phase counter counts, with ``phase`` = 1 after edge R + 1, so that edge
+   R + 4 is the first common rising edge of the divided clocks after the
+   release, and the three domains act normally from R + 1, R + 2 and R + 4.
+
+The minimum length of rst_n is 3 clk_tx cycles (4.1 ns, counted at the
+port), so that the synchronizer sees it. The divided domains then get at
+least 17 clock edges with their reset asserted. A reset of the clk_tx family
+alone clears the configuration registers, the tracker, the coefficients, the
+trims and every record and set in progress. The ring node is not touched. A
+ring frame addressed to the block while the clk_tx family is in reset passes
+with its error status set (see the interface document).
+
+The minimum length of ring_rst_n is 4 clk_ring cycles. A ring reset alone
+clears the ring node's frame pipeline and its side of the handshake. It does
+not touch the configuration or the loop. A write whose handshake had reached
+the clk_div4 side before the ring reset is completed there; a write that had
+not is lost. A read in flight is lost.
+
+The loop's own start is not part of the reset. After the release, the
+tracker's initialization sequencer writes the initial states and covariances
+(224 clk_div4 cycles). The loop cannot start until it is done.
+
+Lanes
+-----
+
+Lane ``i`` serves sub-DAC ``s = i`` (channel ``i / 4``, position
+``i mod 4``) and sample ``i`` of each tx_data word (bits ``16i+15:16i``).
+
+The lane registers its sample ``x`` (signed 16-bit) in the input port register
+at clk_tx edge ``e``. The result is loaded into the DAC output register at
+edge ``e + 7`` and appears on ``dac_data[14i+13:14i]``:
+
+::
+
+   y = sat_14(((x * g) >>> 14) + o + pilot)
+
+``g`` is the lane's gain coefficient (unsigned 16-bit, 16384 is 1.0), ``o``
+the offset coefficient (signed 9-bit, in DAC LSB), and ``pilot`` is
+``+2^a`` if the chip is 0 and ``-2^a`` if the chip is 1, or 0 while the pilot
+is disabled. ``a`` is the pilot exponent (0 to 7). The chip is
+``parity(code_s AND k)``, with ``k`` the chip index of the sample (below).
+
+The sample registered at edge ``e`` uses the working coefficients, pilot
+setting and code held after edge ``e``. The latency is 7 for every setting and
+in every cycle. While the clk_tx family is in reset the DAC output register
+holds 0. After reset, ``g`` = 16384, ``o`` = 0 and the pilot is disabled.
+
+The multiply is a radix-4 Booth tree in which the offset and pilot enter as
+extra rows shifted left by 14, so that a single carry-propagate adder
+remains. This gives the same result as the formula.
+
+Chip index
+----------
+
+The chip counter is an 8-bit clk_tx counter that is 0 after edge R (the
+reset release) and advances by one at every clk_tx edge, so that it is
+``(t - R) mod 256`` after edge ``t``. The chip index
+``k`` of a sample is the chip counter value after its input edge ``e``. One
+chip is one clk_tx cycle, which is four channel samples. A pilot period is
+256 chips, 1,024 channel samples, 256 clk_tx cycles, or 128 clk_div2 cycles.
+
+Since the chip counter and ``phase`` are cleared together, the chip counter
+is even at every clk_div2 edge, and a multiple of 4 at every clk_div4 edge.
+
+The absolute chip count ``K`` used below counts clk_tx edges from R without
+wrapping; only differences of ``K`` occur in the rules.
+
+Walsh codes
+-----------
+
+Sub-DAC ``s`` has an 8-bit code ``code_s``. Its chip at index ``k`` is
+
+::
+
+   c_s(k) = +1 if parity(code_s AND k) = 0, else -1
+
+and its centred difference chip is
+
+::
+
+   e_s(k) = (c_s((k + 1) mod 256) - c_s((k - 1) mod 256)) / 2, one of -1, 0, +1
+
+The number of indices with ``e_s(k) != 0`` over one period is
+
+::
+
+   T(code) = 128 q0 + 64 q1 + 32 q2 + 16 q3 + 8 q4 + 4 q5 + 4 q6
+
+where ``q_t`` is the parity of bits 1 to ``1 + t`` of the code. Bit 0 of the
+code does not enter ``T``. ``T`` is 0 for codes 0 and 1, which carry no
+timing information.
+
+Observation and fold
+--------------------
+
+obs_data carries eight 12-bit signed samples per clk_div2 cycle (sample ``j``
+in bits ``12j+11:12j``). The observation register samples it at every
+clk_div2 edge. The word registered at the clk_div2 edge ``t`` after which the
+chip counter is ``2w`` (``w`` = 0 to 127) is word ``w`` of the period. Its
+sample ``j`` has record index ``n = 8w + j`` (0 to 1023) and absolute sample
+index ``N = 4 (t - R) + j``. A sample of sub-DAC ``4c + p`` with chip index
+``k`` is channel sample ``M = 4k + p`` of channel ``c``.
+
+The fold unit writes records. A record is 16 consecutive pilot periods,
+starting at a period boundary (word 0). Its word ``w`` is
+
+::
+
+   F[w][j] = sum over the 16 periods of sample j of word w   (16-bit signed, cannot overflow)
+
+The first period writes the samples without reading, the others read, add
+and write back. A record is written into one half of the fold buffer while
+the despread engines read the other half. Half ``h`` is two 128x64 two-port
+macros (samples 0 to 3 in the low macro, 4 to 7 in the high one, sample
+``j`` in bits ``16(j mod 4)+15:16(j mod 4)``). Record ``r`` goes into half
+``r mod 2``.
+
+The observation mode follows ``obs_select``: 4 means the ADC sees the sum of
+the four channels, 0 to 3 one channel alone. The fold unit writes records
+only in sum mode.
+
+Observation path
+----------------
+
+The tracker's measurement model assumes the following observation path, and
+the testbench's plant is built the same way. Sub-DAC ``s = 4c + p`` turns its
+output sequence ``y_s(k)`` (one value per chip index ``k``) into channel
+sample ``4k + p`` of channel ``c``:
+
+::
+
+   v_c(4k + p) = G_s * (y_s(k) + tau_s * (y_s(k + 1) - y_s(k - 1)) / 2) + O_s
+   tau_s       = skew_s + delay_c + (trim_skew_s + trim_delay_c) / 256
+
+``G_s``, ``O_s`` (DAC LSB), ``skew_s`` and ``delay_c`` (clk_tx periods) are
+the analog errors, and a positive ``tau`` is a late sample. The observation
+ADC sample with absolute index ``N`` sees channel samples ``N - L``, where
+``L`` is the path's latency in channel samples. In sum mode (obs_select 4)
+the sample is ``(v_0 + v_1 + v_2 + v_3) / 16``, and with channel ``c``
+selected it is ``v_c / 4``, rounded down and saturated to 12 bits.
+
+Under this model a record's phase sum at the right lag is
+``256 * G_s * 2^a`` and its difference sum is ``G_s * 2^a * tau_s * T``, and
+the four slot sums of a window give ``G_s * S_tx + 4096 * O_s`` after
+multiplication by 4. The tracker's measurements below invert these.
+
+Record and window timing
+------------------------
+
+While the loop is enabled, the fold unit starts record 0 at the first period
+boundary after the loop enable, and record ``r + 1`` at the first period
+boundary after both the start of set ``r`` and commit ``r - 1`` (commit
+``-1`` is the loop enable). Set ``r`` despreads record ``r``. Set 0 starts at
+the first clk_div4 edge after record 0 is complete, and each later set starts
+right after the one before, with no idle cycle, so a set starts every
+``4096 * 16 / ENGINES`` clk_div4 cycles. The interval between two commits is
+the same.
+
+After record ``r + 1`` is complete, obs_select goes from 4 to channel
+``r mod 4`` at the next clk_div4 edge. The fold unit then skips one whole
+pilot period (settling) and adds the next 16 periods into the offset window
+of that channel. obs_select goes back to 4 at the first clk_div4 edge after
+the window's last word. With 16 engines a set is 64 pilot periods, so the
+record, the settling period and the window (33 periods) fit in one set.
+
+Offset window
+-------------
+
+The window of channel ``c`` has four observed slot sums and four transmitted
+slot sums. Its lag ``L_w = lag_base + l_c`` is fixed when obs_select
+changes, with ``l_c`` as in *Tracker*. Write ``L_w = 4q + m``
+(``m`` = 0 to 3). The window starts at absolute chip count ``K0``.
+
+::
+
+   S_obs[p] = sum of obs samples n of the window's 16 periods with (n - L_w) mod 4 = p
+   S_tx[p]  = sum of the 4096 dac_data outputs of lane 4c + p whose chip index
+              counts from K0 - q - (1 if m + p >= 4 else 0)
+
+``S_obs`` is 24-bit and ``S_tx`` 26-bit, and neither can overflow. Each sum
+has exactly 4,096 terms. The transmitted sums run on clk_tx near the lanes,
+the observed ones in the fold unit. A window is complete when both are. A
+complete window is fresh for its channel until the tracker uses it, and a
+newer window for the channel replaces an unused one.
+
+Despread
+--------
+
+A set is 512 jobs, one for each sub-DAC ``s`` and lag ``l`` (0 to 31), in
+the order ``job = 32 s + l``. The record is read once per round, one word a
+clk_div4 cycle from word 0 to 127, and every engine sees the same word. In
+round ``u`` engine ``t`` runs job ``u * ENGINES + t``. ENGINES is 4, 8 or 16,
+and elaboration stops on any other value. A round is 128 cycles and a set
+``512 / ENGINES`` rounds.
+
+Job ``(s, l)`` with lag ``L = lag_base + l`` and position ``p = s mod 4``
+computes two 32-bit sums over the record's 1,024 samples:
+
+::
+
+   for n in 0 .. 1023 with (n - L) mod 4 = p:
+       k  = ((n - L) mod 1024) >> 2
+       P += c_s(k) * F[n]
+       D += e_s(k) * F[n]
+
+Neither sum can overflow. The codes, pilot exponent and lag base used are the
+ones that were in force while the record was folded.
+
+The write sequencer writes each finished job as one 64-bit word
+``{D, P}`` (D in bits 63:32) into accumulator macro ``s / 2`` at address
+``{s mod 2, l}``, one word a cycle. Job ``(s, l)`` of set ``r`` is written
+at most 48 clk_div4 cycles after its round ends. Sub-DAC ``s`` is complete
+when its 32th word is written.
+
+Tracker
+-------
+
+The tracker keeps four states for each sub-DAC ``s``: gain ``G`` (1.0 is
+nominal), offset ``O`` (DAC LSB), skew ``S`` and channel delay ``Dl`` (both
+in clk_tx periods), and a symmetric 4 x 4 covariance ``P`` stored as ten
+terms (00, 01, 02, 03, 11, 12, 13, 22, 23, 33). States and covariances are
+Q8.16.
+
+Initialization. After every clk_tx family reset the initialization sequencer
+writes ``G = 1.0`` and ``O = S = Dl = 0`` for every sub-DAC, and ``P`` with
+1.0 on the diagonal and 0 elsewhere. The loop starts only after it is done.
+
+Channel update. When sub-DAC ``4c + 3`` of set ``r`` is complete, the tracker
+updates channel ``c`` from that set's results. It finishes within 1,024
+clk_div4 cycles, before the results of channel ``c + 1`` are complete, so it
+keeps pace at every engine count. The update reads the lag
+
+::
+
+   l_c = clamp(16 + ((Dl_(4c+3) + 8192) >>> 14), 0, 31)
+
+from the current delay state of sub-DAC ``4c + 3``, and then reads ``P_s``
+and ``D_s``, the accumulator word at lag ``l_c`` for each of the four
+sub-DACs of the channel.
+
+Measurements. With ``a`` the pilot exponent and ``T_s = T(code_s)`` of the
+record, and the trims ``tS_s`` and ``tD_c`` that were in force during the
+record:
+
+::
+
+   valid_s  = (P_s >= 2^(6 + a)) and (T_s != 0)
+   zG_s     = sat_24(P_s << (8 - a))
+   tau_s    = sat_24(((l_c - 16) << 14) + divq(D_s << 24, P_s * T_s) - ((tS_s + tD_c) << 8))
+   zD_c     = sat_24((tau_4c + tau_4c+1 + tau_4c+2 + tau_4c+3) >>> 2)
+   zS_s     = sat_24(tau_s - zD_c)
+   zO_s     = sat_24(64 * S_obs[p] - ((G_s * S_tx[p]) >>> 12))
+
+The gain measurement is made for each sub-DAC with ``valid_s``. The timing
+measurements (``zS`` for each sub-DAC, ``zD`` for all four) are made only if
+all four sub-DACs of the channel are valid. The offset measurement is made
+only if the channel has a fresh window, which the update then uses up. In
+``zO_s``, ``G_s`` is the gain state before this update.
+
+Each sub-DAC ``s = 4c + p``, in the order p = 0, 1, 2, 3, then runs the
+predict step and the measurement updates, in this order: gain, offset, skew,
+delay. Sub-DAC ``4c + 3``'s delay state is the channel's delay estimate. The
+other three keep their own delay states, updated from the same ``zD_c``.
+
+Predict (once per update of a sub-DAC, also when no measurement is made):
+
+::
+
+   P_ii = sat_24(P_ii + Q_i)      for i = 0 .. 3
+
+Scalar measurement update with measurement ``z``, noise ``R`` and row ``h``:
+gain ``h = (1,0,0,0)``, offset ``(0,1,0,0)``, skew ``(0,0,1,0)``, delay
+``(0,0,0,1)``. With ``i`` the state that ``h`` selects:
+
+::
+
+   y     = sat_24(z - x_i)
+   S     = sat_24(P_ii + max(R, 512))           ; if S < 512 then S = 512
+   inv   = divq(2^32, S)                       ; 1/S in Q8.16
+   K_j   = mulq(P_ji, inv)                      for j = 0 .. 3
+   x_j   = sat_24(x_j + mulq(K_j, y))           for j = 0 .. 3
+   P_jk  = sat_24(P_jk - mulq(K_j, P_ik_old))   for the ten terms j <= k
+
+``P_ik_old`` is the covariance before this scalar update. ``Q_i`` and
+``R_i`` are the configuration registers of state ``i`` at the start of the
+sub-DAC's update.
+
+Outputs. After the update of sub-DAC ``s``, the tracker computes and stages:
+
+::
+
+   g_s  = clamp(divq(2^30, max(G_s, 1)), 0, 65535)         ; 16384 / G
+   o_s  = sat_9(-((O_s + 32768) >>> 16))
+   tS_s = sat_8(-((S_s + 128) >>> 8))
+   tD_c = sat_8(-((Dl_(4c+3) + 128) >>> 8))                 ; at p = 3 only
+
+``{g_s, o_s}`` goes to lane ``s``'s staging register over the 25-bit
+clk_div4 bus, and the trims into the trim staging registers. The trim LSB is
+1/256 of a clk_tx period (2.65 ps). A positive trim delays the sample.
+
+Commit. When channel 3 of set ``r`` is updated, the tracker commits set
+``r`` at the next clk_div4 edge ``E``: trim_skew and trim_delay take the
+staged values at ``E``, trim_update is 1 in the clk_div4 cycle that starts
+at ``E``, and every lane loads its working coefficient register at the first
+clk_tx edge after ``E``. A commit also moves the shadow configuration (codes,
+pilot, lag base) into force at the same clk_tx edge. The tracker keeps the
+coefficients, trims and configuration of the last two commits, so that each
+record is measured against the set that was in force while it was folded.
+
+The tracker's measurement and covariance arithmetic is one pipelined
+24 x 24 multiplier, one adder and one iterative divider.
+
+Configuration
+-------------
+
+The configuration registers (loop enable, pilot, codes, lag base, Q and R)
+live in the clk_div4 domain. Ring writes reach them through the handshake.
+Loop enable and Q and R take effect at the next sub-DAC update. Codes,
+pilot and lag base wait in shadow registers and take effect at the loop
+enable (the clk_div4 edge at which it rises) or at the next commit, never
+inside a record or a set. The lanes get them as synchronous transfers from
+clk_div4 into clk_tx at the commit's clk_tx edge.
+
+When the loop enable falls, no new record starts, sets in progress finish,
+and the last commit stays in force.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - clk_tx stage budget at SS
+     - about 480 ps of logic and wire
+     - 678 ps less 20 ps uncertainty, 110 to 135 ps of scan flop clock to
+       output and setup, and the 5% derate
+   * - estimate period
+     - 4,096 clk_div4 cycles at 16 engines
+     - 512 jobs / 16 engines x 128 words
+   * - tracker time per channel
+     - at most 1,024 clk_div4 cycles
+     - a channel's results complete every 1,024 cycles at 16 engines
+   * - macro area
+     - 3,698 um2
+     - 4 x 280.9 + 8 x 234.1 + 2 x 351.1
+   * - core area at 63%
+     - from the first synthesis (see the README)
+     - (cells + macros) / 0.63, in a 3:2 outline
+
+The floorplan, clock tree and power grid are given in the plan document
+(*Zenith-ICAL floorplan and clocking*).
