@@ -149,7 +149,7 @@ After rst_n rises, the block is in its internal reset for 18 more clk_tx
 cycles (2 in the synchronizer and 16 in the release counter). During the
 reset and until the domains are released, all outputs are held as follows:
 dac_data 0, dac_phase 0, trim_skew 0, trim_delay 0, trim_update 0 and
-obs_select 4. These values are reached by the third clk_tx edge after rst_n
+obs_select 4. These values are reached by the fourth clk_tx edge after rst_n
 falls and are never unknown, even from an unknown start state. The first
 sample accepted is the one at the release edge R + 1 (see *Resets* in the
 specification), and the first dac_data result of it appears 7 edges later.
@@ -202,14 +202,16 @@ Status byte of a served frame:
        earlier frame, or the read data did not come back in time; repeat the
        frame
    * - 2
-     - reset: the clk_tx family was in reset; the access was not made
+     - reset: the clk_tx family was in reset during the access; a write
+       may still be made after the reset ends, so repeat it
    * - 3
      - address: no register at this address; a read returns 0
    * - 7 to 4
      - 0
 
 A write or read is made through a four-phase handshake with the clk_div4
-domain. It starts when byte 3 arrives. A read's data must be back before
+domain. A read starts when byte 3 arrives and a write when byte 6 arrives,
+so that its data is complete. A read's data must be back before
 byte 4 leaves the node, 8 cycles later; otherwise the frame leaves with busy
 set and the returned data is dropped. A write's status is done if the
 handshake has reached the clk_div4 side before byte 7 leaves, else busy; a
@@ -258,7 +260,9 @@ reset.
      - CODE[s]
      - read/write
      - 0
-     - bits 7:0 Walsh code of sub-DAC s
+     - bits 7:0 Walsh code of sub-DAC s; timing is measured only while the
+       codes of sub-DACs p, p+4, p+8 and p+12 have equal weight parity for
+       every p, and never for codes 0 and 1
    * - 0x020 + i
      - Q[i]
      - read/write

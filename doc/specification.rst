@@ -113,8 +113,11 @@ flops of ASAP7 have no asynchronous reset.
 The clk_tx reset sequence is as follows.
 
 1. ``rst_n`` passes a two-flop synchronizer on clk_tx.
-2. While the synchronized reset is low, a 5-bit release counter is 0, the
-   phase counter is 0 and both divider gates are enabled in every cycle.
+2. While the synchronized reset is low, a 5-bit release counter is 0 and
+   the clk_tx domain reset register is asserted. While that register is
+   asserted, the phase counter is 0 and both divider gates are enabled in
+   every cycle. The divided domains' reset registers assert in the same
+   cycle, so every forced divided edge already sees its reset asserted.
 3. Once the synchronized reset is high, the release counter counts up. When
    it reaches 16 the reset is released: the three domain resets, each a
    clk_tx register, deassert together at clk_tx edge R. If ``t`` is the
@@ -123,9 +126,13 @@ The clk_tx reset sequence is as follows.
    R + 4 is the first common rising edge of the divided clocks after the
    release, and the three domains act normally from R + 1, R + 2 and R + 4.
 
-The minimum length of rst_n is 3 clk_tx cycles (4.1 ns, counted at the
+The minimum length of rst_n is 3 clk_tx cycles (2.1 ns, counted at the
 port), so that the synchronizer sees it. The divided domains then get at
-least 17 clock edges with their reset asserted. A reset of the clk_tx family
+least 17 clock edges with their reset asserted. Every functional clock gate
+(fold, despread, tracker) is enabled while its domain's reset is asserted,
+so that its flops see the reset too. After the release, trim_update is 1 in
+the first clk_div4 cycle (from edge R + 4) with both trim words at 0, so
+that the DAC takes the reset trims. A reset of the clk_tx family
 alone clears the configuration registers, the tracker, the coefficients, the
 trims and every record and set in progress. The ring node is not touched. A
 ring frame addressed to the block while the clk_tx family is in reset passes
@@ -250,7 +257,7 @@ sample ``4k + p`` of channel ``c``:
 
 ::
 
-   v_c(4k + p) = G_s * (y_s(k) + tau_s * (y_s(k + 1) - y_s(k - 1)) / 2) + O_s
+   v_c(4k + p) = G_s * (y_s(k) - tau_s * (y_s(k + 1) - y_s(k - 1)) / 2) + O_s
    tau_s       = skew_s + delay_c + (trim_skew_s + trim_delay_c) / 256
 
 ``G_s``, ``O_s`` (DAC LSB), ``skew_s`` and ``delay_c`` (clk_tx periods) are
@@ -258,20 +265,24 @@ the analog errors, and a positive ``tau`` is a late sample. The observation
 ADC sample with absolute index ``N`` sees channel samples ``N - L``, where
 ``L`` is the path's latency in channel samples. In sum mode (obs_select 4)
 the sample is ``(v_0 + v_1 + v_2 + v_3) / 16``, and with channel ``c``
-selected it is ``v_c / 4``, rounded down and saturated to 12 bits.
+selected it is ``v_c / 4``, rounded to the nearest integer (halves up) and
+saturated to 12 bits. The model holds for ``|tau| < 1/8`` of a clk_tx
+period after trimming; larger delays are met by the lag (see *Tracker*).
 
 Under this model a record's phase sum at the right lag is
-``256 * G_s * 2^a`` and its difference sum is ``G_s * 2^a * tau_s * T``, and
+``256 * G_s * 2^a`` and its difference sum is ``-G_s * 2^a * tau_s * T``, and
 the four slot sums of a window give ``G_s * S_tx + 4096 * O_s`` after
 multiplication by 4. The tracker's measurements below invert these.
 
 Record and window timing
 ------------------------
 
-While the loop is enabled, the fold unit starts record 0 at the first period
-boundary after the loop enable, and record ``r + 1`` at the first period
-boundary after both the start of set ``r`` and commit ``r - 1`` (commit
-``-1`` is the loop enable). Set ``r`` despreads record ``r``. Set 0 starts at
+While the loop is enabled, the fold unit starts record 0 at the second
+period boundary after the loop enable, and record ``r + 1`` at the first
+period boundary after the start of set ``r`` that is also the second
+period boundary or later after commit ``r - 1`` (commit ``-1`` is the loop
+enable). The whole period skipped after a change lets the observation path,
+whose latency is up to 1,024 channel samples, settle to the new settings. Set ``r`` despreads record ``r``. Set 0 starts at
 the first clk_div4 edge after record 0 is complete, and each later set starts
 right after the one before, with no idle cycle, so a set starts every
 ``4096 * 16 / ENGINES`` clk_div4 cycles. The interval between two commits is
@@ -353,9 +364,12 @@ keeps pace at every engine count. The update reads the lag
 
 ::
 
-   l_c = clamp(16 + ((Dl_(4c+3) + 8192) >>> 14), 0, 31)
+   l_c = clamp(16 + ((Dl_(4c+3) + (tD_c << 8) + 8192) >>> 14), 0, 31)
 
-from the current delay state of sub-DAC ``4c + 3``, and then reads ``P_s``
+from the current delay state of sub-DAC ``4c + 3`` and the delay trim
+``tD_c`` that was in force during the record (for a window, the trim in
+force when obs_select changes), so that the lag follows the delay that the
+trim leaves, and then reads ``P_s``
 and ``D_s``, the accumulator word at lag ``l_c`` for each of the four
 sub-DACs of the channel.
 
@@ -366,15 +380,21 @@ record:
 ::
 
    valid_s  = (P_s >= 2^(6 + a)) and (T_s != 0)
+   parity_ok = for every position p, the codes of sub-DACs p, p+4, p+8 and
+               p+12 have the same weight parity
    zG_s     = sat_24(P_s << (8 - a))
-   tau_s    = sat_24(((l_c - 16) << 14) + divq(D_s << 24, P_s * T_s) - ((tS_s + tD_c) << 8))
+   tau_s    = sat_24(((l_c - 16) << 14) - divq(D_s << 24, P_s * T_s) - ((tS_s + tD_c) << 8))
    zD_c     = sat_24((tau_4c + tau_4c+1 + tau_4c+2 + tau_4c+3) >>> 2)
    zS_s     = sat_24(tau_s - zD_c)
    zO_s     = sat_24(64 * S_obs[p] - ((G_s * S_tx[p]) >>> 12))
 
 The gain measurement is made for each sub-DAC with ``valid_s``. The timing
 measurements (``zS`` for each sub-DAC, ``zD`` for all four) are made only if
-all four sub-DACs of the channel are valid. The offset measurement is made
+all four sub-DACs of the channel are valid and ``parity_ok`` holds. In sum
+mode one sample slot carries the pilots of four sub-DACs, and the
+difference sum of code ``a`` against the chips of code ``b`` is zero exactly
+when ``a XOR b`` has even weight, so mixed parities would leak one
+channel's pilot into another's timing. The offset measurement is made
 only if the channel has a fresh window, which the update then uses up. In
 ``zO_s``, ``G_s`` is the gain state before this update.
 
@@ -411,7 +431,7 @@ Outputs. After the update of sub-DAC ``s``, the tracker computes and stages:
 ::
 
    g_s  = clamp(divq(2^30, max(G_s, 1)), 0, 65535)         ; 16384 / G
-   o_s  = sat_9(-((O_s + 32768) >>> 16))
+   o_s  = sat_9(-((O_s * g_s + 2^29) >>> 30))                 ; -O / G
    tS_s = sat_8(-((S_s + 128) >>> 8))
    tD_c = sat_8(-((Dl_(4c+3) + 128) >>> 8))                 ; at p = 3 only
 
@@ -428,18 +448,22 @@ pilot, lag base) into force at the same clk_tx edge. The tracker keeps the
 coefficients, trims and configuration of the last two commits, so that each
 record is measured against the set that was in force while it was folded.
 
-The tracker's measurement and covariance arithmetic is one pipelined
-24 x 24 multiplier, one adder and one iterative divider.
+The tracker's arithmetic is one pipelined multiplier, one adder and one
+iterative divider, shared by all the steps above. It keeps one set of
+window sums for each channel, since a channel's window can complete more
+than a set before the update that uses it.
 
 Configuration
 -------------
 
 The configuration registers (loop enable, pilot, codes, lag base, Q and R)
 live in the clk_div4 domain. Ring writes reach them through the handshake.
-Loop enable and Q and R take effect at the next sub-DAC update. Codes,
-pilot and lag base wait in shadow registers and take effect at the loop
-enable (the clk_div4 edge at which it rises) or at the next commit, never
-inside a record or a set. The lanes get them as synchronous transfers from
+Q and R take effect at the next sub-DAC update. Codes, pilot and lag
+base wait in shadow registers and take effect at the loop enable (the
+clk_div4 edge at which it acts) or at the next commit, never inside a
+record or a set. A write that sets the loop enable moves the shadows as
+that same write leaves them. A rising loop enable acts only once no record,
+window or set is in progress (STATUS bit 1 is 0); until then it waits. The lanes get them as synchronous transfers from
 clk_div4 into clk_tx at the commit's clk_tx edge.
 
 When the loop enable falls, no new record starts, sets in progress finish,
@@ -455,9 +479,9 @@ Sizes and margins
      - Value
      - Derivation
    * - clk_tx stage budget at SS
-     - about 480 ps of logic and wire
+     - about 440 ps of logic and wire
      - 678 ps less 20 ps uncertainty, 110 to 135 ps of scan flop clock to
-       output and setup, and the 5% derate
+       output and setup, 60 ps of skew, and the 5% derate
    * - estimate period
      - 4,096 clk_div4 cycles at 16 engines
      - 512 jobs / 16 engines x 128 words

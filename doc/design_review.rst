@@ -1,0 +1,192 @@
+Zenith-ICAL design review
+=========================
+
+The plan was reviewed from the requirements and the plan alone, by working
+concrete cases through it. Each finding below has the failing case, its
+severity, the fix that the specification now carries, and the test or run
+that covers it. Findings DR-1 to DR-10 come from the review of the first
+plan. DR-11 to DR-26 come from the review of the specification, which
+also covers the change to the divided clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A record started only after a commit, so fold, despread, write-out
+       and tracker ran in series: about 5,330 clk_div4 cycles from commit
+       to commit at 16 engines, and after reset no commit ever came.
+     - serious
+     - Record r + 1 is folded into the free half while set r is despread,
+       starting after both the start of set r and commit r - 1. Sets run
+       back to back. The tracker keeps the last two commits' settings.
+     - Bench run ``workload`` (FIGURE estimate_cycles over two commit
+       intervals, first commit from reset); sign-off goal
+       estimate_cycles_at_16_engines.
+   * - DR-2
+     - With 20 engines a set is 26 rounds, and the scaled period is 4,160
+       cycles. Every count but 4, 8 and 16 leaves engines idle.
+     - serious
+     - ENGINES is 4, 8 or 16; elaboration stops on any other value.
+     - The bench figures at the chosen count; an elaboration with
+       ENGINES = 12 that is seen to fail (``make check-engines``).
+   * - DR-3
+     - The tracker memories were read before anything wrote them, so the
+       first commit's coefficients were unknown.
+     - serious
+     - An initialization sequencer writes every state and covariance after
+       reset; the loop waits for it.
+     - Four-state simulation from power-up through two commits
+       (``scripts/run_xcheck``); bench reset runs.
+   * - DR-4
+     - rst_n stopped the divided clocks, so no divided flop was reset and a
+       trim_update pulse could last through a whole reset.
+     - serious
+     - The divided clocks come from clock gates whose enables are forced on
+       during reset, so the divided domains are clocked and reset in every
+       clk_tx cycle of it (see DR-11). All three domains leave reset on one
+       fixed divider state.
+     - Four-state simulation with rst_n at its minimum length from time 0;
+       bench resets in each clk_tx phase of a trim_update cycle; a ring
+       read during the reset.
+   * - DR-5
+     - A channel delay and a sub-DAC skew gave the same measurements, so the
+       skew-minus-delay variance grew until the covariance overflowed.
+     - serious
+     - Skew is measured against the channel's mean timing, and the delay
+       measurement is that mean, formed once sub-DAC 4c + 3 is complete.
+     - Model run of 1,000 sets (``scripts/run_model``); bench cases with a
+       pure channel delay and with one sub-DAC's skew.
+   * - DR-6
+     - Offsets never reach the despread results, and in the summed record
+       +3 LSB on lane 0 and -3 LSB on lane 4 cancel.
+     - serious
+     - After each record obs_select picks one channel, and the fold unit
+       adds four slot sums over 16 pilot periods; each channel's offsets are
+       measured every fourth set.
+     - Bench case with +3 and -3 LSB on lanes 0 and 4 against the model;
+       model run.
+   * - DR-7
+     - dac_phase came from the divider flops at the clock root, about 300 ps
+       ahead of the balanced port registers at SS.
+     - serious
+     - Two clk_tx flops beside the east-edge pins, on the balanced tree,
+       copy the divider phase.
+     - Sign-off timing in func at SS and FF (port-register clocks, output
+       hold on dac_phase).
+   * - DR-8
+     - Static IR drop of 3.4 to 4% with one feed point a bump, at about
+       2 W/mm2 and 12 mW in the fold corner.
+     - serious, on estimated power
+     - Each feed point is a bump footprint on wide M8 and M9 straps at the
+       specification's bump pitch, with finer M5 and M6 straps over the
+       fold buffers.
+     - Sign-off IR check with the bump map and the workload's activity.
+   * - DR-9
+     - A ring write of a code or the lag base landed inside a record or a
+       set at an unpredictable cycle.
+     - minor
+     - Codes, pilot and lag base wait in clk_div4 shadow registers and act
+       at the loop enable or the next commit.
+     - Bench run that writes a code and the lag base at random points and
+       checks the next two commits against the model.
+   * - DR-10
+     - Crossing hold at FF: the two directions of crossing want opposite
+       skew, and balance alone left -2 to -60 ps.
+     - minor
+     - The divider gates sit on the first clk_tx tree stage, shared with the
+       main tree, and the flow repairs hold on crossing endpoints with about
+       25 ps of margin at FF.
+     - FF hold in func after the clock tree; the crossing-skew script at SS
+       and FF.
+   * - DR-11
+     - The divide-by-flop of DR-4's fix cannot both clear and run during a
+       reset that starts unknown: in a four-state simulation with rst_n low
+       from time 0 the divider stays unknown, and so do the divided domains.
+     - serious
+     - The divided clocks are clk_tx gated by two clock-gate cells, enabled
+       by a clk_tx phase counter and forced on during reset. They are
+       generated clocks with edges 1, 2, 5 and 1, 2, 9 of clk_tx. The high
+       time of a divided clock is one clk_tx high phase.
+     - Four-state simulation (``scripts/run_xcheck``); sign-off pulse-width
+       and clock checks in func.
+   * - DR-12
+     - In sum mode one slot carries four pilots, and the difference sum of code a against code b is not zero when a XOR b has odd weight: codes 16 to 31 gave timing errors up to 2 clk_tx periods with every tau at 0.
+     - serious
+     - Timing is measured only while the four codes of each position have equal weight parity (interface, CODE).
+     - Bench run with mixed-parity codes (no timing update); model run.
+   * - DR-13
+     - The lag came from the untrimmed delay state, so a channel delayed by more than 1/8 period read the next position's slot, lost every valid measurement and never recovered.
+     - serious
+     - The lag follows the delay state plus the delay trim in force, which is the delay the trim leaves.
+     - Bench DR-5 case with a channel delay of 0.2 period; model run.
+   * - DR-14
+     - The observation model described an early sample as positive tau, against the trim's polarity, so the timing loop would run away on silicon.
+     - serious
+     - The model uses y(k) - tau y'(k), and the measured residual is negated.
+     - Model and bench DR-5 cases converge with trims of the right sign.
+   * - DR-15
+     - A ring write started its handshake at byte 3, before its data bytes had arrived.
+     - serious
+     - A write starts at byte 6, a read at byte 3.
+     - Bench ring run: write then read back.
+   * - DR-16
+     - A loop enable raised again within a running set started record 0 in the half that the set was reading.
+     - serious
+     - A rising loop enable waits until no record, window or set is in progress.
+     - Bench ring run with disable and enable inside a set.
+   * - DR-17
+     - Functional clock gates were not enabled during reset, so the fold, despread and tracker flops never saw it.
+     - serious
+     - Every functional gate is enabled while its domain's reset is asserted.
+     - Four-state simulation; bench mid-traffic resets.
+   * - DR-18
+     - The offset correction ignored gain: G = 1.10 and O = 40 LSB left -4 LSB for ever.
+     - serious
+     - o = -O / G, from the staged gain coefficient.
+     - Bench DR-6 case with a gain error; model run.
+   * - DR-19
+     - The forced divided edge came one clk_tx cycle before the divided resets, and reset cleared the trims without a trim_update.
+     - serious
+     - The gates are forced from the registered domain reset, and trim_update pulses once after the release with zero trims.
+     - Four-state simulation; bench reset runs check trim_update after reset.
+   * - DR-20
+     - A rounding-down ADC biased the offset measurement by 2 LSB.
+     - minor
+     - The observation path rounds to nearest.
+     - Bench DR-6 case.
+   * - DR-21
+     - A record could start within the path latency after a commit or loop enable and mix two settings.
+     - minor
+     - A record starts no earlier than the second period boundary after the change.
+     - Bench workload against the model.
+   * - DR-22
+     - The reset figures were wrong (outputs known at the fourth edge, 3 cycles is 2.1 ns).
+     - minor
+     - Corrected in the specification and the interface.
+     - Four-state simulation.
+   * - DR-23
+     - A ring request pending across a clk_tx reset could be served after it while the status said not made.
+     - minor
+     - The reset status now says the write may still be made.
+     - Bench ring run with a reset during an access.
+   * - DR-24
+     - One set of window registers is overwritten before the tracker uses it.
+     - minor
+     - The tracker keeps window sums for each channel.
+     - Bench DR-6 case over four sets.
+   * - DR-25
+     - The tracker's arithmetic budget was not derived; a one-bit divider needs about 1,100 cycles a channel.
+     - minor
+     - The RTL sizes its divider and multiplier to the 1,024-cycle bound; the bench checks the commit bound.
+     - Bench workload.
+   * - DR-26
+     - The clk_tx stage budget left out the 60 ps of allowed skew.
+     - minor
+     - The budget is 440 ps.
+     - Placement timing.
