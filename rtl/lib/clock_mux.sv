@@ -1,0 +1,24 @@
+// Static clock select
+
+module clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  logic select_n;
+
+  // The select is a static mode pin, so an AND-OR cell is enough and needs
+  // no glitch-free switch-over logic.
+  assign select_n = ~select;
+
+  AO22x2_ASAP7_75t_L u_cell (
+    .A1 (clk0),
+    .A2 (select_n),
+    .B1 (clk1),
+    .B2 (select),
+    .Y  (clk_out)
+  );
+
+endmodule

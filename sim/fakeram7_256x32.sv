@@ -1,0 +1,26 @@
+// Single-port RAM model, 256 x 32
+
+module fakeram7_256x32 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [31:0] wd_in,
+  output logic [31:0] rd_out
+);
+
+  logic [31:0] mem [256];
+
+  // Write or read one word, holding the last read word otherwise
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      else begin
+        rd_out <= mem[addr_in];
+      end
+    end
+  end
+
+endmodule
