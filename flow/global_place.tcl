@@ -1,0 +1,40 @@
+# Zenith-ICAL global placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage 4_scan
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# Keep each lane in its row
+# Lane i owns the strip of the south band between its sample and result
+# pins. Its cells must stay inside, while buffers and other logic may still
+# use the strip.
+set core [[block] getCoreArea]
+set pin_heights {}
+foreach bterm [[block] getBTerms] {
+    if {[regexp {^tx_data\[([0-9]+)\]$} [$bterm getName] -> bit]} {
+        lassign [$bterm getFirstPinLocation] found x y
+        dict lappend pin_heights [expr {$bit / 16}] $y
+    }
+}
+# The top pin of lane 15 stands a half pin step, 1/32 of a strip, below its top.
+set highest [tcl::mathfunc::max {*}[dict get $pin_heights 15]]
+set lane_height [expr {($highest - [$core yMin]) / (16 - 1.0 / 32)}]
+for {set lane 0} {$lane < 16} {incr lane} {
+    set bottom [expr {round([$core yMin] + $lane * $lane_height)}]
+    set top [expr {round([$core yMin] + ($lane + 1) * $lane_height)}]
+    set region [odb::dbRegion_create [block] lane_$lane]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$core xMin] $bottom [$core xMax] $top
+    set group [odb::dbGroup_create $region lane_$lane]
+    set members [unit_cells "g_lane\\\[$lane\\\].*"]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts [format "Lane %d: %d cells in %.2f-%.2f um" $lane [llength $members] [microns $bottom] [microns $top]]
+}
+
+global_placement -timing_driven -routability_driven -density $place_density
+
+save_stage 5_global_place

@@ -1,0 +1,40 @@
+# Zenith-ICAL layout settings
+
+set design zenith_ical
+set platform $::env(PLATFORM_DIR)
+set lef_dir $platform/lef
+set lib_dir $platform/lib/NLDM
+set memory_masters {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32}
+
+# Floorplan
+set core_utilization 0.63
+set core_aspect 1.5
+set row_height 0.270
+set site_width 0.054
+set core_margin {2.16 2.16 3.24 3.24}
+set tap_distance 25.0
+set macro_halo 1.08
+set min_row_piece 14.0
+
+# Macro groups, west to east from the west core edge, each with its master
+# and the orientation of each memory in instance order. MY turns the pin edge
+# from west to east, so every pair faces one shared pin channel.
+set macro_groups {
+    tracker fakeram7_256x32 {MY R0}
+    engines fakeregfile_64x64 {MY R0 MY R0 MY R0 MY R0}
+    fold fakeregfile_128x64 {MY R0 MY R0}
+}
+set group_gap 3.5
+
+# Pins
+set pin_layer_side M4
+set pin_layer_north M5
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+
+# Placement
+set place_density 0.70
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICG*}
