@@ -36,6 +36,8 @@ module zenith_fold_ctrl (
   logic            run_q;
   logic            set_seen_q;
   logic            commit_seen_q;
+  logic            commit_aged_q;
+  logic            first_aged_q;
 
   // Record state
   logic            rec_run_q;
@@ -68,8 +70,10 @@ module zenith_fold_ctrl (
   // Decide whether a record may start at the next period boundary
   assign loop_rise   = loop_enable & ~loop_prev_q;
   assign fold_idle   = ~rec_run_q & ~settle_q & ~win_run_q & ~win_wait_q;
-  assign first_ready = (first_pending_q | loop_rise) & ~set_active;
-  assign next_ready  = run_q & (set_seen_q | set_start) & (commit_seen_q | commit);
+  // A record waits one whole period after a commit or the loop enable, so
+  // that the observation path has settled to the new settings.
+  assign first_ready = first_aged_q & ~set_active;
+  assign next_ready  = run_q & (set_seen_q | set_start) & commit_aged_q;
   assign start_ready = loop_enable & fold_idle & (first_ready | next_ready);
 
   // The slot count comes from the clk_div2 word counter, so slot 63 means
@@ -97,6 +101,8 @@ module zenith_fold_ctrl (
       run_q           <= 1'b0;
       set_seen_q      <= 1'b0;
       commit_seen_q   <= 1'b0;
+      commit_aged_q   <= 1'b0;
+      first_aged_q    <= 1'b0;
     end
     else begin
       loop_prev_q <= loop_enable;
@@ -105,12 +111,16 @@ module zenith_fold_ctrl (
         run_q           <= 1'b0;
         set_seen_q      <= 1'b0;
         commit_seen_q   <= 1'b0;
+        commit_aged_q   <= 1'b0;
+        first_aged_q    <= 1'b0;
       end
       else if (rec_start) begin
         first_pending_q <= 1'b0;
         run_q           <= 1'b1;
         set_seen_q      <= 1'b0;
         commit_seen_q   <= ~run_q;
+        commit_aged_q   <= ~run_q;
+        first_aged_q    <= 1'b0;
       end
       else begin
         if (loop_rise) begin
@@ -118,6 +128,10 @@ module zenith_fold_ctrl (
         end
         set_seen_q    <= set_seen_q | set_start;
         commit_seen_q <= commit_seen_q | commit;
+        if (boundary) begin
+          commit_aged_q <= commit_aged_q | commit_seen_q;
+          first_aged_q  <= first_aged_q | first_pending_q;
+        end
       end
     end
   end
