@@ -205,7 +205,8 @@ Status byte of a served frame:
      - reset: the clk_tx family was in reset during the access; a write
        may still be made after the reset ends, so repeat it
    * - 3
-     - address: no register at this address; a read returns 0
+     - address: no register at this address; a read returns 0 (bit 0 is
+       also set, so the status is 0x09)
    * - 7 to 4
      - 0
 
@@ -313,8 +314,9 @@ of the loop enable or at the next commit, never inside a record or a set.
 Cycle of effect
 ---------------
 
-A write is applied at the clk_div4 edge at which its handshake request is
-seen by the clk_div4 side (after its two-flop synchronizer). The number of
+A write is applied one clk_div4 edge after its handshake request is first
+seen by the clk_div4 side (after its two-flop synchronizer). The loop enable
+acts only once the tracker's initialization is done. The number of
 clk_ring cycles from byte 3 to that edge depends on the clock phases, so a
 testbench must not rely on it. What it can rely on is the order: a write
 that completed with status done before a frame is sent is seen by that

@@ -288,11 +288,19 @@ right after the one before, with no idle cycle, so a set starts every
 ``4096 * 16 / ENGINES`` clk_div4 cycles. The interval between two commits is
 the same.
 
-After record ``r + 1`` is complete, obs_select goes from 4 to channel
-``r mod 4`` at the next clk_div4 edge. The fold unit then skips one whole
-pilot period (settling) and adds the next 16 periods into the offset window
-of that channel. obs_select goes back to 4 at the first clk_div4 edge after
-the window's last word. With 16 engines a set is 64 pilot periods, so the
+A record is complete one clk_div2 edge after the period boundary that
+ends it, when its last word is written, and the set that reads it starts at
+the next clk_div4 edge. After record ``r + 1`` is complete, obs_select goes
+from 4 to channel ``r mod 4`` at the clk_div4 edge after the record's
+closing boundary. The period that starts at that boundary is the settling
+period, and the next 16 periods are added into the offset window of that
+channel. obs_select goes back to 4 at the window's closing boundary. Record
+0 has no window.
+
+When the loop enable falls, a record or window in progress is abandoned and
+a record waiting for its set is dropped. The set in progress finishes and is
+committed. A rising loop enable acts only while no set is in progress, and
+record 0 of the new run goes into half 0. With 16 engines a set is 64 pilot periods, so the
 record, the settling period and the window (33 periods) fit in one set.
 
 Offset window
@@ -357,8 +365,10 @@ Initialization. After every clk_tx family reset the initialization sequencer
 writes ``G = 1.0`` and ``O = S = Dl = 0`` for every sub-DAC, and ``P`` with
 1.0 on the diagonal and 0 elsewhere. The loop starts only after it is done.
 
-Channel update. When sub-DAC ``4c + 3`` of set ``r`` is complete, the tracker
-updates channel ``c`` from that set's results. It finishes within 1,024
+Channel update. When sub-DAC ``4c + 3`` of set ``r`` is complete and the
+loop enable is 1 at that clk_div4 edge, the tracker updates channel ``c``
+from that set's results (otherwise the channel is skipped, and a skipped
+channel 3 gives no commit). It finishes within 1,024
 clk_div4 cycles, before the results of channel ``c + 1`` are complete, so it
 keeps pace at every engine count. The update reads the lag
 
@@ -395,7 +405,10 @@ mode one sample slot carries the pilots of four sub-DACs, and the
 difference sum of code ``a`` against the chips of code ``b`` is zero exactly
 when ``a XOR b`` has even weight, so mixed parities would leak one
 channel's pilot into another's timing. The offset measurement is made
-only if the channel has a fresh window, which the update then uses up. In
+only if the channel has a fresh window, which the update then uses up. A
+window counts for an update only if it was complete before the update
+started; one that completes during its own channel's update waits for that
+channel's next update. In
 ``zO_s``, ``G_s`` is the gain state before this update.
 
 Each sub-DAC ``s = 4c + p``, in the order p = 0, 1, 2, 3, then runs the
@@ -440,7 +453,7 @@ clk_div4 bus, and the trims into the trim staging registers. The trim LSB is
 1/256 of a clk_tx period (2.65 ps). A positive trim delays the sample.
 
 Commit. When channel 3 of set ``r`` is updated, the tracker commits set
-``r`` at the next clk_div4 edge ``E``: trim_skew and trim_delay take the
+``r`` at the clk_div4 edge ``E`` after the last coefficient write: trim_skew and trim_delay take the
 staged values at ``E``, trim_update is 1 in the clk_div4 cycle that starts
 at ``E``, and every lane loads its working coefficient register at the first
 clk_tx edge after ``E``. A commit also moves the shadow configuration (codes,
@@ -492,8 +505,49 @@ Sizes and margins
      - 3,698 um2
      - 4 x 280.9 + 8 x 234.1 + 2 x 351.1
    * - core area at 63%
-     - from the first synthesis (see the README)
-     - (cells + macros) / 0.63, in a 3:2 outline
+     - 18,930 um2, 168.48 x 112.32 um
+     - (8,170 um2 of cells + 3,698 um2 of macros) / 0.63 from the first
+       synthesis at 16 engines (54,712 cells), rounded to whole rows and
+       sites at exactly 3:2
+   * - engines
+     - 16
+     - the largest allowed count, and the nearest to the planned 82,000
+       cells (8 engines would remove about 4,600 cells)
 
-The floorplan, clock tree and power grid are given in the plan document
-(*Zenith-ICAL floorplan and clocking*).
+Floorplan
+---------
+
+The outline is a rectangle of 3:2 along west-east. The core is split into
+two bands at the height that gives both the same utilization.
+
+- The south band (34.7 um) holds the 16 lanes as west-to-east rows in lane
+  order. Lane i's tx_data pins sit on the west edge and its dac_data pins on
+  the east edge at the same height, so each lane's data flows straight
+  across.
+- The north band holds, from west to east, the ring node and configuration,
+  the tracker with its two 256x32 macros, the engines with the eight
+  accumulator macros, and the fold unit with the four fold buffer macros in
+  the north-east corner beside the obs_data pins. trim, obs_select and
+  dac_phase pins sit on the east edge between obs_data and dac_data.
+- All 14 macros stand flush with the north core edge, in pairs whose pin
+  edges (west, M4) face one shared pin channel. Rows narrower than 14 um are
+  removed, so the channels carry only routing. Each macro has a 1.08 um
+  halo.
+- Clock, reset and scan pins sit on the north edge in the gaps between macro
+  groups, and the ring pins at the north-west.
+
+Signals route on M1 to M7. The supply grid has M1 and M2 rails, M5 and M6
+straps, and M7 to M9 straps with the supply pins on M9.
+
+Clock tree
+----------
+
+clk_tx reaches its sinks in at most 380 ps, and the divided clocks in at most
+450 ps. Skew is at most 60 ps within each domain and between clk_tx and
+divided-clock sinks at crossing registers, at SS and FF. The divider gates
+hang on the first clk_tx tree stage, which the main tree shares, so that
+common-path pessimism removal covers it. The macros' clock pins are taken
+off the macro tree and joined to the register tree of their clock. Clock
+wires use M5 and above. Hold is repaired on crossing endpoints with about
+25 ps of margin at FF, since the two directions of crossing want opposite
+skew.
