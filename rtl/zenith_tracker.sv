@@ -92,6 +92,10 @@ module zenith_tracker (
   logic             rb_cov_go;
   logic             rb_zero;
   logic             rb_ack_q;
+  localparam logic [10:0] COMMIT_DELAY = 11'd1088;
+
+  logic [10:0]      commit_timer_q;
+  logic             commit_due;
   logic             rb_read_q;
   logic             rb_from_cov_q;
   logic [23:0]      rb_data_q;
@@ -142,6 +146,24 @@ module zenith_tracker (
     end
   end
 
+  // Time the commit from the completion of sub-DAC 15
+  // The commit waits for a fixed count rather than for the end of the
+  // update, so that commits come exactly one set apart whatever the
+  // measurements made.
+  always_ff @(posedge clk_div4) begin
+    if (rst_div4) begin
+      commit_timer_q <= '0;
+    end
+    else if (channel_event && (sub_done_idx[3:2] == 2'd3)) begin
+      commit_timer_q <= 11'd1;
+    end
+    else if ((commit_timer_q != '0) && (commit_timer_q != COMMIT_DELAY)) begin
+      commit_timer_q <= commit_timer_q + 11'd1;
+    end
+  end
+
+  assign commit_due = (commit_timer_q == COMMIT_DELAY);
+
   // Keep the tracker clock running while any work is pending
   always_ff @(posedge clk_div4) begin
     trk_clk_en_q <= rst_div4 || !init_done || ctrl_busy || channel_event || chan_pending_q || win_pending || rb_req || rb_ack_q;
@@ -162,6 +184,7 @@ module zenith_tracker (
     .clk             (clk_trk),
     .rst             (rst_div4),
     .init_done       (init_done),
+    .commit_due      (commit_due),
     .chan_pending    (chan_pending_q),
     .chan_index      (chan_index_q),
     .chan_codes      (chan_codes_q),

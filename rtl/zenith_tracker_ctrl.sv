@@ -4,6 +4,7 @@ module zenith_tracker_ctrl (
   input  logic             clk,
   input  logic             rst,
   input  logic             init_done,
+  input  logic             commit_due,
   input  logic             chan_pending,
   input  logic [1:0]       chan_index,
   input  logic [31:0]      chan_codes,
@@ -728,13 +729,15 @@ module zenith_tracker_ctrl (
           end
         end
         PHASE_COMMIT: begin
-          commit_q <= 1'b1;
-          trim_update_q <= 1'b1;
-          trim_skew_q <= skew_stage_q;
-          trim_delay_q <= delay_stage_q;
-          lag_q <= lag_stage_q;
-          commit_count_q <= commit_count_q + 16'd1;
-          phase_q <= PHASE_IDLE;
+          if (commit_due) begin
+            commit_q <= 1'b1;
+            trim_update_q <= 1'b1;
+            trim_skew_q <= skew_stage_q;
+            trim_delay_q <= delay_stage_q;
+            lag_q <= lag_stage_q;
+            commit_count_q <= commit_count_q + 16'd1;
+            phase_q <= PHASE_IDLE;
+          end
         end
         default: begin
           phase_q <= PHASE_IDLE;
