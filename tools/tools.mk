@@ -26,3 +26,6 @@ tools-check:
 	@$(SYNTHESIS_TOOL) --version | grep -q '^gatesyn 0\.19\.' || { echo "gatesyn is not 0.19"; exit 1; }
 	@$(LAYOUT_TOOL) -version 2>&1 | grep -q '^0\.25\.' || { echo "laypnr is not 0.25"; exit 1; }
 	@echo "tools present: $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(SIMULATION_TOOL) $(EQUIVALENCE_TOOL)"
+
+# Elaboration alone, for the engine-count check
+ELABORATE = $(SIMULATION_TOOL) elab
