@@ -25,7 +25,7 @@ module zenith_clocks (
 );
 
   logic       rst_n_sync;
-  logic [3:0] release_count;
+  logic [4:0] release_count;
   logic       rst_tx_q;
   logic       rst_div2_q;
   logic       rst_div4_q;
@@ -64,12 +64,12 @@ module zenith_clocks (
     if (!rst_n_sync) begin
       release_count <= '0;
     end
-    else if (release_count != 4'd15) begin
-      release_count <= release_count + 4'd1;
+    else if (!release_count[4]) begin
+      release_count <= release_count + 5'd1;
     end
   end
 
-  assign reset_next = !(rst_n_sync && release_count == 4'd15);
+  assign reset_next = !(rst_n_sync && release_count[4]);
 
   // Keep one reset register per domain, all released at the same edge
   always_ff @(posedge clk_tx_root) begin
