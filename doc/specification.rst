@@ -453,8 +453,8 @@ clk_div4 bus, and the trims into the trim staging registers. The trim LSB is
 1/256 of a clk_tx period (2.65 ps). A positive trim delays the sample.
 
 Commit. The tracker commits set ``r`` at the clk_div4 edge ``E`` that
-comes 1,088 cycles after sub-DAC 15 of the set is complete, by which time
-channel 3's update has always ended. The fixed count makes commits come
+comes exactly 1,107 cycles after set ``r`` ends (the edge at which set
+``r + 1`` starts), by which time channel 3's update has always ended. The fixed count makes commits come
 exactly one set apart, whatever measurements were made. At that edge: trim_skew and trim_delay take the
 staged values at ``E``, trim_update is 1 in the clk_div4 cycle that starts
 at ``E``, and every lane loads its working coefficient register at the first

@@ -1,0 +1,277 @@
+// Reference model loop cases
+
+`timescale 1ns / 1ps
+
+// The despread results and slot sums of each set are made from the
+// observation path of the specification at the level of one pilot period,
+// pilot only, with Gaussian noise added to P, D and the observed slot sums
+// in place of the transmitted data. Every set is then run through the
+// tracker model as the block would run it.
+module zenith_model_tb;
+  import zenith_model_pkg::*;
+
+  localparam int SETS = 1000;
+  localparam int EXPONENT = 7;
+  localparam int LAG_BASE = 64;
+  localparam real NOISE_PD = 200.0;
+  localparam real NOISE_SLOT = 40.0;
+  localparam int DEFAULT_CODES [16] = '{'h03, 'h63, 'h33, 'h72, 'h82, 'hA3, 'hB2, 'h93,
+                                         'hC3, 'hE2, 'hF3, 'hD2, 'h42, 'h22, 'h53, 'h12};
+
+  // Analog errors of the case being run
+  real gain [16];
+  real offset [16];
+  real skew [16];
+  real delay [4];
+
+  int errors = 0;
+  longint unsigned random_state = 64'h0123_4567_89ab_cdef;
+
+  function void report(string text);
+    errors++;
+    $display("ERROR %s", text);
+  endfunction
+
+  function real uniform();
+    random_state ^= random_state >> 12;
+    random_state ^= random_state << 25;
+    random_state ^= random_state >> 27;
+    return real'((random_state * 64'h2545_F491_4F6C_DD1D) >> 11) / 9007199254740992.0;
+  endfunction
+
+  function real gaussian();
+    real sum;
+    sum = 0.0;
+    for (int i = 0; i < 12; i++) sum += uniform();
+    return sum - 6.0;
+  endfunction
+
+  function void clear_errors_of_plant();
+    for (int s = 0; s < 16; s++) begin
+      gain[s] = 1.0;
+      offset[s] = 0.0;
+      skew[s] = 0.0;
+    end
+    for (int c = 0; c < 4; c++) delay[c] = 0.0;
+  endfunction
+
+  // Pilot part of one sub-DAC's channel samples at chip k
+  function automatic real pilot_sample(zenith_tracker tracker, int r, int s, longint k, int codes [16]);
+    real tau;
+    real amplitude;
+    tau = skew[s] + delay[s / 4]
+          + real'(tracker.record_skew_trim(r, s) + tracker.record_delay_trim(r, s / 4)) / 256.0;
+    amplitude = real'(1 << EXPONENT);
+    return gain[s] * amplitude * (real'(chip_of(codes[s], k))
+                                  - tau * real'(chip_of(codes[s], k + 1) - chip_of(codes[s], k - 1)) / 2.0);
+  endfunction
+
+  // Pilot part of every sub-DAC's samples over one period
+  function automatic void pilot_table(zenith_tracker tracker, int r, int codes [16], output real waveform [16][PERIOD_CHIPS]);
+    for (int s = 0; s < 16; s++)
+      for (int k = 0; k < PERIOD_CHIPS; k++) waveform[s][k] = pilot_sample(tracker, r, s, k, codes);
+  endfunction
+
+  // P and D of the four jobs of channel c at the lag that the tracker will read
+  function automatic void channel_results(zenith_tracker tracker, int r, int c, zenith_set_results results,
+                                          int codes [16], real waveform [16][PERIOD_CHIPS]);
+    int lag;
+    int shift;
+    int position;
+    int s;
+    int chip;
+    real sample;
+    real phase;
+    real diff;
+    lag = lag_of_delay(tracker.state[4 * c + 3][DELAY], tracker.record_delay_trim(r, c));
+    shift = lag - 16;
+    for (int p = 0; p < 4; p++) begin
+      s = 4 * c + p;
+      position = int'(mod_floor(p + shift, 4));
+      phase = 0.0;
+      diff = 0.0;
+      for (int k = 0; k < PERIOD_CHIPS; k++) begin
+        chip = int'(mod_floor(k + div_floor(p + shift, 4), PERIOD_CHIPS));
+        sample = 0.0;
+        for (int channel = 0; channel < 4; channel++) sample += waveform[4 * channel + position][chip];
+        phase += real'(chip_of(codes[s], k)) * sample;
+        diff += real'(diff_chip_of(codes[s], k)) * sample;
+      end
+      results.phase_sum[s][lag] = int'($floor(phase + NOISE_PD * gaussian() + 0.5));
+      results.diff_sum[s][lag] = int'($floor(diff + NOISE_PD * gaussian() + 0.5));
+    end
+  endfunction
+
+  // Slot sums of a window of channel c
+  function automatic void window_sums(zenith_tracker tracker, int c, output longint s_obs [4], output longint s_tx [4]);
+    real transmitted;
+    real observed;
+    int s;
+    for (int p = 0; p < 4; p++) begin
+      s = 4 * c + p;
+      transmitted = 4096.0 * real'(tracker.offset_coef[s]) + 30000.0 * gaussian();
+      s_tx[p] = longint'($floor(transmitted + 0.5));
+      observed = (gain[s] * real'(s_tx[p]) + 4096.0 * offset[s]) / 4.0 + NOISE_SLOT * gaussian();
+      s_obs[p] = longint'($floor(observed + 0.5));
+    end
+  endfunction
+
+  // Run the loop for a number of sets. A window of channel r mod 4 is made
+  // in set r and used by the next update of that channel.
+  task automatic run_loop(zenith_tracker tracker, int sets, output int peak_cov [4], output int low_cov [4]);
+    zenith_set_results results;
+    zenith_config cfg;
+    int q [4];
+    int rr [4];
+    longint s_obs [4];
+    longint s_tx [4];
+    longint none [4];
+    bit fresh [4];
+    longint window_obs [4][4];
+    longint window_tx [4][4];
+    int term;
+    real waveform [16][PERIOD_CHIPS];
+    cfg = new();
+    cfg.pilot_enable = 1;
+    cfg.exponent = EXPONENT;
+    cfg.lag_base = LAG_BASE;
+    cfg.codes = DEFAULT_CODES;
+    for (int i = 0; i < 4; i++) begin
+      q[i] = 16;
+      rr[i] = 512;
+      peak_cov[i] = 0;
+      low_cov[i] = ONE;
+      fresh[i] = 0;
+      none[i] = 0;
+    end
+    results = new();
+    for (int r = 0; r < sets; r++) begin
+      pilot_table(tracker, r, cfg.codes, waveform);
+      for (int c = 0; c < 4; c++) begin
+        if (r % 4 == c && c < 2) begin
+          window_sums(tracker, c, s_obs, s_tx);
+          window_obs[c] = s_obs;
+          window_tx[c] = s_tx;
+          fresh[c] = 1;
+        end
+        channel_results(tracker, r, c, results, cfg.codes, waveform);
+        if (fresh[c]) begin
+          s_obs = window_obs[c];
+          s_tx = window_tx[c];
+          tracker.update_channel(c, r, results, cfg, 1, s_obs, s_tx, q, rr);
+          fresh[c] = 0;
+        end else begin
+          tracker.update_channel(c, r, results, cfg, 0, none, none, q, rr);
+        end
+        if (r % 4 == c && c >= 2) begin
+          window_sums(tracker, c, s_obs, s_tx);
+          window_obs[c] = s_obs;
+          window_tx[c] = s_tx;
+          fresh[c] = 1;
+        end
+      end
+      tracker.commit();
+      if (r >= 8) begin
+        for (int s = 0; s < 16; s++)
+          for (int i = 0; i < 4; i++) begin
+            term = tracker.cov[s][zenith_tracker::cov_index(i, i)];
+            if (term > peak_cov[i]) peak_cov[i] = term;
+            if (term < low_cov[i]) low_cov[i] = term;
+          end
+      end
+    end
+  endtask
+
+  // Expected trims: the channel mean goes to the delay word, the rest to skew
+  task automatic check_timing(zenith_tracker tracker, string name);
+    real tau [16];
+    real mean;
+    int expected;
+    for (int s = 0; s < 16; s++) tau[s] = skew[s] + delay[s / 4];
+    for (int c = 0; c < 4; c++) begin
+      mean = (tau[4 * c] + tau[4 * c + 1] + tau[4 * c + 2] + tau[4 * c + 3]) / 4.0;
+      expected = -int'($floor(mean * 256.0 + 0.5));
+      $display("%s: channel %0d trim_delay %0d (expected %0d), trim_skew %0d %0d %0d %0d", name, c,
+               tracker.delay_trim[c], expected, tracker.skew_trim[4 * c], tracker.skew_trim[4 * c + 1],
+               tracker.skew_trim[4 * c + 2], tracker.skew_trim[4 * c + 3]);
+      if (tracker.delay_trim[c] > expected + 2 || tracker.delay_trim[c] < expected - 2)
+        report($sformatf("%s: trim_delay[%0d] %0d, expected %0d", name, c, tracker.delay_trim[c], expected));
+      for (int p = 0; p < 4; p++) begin
+        expected = -int'($floor((tau[4 * c + p] - mean) * 256.0 + 0.5));
+        if (tracker.skew_trim[4 * c + p] > expected + 2 || tracker.skew_trim[4 * c + p] < expected - 2)
+          report($sformatf("%s: trim_skew[%0d] %0d, expected %0d", name, 4 * c + p, tracker.skew_trim[4 * c + p], expected));
+      end
+    end
+  endtask
+
+  task automatic check_covariance(zenith_tracker tracker, int peak [4], int low [4], string name);
+    for (int i = 0; i < 4; i++) begin
+      $display("%s: state %0d variance from %0d to %0d after set 8, %0d at the end", name, i, low[i], peak[i],
+               tracker.cov[15][zenith_tracker::cov_index(i, i)]);
+      if (peak[i] >= 4096 || low[i] <= 0) report($sformatf("%s: variance of state %0d not bounded (%0d to %0d)", name, i, low[i], peak[i]));
+    end
+    for (int s = 0; s < 16; s++)
+      for (int j = 0; j < 4; j++)
+        for (int k = j + 1; k < 4; k++)
+          if (tracker.cov_term(s, j, k) != 0) report($sformatf("%s: covariance %0d%0d of sub-DAC %0d is %0d", name, j, k, s, tracker.cov_term(s, j, k)));
+  endtask
+
+  // Check the closed form of T against a count over the period
+  task automatic check_transitions();
+    int count;
+    for (int code = 0; code < 256; code++) begin
+      count = 0;
+      for (int k = 0; k < 256; k++) if (diff_chip_of(code, k) != 0) count++;
+      if (count != transitions(code)) report($sformatf("T(%0d) %0d, counted %0d", code, transitions(code), count));
+    end
+  endtask
+
+  initial begin
+    zenith_tracker tracker;
+    int peak [4];
+    int low [4];
+    int wanted;
+
+    $display("model: checking T(code) for all 256 codes");
+    check_transitions();
+
+    $display("model: DR-5 pure delay of channel 1, %0d sets", SETS);
+    clear_errors_of_plant();
+    for (int s = 0; s < 16; s++) gain[s] = 1.0 + 0.02 * (uniform() - 0.5);
+    delay[1] = 0.08;
+    tracker = new();
+    run_loop(tracker, SETS, peak, low);
+    check_timing(tracker, "delay");
+    check_covariance(tracker, peak, low, "delay");
+
+    $display("model: DR-5 skew of sub-DAC 9, %0d sets", SETS);
+    clear_errors_of_plant();
+    for (int s = 0; s < 16; s++) gain[s] = 1.0 + 0.02 * (uniform() - 0.5);
+    skew[9] = 0.06;
+    tracker = new();
+    run_loop(tracker, SETS, peak, low);
+    check_timing(tracker, "skew");
+    check_covariance(tracker, peak, low, "skew");
+
+    $display("model: DR-6 offsets of +3 and -3 LSB on lanes 0 and 4, 40 sets");
+    clear_errors_of_plant();
+    for (int s = 0; s < 16; s++) gain[s] = 1.0 + 0.02 * (uniform() - 0.5);
+    offset[0] = 3.0;
+    offset[4] = -3.0;
+    tracker = new();
+    run_loop(tracker, 40, peak, low);
+    $display("offset: coefficients of lanes 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d", tracker.offset_coef[0],
+             tracker.offset_coef[1], tracker.offset_coef[2], tracker.offset_coef[3], tracker.offset_coef[4],
+             tracker.offset_coef[5], tracker.offset_coef[6], tracker.offset_coef[7]);
+    for (int lane = 0; lane < 16; lane++) begin
+      wanted = (lane == 0) ? -3 : (lane == 4) ? 3 : 0;
+      if (tracker.offset_coef[lane] != wanted)
+        report($sformatf("offset: lane %0d offset coefficient %0d, expected %0d", lane, tracker.offset_coef[lane], wanted));
+    end
+
+    if (errors == 0) $display("MODEL PASS");
+    else $display("MODEL FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule

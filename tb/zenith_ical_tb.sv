@@ -1,0 +1,1525 @@
+// Zenith-ICAL testbench
+
+`timescale 1ns / 1ps
+
+module zenith_ical_tb;
+  import zenith_model_pkg::*;
+  import bench_random_pkg::*;
+
+  localparam int LANE_LATENCY   = 7;
+  localparam int TX_RESET_MIN   = 3;
+  localparam int RESET_SETTLE   = 4;
+  localparam int RING_RESET_MIN = 4;
+  localparam int INIT_CYCLES    = 224;
+  localparam int MAX_REPORTS    = 30;
+
+  localparam int WRITE = 'h01;
+  localparam int READ  = 'h02;
+  localparam int STATUS_DONE    = 'h01;
+  localparam int STATUS_BUSY    = 'h02;
+  localparam int STATUS_RESET   = 'h04;
+  localparam int STATUS_ADDRESS = 'h08;
+  localparam int STATUS_LOST    = 'h100;
+
+  // Sample distributions
+  localparam int TX_ZERO    = 0;
+  localparam int TX_SMALL   = 1;
+  localparam int TX_TRAFFIC = 2;
+  localparam int TX_FULL    = 3;
+  localparam int TX_MIXED   = 4;
+
+  // Codes of even weight with no cross terms within a slot
+  localparam int DEFAULT_CODES [16] = '{'h03, 'h63, 'h33, 'h72, 'h82, 'hA3, 'hB2, 'h93,
+                                         'hC3, 'hE2, 'hF3, 'hD2, 'h42, 'h22, 'h53, 'h12};
+
+  // Design and environment
+
+  logic         clk_tx = 0;
+  logic         clk_ring = 0;
+  logic         clk_scan = 0;
+  logic         rst_n = 0;
+  logic         ring_rst_n = 0;
+  logic [255:0] tx_data = '0;
+  wire  [223:0] dac_data;
+  wire  [1:0]   dac_phase;
+  wire  [95:0]  obs_data;
+  wire  [2:0]   obs_select;
+  wire  [127:0] trim_skew;
+  wire  [31:0]  trim_delay;
+  wire          trim_update;
+  wire  [7:0]   ring_in_data;
+  wire          ring_in_valid;
+  wire  [7:0]   ring_out_data;
+  wire          ring_out_valid;
+  logic [31:0]  scan_in = '0;
+  wire  [31:0]  scan_out;
+  logic         scan_en = 0;
+  logic         test_mode = 0;
+
+  longint cyc = 0;
+  longint release_edge = -1;
+
+  zenith_ical dut (
+    .clk_tx         (clk_tx),
+    .clk_ring       (clk_ring),
+    .clk_scan       (clk_scan),
+    .rst_n          (rst_n),
+    .ring_rst_n     (ring_rst_n),
+    .tx_data        (tx_data),
+    .dac_data       (dac_data),
+    .dac_phase      (dac_phase),
+    .obs_data       (obs_data),
+    .obs_select     (obs_select),
+    .trim_skew      (trim_skew),
+    .trim_delay     (trim_delay),
+    .trim_update    (trim_update),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode)
+  );
+
+  dac_plant plant (
+    .clk_tx       (clk_tx),
+    .tx_cycle     (cyc),
+    .release_edge (release_edge),
+    .dac_data     (dac_data),
+    .trim_skew    (trim_skew),
+    .trim_delay   (trim_delay),
+    .obs_select   (obs_select),
+    .obs_data     (obs_data)
+  );
+
+  ring_bfm ring (
+    .clk_ring       (clk_ring),
+    .ring_rst_n     (ring_rst_n),
+    .tx_cycle       (cyc),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid)
+  );
+
+  // Run state
+
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 0.677966;
+  real ring_period_ns = 10.0;
+  bench_random rng;
+  bench_random traffic_rng;
+  int errors = 0;
+  longint cycle_limit = 400000;
+  bit finished = 0;
+  bit started = 0;
+
+  // Reset tracking
+  // +release_delay moves the expected release edge, to tell an early
+  // release from other faults.
+  longint fall_cycle = 0;
+  int release_delay = 18;
+
+  // Transmit samples
+  int tx_mode = TX_TRAFFIC;
+  int tx_amplitude = 1024;
+  int sent [16][16];
+
+  // Outputs as last seen
+  logic [127:0] last_skew = '0;
+  logic [31:0] last_delay = '0;
+  logic [2:0] last_select = 3'd4;
+  logic last_update = 0;
+  longint update_rise = -100;
+
+  // Loop model and what is in force
+  zenith_sample_log sample_log;
+  zenith_loop_model model;
+  zenith_config shadow;
+  zenith_config lane_cfg;
+  zenith_config prev_cfg;
+  longint lane_from = 0;
+  int prev_gain [MAX_HYPOTHESES][16];
+  int prev_offset [MAX_HYPOTHESES][16];
+  int prev_count = 0;
+  bit loop_on = 0;
+  bit enable_pending = 0;
+  zenith_config enable_cfg;
+  longint enable_low = -1;
+  longint enable_high = -1;
+  longint enable_edge = -1;
+  longint record0_start = -1;
+  int commits = 0;
+  longint commit_k [$];
+  int windows_open = 0;
+  int windows_done = 0;
+  longint window_select = -1;
+  int window_channel = 0;
+  int window_lag_base = 0;
+  int window_delay_trim = 0;
+  int engines = 0;
+  int q_reg [4];
+  int r_reg [4];
+  int control_reg = 0;
+  int lag_base_reg = 0;
+  int code_reg [16];
+  bit shadow_write_active = 0;
+  int pending [int];
+  bit background = 0;
+  int lane_checks = 0;
+  int read_checks = 0;
+  int hypothesis_peak = 1;
+
+  // Reporting
+
+  function void report(string text);
+    errors++;
+    if (errors <= MAX_REPORTS) $display("ERROR cycle %0d: %s", cyc, text);
+  endfunction
+
+  function void note(string text);
+    $display("[%0d] %s", cyc, text);
+  endfunction
+
+  task automatic finish_bench(string reason);
+    if (finished) return;
+    finished = 1;
+    check_commit_period();
+    errors += ring.errors;
+    $display("bench: test %s seed %0d, %0d cycles, %0d commits, %0d lane checks, %0d reads, %0d ring frames, peak %0d hypotheses (%s)",
+             test_name, seed, cyc, commits, lane_checks, read_checks, ring.frames_checked, hypothesis_peak, reason);
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("bench: %0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  function longint k_now();
+    return cyc - release_edge;
+  endfunction
+
+  function bit released();
+    return release_edge >= 0 && cyc >= release_edge;
+  endfunction
+
+  // Clocks and watchdog
+
+  initial begin
+    real half;
+    wait (started);
+    half = period_ns / 2.0;
+    forever begin
+      #(half) clk_tx = 1;
+      #(half) clk_tx = 0;
+    end
+  end
+
+  initial begin
+    real phase;
+    wait (started);
+    phase = rng.uniform(0.5, ring_period_ns - 0.5);
+    #(phase);
+    forever begin
+      #(ring_period_ns / 2.0) clk_ring = 1;
+      #(ring_period_ns / 2.0) clk_ring = 0;
+    end
+  end
+
+  always @(posedge clk_tx) begin
+    cyc <= cyc + 1;
+    if (cyc >= cycle_limit && !finished) begin
+      report($sformatf("watchdog: %0d clk_tx cycles", cycle_limit));
+      finish_bench("watchdog");
+    end
+  end
+
+  // Foreign frames on the ring
+  always @(posedge clk_ring) begin
+    if (background && ring.send_queue.size() == 0 && traffic_rng.chance(8)) begin
+      int bytes [8];
+      int kind;
+      kind = traffic_rng.range(0, 3);
+      for (int b = 0; b < 8; b++) bytes[b] = traffic_rng.range(0, 255);
+      if (kind == 0) begin
+        bytes[0] = 'h5A;
+        bytes[1] = traffic_rng.chance(50) ? 'h00 : traffic_rng.range(3, 255);
+      end else if (bytes[0] == 'h5A) begin
+        bytes[0] = 'h5B;
+      end
+      void'(ring.queue_frame(bytes, traffic_rng.range(0, 3), 0));
+    end
+  end
+
+  // Per-cycle checks, logging and stimulus
+
+  always @(negedge clk_tx) if (started && !finished) cycle_step();
+
+  function int lane_seen(int s);
+    return int'($signed(dac_data[14 * s +: 14]));
+  endfunction
+
+  function int next_sample();
+    case (tx_mode)
+      TX_ZERO: return 0;
+      TX_SMALL: return rng.range(-tx_amplitude, tx_amplitude);
+      TX_TRAFFIC: return rng.range(-tx_amplitude, tx_amplitude);
+      TX_FULL: return rng.range(-32768, 32767);
+      default: begin
+        int choice;
+        choice = rng.range(0, 99);
+        if (choice < 70) return rng.range(-tx_amplitude, tx_amplitude);
+        if (choice < 85) return rng.range(-32768, 32767);
+        case (rng.range(0, 7))
+          0: return -32768;
+          1: return 32767;
+          2: return 8191;
+          3: return -8192;
+          4: return 8192;
+          5: return -8193;
+          6: return -1;
+          default: return 0;
+        endcase
+      end
+    endcase
+  endfunction
+
+  function void cycle_step();
+    longint t;
+    longint k;
+    t = cyc;
+    if (!released()) begin
+      if (t >= fall_cycle + RESET_SETTLE) check_reset_outputs();
+    end else begin
+      k = t - release_edge;
+      check_outputs_known();
+      if (dac_phase !== 2'(k % 4)) report($sformatf("dac_phase %0d, expected %0d at k %0d", dac_phase, k % 4, k));
+      if (k >= LANE_LATENCY)
+        for (int s = 0; s < 16; s++) sample_log.put_dac(s, k - LANE_LATENCY, lane_seen(s));
+      if (k % 2 == 0)
+        for (int j = 0; j < 8; j++) sample_log.put_obs(4 * k + j, int'($signed(obs_data[12 * j +: 12])));
+      check_lanes(t - LANE_LATENCY);
+      output_events(t, k);
+    end
+
+    // Drive the sample of the next edge
+    for (int s = 0; s < 16; s++) begin
+      int x;
+      x = released() ? next_sample() : rng.range(-32768, 32767);
+      sent[int'((t + 1) % 16)][s] = x;
+      tx_data[16 * s +: 16] = 16'(x);
+    end
+  endfunction
+
+  function void check_outputs_known();
+    if ($isunknown({dac_data, dac_phase, obs_select, trim_skew, trim_delay, trim_update}))
+      report("an output is unknown after reset");
+  endfunction
+
+  function void check_reset_outputs();
+    if (dac_data !== '0) report("dac_data not 0 in reset");
+    if (dac_phase !== 2'd0) report("dac_phase not 0 in reset");
+    if (trim_skew !== '0 || trim_delay !== '0) report("trims not 0 in reset");
+    if (trim_update !== 1'b0) report("trim_update not 0 in reset");
+    if (obs_select !== 3'd4) report($sformatf("obs_select %0d in reset, expected 4", obs_select));
+    last_skew = '0;
+    last_delay = '0;
+    last_select = 3'd4;
+    last_update = 0;
+  endfunction
+
+  // Lanes
+
+  function automatic bit lanes_match(const ref int gain [16], const ref int offset [16], zenith_config cfg,
+                           longint e, output int bad_lane, output int expected);
+    int x;
+    longint k;
+    k = e - release_edge;
+    bad_lane = -1;
+    expected = 0;
+    for (int s = 0; s < 16; s++) begin
+      x = sent[int'(e % 16)][s];
+      expected = lane_output(x, gain[s], offset[s], pilot_of(cfg.pilot_enable, cfg.exponent, cfg.codes[s], k));
+      if (expected != lane_seen(s)) begin
+        bad_lane = s;
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function void lane_error(longint e, int s, int expected, int gain, int offset, zenith_config cfg);
+    report($sformatf("lane %0d sample at edge %0d (k %0d): x %0d gain %0d offset %0d pilot %0d, expected %0d, seen %0d",
+                     s, e, e - release_edge, sent[int'(e % 16)][s], gain, offset,
+                     pilot_of(cfg.pilot_enable, cfg.exponent, cfg.codes[s], e - release_edge), expected, lane_seen(s)));
+  endfunction
+
+  function void check_lanes(longint e);
+    int bad;
+    int expected;
+    int gain [16];
+    int offset [16];
+    bit agree [MAX_HYPOTHESES];
+    int count;
+    bit match_old;
+    bit match_new;
+
+    // Samples before the release are never accepted
+    if (e <= release_edge) begin
+      for (int s = 0; s < 16; s++)
+        if (lane_seen(s) != 0) begin
+          report($sformatf("lane %0d output %0d for a sample at edge %0d, before the release", s, lane_seen(s), e));
+          break;
+        end
+      return;
+    end
+    lane_checks++;
+
+    // Samples before the last commit take the previous coefficients
+    if (e < lane_from) begin
+      for (int h = 0; h < prev_count; h++) begin
+        gain = prev_gain[h];
+        offset = prev_offset[h];
+        if (lanes_match(gain, offset, prev_cfg, e, bad, expected)) return;
+      end
+      gain = prev_gain[0];
+      offset = prev_offset[0];
+      void'(lanes_match(gain, offset, prev_cfg, e, bad, expected));
+      lane_error(e, bad, expected, gain[bad], offset[bad], prev_cfg);
+      return;
+    end
+
+    // Loop enable: find the edge at which the pilot setting moved
+    if (enable_pending && e >= enable_low) begin
+      gain = model.hypotheses[0].gain_coef;
+      offset = model.hypotheses[0].offset_coef;
+      match_old = lanes_match(gain, offset, lane_cfg, e, bad, expected);
+      match_new = lanes_match(gain, offset, enable_cfg, e, bad, expected);
+      if (match_new && !match_old) begin
+        enable_edge = e - 1;
+        note($sformatf("pilot setting moved at edge %0d (k %0d)", enable_edge, enable_edge - release_edge));
+        if ((enable_edge - release_edge) % 4 != 0) report("loop enable not at a clk_div4 edge");
+        if (enable_high >= 0 && enable_edge > enable_high) report("loop enable after its write completed");
+        prev_cfg = lane_cfg;
+        lane_cfg = enable_cfg;
+        lane_from = e;
+        enable_pending = 0;
+        return;
+      end
+      if (match_old && enable_high >= 0 && e > enable_high + 8) begin
+        if (enable_cfg.pilot_enable) report("pilot did not start at the loop enable");
+        lane_cfg = enable_cfg;
+        lane_from = e;
+        enable_pending = 0;
+        return;
+      end
+      if (!match_old && !match_new) begin
+        void'(lanes_match(gain, offset, lane_cfg, e, bad, expected));
+        lane_error(e, bad, expected, gain[bad], offset[bad], lane_cfg);
+      end
+      return;
+    end
+
+    // Current coefficients, one set for each hypothesis
+    count = 0;
+    foreach (model.hypotheses[h]) begin
+      gain = model.hypotheses[h].gain_coef;
+      offset = model.hypotheses[h].offset_coef;
+      agree[h] = lanes_match(gain, offset, lane_cfg, e, bad, expected);
+      if (agree[h]) count++;
+    end
+    if (count == 0) begin
+      gain = model.hypotheses[0].gain_coef;
+      offset = model.hypotheses[0].offset_coef;
+      void'(lanes_match(gain, offset, lane_cfg, e, bad, expected));
+      lane_error(e, bad, expected, gain[bad], offset[bad], lane_cfg);
+    end else if (count < model.hypotheses.size()) begin
+      void'(model.keep_lanes(agree));
+    end
+  endfunction
+
+  // Commits, trims and the observation select
+
+  function void output_events(longint t, longint k);
+    bit rise;
+    rise = trim_update && !last_update;
+
+    // The first clk_div4 cycle after the release sends the reset trims
+    if (k >= 4 && k < 8) begin
+      if (trim_update !== 1'b1) report($sformatf("trim_update 0 at k %0d, expected the pulse after the release", k));
+      if (trim_skew !== '0 || trim_delay !== '0) report("trims not 0 in the pulse after the release");
+      if (k == 4) update_rise = t;
+    end else if (rise) begin
+      commit_seen(t, k);
+    end
+    if (trim_update && last_update && t - update_rise >= 4) report("trim_update high for more than one clk_div4 cycle");
+    if (!trim_update && last_update && t - update_rise != 4)
+      report($sformatf("trim_update high for %0d clk_tx cycles", t - update_rise));
+    if (!rise && (trim_skew !== last_skew || trim_delay !== last_delay)) report("trims changed without a commit");
+    if (obs_select !== last_select) select_changed(t, k);
+    last_skew = trim_skew;
+    last_delay = trim_delay;
+    last_select = obs_select;
+    last_update = trim_update;
+  endfunction
+
+  function void commit_seen(longint t, longint k);
+    int left;
+    int skew [16];
+    int delay [4];
+    int r;
+    update_rise = t;
+    r = commits;
+    if (k % 4 != 0) report($sformatf("trim_update rose at k %0d, not at a clk_div4 edge", k));
+    if (!loop_on) begin
+      report("commit while the loop is off");
+      return;
+    end
+    if (shadow_write_active) report("bench wrote a shadow register across a commit");
+    if (model.record_start.size() <= r || model.record_start[r] < 0) begin
+      report($sformatf("commit %0d before its record was seen", r));
+      return;
+    end
+
+    // Keep the coefficients in force for samples up to this edge
+    prev_count = model.hypotheses.size();
+    foreach (model.hypotheses[h]) begin
+      prev_gain[h] = model.hypotheses[h].gain_coef;
+      prev_offset[h] = model.hypotheses[h].offset_coef;
+    end
+    prev_cfg = lane_cfg;
+
+    left = model.commit(r, k, shadow);
+    if (left > hypothesis_peak) hypothesis_peak = left;
+    for (int s = 0; s < 16; s++) skew[s] = int'($signed(trim_skew[8 * s +: 8]));
+    for (int c = 0; c < 4; c++) delay[c] = int'($signed(trim_delay[8 * c +: 8]));
+    if (model.keep_trims(skew, delay) == 0) begin
+      report($sformatf("commit %0d trims differ from the model", r));
+      for (int s = 0; s < 16; s++)
+        if (skew[s] != model.hypotheses[0].skew_trim[s])
+          $display("  trim_skew[%0d] expected %0d seen %0d", s, model.hypotheses[0].skew_trim[s], skew[s]);
+      for (int c = 0; c < 4; c++)
+        if (delay[c] != model.hypotheses[0].delay_trim[c])
+          $display("  trim_delay[%0d] expected %0d seen %0d", c, model.hypotheses[0].delay_trim[c], delay[c]);
+      describe_commit(r);
+    end
+    // The commit comes a fixed 1,107 clk_div4 cycles after its set ends
+    if (k != model.set_start(r + 1) + 4 * 1107)
+      report($sformatf("commit %0d came %0d clk_div4 cycles after set %0d ended, expected 1107",
+                       r, (k - model.set_start(r + 1)) / 4, r));
+    lane_cfg = shadow.copy();
+    lane_from = t + 1;
+    commit_k.push_back(k);
+    commits++;
+    note($sformatf("commit %0d at k %0d, %0d clk_div4 cycles after its set%s, %0d hypotheses, trim_delay %0d %0d %0d %0d",
+                   r, k, (k - model.set_start(r + 1)) / 4,
+                   (commits > 1) ? $sformatf(" and %0d after the last commit", (k - commit_k[commits - 2]) / 4) : "",
+                   left, delay[0], delay[1], delay[2], delay[3]));
+  endfunction
+
+  // Print what the model measured in the set, to help find a difference
+  function void describe_commit(int r);
+    zenith_tracker h;
+    int s;
+    int lag;
+    h = model.hypotheses[0];
+    $display("  model set %0d: record from k %0d", r, model.record_start[r]);
+    for (int c = 0; c < 4; c++) begin
+      lag = h.measured_lag[c];
+      $display("  channel %0d: lag %0d, timing %0d, offset window %0d, z_delay %0d", c, lag,
+               h.measured_timing[c], h.measured_offset[c], h.z_delay[c]);
+      for (int p = 0; p < 4; p++) begin
+        s = 4 * c + p;
+        $display("    sub-DAC %2d: P %0d D %0d valid %0d z_gain %0d z_skew %0d z_offset %0d", s,
+                 model.last_results.phase_sum[s][lag], model.last_results.diff_sum[s][lag],
+                 h.measured_valid[s], h.z_gain[s], h.z_skew[s], h.z_offset[s]);
+      end
+    end
+  endfunction
+
+  function longint boundary_below(longint k);
+    return k - mod_floor(k, PERIOD_CHIPS);
+  endfunction
+
+  // Record r + 1 starts at the first boundary after set r starts that is
+  // also the second boundary or later after commit r - 1
+  function void check_record_start(int r1, longint start);
+    int r;
+    longint commit_before;
+    longint expected;
+    longint after_commit;
+    r = r1 - 1;
+    commit_before = (r >= 1) ? commit_k[r - 1] : -1;
+    expected = boundary_below(model.set_start(r)) + PERIOD_CHIPS;
+    if (commit_before >= 0) begin
+      after_commit = boundary_below(commit_before) + 2 * PERIOD_CHIPS;
+      if (after_commit > expected) expected = after_commit;
+    end
+    if (start != expected) begin
+      report($sformatf("record %0d started at k %0d, expected %0d (set %0d start %0d, commit %0d at %0d)",
+                       r1, start, expected, r, model.set_start(r), r - 1, commit_before));
+      if (r1 == 1)
+        $display("  a late record 1 can also mean that record 0 started at k %0d, not %0d",
+                 start - PERIOD_CHIPS - RECORD_CHIPS, model.record_start[0]);
+    end
+  endfunction
+
+  function void select_changed(longint t, longint k);
+    longint boundary;
+    longint start;
+    int r1;
+    boundary = boundary_below(k);
+    if (k % 4 != 0) report($sformatf("obs_select changed at k %0d, not at a clk_div4 edge", k));
+    if (obs_select > 3'd4 || $isunknown(obs_select)) begin
+      report($sformatf("obs_select %0d", obs_select));
+      return;
+    end
+    if (last_select == 3'd4) begin
+      if (k - boundary != 4) report($sformatf("obs_select left 4 at %0d clk_tx cycles after a period boundary, expected 4", k - boundary));
+      if (!loop_on) report("obs_select left 4 while the loop is off");
+      if (int'(obs_select) != windows_open % 4)
+        report($sformatf("window %0d on channel %0d, expected channel %0d", windows_open, obs_select, windows_open % 4));
+      r1 = windows_open + 1;
+      start = boundary - RECORD_CHIPS;
+      note($sformatf("record %0d seen from k %0d, window %0d on channel %0d", r1, start, windows_open, obs_select));
+      if (loop_on && model.record_start.size() >= 1) check_record_start(r1, start);
+      model.record_seen(r1, start);
+      window_select = k;
+      window_channel = int'(obs_select);
+      window_lag_base = model.configs[model.configs.size() - 1].lag_base;
+      window_delay_trim = int'($signed(trim_delay[8 * window_channel +: 8]));
+      windows_open++;
+    end else if (obs_select == 3'd4) begin
+      start = boundary - RECORD_CHIPS;
+      if (k != boundary) report($sformatf("obs_select returned to 4 %0d clk_tx cycles after a period boundary", k - boundary));
+      if (start != boundary_below(window_select) + PERIOD_CHIPS)
+        report($sformatf("window from k %0d, expected one period after the select change at %0d", start, window_select));
+      model.window_seen(window_channel, window_select, start, k, window_lag_base, window_delay_trim);
+      windows_done++;
+    end else begin
+      report($sformatf("obs_select moved from %0d to %0d", last_select, obs_select));
+    end
+  endfunction
+
+  // Resets
+
+  function void clear_bench_state();
+    zenith_config fresh;
+    fresh = new();
+    loop_on = 0;
+    enable_pending = 0;
+    enable_edge = -1;
+    enable_low = -1;
+    enable_high = -1;
+    commits = 0;
+    commit_k.delete();
+    windows_open = 0;
+    windows_done = 0;
+    model.reset();
+    model.engines = (engines > 0) ? engines : 16;
+    shadow = fresh;
+    lane_cfg = fresh.copy();
+    prev_cfg = fresh.copy();
+    prev_count = 1;
+    for (int s = 0; s < 16; s++) begin
+      prev_gain[0][s] = 16384;
+      prev_offset[0][s] = 0;
+      code_reg[s] = 0;
+    end
+    lane_from = 0;
+    update_rise = -100;
+    control_reg = 0;
+    lag_base_reg = 0;
+    for (int i = 0; i < 4; i++) begin
+      q_reg[i] = Q_RESET;
+      r_reg[i] = R_RESET;
+    end
+  endfunction
+
+  task automatic assert_tx_reset();
+    @(negedge clk_tx);
+    rst_n = 0;
+    fall_cycle = cyc;
+    release_edge = -1;
+    clear_bench_state();
+  endtask
+
+  task automatic release_tx_reset();
+    @(negedge clk_tx);
+    rst_n = 1;
+    release_edge = cyc + 1 + release_delay;
+  endtask
+
+  task automatic pulse_tx_reset(int cycles);
+    assert_tx_reset();
+    repeat (cycles - 1) @(negedge clk_tx);
+    release_tx_reset();
+  endtask
+
+  task automatic assert_ring_reset();
+    @(negedge clk_ring);
+    ring_rst_n = 0;
+  endtask
+
+  task automatic release_ring_reset();
+    @(negedge clk_ring);
+    ring_rst_n = 1;
+  endtask
+
+  task automatic wait_released();
+    while (!released()) @(negedge clk_tx);
+    @(negedge clk_tx);
+  endtask
+
+  task automatic power_up();
+    rst_n = 0;
+    ring_rst_n = 0;
+    fall_cycle = 0;
+    repeat (RING_RESET_MIN + 2) @(negedge clk_ring);
+    ring_rst_n = 1;
+    release_tx_reset();
+    wait_released();
+    note($sformatf("released at edge %0d", release_edge));
+  endtask
+
+  task automatic wait_cycles(longint n);
+    repeat (n) @(negedge clk_tx);
+  endtask
+
+  task automatic wait_until_k(longint k);
+    while (k_now() < k) @(negedge clk_tx);
+  endtask
+
+  // Register access
+
+  function bit is_shadow(int address);
+    return address == ADDR_CONTROL || address == ADDR_LAG_BASE || (address >= ADDR_CODE && address < ADDR_CODE + 16);
+  endfunction
+
+  // Update what the bench knows after a write was made
+  function void written(int address, int data);
+    if (address == ADDR_CONTROL) begin
+      control_reg = data & 'h1f;
+      shadow.pilot_enable = data[1];
+      shadow.exponent = (data >> 2) & 7;
+    end else if (address == ADDR_LAG_BASE) begin
+      lag_base_reg = data & 'h3ff;
+      shadow.lag_base = lag_base_reg;
+    end else if (address >= ADDR_CODE && address < ADDR_CODE + 16) begin
+      code_reg[address - ADDR_CODE] = data & 'hff;
+      shadow.codes[address - ADDR_CODE] = data & 'hff;
+    end else if (address >= ADDR_Q && address < ADDR_Q + 4) begin
+      q_reg[address - ADDR_Q] = data & 'hffffff;
+      model.q[address - ADDR_Q] = int'(sign_extend(data, 24));
+    end else if (address >= ADDR_R && address < ADDR_R + 4) begin
+      r_reg[address - ADDR_R] = data & 'hffffff;
+      model.rr[address - ADDR_R] = int'(sign_extend(data, 24));
+    end
+  endfunction
+
+  function int width_mask(int address);
+    if (address == ADDR_CONTROL) return 'h1f;
+    if (address == ADDR_LAG_BASE) return 'h3ff;
+    if (address >= ADDR_CODE && address < ADDR_CODE + 16) return 'hff;
+    return 'hffffff;
+  endfunction
+
+  function bit address_exists(int address);
+    if (address <= ADDR_ENGINES) return 1;
+    if (address >= ADDR_CODE && address < ADDR_CODE + 16) return 1;
+    if (address >= ADDR_Q && address < ADDR_R + 4) return 1;
+    if (address >= ADDR_STATE && address < ADDR_TRIM_DELAY + 4) return 1;
+    return 0;
+  endfunction
+
+  task automatic ring_write(int address, int data, output int status);
+    int read_data;
+    longint request;
+    longint done;
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      shadow_write_active = is_shadow(address);
+      ring.access(WRITE, address, data, status, read_data, request, done);
+      shadow_write_active = 0;
+      if (status & (STATUS_DONE | STATUS_ADDRESS)) begin
+        if (address_exists(address)) begin
+          written(address, data);
+          pending.delete(address);
+        end
+        if (status != (address_exists(address) ? STATUS_DONE : (STATUS_DONE | STATUS_ADDRESS)))
+          report($sformatf("write to %03h: status %02h", address, status));
+        return;
+      end
+      if (status & STATUS_RESET) begin
+        if (released() && cyc - release_edge > 400) report($sformatf("write to %03h: reset status after release", address));
+        if (address_exists(address)) pending[address] = data;
+        return;
+      end
+      repeat (4) @(posedge clk_ring);
+    end
+    report($sformatf("write to %03h never done (status %0h)", address, status));
+  endtask
+
+  task automatic write_reg(int address, int data);
+    int status;
+    ring_write(address, data, status);
+  endtask
+
+  // Read and check; returns the data
+  task automatic read_reg(int address, output int data, output int status);
+    longint request;
+    longint done;
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      ring.access(READ, address, 'h5a5a5a, status, data, request, done);
+      if (status & (STATUS_DONE | STATUS_RESET | STATUS_ADDRESS)) begin
+        check_read(address, status, data, request, done);
+        return;
+      end
+      repeat (4) @(posedge clk_ring);
+    end
+    report($sformatf("read of %03h never done (status %0h)", address, status));
+  endtask
+
+  task automatic read_check(int address);
+    int data;
+    int status;
+    read_reg(address, data, status);
+  endtask
+
+  function bit commit_between(longint low, longint high);
+    foreach (commit_k[i])
+      if (commit_k[i] + release_edge >= low - 8 && commit_k[i] + release_edge <= high + 8) return 1;
+    return 0;
+  endfunction
+
+  function void check_read(int address, int status, int data, longint request, longint done);
+    int expected;
+    int s;
+    bit known;
+    read_checks++;
+    if (status & STATUS_RESET) begin
+      if (released() && request - release_edge > 400)
+        report($sformatf("read of %03h: reset status %0d cycles after the release", address, request - release_edge));
+      return;
+    end
+    if (!address_exists(address)) begin
+      if (status != (STATUS_DONE | STATUS_ADDRESS)) report($sformatf("read of %03h: status %02h, expected 09", address, status));
+      if (data != 0) report($sformatf("read of %03h returned %06h, expected 0", address, data));
+      return;
+    end
+    if (status != STATUS_DONE) report($sformatf("read of %03h: status %02h", address, status));
+
+    // A write that met a reset may have been made after it
+    if (pending.exists(address)) begin
+      if ((data & width_mask(address)) == (pending[address] & width_mask(address))) written(address, pending[address]);
+      pending.delete(address);
+    end
+    known = 1;
+    expected = 0;
+    if (address == ADDR_CONTROL) expected = control_reg;
+    else if (address == ADDR_LAG_BASE) expected = lag_base_reg;
+    else if (address == ADDR_ENGINES) expected = engines;
+    else if (address >= ADDR_CODE && address < ADDR_CODE + 16) expected = code_reg[address - ADDR_CODE];
+    else if (address >= ADDR_Q && address < ADDR_Q + 4) expected = q_reg[address - ADDR_Q];
+    else if (address >= ADDR_R && address < ADDR_R + 4) expected = r_reg[address - ADDR_R];
+    else if (address == ADDR_STATUS) begin
+      known = 0;
+      check_status(data, request, done);
+    end else if (address >= ADDR_STATE && address < ADDR_COEF) begin
+      known = 0;
+      s = (address < ADDR_COV) ? (address - ADDR_STATE) / 4 : (address - ADDR_COV) / 16;
+      if (model.tracker_memory_stable(s, request - release_edge, done - release_edge)) begin
+        if (model.keep_register(address, data) == 0) begin
+          void'(model.hypotheses[0].register_value(address, expected));
+          report($sformatf("read of %03h returned %06h, model %06h", address, data, expected));
+        end
+      end
+    end else begin
+      known = 0;
+      if (!commit_between(request, done) && model.keep_register(address, data) == 0) begin
+        void'(model.hypotheses[0].register_value(address, expected));
+        report($sformatf("read of %03h returned %06h, model %06h", address, data, expected));
+      end
+    end
+    if (known && data != expected) report($sformatf("read of %03h returned %06h, expected %06h", address, data, expected));
+  endfunction
+
+  function void check_status(int data, longint request, longint done);
+    longint init_end;
+    int count;
+    init_end = release_edge + 4 + 4 * INIT_CYCLES;
+    if (done < init_end - 64 && data[0]) report("STATUS shows initialization done too early");
+    if (request > init_end + 256 && !data[0]) report("STATUS shows initialization not done");
+    if (!loop_on && data[1] && commits == 0 && windows_open == 0) report("STATUS shows the loop running before the enable");
+    if (loop_on && record0_start >= 0 && request - release_edge > record0_start + 64 && !data[1])
+      report("STATUS shows the loop not running");
+    count = (data >> 8) & 'hffff;
+    if (!commit_between(request, done) && count != (commits & 'hffff))
+      report($sformatf("STATUS commit count %0d, expected %0d", count, commits));
+  endfunction
+
+  // Loop set-up
+
+  function int control_value(bit enable, bit pilot, int exponent);
+    return int'(enable) | (int'(pilot) << 1) | ((exponent & 7) << 2);
+  endfunction
+
+  task automatic read_engines();
+    int data;
+    int status;
+    longint request;
+    longint done;
+    ring.access(READ, ADDR_ENGINES, 0, status, data, request, done);
+    if (!(status & STATUS_DONE)) begin
+      report($sformatf("ENGINES read status %0h", status));
+      data = 16;
+    end
+    if (data != 4 && data != 8 && data != 16) report($sformatf("ENGINES reads %0d", data));
+    engines = data;
+    model.engines = (data == 4 || data == 8) ? data : 16;
+    note($sformatf("ENGINES %0d", engines));
+  endtask
+
+  task automatic configure_loop(int exponent, int codes [16], int lag_base, bit pilot);
+    for (int s = 0; s < 16; s++)
+      if (codes[s] != code_reg[s]) write_reg(ADDR_CODE + s, codes[s]);
+    write_reg(ADDR_LAG_BASE, lag_base);
+    write_reg(ADDR_CONTROL, control_value(control_reg[0], pilot, exponent));
+  endtask
+
+  task automatic set_noise(int q [4], int r [4]);
+    for (int i = 0; i < 4; i++) begin
+      if (q[i] != q_reg[i]) write_reg(ADDR_Q + i, q[i]);
+      if (r[i] != r_reg[i]) write_reg(ADDR_R + i, r[i]);
+    end
+  endtask
+
+  // Write the loop enable so that its clk_div4 edge falls inside one
+  // pilot period, well clear of both boundaries, which fixes record 0.
+  task automatic enable_loop();
+    int status;
+    int data;
+    longint request;
+    longint done;
+    bit saved;
+    saved = background;
+    background = 0;
+    ring.wait_idle();
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      while (mod_floor(k_now(), PERIOD_CHIPS) != PERIOD_CHIPS - 30) @(negedge clk_tx);
+      enable_cfg = shadow.copy();
+      enable_low = cyc;
+      enable_high = -1;
+      enable_pending = 1;
+      ring.access(WRITE, ADDR_CONTROL, control_value(1, shadow.pilot_enable, shadow.exponent), status, data, request, done);
+      if (status & STATUS_DONE) begin
+        enable_high = done + 8;
+        control_reg = control_value(1, shadow.pilot_enable, shadow.exponent);
+        break;
+      end
+      enable_pending = 0;
+      note($sformatf("loop enable write status %0h, again", status));
+    end
+    background = saved;
+    if (enable_high < 0) begin
+      report("loop enable write never done");
+      return;
+    end
+    if (boundary_below(request - release_edge) != boundary_below(enable_high - release_edge))
+      report($sformatf("loop enable window k %0d to %0d spans a period boundary", request - release_edge, enable_high - release_edge));
+    record0_start = boundary_below(enable_high - release_edge) + 2 * PERIOD_CHIPS;
+    loop_on = 1;
+    model.loop_enabled(enable_high - release_edge, enable_cfg);
+    model.record_seen(0, record0_start);
+    note($sformatf("loop enabled between k %0d and %0d, record 0 from k %0d", request - release_edge, enable_high - release_edge, record0_start));
+  endtask
+
+  function longint set_period();
+    return model.set_chips();
+  endfunction
+
+  // Wait for commit n (0 is the first) with a bound from the loop timing
+  task automatic wait_commit(int n);
+    longint limit;
+    limit = cyc + 2 * set_period() + 12000;
+    if (commits == 0 && record0_start >= 0)
+      limit = release_edge + record0_start + RECORD_CHIPS + set_period() + 4 * (48 + 1024) + 512;
+    while (commits <= n && cyc < limit && !finished) @(negedge clk_tx);
+    if (commits <= n) report($sformatf("commit %0d did not arrive by cycle %0d", n, limit));
+  endtask
+
+  // Reads that the model can check after a commit
+  task automatic readback(int count);
+    int address;
+    for (int i = 0; i < count; i++) begin
+      case (rng.range(0, 7))
+        0: address = ADDR_COEF + rng.range(0, 15);
+        1: address = ADDR_OFFSET + rng.range(0, 15);
+        2: address = ADDR_TRIM_SKEW + rng.range(0, 15);
+        3: address = ADDR_TRIM_DELAY + rng.range(0, 3);
+        4: address = ADDR_STATE + 4 * rng.range(8, 15) + rng.range(0, 3);
+        5: address = ADDR_COV + 16 * rng.range(8, 15) + rng.range(0, 15);
+        6: address = ADDR_STATUS;
+        default: address = ADDR_STATE + 4 * rng.range(12, 15) + rng.range(0, 3);
+      endcase
+      read_check(address);
+    end
+  endtask
+
+  // Small analog errors
+  task automatic plant_errors(real gain_span, real offset_span, real skew_span, real delay_span);
+    for (int s = 0; s < 16; s++) begin
+      plant.gain[s] = 1.0 + rng.uniform(-gain_span, gain_span);
+      plant.offset[s] = rng.uniform(-offset_span, offset_span);
+      plant.skew[s] = rng.uniform(-skew_span, skew_span);
+    end
+    for (int c = 0; c < 4; c++) plant.delay[c] = rng.uniform(-delay_span, delay_span);
+  endtask
+
+  task automatic plant_clean();
+    plant_errors(0.0, 0.0, 0.0, 0.0);
+  endtask
+
+  // Start the loop with the plant's lag
+  task automatic start_loop(int exponent);
+    int codes [16];
+    codes = DEFAULT_CODES;
+    configure_loop(exponent, codes, plant.latency - 16, 1);
+    enable_loop();
+  endtask
+
+  // Tests
+
+  task automatic test_workload();
+    tx_mode = TX_TRAFFIC;
+    tx_amplitude = 600;
+    plant_errors(0.02, 2.0, 0.02, 0.04);
+    plant.latency = 80;
+    power_up();
+    background = 1;
+    read_engines();
+    $display("FIGURE engines %0d", engines);
+    start_loop(7);
+    for (int r = 0; r < 3; r++) begin
+      wait_commit(r);
+      readback(6);
+    end
+    if (commits >= 3)
+      $display("FIGURE estimate_cycles %0d", (commit_k[2] - commit_k[1]) / 4);
+  endtask
+
+  function void check_commit_period();
+    for (int i = 1; i < commits; i++)
+      if (commit_k[i] - commit_k[i - 1] != set_period())
+        report($sformatf("commits %0d and %0d are %0d clk_div4 cycles apart, expected %0d",
+                         i - 1, i, (commit_k[i] - commit_k[i - 1]) / 4, set_period() / 4));
+  endfunction
+
+  // Lanes under random samples, pilots and commits
+  task automatic test_lanes();
+    int codes [16];
+    tx_mode = TX_MIXED;
+    tx_amplitude = 6000;
+    plant_errors(0.2, 12.0, 0.03, 0.03);
+    plant.latency = 64;
+    power_up();
+    background = 1;
+    read_engines();
+    wait_cycles(1500);
+    for (int s = 0; s < 16; s++) codes[s] = rng.range(2, 255);
+    configure_loop(rng.range(3, 7), codes, plant.latency - 16, 1);
+    enable_loop();
+    wait_until_k(record0_start + RECORD_CHIPS + 600);
+    for (int s = 0; s < 16; s++) codes[s] = rng.range(0, 255);
+    configure_loop(rng.range(0, 7), codes, plant.latency - 16, rng.chance(80));
+    wait_commit(0);
+    wait_cycles(400);
+    for (int s = 0; s < 16; s++) codes[s] = rng.range(0, 255);
+    configure_loop(rng.range(0, 7), codes, plant.latency - 16, 1);
+    tx_mode = TX_FULL;
+    wait_commit(1);
+    wait_cycles(600);
+  endtask
+
+  // Register ring
+  task automatic test_ring();
+    int data;
+    int status;
+    int value;
+    int address;
+    int bytes [8];
+    longint request;
+    longint done;
+    tx_mode = TX_SMALL;
+    tx_amplitude = 100;
+    power_up();
+
+    // STATE waits for the initialization sequencer, so the read leaves busy
+    ring.access(READ, ADDR_STATE + 5, 0, status, data, request, done);
+    note($sformatf("STATE read during initialization: status %02h", status));
+    if (done - release_edge < 4 * INIT_CYCLES - 64 && !(status & STATUS_BUSY))
+      report($sformatf("STATE read during initialization returned status %02h, expected busy", status));
+    ring.access(READ, ADDR_CONTROL, 0, status, data, request, done);
+    note($sformatf("frame behind it: status %02h", status));
+    if ((status & STATUS_DONE) && data != 0) report("CONTROL read after reset not 0");
+    wait_until_k(4 * INIT_CYCLES + 400);
+
+    // Reset values
+    read_engines();
+    for (int i = 0; i < 4; i++) read_check(i);
+    for (int s = 0; s < 16; s++) read_check(ADDR_CODE + s);
+    for (int i = 0; i < 8; i++) read_check(ADDR_Q + i);
+    for (int i = 0; i < 24; i++) read_check(ADDR_STATE + rng.range(0, 63));
+    for (int j = 0; j < 16; j++) read_check(ADDR_COV + 16 * 3 + j);
+    for (int i = 0; i < 12; i++) read_check(ADDR_COV + rng.range(0, 255));
+    for (int i = 0; i < 6; i++) read_check(ADDR_COEF + rng.range(0, 15));
+    for (int i = 0; i < 6; i++) read_check(ADDR_OFFSET + rng.range(0, 15));
+    for (int i = 0; i < 6; i++) read_check(ADDR_TRIM_SKEW + rng.range(0, 15));
+    for (int i = 0; i < 4; i++) read_check(ADDR_TRIM_DELAY + i);
+
+    // Writes and readback, with bits above each width set
+    background = 1;
+    write_reg(ADDR_CONTROL, 'hffffe0 | (rng.range(0, 15) << 1));
+    read_check(ADDR_CONTROL);
+    write_reg(ADDR_LAG_BASE, 'hfff000 | rng.range(0, 1023));
+    read_check(ADDR_LAG_BASE);
+    for (int i = 0; i < 6; i++) begin
+      address = ADDR_CODE + rng.range(0, 15);
+      write_reg(address, (rng.range(0, 'hffff) << 8) | rng.range(0, 255));
+      read_check(address);
+    end
+    for (int i = 0; i < 8; i++) begin
+      write_reg(ADDR_Q + i, rng.range(0, 'hffffff));
+      read_check(ADDR_Q + i);
+    end
+
+    // Read-only addresses ignore writes
+    begin
+      int read_only [8];
+      read_only = '{ADDR_STATUS, ADDR_ENGINES, ADDR_STATE + 6, ADDR_COV + 17, ADDR_COEF + 2,
+                    ADDR_OFFSET + 9, ADDR_TRIM_SKEW + 4, ADDR_TRIM_DELAY + 1};
+      foreach (read_only[i]) begin
+        ring_write(read_only[i], 'h123456, status);
+        if (status != STATUS_DONE) report($sformatf("write to read-only %03h status %02h, expected done", read_only[i], status));
+        read_check(read_only[i]);
+      end
+    end
+
+    // Addresses with no register
+    begin
+      int missing [8];
+      missing = '{'h004, 'h00f, 'h028, 'h0ff, 'h274, 'h27f, 'h800, 'hfff};
+      foreach (missing[i]) begin
+        ring_write(missing[i], 'h00abcd, status);
+        read_check(missing[i]);
+      end
+    end
+
+    // Upper nibble of the address high byte is not decoded
+    ring.access(READ, 'hA000 | ADDR_ENGINES, 0, status, data, request, done);
+    if ((status & STATUS_DONE) && data != engines) report("address bits above 11 decoded");
+
+    // Foreign frames back to back, and served frames behind them
+    background = 0;
+    for (int i = 0; i < 20; i++) begin
+      for (int b = 0; b < 8; b++) bytes[b] = rng.range(0, 255);
+      if (bytes[0] == 'h5A) bytes[0] = 'h00;
+      void'(ring.queue_frame(bytes, rng.range(0, 2), 0));
+    end
+    ring.wait_idle();
+
+    // Two served frames back to back: the second meets the first in flight
+    begin
+      int tag1;
+      int tag2;
+      int status2;
+      int data2;
+      longint request2;
+      longint done2;
+      value = rng.range(0, 'hffff);
+      tag1 = ring.queue_access(WRITE, ADDR_Q + 1, value, 0);
+      tag2 = ring.queue_access(READ, ADDR_Q + 1, 0, 1);
+      ring.wait_result(tag1, status, data, request, done);
+      ring.wait_result(tag2, status2, data2, request2, done2);
+      note($sformatf("back-to-back frames: status %02h then %02h", status, status2));
+      if (status & STATUS_DONE) written(ADDR_Q + 1, value);
+      if (status & STATUS_BUSY) begin
+        repeat (30) @(posedge clk_ring);
+        read_reg(ADDR_Q + 1, data, status);
+        if (data != q_reg[1] && data != value) report("Q[1] after a busy write is neither value");
+        if (data == value) written(ADDR_Q + 1, value);
+      end
+      if (status2 & STATUS_DONE) begin
+        if (!(status & STATUS_DONE) && data2 == value) written(ADDR_Q + 1, value);
+        else check_read(ADDR_Q + 1, status2, data2, request2, done2);
+      end
+    end
+
+    // Frames during a reset of the clk_tx family
+    background = 1;
+    assert_tx_reset();
+    repeat (3) @(negedge clk_ring);
+    for (int i = 0; i < 3; i++) begin
+      ring.access(READ, ADDR_CONTROL, 0, status, data, request, done);
+      if (status != STATUS_RESET) report($sformatf("read during reset: status %02h, expected reset", status));
+      ring.access(WRITE, ADDR_LAG_BASE, 'h155, status, data, request, done);
+      if (status != STATUS_RESET) report($sformatf("write during reset: status %02h, expected reset", status));
+      pending[ADDR_LAG_BASE] = 'h155;
+    end
+    release_tx_reset();
+    wait_released();
+    wait_until_k(4 * INIT_CYCLES + 400);
+    read_check(ADDR_LAG_BASE);
+    read_check(ADDR_STATUS);
+    read_check(ADDR_Q + 1);
+    background = 0;
+    ring.wait_idle();
+  endtask
+
+  // rst_n alone in the middle of a set
+  task automatic test_reset_tx();
+    int status;
+    int data;
+    longint request;
+    longint done;
+    tx_mode = TX_TRAFFIC;
+    tx_amplitude = 800;
+    plant_errors(0.02, 2.0, 0.02, 0.03);
+    plant.latency = 72;
+    power_up();
+    background = 1;
+    read_engines();
+    start_loop(7);
+    wait_until_k(record0_start + RECORD_CHIPS + rng.range(2000, 12000));
+
+    // Long reset with frames on the ring
+    note("rst_n asserted in the middle of set 0");
+    assert_tx_reset();
+    repeat (4) @(negedge clk_ring);
+    ring.access(READ, ADDR_STATUS, 0, status, data, request, done);
+    if (status != STATUS_RESET) report($sformatf("ring read during reset: status %02h, expected reset", status));
+    repeat (20) @(negedge clk_ring);
+    release_tx_reset();
+
+    // Access in the first cycle after the release
+    wait_until_k(0);
+    ring.access(WRITE, ADDR_Q + 2, 'h000123, status, data, request, done);
+    note($sformatf("write right after the release: status %02h", status));
+    if (status == STATUS_DONE) written(ADDR_Q + 2, 'h000123);
+    else if (status == STATUS_RESET || status == STATUS_BUSY) pending[ADDR_Q + 2] = 'h000123;
+    else report($sformatf("write after release: status %02h", status));
+    wait_until_k(4 * INIT_CYCLES + 400);
+    read_check(ADDR_Q + 2);
+    read_check(ADDR_CONTROL);
+    read_check(ADDR_STATUS);
+    read_check(ADDR_COEF + 3);
+    read_check(ADDR_STATE + 12);
+
+    // The loop starts again from reset
+    start_loop(7);
+    wait_commit(0);
+    readback(4);
+  endtask
+
+  // ring_rst_n alone in mid-traffic
+  task automatic test_reset_ring();
+    int status;
+    int data;
+    longint request;
+    longint done;
+    int tag;
+    int value;
+    int codes [16];
+    tx_mode = TX_TRAFFIC;
+    tx_amplitude = 800;
+    plant_errors(0.02, 2.0, 0.02, 0.03);
+    plant.latency = 68;
+    power_up();
+    background = 1;
+    read_engines();
+    start_loop(7);
+    wait_commit(0);
+    wait_cycles(rng.range(200, 2000));
+
+    // Ring reset with a write of the lag base in flight
+    value = lag_base_reg + 4;
+    background = 0;
+    ring.wait_idle();
+    shadow_write_active = 1;
+    tag = ring.queue_access(WRITE, ADDR_LAG_BASE, value, 1);
+    repeat (rng.range(3, 9)) @(negedge clk_ring);
+    note("ring_rst_n asserted with a write in flight");
+    ring_rst_n = 0;
+    repeat (RING_RESET_MIN + rng.range(0, 3)) @(negedge clk_ring);
+    ring_rst_n = 1;
+    ring.wait_result(tag, status, data, request, done);
+
+    // Access in the first cycle after the ring reset
+    ring.access(READ, ADDR_LAG_BASE, 0, status, data, request, done);
+    note($sformatf("read in the first cycle after the ring reset: status %02h data %03h", status, data));
+    repeat (8) @(negedge clk_ring);
+    pending[ADDR_LAG_BASE] = value;
+    read_reg(ADDR_LAG_BASE, data, status);
+    shadow_write_active = 0;
+    note($sformatf("the write in flight was %s", (lag_base_reg == value) ? "made" : "lost"));
+    background = 1;
+    read_check(ADDR_CONTROL);
+
+    // The loop ran on through the ring reset
+    for (int s = 0; s < 16; s++) codes[s] = code_reg[s];
+    wait_commit(1);
+    readback(4);
+  endtask
+
+  // Minimum resets from a random state
+  task automatic test_reset_min();
+    tx_mode = TX_MIXED;
+    tx_amplitude = 3000;
+    plant_errors(0.05, 4.0, 0.02, 0.03);
+    plant.latency = 64;
+    power_up();
+    background = 1;
+    read_engines();
+    start_loop(6);
+    wait_cycles(rng.range(1000, 6000));
+
+    note("rst_n alone at its minimum length");
+    pulse_tx_reset(TX_RESET_MIN);
+    wait_released();
+    wait_cycles(rng.range(50, 400));
+    read_check(ADDR_CONTROL);
+
+    note("ring_rst_n alone at its minimum length");
+    assert_ring_reset();
+    repeat (RING_RESET_MIN - 1) @(negedge clk_ring);
+    release_ring_reset();
+    repeat (12) @(negedge clk_ring);
+    read_check(ADDR_ENGINES);
+    write_reg(ADDR_Q, 'h000020);
+    read_check(ADDR_Q);
+
+    note("both resets together at their minimum length");
+    fork
+      begin
+        assert_ring_reset();
+        repeat (RING_RESET_MIN - 1) @(negedge clk_ring);
+        release_ring_reset();
+      end
+      begin
+        wait_cycles(rng.range(0, 8));
+        pulse_tx_reset(TX_RESET_MIN);
+      end
+    join
+    wait_released();
+    repeat (12) @(negedge clk_ring);
+    wait_until_k(4 * INIT_CYCLES + 400);
+    read_check(ADDR_Q);
+    read_check(ADDR_STATUS);
+    read_check(ADDR_STATE + 1);
+
+    // The block works after it all
+    start_loop(6);
+    wait_until_k(record0_start + 2 * PERIOD_CHIPS);
+  endtask
+
+  // Minimum rst_n in each phase of a trim_update cycle
+  task automatic test_reset_commit();
+    int first;
+    first = 2 * (seed % 2);
+    tx_mode = TX_TRAFFIC;
+    tx_amplitude = 1000;
+    plant_errors(0.02, 2.0, 0.02, 0.03);
+    plant.latency = 60;
+    power_up();
+    background = 1;
+    read_engines();
+    for (int phase = first; phase < first + 2; phase++) begin
+      start_loop(7);
+      wait_commit(0);
+      while (cyc < update_rise + phase) @(negedge clk_tx);
+      note($sformatf("rst_n asserted %0d clk_tx cycles into the trim_update cycle", phase));
+      pulse_tx_reset(TX_RESET_MIN);
+      wait_released();
+      wait_until_k(4 * INIT_CYCLES + 200);
+    end
+  endtask
+
+  // DR-5 channel delay and sub-DAC skew
+  task automatic test_dr5();
+    int q [4];
+    int r [4];
+    int expected_delay [4];
+    int expected_skew [16];
+    real tau [16];
+    real mean;
+    tx_mode = TX_SMALL;
+    tx_amplitude = 16;
+    plant_clean();
+    for (int s = 0; s < 16; s++) plant.gain[s] = 1.0 + rng.uniform(-0.02, 0.02);
+    plant.delay[1] = 0.08;
+    plant.skew[9] = 0.06;
+    plant.latency = 84;
+    power_up();
+    background = 1;
+    read_engines();
+    for (int i = 0; i < 4; i++) begin
+      q[i] = 16;
+      r[i] = 512;
+    end
+    set_noise(q, r);
+    start_loop(7);
+    wait_commit(0);
+    wait_commit(1);
+    readback(4);
+
+    // Expected split: the channel mean goes to the delay word
+    for (int s = 0; s < 16; s++) tau[s] = plant.skew[s] + plant.delay[s / 4];
+    for (int c = 0; c < 4; c++) begin
+      mean = (tau[4 * c] + tau[4 * c + 1] + tau[4 * c + 2] + tau[4 * c + 3]) / 4.0;
+      expected_delay[c] = -int'($floor(mean * 256.0 + 0.5));
+      for (int p = 0; p < 4; p++) expected_skew[4 * c + p] = -int'($floor((tau[4 * c + p] - mean) * 256.0 + 0.5));
+    end
+    check_trims_near(expected_skew, expected_delay, 2, "DR-5");
+  endtask
+
+  task automatic check_trims_near(int expected_skew [16], int expected_delay [4], int tolerance, string name);
+    int seen;
+    for (int c = 0; c < 4; c++) begin
+      seen = int'($signed(trim_delay[8 * c +: 8]));
+      note($sformatf("%s trim_delay[%0d] %0d, expected %0d", name, c, seen, expected_delay[c]));
+      if (seen > expected_delay[c] + tolerance || seen < expected_delay[c] - tolerance)
+        report($sformatf("%s: trim_delay[%0d] %0d, expected %0d", name, c, seen, expected_delay[c]));
+    end
+    for (int s = 0; s < 16; s++) begin
+      seen = int'($signed(trim_skew[8 * s +: 8]));
+      if (seen > expected_skew[s] + tolerance || seen < expected_skew[s] - tolerance)
+        report($sformatf("%s: trim_skew[%0d] %0d, expected %0d", name, s, seen, expected_skew[s]));
+    end
+  endtask
+
+  // DR-6 offsets on lanes 0 and 4
+  task automatic test_dr6();
+    int q [4];
+    int r [4];
+    int offset [16];
+    int reference;
+    tx_mode = TX_SMALL;
+    tx_amplitude = 64;
+    plant_clean();
+    for (int s = 0; s < 16; s++) plant.gain[s] = 1.0 + rng.uniform(-0.02, 0.02);
+    plant.offset[0] = 3.0;
+    plant.offset[4] = -3.0;
+    plant.latency = 76;
+    power_up();
+    background = 1;
+    read_engines();
+    for (int i = 0; i < 4; i++) begin
+      q[i] = 16;
+      r[i] = 512;
+    end
+    set_noise(q, r);
+    start_loop(6);
+    wait_commit(0);
+    wait_commit(1);
+    wait_commit(2);
+    wait_cycles(64);
+
+    // Lanes 0 and 4 take -3 and +3, the others of their channels 0
+    for (int lane = 0; lane < 8; lane++) begin
+      reference = (lane == 0) ? -3 : (lane == 4) ? 3 : 0;
+      offset[lane] = model.hypotheses[0].offset_coef[lane];
+      if (offset[lane] != reference) report($sformatf("DR-6: lane %0d offset %0d, expected %0d", lane, offset[lane], reference));
+    end
+    note($sformatf("DR-6 offset coefficients of lanes 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d", offset[0], offset[1],
+                   offset[2], offset[3], offset[4], offset[5], offset[6], offset[7]));
+    read_check(ADDR_OFFSET + 0);
+    read_check(ADDR_OFFSET + 4);
+  endtask
+
+  // DR-9 shadow writes at random points
+  task automatic test_dr9();
+    int codes [16];
+    int s;
+    tx_mode = TX_TRAFFIC;
+    tx_amplitude = 400;
+    plant_errors(0.02, 2.0, 0.02, 0.03);
+    plant.latency = 88;
+    power_up();
+    background = 1;
+    read_engines();
+    start_loop(7);
+
+    // Inside record 0 or set 0, well before commit 0
+    wait_until_k(record0_start + rng.range(200, RECORD_CHIPS + 8000));
+    s = rng.range(0, 15);
+    note($sformatf("writing CODE[%0d], LAG_BASE and the pilot exponent", s));
+    write_reg(ADDR_CODE + s, rng.range(2, 255));
+    write_reg(ADDR_LAG_BASE, plant.latency - 16 + rng.range(-1, 1));
+    write_reg(ADDR_CONTROL, control_value(1, 1, 6));
+    wait_commit(0);
+
+    // Inside set 1, after commit 0
+    wait_cycles(rng.range(100, 8000));
+    s = rng.range(0, 15);
+    write_reg(ADDR_CODE + s, rng.range(0, 255));
+    write_reg(ADDR_LAG_BASE, plant.latency - 16);
+    wait_commit(1);
+    readback(4);
+    wait_commit(2);
+    readback(4);
+  endtask
+
+  // Run
+
+  initial begin
+    int value;
+    if ($value$plusargs("test=%s", test_name)) ;
+    if ($value$plusargs("seed=%d", value)) seed = value;
+    if ($value$plusargs("period_ns=%f", period_ns)) ;
+    if ($value$plusargs("release_delay=%d", value)) release_delay = value;
+    rng = new(seed);
+    traffic_rng = new(seed + 1000);
+    sample_log = new();
+    model = new(sample_log);
+    enable_cfg = new();
+    clear_bench_state();
+    case (test_name)
+      "workload": cycle_limit = 90000;
+      "lanes": cycle_limit = 70000;
+      "ring": cycle_limit = 60000;
+      "reset_tx": cycle_limit = 60000;
+      "reset_ring": cycle_limit = 70000;
+      "reset_min": cycle_limit = 40000;
+      "reset_commit": cycle_limit = 90000;
+      "dr5": cycle_limit = 70000;
+      "dr6": cycle_limit = 90000;
+      "dr9": cycle_limit = 90000;
+      default: begin
+        $display("ERROR unknown test %s", test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+    $display("bench: test %s seed %0d clk_tx period %0.6f ns", test_name, seed, period_ns);
+    started = 1;
+    case (test_name)
+      "workload": test_workload();
+      "lanes": test_lanes();
+      "ring": test_ring();
+      "reset_tx": test_reset_tx();
+      "reset_ring": test_reset_ring();
+      "reset_min": test_reset_min();
+      "reset_commit": test_reset_commit();
+      "dr5": test_dr5();
+      "dr6": test_dr6();
+      "dr9": test_dr9();
+      default: ;
+    endcase
+    ring.wait_idle();
+    finish_bench("done");
+  end
+
+endmodule
