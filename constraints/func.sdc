@@ -85,9 +85,16 @@ set_input_delay {*}$ring_clock -min 0.0 [get_ports {ring_in_data* ring_in_valid}
 set_output_delay {*}$ring_clock -max 5000.0 [get_ports {ring_out_data* ring_out_valid}]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports {ring_out_data* ring_out_valid}]
 
-# Scan outputs
-# The chains only shift in shift mode, so the scan outputs carry no
-# functional data; shift.sdc holds them to the scan clock.
+# Scan ports
+# The chain ends carry data only while shifting, and the scan flops take
+# their D input here, so the scan ports get the functional sample budget
+# for completeness and no timed path: shift.sdc holds them to the scan clock.
+set_input_delay {*}$tx_clock -max 340.0 [get_ports scan_in*]
+set_input_delay {*}$tx_clock -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$tx_clock -max 270.0 [get_ports scan_out*]
+set_output_delay {*}$tx_clock -min 0.0 [get_ports scan_out*]
+# The last flop of each chain is a functional register whose output also
+# reaches scan_out, and nothing outside samples scan_out in this mode.
 set_false_path -to [get_ports scan_out*]
 
 # Resets
