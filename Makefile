@@ -12,20 +12,28 @@ KEYS := $(BUILD)/keys
 LOGS := $(BUILD)/logs
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/lib/*.sv))
 FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 FLOW_LIB := flow/common.tcl flow/settings.tcl
+CLOSURE_LIB := $(FLOW_LIB) flow/closure.tcl flow/scan_trace.tcl $(FUNC_SDC) $(SHIFT_SDC) \
+	$(wildcard tools/hooks/*.tcl)
+FINAL := $(BUILD)/final
+PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 include tools/tools.mk
+include checks.mk
 
 export PLATFORM_DIR THREADS ENGINES SYNTH_EFFORT
 export DESIGN_TOP := $(DESIGN)
 export RTL_FILES
 export SDC_FILE := $(FUNC_SDC)
+export SHIFT_SDC_FILE := $(SHIFT_SDC)
+export LAYOUT_HOOKS := tools/hooks
 export BUILD_DIR := $(BUILD)
 export SYNTH_NETLIST := $(BUILD)/synth/synth.v
 export SYNTH_REPORTS := $(BUILD)/synth
 export NETLIST := $(SYNTH_NETLIST)
 
-.PHONY: all synth floorplan place check-floorplan clean FORCE
+.PHONY: all synth floorplan place check-floorplan scan cts route eco final ir check-flow clean FORCE
 all: place
 
 # Content keys
@@ -85,6 +93,153 @@ place: $(BUILD)/place.def $(BUILD)/reports/place_timing.txt
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/place.def
 	CHECK_INPUT=$(BUILD)/place.odb $(LAYOUT) scripts/check_floorplan.tcl
+
+# Scan chains, clock trees, routing and ECO
+# Each stage starts from the database of the one before it, and the shift
+# constraints count from the clock tree on.
+CLOSURE_STAGES := 8_scan_stitch:scan_stitch 9_cts:cts 10_global_route:global_route \
+	11_detail_route:detail_route 12_eco:eco
+
+define closure_stage
+$(KEYS)/$(1).key: $(2) FORCE
+	$$(call content_key,$(2) flow/$(3).tcl $(CLOSURE_LIB),$(THREADS))
+
+$(BUILD)/$(1).odb: $(KEYS)/$(1).key
+	@mkdir -p $(LOGS)
+	@date +"$(1) started %T"
+	$$(LAYOUT) flow/$(3).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+	@date +"$(1) finished %T"
+endef
+
+$(foreach stage,$(CLOSURE_STAGES),\
+	$(eval $(call closure_stage,$(word 1,$(subst :, ,$(stage))),$(previous),$(word 2,$(subst :, ,$(stage)))))\
+	$(eval previous := $(BUILD)/$(word 1,$(subst :, ,$(stage))).odb))
+
+scan: $(BUILD)/8_scan_stitch.odb
+cts: $(BUILD)/9_cts.odb
+route: $(BUILD)/11_detail_route.odb
+eco: $(BUILD)/12_eco.odb
+
+# Final database, netlist, GDS and picture
+$(KEYS)/final.key: $(BUILD)/12_eco.odb FORCE
+	$(call content_key,$(BUILD)/12_eco.odb flow/final.tcl $(CLOSURE_LIB),$(THREADS))
+
+$(FINAL)/final.def: $(KEYS)/final.key
+	@mkdir -p $(LOGS) $(FINAL)
+	$(LAYOUT) flow/final.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
+
+$(FINAL)/final.gds: $(FINAL)/final.def flow/stream_gds.py
+	$(PYTHON) flow/stream_gds.py $(PLATFORM_DIR) $< $@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+
+$(FINAL)/layout.png: $(FINAL)/final.gds flow/layout_picture.py
+	$(PYTHON) flow/layout_picture.py $(PLATFORM_DIR) $< $@ > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+
+final: $(FINAL)/final.gds $(FINAL)/layout.png
+
+# Bump map and static drop of the final database
+$(BUILD)/reports/ir_drop.txt: $(FINAL)/final.def flow/bump_map.tcl
+	$(LAYOUT) flow/bump_map.tcl > $(LOGS)/bump_map.log 2>&1 || { tail -20 $(LOGS)/bump_map.log; exit 1; }
+	@grep -E '^(==|Percentage)' $@
+
+ir: $(BUILD)/reports/ir_drop.txt
+
+# Hold the flow's own reports to the open-item list
+check-flow:
+	tclsh scripts/check_flow.tcl $(BUILD) signoff/pending
+
+# Project checks on the layout
+# They take the newest database of the flow, which is the final one once the
+# flow is through. LAYOUT_DB=FILE names another.
+CHECKS := build/scripts
+CHECK_KEYS := $(CHECKS)/keys
+FLOORPLAN_DB := $(BUILD)/2_floorplan.odb
+ifndef LAYOUT_DB
+LAYOUT_DB := $(firstword $(shell ls -t $(BUILD)/final/final.odb $(BUILD)/[0-9]*_*.odb 2>/dev/null))
+endif
+LAYOUT_STAGE := $(notdir $(basename $(LAYOUT_DB)))
+LAYOUT_SPEF ?= $(firstword $(wildcard $(basename $(LAYOUT_DB)).spef $(dir $(LAYOUT_DB))../$(LAYOUT_STAGE).spef))
+LAYOUT_CHAINS ?= $(dir $(LAYOUT_DB))scan_chains.csv
+CLOCK_LIMITS = $(CLOCK_TX_INSERTION_PS) $(CLOCK_DIV_INSERTION_PS) $(CLOCK_SKEW_PS) $(CLOCK_CROSSING_SKEW_PS)
+AREA_LIMITS = $(AREA_UTILIZATION_PCT) $(AREA_UTILIZATION_TOLERANCE_PCT) $(AREA_OUTLINE_TOLERANCE_PCT) $(AREA_SLVT_PCT)
+
+define need_layout
+@test -f "$(LAYOUT_DB)" || { echo "no layout database in $(BUILD)"; exit 1; }
+endef
+
+# Run a check, show its output, and keep it only if it passes
+define keep_if_passed
+@mkdir -p $(@D)
+@{ $(1); echo $$? > $@.status; } 2>&1 | tee $@.new
+@test "$$(cat $@.status)" = 0 && mv $@.new $@
+endef
+
+.PHONY: clock-report area-report scan-sim equiv
+
+# Netlist of the layout
+$(CHECK_KEYS)/netlist.key: FORCE
+	$(need_layout)
+	$(call content_key,$(LAYOUT_DB) scripts/write_netlist.tcl,$(LAYOUT_DB))
+
+$(CHECKS)/netlist.v: $(CHECK_KEYS)/netlist.key
+	NETLIST_DB=$(LAYOUT_DB) NETLIST_OUT=$@ $(LAYOUT) scripts/write_netlist.tcl > $(CHECKS)/netlist.log 2>&1 \
+		|| { tail -20 $(CHECKS)/netlist.log; exit 1; }
+
+# Clock tree figures, one corner a session
+$(CHECK_KEYS)/clock_report.key: FORCE
+	$(need_layout)
+	$(call content_key,$(LAYOUT_DB) $(LAYOUT_SPEF) scripts/clock_report.tcl flow/settings.tcl $(FUNC_SDC),$(LAYOUT_DB) $(CLOCK_LIMITS))
+
+$(CHECKS)/clock_report.txt: $(CHECK_KEYS)/clock_report.key
+	$(call keep_if_passed,status=0; for corner in ss ff; do \
+		CLOCK_DB=$(LAYOUT_DB) CLOCK_CORNER=$$corner CLOCK_SPEF=$(LAYOUT_SPEF) CLOCK_REPORT=$(CHECKS)/clock_$$corner.txt \
+			$(LAYOUT) scripts/clock_report.tcl > $(CHECKS)/clock_$$corner.log 2>&1 || status=1; \
+		grep -vE '^(read |generated-by|\[INFO)' $(CHECKS)/clock_$$corner.log; \
+	done; test $$status = 0)
+
+clock-report: $(CHECKS)/clock_report.txt
+	@grep -h '^CLOCK REPORT' $<
+
+# Utilization at the floorplan and now, outline and SLVT share
+$(CHECK_KEYS)/area_report.key: FORCE
+	$(need_layout)
+	$(call content_key,$(FLOORPLAN_DB) $(LAYOUT_DB) scripts/area_report.tcl flow/settings.tcl,$(LAYOUT_DB) $(AREA_LIMITS))
+
+$(CHECKS)/area_report.txt: $(CHECK_KEYS)/area_report.key
+	$(call keep_if_passed,status=0; for run in floorplan:$(FLOORPLAN_DB) final:$(LAYOUT_DB); do \
+		AREA_ROLE=$${run%%:*} AREA_DB=$${run#*:} $(LAYOUT) scripts/area_report.tcl > $(CHECKS)/area_$${run%%:*}.log 2>&1 || status=1; \
+		grep -vE '^(read |generated-by|\[INFO)' $(CHECKS)/area_$${run%%:*}.log; \
+	done; test $$status = 0)
+
+area-report: $(CHECKS)/area_report.txt
+	@grep -h '^AREA REPORT' $<
+
+# Scan shift through every chain, and through a netlist with one link cut
+$(CHECK_KEYS)/cut_link.key: FORCE
+	$(need_layout)
+	$(call content_key,$(LAYOUT_DB) $(LAYOUT_CHAINS) scripts/write_netlist.tcl tests/cases/scan_cut_link.tcl,$(LAYOUT_DB))
+
+$(CHECKS)/cut_link.v: $(CHECK_KEYS)/cut_link.key
+	NETLIST_DB=$(LAYOUT_DB) NETLIST_OUT=$@ NETLIST_EDIT=tests/cases/scan_cut_link.tcl SCAN_CHAINS=$(LAYOUT_CHAINS) \
+		$(LAYOUT) scripts/write_netlist.tcl > $(CHECKS)/cut_link.log 2>&1 || { tail -20 $(CHECKS)/cut_link.log; exit 1; }
+
+$(CHECK_KEYS)/scan_sim.key: $(CHECKS)/netlist.v $(CHECKS)/cut_link.v FORCE
+	$(call content_key,$(CHECKS)/netlist.v $(CHECKS)/cut_link.v $(LAYOUT_CHAINS) scripts/run_scan_sim scripts/scan_shift_tb.sv tools/gate_sim.sh $(wildcard sim/fake*.sv),)
+
+$(CHECKS)/scan_sim.txt: $(CHECK_KEYS)/scan_sim.key
+	$(call keep_if_passed,scripts/run_scan_sim $(CHECKS)/netlist.v $(CHECKS)/cut_link.v $(LAYOUT_CHAINS) $(CHECKS)/scan_sim)
+
+scan-sim: $(CHECKS)/scan_sim.txt
+	@tail -1 $<
+
+# Equivalence of the layout netlist to the RTL
+$(CHECK_KEYS)/equiv.key: $(CHECKS)/netlist.v FORCE
+	$(call content_key,$(CHECKS)/netlist.v $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/equiv_synth.tcl tools/equiv.sh,$(ENGINES) $(SYNTH_EFFORT))
+
+$(CHECKS)/equiv.txt: $(CHECK_KEYS)/equiv.key
+	$(call keep_if_passed,tools/equiv.sh $(CHECKS)/netlist.v $(CHECKS)/equiv)
+
+equiv: $(CHECKS)/equiv.txt
+	@tail -1 $<
 
 clean:
 	rm -rf $(BUILD)

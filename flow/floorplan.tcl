@@ -26,7 +26,22 @@ set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_height [expr {sqrt($core_area / $core_aspect)}]
 set rows [expr {2 * round($core_height / $row_height / 2)}]
 set sites [expr {round($rows * $row_height * $core_aspect / $site_width)}]
-initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_margin
+
+# Put the core top on the M4 track grid
+# The memories stand flush with the core top, and the pins of the 128x64
+# and 256x32 memories fall on M4 tracks only when the core top is a multiple
+# of 8 rows above the die origin. The rows below the core move between the
+# bottom and top margins to make it so, which keeps the die at 3:2.
+lassign $core_margin margin_bottom margin_top margin_left margin_right
+set margin_rows [expr {round(($margin_bottom + $margin_top) / $row_height)}]
+set bottom_rows [expr {round($margin_bottom / $row_height)}]
+while {($rows + $bottom_rows) % 8 != 0} {
+    incr bottom_rows -1
+}
+set margin_bottom [expr {$bottom_rows * $row_height}]
+set margin_top [expr {($margin_rows - $bottom_rows) * $row_height}]
+initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites \
+    -core_space [list $margin_bottom $margin_top $margin_left $margin_right]
 source $platform/openRoad/make_tracks.tcl
 align_tracks
 
@@ -45,9 +60,9 @@ puts [format "Core %.3f x %.3f um, %d rows of %d sites, utilization %.1f%%" \
 odb::dbDoubleProperty_create [block] floorplan_utilization $utilization
 
 # Split the bands
-# The south band takes the lanes' share of the placed area, so both bands
-# start at the same utilization.
-set south_height [expr {$core_height * $lane_area / ($cell_area + $macro_area)}]
+# The south band takes the lanes' share of the placed area, widened by the
+# lane band margin of the settings.
+set south_height [expr {$core_height * $lane_band_margin * $lane_area / ($cell_area + $macro_area)}]
 set south_top [expr {$core_bottom + $south_height}]
 puts [format "South band %.2f um high, north band %.2f um" $south_height [expr {$core_top - $south_top}]]
 

@@ -16,6 +16,11 @@ set tap_distance 25.0
 set macro_halo 1.08
 set min_row_piece 14.0
 
+# The lanes' band is sized from their synthesized area with room for the
+# scan swap and timing repair, which grow the lane cells more than the
+# rest, since each lane strip is a placement region of its own.
+set lane_band_margin 1.15
+
 # Macro groups, west to east from the west core edge, each with its master
 # and the orientation of each memory in instance order. MY turns the pin edge
 # from west to east, so every pair faces one shared pin channel.

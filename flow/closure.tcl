@@ -1,0 +1,244 @@
+# Zenith-ICAL timing closure library
+
+# Clock tree and repair settings
+# Clock trunks route on M5 to M7. Hold is repaired to 5 ps of margin, and
+# crossings among clk_tx, clk_div2 and clk_div4 to 25 ps more, because the
+# two directions of a crossing want opposite skew and the tree balances
+# neither.
+set tree_layers M5-M7
+set hold_margin 5.0
+set crossing_hold_margin 25.0
+set hold_uncertainty 8.0
+set crossing_clocks {clk_tx clk_div2 clk_div4}
+
+# Time both modes
+# The functional constraints stay the mode of commands, and the shift mode
+# gets a slow and a fast scene of its own, so that repairs see both.
+proc read_modes {} {
+    global lib_dir memory_masters
+    set ::clock_tree_built 1
+    set_mode func
+    read_constraints
+    set_mode shift
+    foreach corner {ss ff} tag {SS FF} {
+        set libraries {}
+        foreach vt {LVT RVT SLVT} {
+            foreach group {AO INVBUF OA SIMPLE SEQ} {
+                lappend libraries [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] end]
+            }
+        }
+        foreach macro $memory_masters {
+            lappend libraries $lib_dir/$macro.lib
+        }
+        define_scene ${corner}_shift -mode shift -liberty $libraries
+    }
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    set_mode func
+}
+
+# Source the layout tool's own options for a step, where it has any
+proc source_hook {name} {
+    if {![info exists ::env(LAYOUT_HOOKS)]} return
+    set hook [file join $::env(LAYOUT_HOOKS) $name.tcl]
+    if {[file exists $hook]} {
+        uplevel #0 [list source $hook]
+    }
+}
+
+# Repair setup, then hold with the crossing margin
+# The margin is given as more hold uncertainty between the crossing clocks,
+# on top of the constraints' own, and taken off again after the repair.
+proc repair_stage {} {
+    global hold_margin crossing_hold_margin hold_uncertainty crossing_clocks
+    repair_design
+    repair_timing -setup -setup_margin 0
+    foreach from $crossing_clocks {
+        foreach to $crossing_clocks {
+            if {$from ne $to} {
+                set_clock_uncertainty -hold [expr {$hold_uncertainty + $crossing_hold_margin}] -from [get_clocks $from] -to [get_clocks $to]
+            }
+        }
+    }
+    repair_timing -hold -hold_margin $hold_margin
+    foreach from $crossing_clocks {
+        foreach to $crossing_clocks {
+            if {$from ne $to} {
+                unset_clock_uncertainty -hold -from [get_clocks $from] -to [get_clocks $to]
+            }
+        }
+    }
+}
+
+proc report_path {name} {
+    global build_dir
+    file mkdir $build_dir/reports
+    return $build_dir/reports/$name
+}
+
+# Worst and total negative slack of the paths captured by one clock
+proc clock_slack {clock delay scene} {
+    set worst ""
+    foreach end [find_timing_paths -to [get_clocks $clock] -path_delay $delay -scenes $scene -group_path_count 1] {
+        set slack [get_property $end slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    set total 0.0
+    set failing [find_timing_paths -to [get_clocks $clock] -path_delay $delay -scenes $scene \
+        -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+    foreach end $failing {
+        set total [expr {$total + [get_property $end slack]}]
+    }
+    return [list $worst $total [llength $failing]]
+}
+
+# Slack per mode, scene and clock, and the constraint checks
+proc report_stage_timing {stage} {
+    set out [open [report_path ${stage}_timing.txt] w]
+    puts $out [format "%-6s %-9s %-6s %-9s %10s %12s %8s" mode scene check clock wns_ps tns_ps failing]
+    foreach {mode scenes} {func {ss ff} shift {ss_shift ff_shift}} {
+        set_mode $mode
+        foreach scene $scenes {
+            foreach {check delay} {setup max hold min} {
+                foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
+                    lassign [clock_slack $clock $delay $scene] worst total count
+                    if {$worst eq ""} continue
+                    puts $out [format "%-6s %-9s %-6s %-9s %10.1f %12.1f %8d" $mode $scene $check $clock $worst $total $count]
+                }
+                set worst ""
+                foreach end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1] {
+                    set slack [get_property $end slack]
+                    if {$worst eq "" || $slack < $worst} { set worst $slack }
+                }
+                if {$worst ne ""} {
+                    puts $out [format "%-6s %-9s %-6s %-9s %10.1f" $mode $scene $check all $worst]
+                }
+            }
+        }
+        check_setup -verbose > [report_path ${stage}_check_setup_$mode.txt]
+        report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path ${stage}_electrical_$mode.txt]
+    }
+    set_mode func
+    close $out
+    puts [read [set in [open [report_path ${stage}_timing.txt]]]]
+    close $in
+    report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \
+        > [report_path ${stage}_setup_paths.txt]
+    report_checks -path_delay min -scenes ff -group_path_count 5 -digits 1 > [report_path ${stage}_hold_paths.txt]
+}
+
+# Late clock latency of each register and memory at one scene
+# Clock gates and bounds that ignore clock latency are left out.
+proc register_latencies {clock scene} {
+    set found {}
+    foreach end [find_timing_paths -to [get_clocks $clock] -path_delay max -scenes $scene \
+        -group_path_count 1000000 -endpoint_path_count 1] {
+        if {[$end is_path_delay]} continue
+        set pin [get_property $end endpoint]
+        if {[get_property $pin is_port]} continue
+        set cell [get_property $pin instance]
+        set master [[sta::sta_to_db_inst $cell] getMaster]
+        set memory [$master isBlock]
+        if {!$memory && ![regexp {^(SDF|DLL)} [$master getName]]} continue
+        dict set found [get_full_name $cell] [list [expr {[$end target_clk_delay] * 1e12}] $memory]
+    }
+    return $found
+}
+
+# Insertion delay and skew of every clock, and skew at the crossings
+proc report_clock_trees {stage} {
+    set out [open [report_path ${stage}_clocks.txt] w]
+    puts $out "Late clock latency at the register and memory clock pins, in ps"
+    puts $out ""
+    puts $out [format "%-9s %-6s %9s %9s %9s %8s %9s %9s" clock corner registers min_ps max_ps skew_ps mem_min mem_max]
+    set latencies {}
+    foreach scene {ss ff} {
+        foreach clock {clk_tx clk_div2 clk_div4 clk_ring} {
+            set pins [register_latencies $clock $scene]
+            dict set latencies $scene $clock $pins
+            set registers [lmap {name entry} $pins {expr {[lindex $entry 1] ? [continue] : [lindex $entry 0]}}]
+            set memories [lmap {name entry} $pins {expr {[lindex $entry 1] ? [lindex $entry 0] : [continue]}}]
+            if {![llength $registers]} continue
+            set low [tcl::mathfunc::min {*}$registers]
+            set high [tcl::mathfunc::max {*}$registers]
+            set memory_range [expr {[llength $memories] ? [format "%9.1f %9.1f" [tcl::mathfunc::min {*}$memories] [tcl::mathfunc::max {*}$memories]] : [format "%9s %9s" - -]}]
+            puts $out [format "%-9s %-6s %9d %9.1f %9.1f %8.1f %s" $clock $scene [llength $registers] $low $high [expr {$high - $low}] $memory_range]
+        }
+    }
+
+    # Skew at the crossing registers
+    # Launch and capture latencies are both late ones, so the derate shifts
+    # them alike.
+    puts $out ""
+    puts $out "Skew between launch and capture registers of crossings, capture minus launch, in ps"
+    puts $out ""
+    puts $out [format "%-9s %-9s %-6s %7s %9s %9s  %s" from to corner paths min_ps max_ps "worst pair"]
+    global crossing_clocks
+    foreach scene {ss ff} {
+        set all {}
+        foreach clock $crossing_clocks {
+            dict for {name entry} [dict get $latencies $scene $clock] {
+                dict set all $name [lindex $entry 0]
+            }
+        }
+        foreach from $crossing_clocks {
+            foreach to $crossing_clocks {
+                if {$from eq $to} continue
+                set skews {}
+                set worst {0 ""}
+                foreach end [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max -scenes $scene \
+                    -group_path_count 1000000 -endpoint_path_count 1] {
+                    set launch [get_full_name [get_property [get_property $end startpoint] instance]]
+                    set capture [get_full_name [get_property [get_property $end endpoint] instance]]
+                    if {![dict exists $all $launch] || ![dict exists $all $capture]} continue
+                    set skew [expr {[dict get $all $capture] - [dict get $all $launch]}]
+                    lappend skews $skew
+                    if {abs($skew) > abs([lindex $worst 0])} {
+                        set worst [list $skew "$launch -> $capture"]
+                    }
+                }
+                if {![llength $skews]} continue
+                puts $out [format "%-9s %-9s %-6s %7d %9.1f %9.1f  %s" $from $to $scene [llength $skews] \
+                    [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews] [lindex $worst 1]]
+            }
+        }
+    }
+    close $out
+    puts [read [set in [open [report_path ${stage}_clocks.txt]]]]
+    close $in
+}
+
+# Router violations, unrouted nets and antenna violations
+proc report_routing {stage drc_file {antennas 0}} {
+    set violations 0
+    if {[file exists $drc_file]} {
+        set in [open $drc_file]
+        foreach line [split [read $in] \n] {
+            if {[regexp -nocase {^\s*violation type} $line]} { incr violations }
+        }
+        close $in
+    }
+    set unrouted {}
+    foreach net [[block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+    }
+    set out [open [report_path ${stage}_routing.txt] w]
+    puts $out "router_violations $violations"
+    puts $out "antenna_violations $antennas"
+    puts $out "unrouted_nets [llength $unrouted]"
+    foreach name [lrange $unrouted 0 49] {
+        puts $out "  $name"
+    }
+    close $out
+    puts "Routing: $violations router violations, $antennas antenna violations, [llength $unrouted] unrouted nets"
+}
+
+# Time on the extracted routes
+# The timer takes the extraction through a SPEF file, read for every scene.
+proc time_routes {stage} {
+    global platform build_dir
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build_dir/$stage.spef
+    read_spef $build_dir/$stage.spef
+}

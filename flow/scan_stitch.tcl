@@ -1,0 +1,212 @@
+# Zenith-ICAL scan stitching
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan_trace.tcl]
+
+open_stage 7_detail_place
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# Collect the scan flops
+# A flop's domain is the net on its clock pin: the output of a root mux or
+# of a clock gate, since no tree is built yet.
+set flops {}
+foreach inst [[block] getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set clock [[$inst findITerm CLK] getNet]
+    set box [$inst getBBox]
+    dict set flops [$inst getName] [dict create inst $inst clock [$clock getName] \
+        x [expr {([$box xMin] + [$box xMax]) / 2}] y [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+puts "Scan flops: [dict size $flops]"
+
+# Name the domains by their drivers
+set domain_names {}
+foreach name [dict keys $flops] {
+    set clock [dict get $flops $name clock]
+    if {[dict exists $domain_names $clock]} continue
+    set driver [[[block] findNet $clock] getFirstOutput]
+    dict set domain_names $clock [expr {$driver eq "NULL" ? $clock : [[$driver getInst] getName]}]
+}
+dict for {clock driver} $domain_names {
+    set count [llength [lmap name [dict keys $flops] {expr {[dict get $flops $name clock] eq $clock ? 1 : [continue]}}]]
+    puts [format "  %-32s %-12s %6d flops" $driver $clock $count]
+}
+
+# Pair the synchronizer stages
+# Each first stage is followed by its own second stage, so that its output
+# feeds nothing but the next stage and no chain ends on it.
+set followers {}
+foreach name [dict keys $flops] {
+    if {[regexp {^(.*)\.meta_q(.*)$} $name -> prefix suffix]} {
+        set second "$prefix.sync_q$suffix"
+        if {![dict exists $flops $second]} {
+            error "$name has no second stage $second"
+        }
+        dict set followers $name $second
+    }
+}
+set seconds [dict values $followers]
+puts "Synchronizers kept in pairs: [dict size $followers]"
+
+# Order the flops along a serpentine
+# Bands of four rows run from the north core edge down, west to east and
+# back, so that each chain takes a compact strip of the core.
+set band [dbu [expr {4 * $row_height}]]
+set core_top [[[block] getCoreArea] yMax]
+set units {}
+foreach name [dict keys $flops] {
+    if {$name in $seconds} continue
+    set members [list $name]
+    if {[dict exists $followers $name]} {
+        lappend members [dict get $followers $name]
+    }
+    set index [expr {($core_top - [dict get $flops $name y]) / $band}]
+    set x [dict get $flops $name x]
+    lappend units [list $index [expr {$index % 2 ? -$x : $x}] $members]
+}
+set units [lsort -integer -index 1 $units]
+set units [lsort -integer -index 0 $units]
+
+# Cut the serpentine into chains
+# A synchronizer pair is never split, so lengths may differ by two.
+set chain_count 32
+set total [dict size $flops]
+set segments {}
+set segment {}
+set taken 0
+foreach unit $units {
+    set members [lindex $unit 2]
+    lappend segment {*}$members
+    incr taken [llength $members]
+    set target [expr {round(double($total) * ([llength $segments] + 1) / $chain_count)}]
+    if {$taken >= $target && [llength $segments] < $chain_count - 1} {
+        lappend segments $segment
+        set segment {}
+    }
+}
+lappend segments $segment
+
+# Group each chain by domain
+# Domains follow in the order in which the serpentine meets them. Each
+# change of domain gets a lockup latch, open while the clock of the flop
+# before it is low, so that the bit is held for half a shift cycle and the
+# different insertion delays of the two trees cannot break hold in shift.
+set chains {}
+foreach segment $segments {
+    set groups {}
+    foreach name $segment {
+        dict lappend groups [dict get $flops $name clock] $name
+    }
+    lappend chains [concat {*}[dict values $groups]]
+}
+
+# Connect a pin to a net
+proc attach {iterm net} {
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+# Output net of a flop, made if the flop drives nothing
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [block] "[$inst getName]_[string tolower $pin]"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Stitch the chains
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set lockups 0
+set chain_index 0
+set records {}
+foreach chain $chains {
+    set scan_in [[[block] findBTerm "scan_in\[$chain_index\]"] getNet]
+    set previous_net $scan_in
+    set previous_clock ""
+    set previous_inst ""
+    set position 0
+    foreach name $chain {
+        set inst [dict get $flops $name inst]
+        set clock [dict get $flops $name clock]
+        if {$previous_clock ne "" && $clock ne $previous_clock} {
+            set latch_name "scan_lockup_${chain_index}_$position"
+            set latch [odb::dbInst_create [block] $lockup_master $latch_name]
+            $latch setLocation {*}[$previous_inst getLocation]
+            $latch setPlacementStatus PLACED
+            [$latch findITerm D] connect $previous_net
+            [$latch findITerm CLK] connect [[block] findNet $previous_clock]
+            set previous_net [odb::dbNet_create [block] "${latch_name}_q"]
+            [$latch findITerm Q] connect $previous_net
+            lappend records [list $chain_index $position $latch_name lockup $previous_clock]
+            incr position
+            incr lockups
+        }
+        attach [$inst findITerm SI] $previous_net
+        lappend records [list $chain_index $position $name flop $clock]
+        incr position
+        set previous_net [output_net $inst QN]
+        set previous_clock $clock
+        set previous_inst $inst
+    }
+
+    # Drive the scan output
+    # The tie-low that held the port is taken off, and a buffer keeps the
+    # port's wire and load off the last flop's functional net.
+    set port_net [[[block] findBTerm "scan_out\[$chain_index\]"] getNet]
+    set driver [$port_net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        attach [[$driver getInst] findITerm A] $previous_net
+    } else {
+        if {$driver ne "NULL"} {
+            $driver disconnect
+        }
+        set buffer [odb::dbInst_create [block] $port_buffer_master "scan_out_buffer_$chain_index"]
+        $buffer setLocation {*}[$previous_inst getLocation]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $previous_net
+        [$buffer findITerm Y] connect $port_net
+    }
+    incr chain_index
+}
+puts "Stitched $chain_index chains with $lockups lockup latches"
+
+# Remove the unused tie cells
+set removed 0
+foreach inst [[block] getInsts] {
+    if {![string match TIELO* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm L] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+    }
+    incr removed
+}
+puts "Removed $removed unused tie cells"
+global_connect
+
+# Buffer the new wires and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Record the chains
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set out [open $build_dir/scan_chains.csv w]
+puts $out "chain,position,instance,kind,clock_net"
+foreach record $records {
+    puts $out [join $record ,]
+}
+close $out
+report_scan_chains $report_dir/scan_chains_stitched.txt
+
+save_stage 8_scan_stitch
