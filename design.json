@@ -77,10 +77,11 @@
       "+test=reset_ring +seed=5",
       "+test=reset_min +seed=6",
       "+test=reset_commit +seed=7",
-      "+test=reset_commit +seed=8",
       "+test=dr5 +seed=8",
       "+test=dr6 +seed=9",
-      "+test=dr9 +seed=10"
+      "+test=dr9 +seed=10",
+      "+test=lags +seed=11",
+      "+test=restart +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

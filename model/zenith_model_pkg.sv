@@ -663,6 +663,20 @@ package zenith_model_pkg;
       end
     endfunction
 
+    // A new run after the loop enable fell: the tracker, its windows and
+    // the trims in force carry over, the record and set count start again
+    function void restart();
+      configs.delete();
+      record_start.delete();
+      commit_edge.delete();
+      enable_edge = -1;
+      sets_done = 0;
+      foreach (hypotheses[h]) begin
+        hypotheses[h].skew_history.delete();
+        hypotheses[h].delay_history.delete();
+      end
+    endfunction
+
     // clk_tx cycles of one set
     function longint set_chips();
       return longint'(4) * 128 * (512 / engines);

@@ -153,6 +153,7 @@ module zenith_ical_tb;
   longint enable_edge = -1;
   longint record0_start = -1;
   int commits = 0;
+  int commits_before = 0;
   longint commit_k [$];
   int windows_open = 0;
   int windows_done = 0;
@@ -616,6 +617,7 @@ module zenith_ical_tb;
     enable_low = -1;
     enable_high = -1;
     commits = 0;
+    commits_before = 0;
     commit_k.delete();
     windows_open = 0;
     windows_done = 0;
@@ -857,8 +859,8 @@ module zenith_ical_tb;
     if (loop_on && record0_start >= 0 && request - release_edge > record0_start + 64 && !data[1])
       report("STATUS shows the loop not running");
     count = (data >> 8) & 'hffff;
-    if (!commit_between(request, done) && count != (commits & 'hffff))
-      report($sformatf("STATUS commit count %0d, expected %0d", count, commits));
+    if (!commit_between(request, done) && count != ((commits_before + commits) & 'hffff))
+      report($sformatf("STATUS commit count %0d, expected %0d", count, commits_before + commits));
   endfunction
 
   // Loop set-up
@@ -1327,8 +1329,6 @@ module zenith_ical_tb;
 
   // Minimum rst_n in each phase of a trim_update cycle
   task automatic test_reset_commit();
-    int first;
-    first = 2 * (seed % 2);
     tx_mode = TX_TRAFFIC;
     tx_amplitude = 1000;
     plant_errors(0.02, 2.0, 0.02, 0.03);
@@ -1336,7 +1336,7 @@ module zenith_ical_tb;
     power_up();
     background = 1;
     read_engines();
-    for (int phase = first; phase < first + 2; phase++) begin
+    for (int phase = 0; phase < 4; phase++) begin
       start_loop(7);
       wait_commit(0);
       while (cyc < update_rise + phase) @(negedge clk_tx);
@@ -1472,6 +1472,133 @@ module zenith_ical_tb;
     readback(4);
   endtask
 
+  // Lags away from 16
+  // Each channel has one slow code with bit 7 set, so that a lag that is
+  // off by whole chips or slots still gives a valid phase sum. The channel
+  // delays move the lags of sets 1 and 2 onto other engines.
+  task automatic test_lags();
+    int q [4];
+    int r [4];
+    int codes [16];
+    real delays [2][4];
+    int slow [4];
+    slow = '{'h80, 'hE0, 'hB0, 'hA8};
+    delays = '{'{0.0, 0.6, 0.5, 1.1}, '{0.0, 0.3, -0.25, 0.75}};
+    tx_mode = TX_SMALL;
+    tx_amplitude = 16;
+    plant_clean();
+    for (int s = 0; s < 16; s++) plant.gain[s] = 1.0 + rng.uniform(-0.02, 0.02);
+    plant.latency = 940 + rng.range(0, 20);
+    power_up();
+    background = 1;
+    read_engines();
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int c = 0; c < 4; c++) plant.delay[c] = delays[pass][c];
+
+      // Offset covariance held above 32.0
+      q = '{16, 'h7fffff, 16, 16};
+      r = '{512, 'h300000, 512, 512};
+      set_noise(q, r);
+      for (int s = 0; s < 16; s++) codes[s] = slow[s / 4];
+      configure_loop(7, codes, plant.latency - 16, 1);
+      enable_loop();
+      for (int n = 0; n < 3; n++) begin
+        wait_commit(n);
+        note($sformatf("set %0d lags %0d %0d %0d %0d", n,
+                       model.hypotheses[0].measured_lag[0], model.hypotheses[0].measured_lag[1],
+                       model.hypotheses[0].measured_lag[2], model.hypotheses[0].measured_lag[3]));
+        read_check(ADDR_COV + 16 * 8 + 4);
+        read_check(ADDR_COV + 16 * 13 + 4);
+        read_check(ADDR_STATE + 4 * 14 + 1);
+      end
+      if (pass == 0) begin
+        note("rst_n pulsed before the second pass");
+        pulse_tx_reset(TX_RESET_MIN);
+        wait_released();
+        wait_until_k(4 * INIT_CYCLES + 200);
+      end
+    end
+  endtask
+
+  // Loop enable dropped and raised again without a reset
+  // The enable falls early in set 1, so that set 0 is still committed and
+  // set 1 skips every channel. Position 0 mixes weight parities, which
+  // keeps the trims at 0 across the restart.
+  task automatic test_restart();
+    int q [4];
+    int r [4];
+    int codes [16];
+    int status;
+    int data;
+    longint request;
+    longint done;
+    longint low;
+    longint high;
+    tx_mode = TX_TRAFFIC;
+    tx_amplitude = 600;
+    plant_errors(0.03, 2.0, 0.0, 0.0);
+    plant.latency = 72;
+    power_up();
+    background = 1;
+    read_engines();
+    q = '{'h000300, 'h000500, 'h230000, 'h3f0000};
+    r = '{'h00c000, 'h018000, 'h004000, 'h002000};
+    set_noise(q, r);
+    codes = DEFAULT_CODES;
+    codes[4] = 'h83;
+    codes[5] = 'h01;
+    configure_loop(7, codes, plant.latency - 16, 1);
+    enable_loop();
+
+    // Drop the enable inside set 1, before its first channel is done
+    low = model.set_start(1) + 4 * 100;
+    high = model.set_start(1) + 4 * 1000;
+    wait_until_k(low);
+    background = 0;
+    ring.wait_idle();
+    ring.access(WRITE, ADDR_CONTROL, control_value(0, shadow.pilot_enable, shadow.exponent), status, data, request, done);
+    if (status != STATUS_DONE) report($sformatf("loop disable write status %02h", status));
+    control_reg = control_value(0, shadow.pilot_enable, shadow.exponent);
+    note($sformatf("loop enable dropped between k %0d and %0d", request - release_edge, done + 8 - release_edge));
+    if (done + 8 - release_edge > high) report("loop disable landed after set 1's first 1,000 cycles");
+    background = 1;
+    wait_commit(0);
+    loop_on = 0;
+
+    // Set 1 ends with no update and no commit, then the loop is idle
+    wait_until_k(model.set_start(2) + 4 * 300);
+    read_reg(ADDR_STATUS, data, status);
+    if (data[1]) report("STATUS shows the loop running after the last set ended");
+    readback(4);
+
+    // New noise and pilot exponent, then the loop starts again
+    q = '{'h000800, 'h7fffff, 'h110000, 'h050000};
+    r = '{'h000400, 'h300000, 'h010000, 'h020000};
+    set_noise(q, r);
+    configure_loop(6, codes, plant.latency - 16, 1);
+    check_commit_period();
+    commits_before += commits;
+    commits = 0;
+    commit_k.delete();
+    windows_open = 0;
+    windows_done = 0;
+    record0_start = -1;
+    model.restart();
+    enable_loop();
+
+    // Channel 3's memory before the new run's first update
+    for (int s = 12; s < 16; s++) begin
+      read_check(ADDR_COV + 16 * s);
+      read_check(ADDR_COV + 16 * s + 9);
+      read_check(ADDR_STATE + 4 * s);
+    end
+    read_check(ADDR_STATUS);
+    wait_commit(0);
+    readback(4);
+    wait_commit(1);
+    readback(4);
+  endtask
+
   // Run
 
   initial begin
@@ -1493,10 +1620,12 @@ module zenith_ical_tb;
       "reset_tx": cycle_limit = 60000;
       "reset_ring": cycle_limit = 70000;
       "reset_min": cycle_limit = 40000;
-      "reset_commit": cycle_limit = 90000;
+      "reset_commit": cycle_limit = 160000;
       "dr5": cycle_limit = 70000;
       "dr6": cycle_limit = 90000;
       "dr9": cycle_limit = 90000;
+      "lags": cycle_limit = 150000;
+      "restart": cycle_limit = 150000;
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
@@ -1516,6 +1645,8 @@ module zenith_ical_tb;
       "dr5": test_dr5();
       "dr6": test_dr6();
       "dr9": test_dr9();
+      "lags": test_lags();
+      "restart": test_restart();
       default: ;
     endcase
     ring.wait_idle();
