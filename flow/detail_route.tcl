@@ -10,7 +10,9 @@ set_routing_layers -signal $signal_layers -clock $tree_layers
 # Route
 # Signals stay on M2 to M7 and reach the cell pins on M1. M8 and M9 carry
 # only the supply straps.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+# The last passes only trade a few markers at the memory pins back and
+# forth, so the router stops after 24 and the ECO stage takes the rest.
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 24 \
     -output_drc [report_path 11_detail_route_drc.rpt] -verbose 1
 
 # Check the routes

@@ -20,28 +20,18 @@ set lane_area [instance_area [unit_cells {g_lane*}]]
 puts [format "Cells %.1f um2, lanes %.1f um2, memories %.1f um2" $cell_area $lane_area $macro_area]
 
 # Size the core
-# The row count is kept even, so that 7.5 sites a row give a whole number
-# of sites and the core is exactly 3:2.
+# 7.5 sites a row give a whole number of sites for an even row count, so
+# the core is exactly 3:2.
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_height [expr {sqrt($core_area / $core_aspect)}]
-set rows [expr {2 * round($core_height / $row_height / 2)}]
+# The row count is a multiple of 8 at or below the target, which puts the
+# core top on the M4 track grid: the memories stand flush with it, and the
+# pins of the 128x64 and 256x32 memories then lie on M4 tracks. The core is
+# at most 8 rows short of 63%, which the utilization check reads.
+set rows [expr {8 * int(floor($core_height / $row_height / 8))}]
 set sites [expr {round($rows * $row_height * $core_aspect / $site_width)}]
 
-# Put the core top on the M4 track grid
-# The memories stand flush with the core top, and the pins of the 128x64
-# and 256x32 memories fall on M4 tracks only when the core top is a multiple
-# of 8 rows above the die origin. The rows below the core move between the
-# bottom and top margins to make it so, which keeps the die at 3:2.
-lassign $core_margin margin_bottom margin_top margin_left margin_right
-set margin_rows [expr {round(($margin_bottom + $margin_top) / $row_height)}]
-set bottom_rows [expr {round($margin_bottom / $row_height)}]
-while {($rows + $bottom_rows) % 8 != 0} {
-    incr bottom_rows -1
-}
-set margin_bottom [expr {$bottom_rows * $row_height}]
-set margin_top [expr {($margin_rows - $bottom_rows) * $row_height}]
-initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites \
-    -core_space [list $margin_bottom $margin_top $margin_left $margin_right]
+initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
 align_tracks
 
