@@ -507,10 +507,10 @@ Sizes and margins
      - 3,698 um2
      - 4 x 280.9 + 8 x 234.1 + 2 x 351.1
    * - core area at 63%
-     - 18,930 um2, 168.48 x 112.32 um
-     - (8,170 um2 of cells + 3,698 um2 of macros) / 0.63 from the first
-       synthesis at 16 engines (54,712 cells), rounded to whole rows and
-       sites at exactly 3:2
+     - 19,289 um2, 170.10 x 113.40 um
+     - (8,463 um2 of cells + 3,698 um2 of macros) / 0.63 from the synthesis
+       of the frozen RTL at 16 engines (57,143 cells), rounded to whole rows
+       and sites at exactly 3:2
    * - engines
      - 16
      - the largest allowed count, and the nearest to the planned 82,000
@@ -522,7 +522,8 @@ Floorplan
 The outline is a rectangle of 3:2 along west-east. The core is split into
 two bands at the height that gives both the same utilization.
 
-- The south band (34.7 um) holds the 16 lanes as west-to-east rows in lane
+- The south band (about 40 um, the lanes' share of the area with 15%
+  of room for the scan swap and repair) holds the 16 lanes as west-to-east rows in lane
   order. Lane i's tx_data pins sit on the west edge and its dac_data pins on
   the east edge at the same height, so each lane's data flows straight
   across.
@@ -539,7 +540,16 @@ two bands at the height that gives both the same utilization.
   groups, and the ring pins at the north-west.
 
 Signals route on M1 to M7. The supply grid has M1 and M2 rails, M5 and M6
-straps, and M7 to M9 straps with the supply pins on M9.
+straps at a 5.4 um pitch, M7 straps at 10.8 um, and 1.6 um M8 and M9 straps
+at 21.6 um, with the supply pins on M9.
+
+Static IR drop is judged with the chip's bumps as feed points. The bumps
+stand in a checkerboard of 25 um squares centred on the die, so that each
+rail has a bump every 50 um along rows and columns. Each bump is a 16 um
+pad, modelled as feed points on the M9 and M8 straps of its rail that lie
+under the pad. The estimated power density is about 2 W/mm2 (50 to 60 mW in
+0.02 mm2), with 26 mW in the memories by their stated estimates, so figures
+that rest on the memories are estimates.
 
 Clock tree
 ----------

@@ -63,3 +63,304 @@ output_ns = [0.0, 0.270]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock tree, open while the launching clock is low"
+
+# Bump map of the specification: each rail has a 16 um bump every 50 um in
+# a checkerboard, modelled as feed points on its M8 and M9 straps under the
+# pad. Written by flow/bump_map.tcl from the final layout.
+[power]
+sources.VDD = [
+    ["M9", 10.440, 5.360],
+    ["M8", 6.440, 9.360],
+    ["M9", 10.440, 9.360],
+    ["M9", 10.440, 13.360],
+    ["M8", 14.440, 9.360],
+    ["M9", 10.440, 17.360],
+    ["M8", 18.440, 9.360],
+    ["M8", 45.640, 9.360],
+    ["M9", 53.640, 5.360],
+    ["M8", 49.640, 9.360],
+    ["M9", 53.640, 9.360],
+    ["M9", 53.640, 13.360],
+    ["M8", 57.640, 9.360],
+    ["M9", 53.640, 17.360],
+    ["M8", 61.640, 9.360],
+    ["M8", 110.440, 9.360],
+    ["M9", 118.440, 5.360],
+    ["M8", 114.440, 9.360],
+    ["M9", 118.440, 9.360],
+    ["M9", 118.440, 13.360],
+    ["M8", 122.440, 9.360],
+    ["M9", 118.440, 17.360],
+    ["M8", 126.440, 9.360],
+    ["M8", 153.640, 9.360],
+    ["M9", 161.640, 5.360],
+    ["M8", 157.640, 9.360],
+    ["M9", 161.640, 9.360],
+    ["M9", 161.640, 13.360],
+    ["M8", 165.640, 9.360],
+    ["M9", 161.640, 17.360],
+    ["M9", 32.040, 22.960],
+    ["M8", 24.040, 30.960],
+    ["M9", 32.040, 26.960],
+    ["M8", 28.040, 30.960],
+    ["M9", 32.040, 30.960],
+    ["M9", 32.040, 34.960],
+    ["M8", 36.040, 30.960],
+    ["M9", 32.040, 38.960],
+    ["M8", 40.040, 30.960],
+    ["M9", 96.840, 22.960],
+    ["M8", 88.840, 30.960],
+    ["M9", 96.840, 26.960],
+    ["M8", 92.840, 30.960],
+    ["M9", 96.840, 30.960],
+    ["M9", 96.840, 34.960],
+    ["M8", 100.840, 30.960],
+    ["M9", 96.840, 38.960],
+    ["M8", 104.840, 30.960],
+    ["M9", 140.040, 22.960],
+    ["M8", 132.040, 30.960],
+    ["M9", 140.040, 26.960],
+    ["M8", 136.040, 30.960],
+    ["M9", 140.040, 30.960],
+    ["M9", 140.040, 34.960],
+    ["M8", 144.040, 30.960],
+    ["M9", 140.040, 38.960],
+    ["M8", 148.040, 30.960],
+    ["M9", 10.440, 44.560],
+    ["M9", 10.440, 48.560],
+    ["M8", 6.440, 52.560],
+    ["M9", 10.440, 52.560],
+    ["M9", 10.440, 56.560],
+    ["M8", 14.440, 52.560],
+    ["M9", 10.440, 60.560],
+    ["M8", 18.440, 52.560],
+    ["M9", 53.640, 44.560],
+    ["M8", 45.640, 52.560],
+    ["M9", 53.640, 48.560],
+    ["M8", 49.640, 52.560],
+    ["M9", 53.640, 52.560],
+    ["M9", 53.640, 56.560],
+    ["M8", 57.640, 52.560],
+    ["M9", 53.640, 60.560],
+    ["M8", 61.640, 52.560],
+    ["M9", 118.440, 44.560],
+    ["M8", 110.440, 52.560],
+    ["M9", 118.440, 48.560],
+    ["M8", 114.440, 52.560],
+    ["M9", 118.440, 52.560],
+    ["M9", 118.440, 56.560],
+    ["M8", 122.440, 52.560],
+    ["M9", 118.440, 60.560],
+    ["M8", 126.440, 52.560],
+    ["M9", 161.640, 44.560],
+    ["M8", 153.640, 52.560],
+    ["M9", 161.640, 48.560],
+    ["M8", 157.640, 52.560],
+    ["M9", 161.640, 52.560],
+    ["M9", 161.640, 56.560],
+    ["M8", 165.640, 52.560],
+    ["M9", 161.640, 60.560],
+    ["M9", 32.040, 66.160],
+    ["M8", 24.040, 74.160],
+    ["M9", 32.040, 70.160],
+    ["M8", 28.040, 74.160],
+    ["M9", 32.040, 74.160],
+    ["M9", 32.040, 78.160],
+    ["M8", 36.040, 74.160],
+    ["M9", 32.040, 82.160],
+    ["M8", 40.040, 74.160],
+    ["M9", 96.840, 66.160],
+    ["M8", 88.840, 74.160],
+    ["M9", 96.840, 70.160],
+    ["M8", 92.840, 74.160],
+    ["M9", 96.840, 74.160],
+    ["M9", 96.840, 78.160],
+    ["M8", 100.840, 74.160],
+    ["M9", 96.840, 82.160],
+    ["M8", 104.840, 74.160],
+    ["M9", 140.040, 66.160],
+    ["M8", 132.040, 74.160],
+    ["M9", 140.040, 70.160],
+    ["M8", 136.040, 74.160],
+    ["M9", 140.040, 74.160],
+    ["M9", 140.040, 78.160],
+    ["M8", 144.040, 74.160],
+    ["M9", 140.040, 82.160],
+    ["M8", 148.040, 74.160],
+    ["M9", 10.440, 87.760],
+    ["M9", 10.440, 91.760],
+    ["M8", 6.440, 95.760],
+    ["M9", 10.440, 95.760],
+    ["M9", 10.440, 99.760],
+    ["M8", 14.440, 95.760],
+    ["M9", 10.440, 103.760],
+    ["M8", 18.440, 95.760],
+    ["M9", 53.640, 87.760],
+    ["M8", 45.640, 95.760],
+    ["M9", 53.640, 91.760],
+    ["M8", 49.640, 95.760],
+    ["M9", 53.640, 95.760],
+    ["M9", 53.640, 99.760],
+    ["M8", 57.640, 95.760],
+    ["M9", 53.640, 103.760],
+    ["M8", 61.640, 95.760],
+    ["M9", 118.440, 87.760],
+    ["M8", 110.440, 95.760],
+    ["M9", 118.440, 91.760],
+    ["M8", 114.440, 95.760],
+    ["M9", 118.440, 95.760],
+    ["M9", 118.440, 99.760],
+    ["M8", 122.440, 95.760],
+    ["M9", 118.440, 103.760],
+    ["M8", 126.440, 95.760],
+    ["M9", 161.640, 87.760],
+    ["M8", 153.640, 95.760],
+    ["M9", 161.640, 91.760],
+    ["M8", 157.640, 95.760],
+    ["M9", 161.640, 95.760],
+    ["M9", 161.640, 99.760],
+    ["M8", 165.640, 95.760],
+    ["M9", 161.640, 103.760],
+]
+sources.VSS = [
+    ["M8", 20.840, 6.160],
+    ["M9", 28.840, 2.160],
+    ["M8", 24.840, 6.160],
+    ["M9", 28.840, 6.160],
+    ["M9", 28.840, 10.160],
+    ["M8", 32.840, 6.160],
+    ["M9", 28.840, 14.160],
+    ["M8", 36.840, 6.160],
+    ["M8", 85.640, 6.160],
+    ["M9", 93.640, 2.160],
+    ["M8", 89.640, 6.160],
+    ["M9", 93.640, 6.160],
+    ["M9", 93.640, 10.160],
+    ["M8", 97.640, 6.160],
+    ["M9", 93.640, 14.160],
+    ["M8", 101.640, 6.160],
+    ["M8", 128.840, 6.160],
+    ["M9", 136.840, 2.160],
+    ["M8", 132.840, 6.160],
+    ["M9", 136.840, 6.160],
+    ["M9", 136.840, 10.160],
+    ["M8", 140.840, 6.160],
+    ["M9", 136.840, 14.160],
+    ["M8", 144.840, 6.160],
+    ["M9", 7.240, 19.760],
+    ["M9", 7.240, 23.760],
+    ["M9", 7.240, 27.760],
+    ["M9", 7.240, 31.760],
+    ["M8", 11.240, 27.760],
+    ["M9", 7.240, 35.760],
+    ["M8", 15.240, 27.760],
+    ["M9", 72.040, 19.760],
+    ["M8", 64.040, 27.760],
+    ["M9", 72.040, 23.760],
+    ["M8", 68.040, 27.760],
+    ["M9", 72.040, 27.760],
+    ["M9", 72.040, 31.760],
+    ["M8", 76.040, 27.760],
+    ["M9", 72.040, 35.760],
+    ["M8", 80.040, 27.760],
+    ["M9", 115.240, 19.760],
+    ["M8", 107.240, 27.760],
+    ["M9", 115.240, 23.760],
+    ["M8", 111.240, 27.760],
+    ["M9", 115.240, 27.760],
+    ["M9", 115.240, 31.760],
+    ["M8", 119.240, 27.760],
+    ["M9", 115.240, 35.760],
+    ["M8", 123.240, 27.760],
+    ["M9", 158.440, 19.760],
+    ["M8", 150.440, 27.760],
+    ["M9", 158.440, 23.760],
+    ["M8", 154.440, 27.760],
+    ["M9", 158.440, 27.760],
+    ["M9", 158.440, 31.760],
+    ["M8", 162.440, 27.760],
+    ["M9", 158.440, 35.760],
+    ["M8", 166.440, 27.760],
+    ["M9", 28.840, 41.360],
+    ["M8", 20.840, 49.360],
+    ["M9", 28.840, 45.360],
+    ["M8", 24.840, 49.360],
+    ["M9", 28.840, 49.360],
+    ["M9", 28.840, 53.360],
+    ["M8", 32.840, 49.360],
+    ["M9", 28.840, 57.360],
+    ["M8", 36.840, 49.360],
+    ["M9", 93.640, 41.360],
+    ["M8", 85.640, 49.360],
+    ["M9", 93.640, 45.360],
+    ["M8", 89.640, 49.360],
+    ["M9", 93.640, 49.360],
+    ["M9", 93.640, 53.360],
+    ["M8", 97.640, 49.360],
+    ["M9", 93.640, 57.360],
+    ["M8", 101.640, 49.360],
+    ["M9", 136.840, 41.360],
+    ["M8", 128.840, 49.360],
+    ["M9", 136.840, 45.360],
+    ["M8", 132.840, 49.360],
+    ["M9", 136.840, 49.360],
+    ["M9", 136.840, 53.360],
+    ["M8", 140.840, 49.360],
+    ["M9", 136.840, 57.360],
+    ["M8", 144.840, 49.360],
+    ["M9", 7.240, 84.560],
+    ["M9", 7.240, 88.560],
+    ["M9", 7.240, 92.560],
+    ["M9", 7.240, 96.560],
+    ["M8", 11.240, 92.560],
+    ["M9", 7.240, 100.560],
+    ["M8", 15.240, 92.560],
+    ["M9", 72.040, 84.560],
+    ["M8", 64.040, 92.560],
+    ["M9", 72.040, 88.560],
+    ["M8", 68.040, 92.560],
+    ["M9", 72.040, 92.560],
+    ["M9", 72.040, 96.560],
+    ["M8", 76.040, 92.560],
+    ["M9", 72.040, 100.560],
+    ["M8", 80.040, 92.560],
+    ["M9", 115.240, 84.560],
+    ["M8", 107.240, 92.560],
+    ["M9", 115.240, 88.560],
+    ["M8", 111.240, 92.560],
+    ["M9", 115.240, 92.560],
+    ["M9", 115.240, 96.560],
+    ["M8", 119.240, 92.560],
+    ["M9", 115.240, 100.560],
+    ["M8", 123.240, 92.560],
+    ["M9", 158.440, 84.560],
+    ["M8", 150.440, 92.560],
+    ["M9", 158.440, 88.560],
+    ["M8", 154.440, 92.560],
+    ["M9", 158.440, 92.560],
+    ["M9", 158.440, 96.560],
+    ["M8", 162.440, 92.560],
+    ["M9", 158.440, 100.560],
+    ["M8", 166.440, 92.560],
+    ["M9", 28.840, 106.160],
+    ["M8", 20.840, 114.160],
+    ["M9", 28.840, 110.160],
+    ["M8", 24.840, 114.160],
+    ["M9", 28.840, 114.160],
+    ["M8", 32.840, 114.160],
+    ["M8", 36.840, 114.160],
+    ["M9", 93.640, 106.160],
+    ["M8", 85.640, 114.160],
+    ["M9", 93.640, 110.160],
+    ["M8", 89.640, 114.160],
+    ["M9", 93.640, 114.160],
+    ["M8", 97.640, 114.160],
+    ["M8", 101.640, 114.160],
+    ["M9", 136.840, 106.160],
+    ["M8", 128.840, 114.160],
+    ["M9", 136.840, 110.160],
+    ["M8", 132.840, 114.160],
+    ["M9", 136.840, 114.160],
+    ["M8", 140.840, 114.160],
+    ["M8", 144.840, 114.160],
+]
