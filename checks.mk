@@ -33,7 +33,7 @@ xcheck:
 
 # Function checks of the sign-off command, as CI runs them
 signoff-function:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/function --only lock,design,bench,mutants
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/function --only lock,design,bench,coverage,mutants
 
 # Whole sign-off from a clean build
 signoff:
@@ -49,7 +49,7 @@ signoff-early: $(BUILD)/place.def
 ci: tools-check
 	$(MAKE) signoff-function
 	$(MAKE) check-engines model xcheck
-	$(MAKE) route
+	$(MAKE) final
 	$(MAKE) check-floorplan
 	$(MAKE) signoff-early
 	$(MAKE) check-flow

@@ -22,7 +22,7 @@ lassign [$mux getLocation] mux_x mux_y
 set first_stage [odb::dbInst_create [block] $tree_master clk_tx_first_stage]
 $first_stage setLocation $mux_x [expr {$mux_y - [dbu $row_height]}]
 $first_stage setPlacementStatus PLACED
-set first_net [odb::dbNet_create [block] clk_tx_first_stage]
+set first_net [odb::dbNet_create [block] clk_tx_first_net]
 set main_head [odb::dbInst_create [block] $tree_master clk_tx_main_head]
 $main_head setLocation $mux_x [expr {$mux_y - 2 * [dbu $row_height]}]
 $main_head setPlacementStatus PLACED

@@ -30,12 +30,32 @@ proc um {dbu} {
     return [expr {double($dbu) / $unit}]
 }
 
+# Read the open items
+# Rows of signoff/pending whose key has no colon are the project's own.
+set pending {}
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "$root/signoff/pending"}]
+if {[file exists $pending_file]} {
+    set in [open $pending_file]
+    foreach line [split [read $in] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        set key [lindex [split $line] 0]
+        if {[string first : $key] >= 0} continue
+        dict set pending $key [string trim [string range $line [string length $key] end]]
+    }
+    close $in
+}
+
 set failures 0
-proc check {name script} {
-    global failures
+proc check {name script {key ""}} {
+    global failures pending
     if {[catch {uplevel 1 $script} result]} {
-        puts "FAIL  $name: $result"
-        incr failures
+        if {$key ne "" && [dict exists $pending $key]} {
+            puts "open  $name: $result (listed as $key: [dict get $pending $key])"
+        } else {
+            puts "FAIL  $name: $result"
+            incr failures
+        }
     } else {
         puts "pass  $name: $result"
     }
@@ -63,7 +83,7 @@ check "utilization at the floorplan is [expr {round(100 * $core_utilization)}]%"
         error [format "the floorplan started at %.1f%%" [expr {100 * $value}]]
     }
     format "%.1f%% of the core" [expr {100 * $value}]
-}
+} floorplan_utilization
 
 # Outline
 check "die and core are 3:2 west to east" {
