@@ -121,7 +121,7 @@ foreach entry $memory_clocks {
     $buffer setLocation {*}[$driver getLocation]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $branch
-    set leaf_net [odb::dbNet_create [block] $name]
+    set leaf_net [odb::dbNet_create [block] ${name}_net]
     $leaf_net setSigType CLOCK
     [$buffer findITerm Y] connect $leaf_net
     $iterm connect $leaf_net
@@ -166,7 +166,7 @@ foreach net $clock_roots {
     set registers [llength [lmap iterm [$net getITerms] {expr {[string match SDF* [[[$iterm getInst] getMaster] getName]] ? 1 : [continue]}}]]
     if {$registers == 0} continue
     set name [$net getName]
-    insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${name}_tree -net_name ${name}_tree
+    insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_L -buffer_name ${name}_tree -net_name ${name}_tree_net
     puts "Buffered $name, which drove $registers registers directly"
 }
 detailed_placement
