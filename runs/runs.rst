@@ -1,0 +1,71 @@
+Runs
+====
+
+One row per run that decided something. Stage is the last stage reached.
+Slack figures are at SS for setup and at FF for hold, in ps, from the
+flow's own reports unless the row names a sign-off run. Area is the
+standard-cell area from the placer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - Router DRC
+     - Area (um2)
+     - Record
+   * - R1 first placement
+     - 0d4c102
+     - detailed placement
+     - +16.5 (clk_tx)
+     - 0
+     - -5.3 (before the tree)
+     - not routed
+     - not routed
+     - 13,194
+     - `R1 <r01_first_placement.rst>`_
+   * - R2 early sign-off
+     - 0d4c102
+     - constraints on the placed DEF
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - 13,194
+     - `R2 <r02_early_constraints.rst>`_
+   * - R3 function checks
+     - f316ccb
+     - RTL and bench
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - not judged
+     - `R3 <r03_function_checks.rst>`_
+   * - R4 first pass to GDS
+     - 0d4c102 netlist
+     - GDS
+     - +12.0 (global route), +20.0 routed
+     - 0
+     - +5.7
+     - 445 edges over the router's reserve, none over capacity
+     - 0
+     - not recorded
+     - `R4 <r04_first_route.rst>`_
+   * - R5 frozen RTL to GDS
+     - 9807f6e
+     - GDS
+     - +9.0
+     - 0
+     - +4.8
+     - none over capacity
+     - 0
+     - 10,215
+     - `R5 <r05_core_rows.rst>`_
