@@ -69,3 +69,13 @@ standard-cell area from the placer.
      - 0
      - 10,215
      - `R5 <r05_core_rows.rst>`_
+   * - R6 first whole sign-off
+     - 222cf7a
+     - sign-off on the R5 layout
+     - slack check passed, every mode and corner
+     - 0
+     - slack check passed
+     - none over capacity
+     - 0
+     - 10,215
+     - `R6 <r06_first_signoff.rst>`_

@@ -364,3 +364,37 @@ sources.VSS = [
     ["M8", 140.840, 114.160],
     ["M8", 144.840, 114.160],
 ]
+
+# Ring handshake: request, acknowledge and the clk_tx family's reset state
+# each cross through a two-flop synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clocks.rst_div4_q", "u_config.ack_q", "u_ring.req_q"]
+reason = "four-phase request and acknowledge of the ring handshake, and the reset state that the ring node reports in its status"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clocks.u_rst_sync.sync_q"]
+modes = ["func"]
+reason = "the synchronized rst_n also asserts the clk_div4 reset at once, and reaches the ring node only through its reset-state synchronizer"
+
+# Fields held by one side while the request or acknowledge is up, and
+# captured by the other after its synchronizer.
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.write_q", "u_ring.wdata_q", "u_ring.addr_q"]
+to = ["u_config.write_q", "u_config.wdata_q", "u_config.addr_q"]
+reason = "the ring node holds the access fields while its request is up; the clk_div4 side captures them after the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.rdata_q", "u_config.status_q"]
+to = ["u_ring.rdata_q", "u_ring.addr_error_q"]
+reason = "the clk_div4 side holds read data and status while its acknowledge is up; the ring node captures them after the acknowledge synchronizer"
+
+# Chain ends
+[[crossing]]
+scheme = "other"
+from = ["u_ring.addr_q", "u_ring.data_mid_q[0]", "u_ring.pipe_data_q[22]", "u_ring.rdata_q", "u_ring.u_rst_sync.sync_q"]
+to = ["scan_out"]
+reason = "ring flops that end scan chains; scan_out carries data only in shift mode, and func mode false-paths it"
