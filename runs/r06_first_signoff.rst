@@ -40,5 +40,20 @@ What failed and what follows:
 - mutants: 25 of 30 caught against 26 needed; the survivors are listed in
   signoff/pending with the reasons found so far.
 
-The rest of the report (rtl, goals, faults, record) is in the table in
-runs.rst once the run ends.
+The run ended:
+
+::
+
+   PASS  rtl          7 of 7 items passed, 856 s
+           note: not a full proof: 45 of 39429 compare points rest on 20000 random cycles
+           (the tracker multiplier's product register)
+   PASS  goals        1 of 1 items passed        (estimate_cycles_at_16_engines = 4096)
+   N/A   record       16 figures were written to runs/signoff.csv
+   figures: setup_slack_ns=0.006689 hold_slack_ns=0.006701 power_mw=94.553
+            ir_drop_pct=2.715 clock_latency_ns=0.279 clock_slew_ps=59.2
+   SIGNOFF FAIL zenith_ical (not signed off): 25 passed; failed: mutants, crossings, electrical
+
+The verdict is FAIL rather than OPEN because the crossing entries were
+written after the run started. Power is 94.6 mW, 55.7 mW of it in the
+memories by their stated estimates, and the static drop 2.72% (19.0 mV),
+an estimate for the same reason.
