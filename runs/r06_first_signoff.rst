@@ -57,3 +57,8 @@ The verdict is FAIL rather than OPEN because the crossing entries were
 written after the run started. Power is 94.6 mW, 55.7 mW of it in the
 memories by their stated estimates, and the static drop 2.72% (19.0 mV),
 an estimate for the same reason.
+
+A second whole run (``make signoff``) after the crossing entries were added
+passed crossings and ended ``SIGNOFF OPEN zenith_ical (not signed off): 27
+passed; open: mutants, electrical``, with the record check at 18 of 18
+against runs/signoff.csv. Both open items stand in signoff/pending.
