@@ -47,9 +47,10 @@ signoff:
 	else echo "make signoff: NOT signed off (see the lines above)"; fi; \
 	exit $$status
 
-# Early sign-off checks of constraints and taps on the placed layout
-signoff-early: $(BUILD)/place.def
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/early --early $(BUILD)/place.def
+# Early sign-off checks of constraints and taps on the placed layout, once
+# the chains are stitched, so that the scan ports' constraints meet paths
+signoff-early: $(BUILD)/8_scan_stitch.odb
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/early --early $(BUILD)/8_scan_stitch.def
 
 # What continuous integration runs, in order
 ci: tools-check
