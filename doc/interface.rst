@@ -251,19 +251,24 @@ reset.
      - read
      - 0
      - bit 0 initialization done; bit 1 loop running (a record or set in
-       progress); bits 23:8 commit count (wraps)
+       progress); bit 2 a set is waiting for the next commit; bit 3 the
+       codes in force break the code rule; bits 23:8 commit count (wraps)
    * - 0x003
      - ENGINES
      - read
      - ENGINES
      - number of despread engines
+   * - 0x004
+     - APPLY
+     - write
+     - 0
+     - bit 0: writing 1 copies the shadow values into the waiting set;
+       reads return 0
    * - 0x010 + s
      - CODE[s]
      - read/write
      - 0
-     - bits 7:0 Walsh code of sub-DAC s; timing is measured only while the
-       codes of sub-DACs p, p+4, p+8 and p+12 have equal weight parity for
-       every p, and never for codes 0 and 1
+     - bits 7:0 Walsh code of sub-DAC s (see *Code rule*)
    * - 0x020 + i
      - Q[i]
      - read/write
@@ -308,8 +313,40 @@ reset.
 
 CONTROL's loop enable and Q and R act at the next clk_div4 edge and the next
 sub-DAC update. CODE, LAG_BASE and CONTROL's pilot fields are written into
-shadow registers, which a read returns; they take effect at the rising edge
-of the loop enable or at the next commit, never inside a record or a set.
+shadow registers, which a read returns. They take effect together, never
+inside a record or a set, in one of two ways:
+
+- A write of 1 to APPLY copies every shadow value into the waiting set, and
+  the waiting set goes into force at the next commit. Shadow writes after
+  APPLY change only the shadows, so they cannot alter the waiting set. A
+  second APPLY before that commit replaces the waiting set.
+- At the rising edge of the loop enable the shadow values go into force as
+  they stand, and a waiting set is dropped.
+
+To change several codes while the loop runs (a swap of two codes, for
+example), write all of them and then APPLY. A commit that falls between the
+code writes then changes nothing, and both codes change at the same commit.
+STATUS bit 2 is 1 from the APPLY write until that commit.
+
+Code rule
+---------
+
+The tracker measures gain and timing only while the codes of the record meet
+the code rule: for every position p (0 to 3), the codes of sub-DACs p, p+4,
+p+8 and p+12 are all different and have the same weight parity. Codes 0 and
+1 carry no timing, so a sub-DAC with either code is never measured. STATUS
+bit 3 shows whether the codes in force break the rule. After reset every
+code is 0, which breaks it.
+
+The rule comes from the summed record, in which one sample slot carries the
+pilots of the four sub-DACs of a position. Two equal codes at a position add
+their pilots, and two codes of different weight parity leak each other's
+timing error into both the gain and the timing sums. A table of 16
+different codes of odd weight always meets the rule, for example sub-DAC
+s = 0 to 15 on codes 2, 4, 7, 8, 11, 13, 14, 16, 19, 21, 22, 25, 26, 28, 31, 32.
+Keeping all 16 codes different, as this table does, also keeps pilots apart
+while one channel's lag differs from the others (see *Measurement limits*
+in the specification).
 
 Cycle of effect
 ---------------
@@ -320,7 +357,8 @@ acts only once the tracker's initialization is done. The number of
 clk_ring cycles from byte 3 to that edge depends on the clock phases, so a
 testbench must not rely on it. What it can rely on is the order: a write
 that completed with status done before a frame is sent is seen by that
-frame's read, and shadow values act at the next commit after the write.
+frame's read, and a waiting set acts at the next commit after the APPLY
+write.
 
 Where requests meet
 -------------------
@@ -333,10 +371,12 @@ Where requests meet
    * - Ring write to Q or R and a tracker update that reads it
      - The update uses the value held when it starts; a write during an
        update acts from the next sub-DAC.
-   * - Ring write to CODE, LAG_BASE or pilot and a commit in the same
-       clk_div4 cycle
-     - The commit moves the shadow value as it was before the write; the
-       new value acts at the following commit.
+   * - Ring write to CODE, LAG_BASE or pilot and a commit
+     - A shadow write never changes the values in force or the waiting
+       set. It acts only through a later APPLY or loop enable.
+   * - Ring write to APPLY and a commit in the same clk_div4 cycle
+     - The commit moves the waiting set as it was before the write (if any).
+       The new waiting set acts at the following commit.
    * - Ring readback of COEF, OFFSET or trims during a commit
      - The read returns either the whole old set or the whole new set of
        that register, never a mixture.

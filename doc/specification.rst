@@ -389,9 +389,9 @@ record:
 
 ::
 
-   valid_s  = (P_s >= 2^(6 + a)) and (T_s != 0)
-   parity_ok = for every position p, the codes of sub-DACs p, p+4, p+8 and
-               p+12 have the same weight parity
+   codes_ok = for every position p, the codes of sub-DACs p, p+4, p+8 and
+              p+12 are all different and have the same weight parity
+   valid_s  = (P_s >= 2^(6 + a)) and (T_s != 0) and codes_ok
    zG_s     = sat_24(P_s << (8 - a))
    tau_s    = sat_24(((l_c - 16) << 14) - divq(D_s << 24, P_s * T_s) - ((tS_s + tD_c) << 8))
    zD_c     = sat_24((tau_4c + tau_4c+1 + tau_4c+2 + tau_4c+3) >>> 2)
@@ -400,16 +400,22 @@ record:
 
 The gain measurement is made for each sub-DAC with ``valid_s``. The timing
 measurements (``zS`` for each sub-DAC, ``zD`` for all four) are made only if
-all four sub-DACs of the channel are valid and ``parity_ok`` holds. In sum
-mode one sample slot carries the pilots of four sub-DACs, and the
-difference sum of code ``a`` against the chips of code ``b`` is zero exactly
-when ``a XOR b`` has even weight, so mixed parities would leak one
-channel's pilot into another's timing. The offset measurement is made
+all four sub-DACs of the channel are valid. ``codes_ok`` is taken from the
+record's codes. In sum mode one sample slot carries the pilots of four
+sub-DACs. Two equal codes there add their pilots. The difference sum of code
+``a`` against the chips of code ``b`` is zero exactly when ``a XOR b`` has
+even weight, so mixed parities leak a pilot's timing term into another
+sub-DAC's difference sum and, scaled by its ``tau``, into its phase sum. With
+codes 2 and 3 in one position, a ``tau`` of 0.1 period on one sub-DAC moves
+the other's gain measurement by 10%. The offset measurement is made
 only if the channel has a fresh window, which the update then uses up. A
 window counts for an update only if it was complete before the update
 started; one that completes during its own channel's update waits for that
 channel's next update. In
-``zO_s``, ``G_s`` is the gain state before this update.
+``zO_s``, ``G_s`` is the gain state before this update. Because ``S_tx``
+counts the lane outputs themselves, which carry the offset coefficient that
+was in force during the window, ``zO_s`` measures the DAC's own offset and
+needs no record of past coefficients.
 
 Each sub-DAC ``s = 4c + p``, in the order p = 0, 1, 2, 3, then runs the
 predict step and the measurement updates, in this order: gain, offset, skew,
@@ -458,10 +464,23 @@ comes exactly 1,107 cycles after set ``r`` ends (the edge at which set
 exactly one set apart, whatever measurements were made. At that edge: trim_skew and trim_delay take the
 staged values at ``E``, trim_update is 1 in the clk_div4 cycle that starts
 at ``E``, and every lane loads its working coefficient register at the first
-clk_tx edge after ``E``. A commit also moves the shadow configuration (codes,
-pilot, lag base) into force at the same clk_tx edge. The tracker keeps the
+clk_tx edge after ``E``. A commit also moves the waiting configuration set
+(codes, pilot, lag base), if there is one, into force at the same clk_tx
+edge. The tracker keeps the
 coefficients, trims and configuration of the last two commits, so that each
 record is measured against the set that was in force while it was folded.
+
+Measurement limits. The phase and difference sums are free of leakage
+between pilots while the code rule holds and all four channels use the same
+lag ``l_c``. That is the case while every channel's delay state plus its
+delay trim is within 1/8 of a clk_tx period of zero, so always in steady
+state. A channel outside that range, such as one with a delay of 0.2 period
+before its trim has caught up, has a different lag, and a sub-DAC of another
+channel then reads its pilots one chip shifted. Walsh codes with the same
+highest set bit correlate fully at that shift, so no code table removes the
+leakage. The tracker does not subtract it, so gain and timing measurements
+carry it until the trims bring every lag back to the same value. This is an
+open item of the design review (DR-28).
 
 The tracker's arithmetic is one pipelined multiplier, one adder and one
 iterative divider, shared by all the steps above. It keeps one set of
@@ -474,10 +493,13 @@ Configuration
 The configuration registers (loop enable, pilot, codes, lag base, Q and R)
 live in the clk_div4 domain. Ring writes reach them through the handshake.
 Q and R take effect at the next sub-DAC update. Codes, pilot and lag
-base wait in shadow registers and take effect at the loop enable (the
-clk_div4 edge at which it acts) or at the next commit, never inside a
-record or a set. A write that sets the loop enable moves the shadows as
-that same write leaves them. A rising loop enable acts only once no record,
+base are written into shadow registers. An APPLY write copies all of them
+into one waiting set, which goes into force at the next commit, and a rising
+loop enable (the clk_div4 edge at which it acts) puts the shadows into force
+directly and drops a waiting set. Both happen only between sets, never
+inside a record or a set, and the values of one set always change together.
+A write that sets the loop enable moves the shadows as that same write
+leaves them. A rising loop enable acts only once no record,
 window or set is in progress (STATUS bit 1 is 0); until then it waits. The lanes get them as synchronous transfers from
 clk_div4 into clk_tx at the commit's clk_tx edge.
 
