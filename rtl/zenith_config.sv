@@ -50,6 +50,20 @@ module zenith_config #(
   logic [15:0][7:0]       code_word_q;
   logic [15:0][7:0]       code_shadow;
   logic                   applied_q;
+  logic                   waiting_q;
+  logic                   wait_pilot_en_q;
+  logic [2:0]             wait_pilot_exp_q;
+  logic [9:0]             wait_lag_q;
+  logic [15:0][7:0]       wait_code_q;
+  logic                   apply_write;
+  logic                   apply_now;
+  logic                   new_pilot_en;
+  logic [2:0]             new_pilot_exp;
+  logic [9:0]             new_lag;
+  logic [15:0][7:0]       new_codes;
+  logic [15:0][7:0]       force_codes;
+  logic [3:0]             position_ok;
+  logic                   codes_refused;
   logic                   pilot_en_q;
   logic [2:0]             pilot_exp_q;
   logic [9:0]             lag_q;
@@ -102,8 +116,9 @@ module zenith_config #(
         case (addr_q[3:0])
           4'h0:    local_data = {19'd0, pilot_exp_shadow_q, pilot_en_shadow_q, loop_write_q};
           4'h1:    local_data = {14'd0, lag_shadow_q};
-          4'h2:    local_data = {commit_count, 6'd0, rec_active | set_active, init_done};
+          4'h2:    local_data = {commit_count, 4'd0, codes_refused, waiting_q, rec_active | set_active, init_done};
           4'h3:    local_data = 24'(ENGINES);
+          4'h4:    local_data = 24'd0;
           default: addr_error = 1'b1;
         endcase
       end
@@ -302,39 +317,80 @@ module zenith_config #(
 
   assign loop_enable = loop_enable_q;
 
-  // Move the shadows into force at the loop enable's rise or a commit. The
-  // outputs show the new values during that clk_div4 cycle already, so the
-  // lanes load them at the same clk_tx edge as the coefficients.
-  assign cfg_apply   = commit | loop_rise_q;
+  // Copy the shadows into the waiting set at an APPLY write
+  assign apply_write = serve && write_q && (addr_q == 12'h004) && wdata_q[0];
   assign lag_limited = (lag_shadow_q > LAG_LIMIT) ? LAG_LIMIT : lag_shadow_q;
 
-  // The values in force load only at cfg_apply, so instead of a reset on
+  always_ff @(posedge clk_div4) begin
+    if (rst_div4) begin
+      waiting_q <= 1'b0;
+    end
+    else if (apply_write) begin
+      waiting_q <= 1'b1;
+    end
+    else if (apply_now) begin
+      waiting_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_div4) begin
+    if (apply_write) begin
+      wait_pilot_en_q  <= pilot_en_shadow_q;
+      wait_pilot_exp_q <= pilot_exp_shadow_q;
+      wait_lag_q       <= lag_limited;
+      wait_code_q      <= code_shadow;
+    end
+  end
+
+  // Put a set into force at the loop enable's rise (the shadows) or at a
+  // commit (the waiting set). The outputs show the new values during that
+  // clk_div4 cycle already, so the lanes load them at the same clk_tx edge as
+  // the coefficients. An APPLY in the commit's own cycle waits for the next.
+  assign apply_now = loop_rise_q | (commit & waiting_q);
+  assign cfg_apply = apply_now;
+
+  always_comb begin
+    if (loop_rise_q) begin
+      new_pilot_en  = pilot_en_shadow_q;
+      new_pilot_exp = pilot_exp_shadow_q;
+      new_lag       = lag_limited;
+      new_codes     = code_shadow;
+    end
+    else begin
+      new_pilot_en  = wait_pilot_en_q;
+      new_pilot_exp = wait_pilot_exp_q;
+      new_lag       = wait_lag_q;
+      new_codes     = wait_code_q;
+    end
+  end
+
+  // The values in force load only at apply_now, so instead of a reset on
   // each of them one flag shows zeros until the first apply. This keeps
   // them off the reset net, whose clk_tx launch allows it one clk_tx cycle.
   always_ff @(posedge clk_div4) begin
     if (rst_div4) begin
       applied_q <= 1'b0;
     end
-    else if (cfg_apply) begin
+    else if (apply_now) begin
       applied_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk_div4) begin
-    if (cfg_apply) begin
-      pilot_en_q  <= pilot_en_shadow_q;
-      pilot_exp_q <= pilot_exp_shadow_q;
-      lag_q       <= lag_limited;
-      code_q      <= code_shadow;
+    if (apply_now) begin
+      pilot_en_q  <= new_pilot_en;
+      pilot_exp_q <= new_pilot_exp;
+      lag_q       <= new_lag;
+      code_q      <= new_codes;
     end
   end
 
   always_comb begin
-    if (cfg_apply) begin
-      act_codes     = code_shadow;
-      act_pilot_en  = pilot_en_shadow_q;
-      act_pilot_exp = pilot_exp_shadow_q;
-      act_lag_base  = lag_limited;
+    if (apply_now) begin
+      act_codes     = new_codes;
+      act_pilot_en  = new_pilot_en;
+      act_pilot_exp = new_pilot_exp;
+      act_lag_base  = new_lag;
     end
     else if (applied_q) begin
       act_codes     = code_q;
@@ -349,5 +405,26 @@ module zenith_config #(
       act_lag_base  = 10'd0;
     end
   end
+
+  // Check the codes in force against the code rule for STATUS
+  assign force_codes = applied_q ? code_q : '0;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      position_ok[p] = 1'b1;
+      for (int m = 0; m < 4; m++) begin
+        if (^force_codes[p + 4*m] != ^force_codes[p]) begin
+          position_ok[p] = 1'b0;
+        end
+        for (int n = m + 1; n < 4; n++) begin
+          if (force_codes[p + 4*m] == force_codes[p + 4*n]) begin
+            position_ok[p] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  assign codes_refused = ~&position_ok;
 
 endmodule

@@ -42,8 +42,8 @@ module zenith_tracker (
   logic [3:0][31:0] set_skew_channel;
   logic [3:0][7:0]  set_delay_channel;
   logic [15:0]      code_parity;
-  logic [3:0]       position_uniform;
-  logic             parity_ok;
+  logic [3:0]       position_ok;
+  logic             codes_ok;
   logic             channel_event;
   logic             chan_pending_q;
   logic [1:0]       chan_index_q;
@@ -51,7 +51,7 @@ module zenith_tracker (
   logic [2:0]       chan_pilot_q;
   logic [31:0]      chan_skew_q;
   logic [7:0]       chan_delay_q;
-  logic             chan_parity_q;
+  logic             chan_codes_ok_q;
   logic             chan_take;
   logic             win_pending;
   logic             ctrl_busy;
@@ -108,7 +108,7 @@ module zenith_tracker (
   assign set_delay_channel = set_trim_delay;
   assign channel_event = sub_done && (sub_done_idx[1:0] == 2'd3) && loop_enable;
 
-  // Check that the four codes of each position share one weight parity
+  // Check that the four codes of each position differ and share one weight parity
   always_comb begin
     for (int s = 0; s < 16; s++) begin
       code_parity[s] = ^set_codes[8*s +: 8];
@@ -117,11 +117,18 @@ module zenith_tracker (
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      position_uniform[p] = (code_parity[p] == code_parity[p+4]) && (code_parity[p] == code_parity[p+8]) && (code_parity[p] == code_parity[p+12]);
+      position_ok[p] = (code_parity[p] == code_parity[p+4]) && (code_parity[p] == code_parity[p+8]) && (code_parity[p] == code_parity[p+12]);
+      for (int m = 0; m < 4; m++) begin
+        for (int n = m + 1; n < 4; n++) begin
+          if (set_codes[8*(p + 4*m) +: 8] == set_codes[8*(p + 4*n) +: 8]) begin
+            position_ok[p] = 1'b0;
+          end
+        end
+      end
     end
   end
 
-  assign parity_ok = &position_uniform;
+  assign codes_ok = &position_ok;
 
   always_ff @(posedge clk_div4) begin
     if (rst_div4) begin
@@ -142,7 +149,7 @@ module zenith_tracker (
       chan_pilot_q <= set_pilot_exp;
       chan_skew_q <= set_skew_channel[sub_done_idx[3:2]];
       chan_delay_q <= set_delay_channel[sub_done_idx[3:2]];
-      chan_parity_q <= parity_ok;
+      chan_codes_ok_q <= codes_ok;
     end
   end
 
@@ -191,7 +198,7 @@ module zenith_tracker (
     .chan_pilot_exp  (chan_pilot_q),
     .chan_trim_skew  (chan_skew_q),
     .chan_trim_delay (chan_delay_q),
-    .chan_parity_ok  (chan_parity_q),
+    .chan_codes_ok   (chan_codes_ok_q),
     .chan_take       (chan_take),
     .q               (q),
     .r               (r),

@@ -11,7 +11,7 @@ module zenith_tracker_ctrl (
   input  logic [2:0]       chan_pilot_exp,
   input  logic [31:0]      chan_trim_skew,
   input  logic [7:0]       chan_trim_delay,
-  input  logic             chan_parity_ok,
+  input  logic             chan_codes_ok,
   output logic             chan_take,
   input  logic [3:0][23:0] q,
   input  logic [3:0][23:0] r,
@@ -271,9 +271,9 @@ module zenith_tracker_ctrl (
   assign acc_phase = acc_rdata[31:0];
   assign acc_delta = acc_rdata[63:32];
   assign scan_sub = step_q[1:0] + 2'd2;
-  assign scan_valid = (acc_phase >= (32'sd64 <<< chan_pilot_exp)) && (pair_count(codes[scan_sub]) != 9'd0);
+  assign scan_valid = (acc_phase >= (32'sd64 <<< chan_pilot_exp)) && (pair_count(codes[scan_sub]) != 9'd0) && chan_codes_ok;
   assign scan_gain = sat24(40'(acc_phase) <<< (4'd8 - {1'b0, chan_pilot_exp}));
-  assign timing_all = valid_q[0] && valid_q[1] && valid_q[2] && scan_valid && chan_parity_ok;
+  assign timing_all = valid_q[0] && valid_q[1] && valid_q[2] && scan_valid;
 
   // Form tau from the lag, the divided sums and the record's trims
   assign sub_count = pair_count(codes[sub_q]);
