@@ -24,11 +24,11 @@ puts [format "Cells %.1f um2, lanes %.1f um2, memories %.1f um2" $cell_area $lan
 # the core is exactly 3:2.
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_height [expr {sqrt($core_area / $core_aspect)}]
-# The row count is a multiple of 8 at or below the target, which puts the
-# core top on the M4 track grid: the memories stand flush with it, and the
-# pins of the 128x64 and 256x32 memories then lie on M4 tracks. The core is
-# at most 8 rows short of 63%, which the utilization check reads.
-set rows [expr {8 * int(floor($core_height / $row_height / 8))}]
+# Round the row count to the nearest multiple of 8, which puts the core top
+# on the M4 track grid: the memories stand flush with it, and the pins of
+# the 128x64 and 256x32 memories then lie on M4 tracks. The core is then
+# within 4 rows of the target height.
+set rows [expr {8 * round($core_height / $row_height / 8)}]
 set sites [expr {round($rows * $row_height * $core_aspect / $site_width)}]
 
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_margin
@@ -57,11 +57,15 @@ set south_top [expr {$core_bottom + $south_height}]
 puts [format "South band %.2f um high, north band %.2f um" $south_height [expr {$core_top - $south_top}]]
 
 # Plan the macro columns
-# Each pair faces one pin channel, backs of neighbouring pairs stand two
-# halos apart, the groups stand a scan pin gap apart, and the channels share
-# what is left.
+# Each pair faces one pin channel, backs of neighbouring pairs stand about
+# two halos apart, the groups stand a scan pin gap apart, and the channels
+# share what is left. Every memory pin edge lies a whole step of 0.432 um
+# (a common multiple of the M3 and M5 track pitches and the site width) from
+# the first one, so that every memory sees the track phase of the first.
+# At other phases the router found no clean access to the 128x64 pins.
+set track_step 0.432
 set macro_width_sum 0
-set back_gaps 0
+set pairs_total 0
 set channels 0
 foreach {group master orients} $macro_groups {
     set names [lsort -dictionary [lmap inst [[block] getInsts] {
@@ -76,15 +80,25 @@ foreach {group master orients} $macro_groups {
     set macro_width_sum [expr {$macro_width_sum + [llength $orients] * $width}]
     set pairs [expr {[llength $orients] / 2}]
     incr channels $pairs
-    set back_gaps [expr {$back_gaps + ($pairs - 1) * 2 * $macro_halo}]
+    incr pairs_total [expr {$pairs - 1}]
 }
+# Check that every memory has one width
+set memory_width [microns [[[lindex $group_insts([lindex $macro_groups 0]) 0] getMaster] getWidth]]
+foreach {group master orients} $macro_groups {
+    set width [microns [[[lindex $group_insts($group) 0] getMaster] getWidth]]
+    if {abs($width - $memory_width) > 1e-6} {
+        error "$group: memory widths differ, so the pin edges cannot share one track phase"
+    }
+}
+set back_gap [expr {ceil((2 * $memory_width + 2 * $macro_halo) / $track_step - 1e-6) * $track_step - 2 * $memory_width}]
+set group_space [expr {ceil((2 * $memory_width + $group_gap) / $track_step - 1e-6) * $track_step - 2 * $memory_width}]
 set group_count [expr {[llength $macro_groups] / 3}]
-set channel [expr {($core_width - $macro_width_sum - $back_gaps - ($group_count - 1) * $group_gap) / $channels}]
-set channel [expr {floor($channel / $site_width) * $site_width}]
+set channel [expr {($core_width - $macro_width_sum - $pairs_total * $back_gap - ($group_count - 1) * $group_space) / $channels}]
+set channel [expr {floor($channel / $track_step + 1e-6) * $track_step}]
 if {$channel < 3.0} {
     error [format "pin channels of %.2f um are too narrow" $channel]
 }
-puts [format "Pin channels %.2f um, group gaps %.2f um" $channel $group_gap]
+puts [format "Pin channels %.3f um, backs %.3f um apart, group gaps %.3f um" $channel $back_gap $group_space]
 
 # Place the macros
 # Groups run west to east from the west core edge to the east core edge, and
@@ -99,15 +113,18 @@ foreach {group master orients} $macro_groups {
         place_macro -macro_name [$inst getName] -location [list $x [expr {$core_top - $master_height}]] \
             -orientation $orient -exact
         $inst setPlacementStatus FIRM
-        set x [expr {$x + $master_width + ($orient eq "MY" ? $channel : 2 * $macro_halo)}]
+        set x [expr {$x + $master_width + ($orient eq "MY" ? $channel : $back_gap)}]
     }
-    set x [expr {$x - 2 * $macro_halo}]
+    set x [expr {$x - $back_gap}]
     dict set group_span $group [list $group_left $x]
-    lappend gaps [list $x [expr {$x + $group_gap}]]
-    set x [expr {$x + $group_gap}]
+    lappend gaps [list $x [expr {$x + $group_space}]]
+    set x [expr {$x + $group_space}]
 }
 set gaps [lrange $gaps 0 end-1]
-puts "Macro groups: [dict map {group span} $group_span {format {%.2f-%.2f} {*}$span}]"
+if {$x - $group_space > $core_right + 1e-6} {
+    error [format "memories end at %.3f um, past the core edge at %.3f um" [expr {$x - $group_space}] $core_right]
+}
+puts "Macro groups: [dict map {group span} $group_span {format {%.3f-%.3f} {*}$span}]"
 
 # Add halos
 foreach inst [[block] getInsts] {
