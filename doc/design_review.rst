@@ -6,7 +6,8 @@ concrete cases through it. Each finding below has the failing case, its
 severity, the fix that the specification now carries, and the test or run
 that covers it. Findings DR-1 to DR-10 come from the review of the first
 plan. DR-11 to DR-26 come from the review of the specification, which
-also covers the change to the divided clocks.
+also covers the change to the divided clocks. DR-27 to DR-31 come from a
+second review of the plan, each run on the design as it then stood.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +119,7 @@ also covers the change to the divided clocks.
    * - DR-12
      - In sum mode one slot carries four pilots, and the difference sum of code a against code b is not zero when a XOR b has odd weight: codes 16 to 31 gave timing errors up to 2 clk_tx periods with every tau at 0.
      - serious
-     - Timing is measured only while the four codes of each position have equal weight parity (interface, CODE).
+     - Timing is measured only while the four codes of each position have equal weight parity. Replaced by the code rule of DR-28.
      - Bench run with mixed-parity codes (no timing update); model run.
    * - DR-13
      - The lag came from the untrimmed delay state, so a channel delayed by more than 1/8 period read the next position's slot, lost every valid measurement and never recovered.
@@ -190,3 +191,58 @@ also covers the change to the divided clocks.
      - minor
      - The budget is 440 ps.
      - Placement timing.
+   * - DR-27
+     - Set k despreads record k after commit k - 1 has changed the pilot or
+       the codes, so the tracker would divide old correlations by a new
+       pilot amplitude (every gain 2.0) or despread with new codes.
+     - serious
+     - Already in the specification: each record keeps the codes, pilot
+       exponent, lag base and trims in force while it was folded, and the
+       engines and tracker use that copy for the whole set.
+     - Bench run ``dr9``: pilot halved and two codes swapped while the loop
+       runs, gains within 2% over the next three commits.
+   * - DR-28
+     - Pilots leak between codes. With codes 2 and 3 in two channels, one
+       sub-DAC's timing error moves the other's gain by the same fraction,
+       and a channel whose lag differs from another's by a chip reads its
+       pilot at full strength. The parity rule of DR-12 left both open.
+     - serious
+     - A code rule by class (highest set bit): no two channels use codes of
+       one class. Codes of different classes sum to zero against each
+       other at every chip shift, so no leakage remains at any delay
+       spread. Gain and timing are measured only under the rule, and
+       STATUS reports it (interface, *Code rule*).
+     - Bench run ``dr5``: codes 2 and 3 give no update, then a legal table
+       with one channel a chip late converges with gains within 2%.
+   * - DR-29
+     - Offset updates that reuse an old window with the coefficients now in
+       force would commit -40 for a +20 offset, and one set of slot sums
+       cannot hold channel 1's window while channel 2's is collected.
+     - serious
+     - Already in the specification: the offset measurement uses the
+       transmitted slot sums, which carry the coefficients that were in
+       force, each channel keeps its own window sums (DR-24), and a window
+       is used by exactly one update.
+     - Bench run ``dr6``: +20 LSB on channel 0 with near-full correction
+       settles at -20 without overshoot.
+   * - DR-30
+     - A read reply returns several ring cycles after the request and would
+       collide with the next frame on ring_out, and a second write during
+       the handshake would be lost.
+     - serious
+     - Already in the interface: a read returns its data in its own frame's
+       bytes 4 to 6, every byte passes with the fixed 8-cycle delay, an
+       access that meets a busy node leaves with busy, and one made during
+       a clk_tx family reset leaves with the reset bit.
+     - Bench run ``ring``: back-to-back frames, two writes in a row, a read
+       during reset.
+   * - DR-31
+     - A commit between two code writes of a swap put two sub-DACs of a
+       position on one code for a whole record, and both gains were
+       measured near 2.0.
+     - serious
+     - An APPLY register: shadow values go into force together at the
+       first commit after the APPLY write, and later shadow writes cannot
+       change the waiting set.
+     - Bench run ``dr9``: a swap with a commit between the two writes, then
+       APPLY.

@@ -332,21 +332,43 @@ Code rule
 ---------
 
 The tracker measures gain and timing only while the codes of the record meet
-the code rule: for every position p (0 to 3), the codes of sub-DACs p, p+4,
-p+8 and p+12 are all different and have the same weight parity. Codes 0 and
-1 carry no timing, so a sub-DAC with either code is never measured. STATUS
-bit 3 shows whether the codes in force break the rule. After reset every
-code is 0, which breaks it.
+the code rule. The class of a code is the position of its highest set bit
+(1 for codes 2 and 3, up to 7 for codes 128 to 255, and 0 for code 1), and
+code 0 is a class of its own. The rule is that no two channels use codes of
+the same class. Codes of one channel may share a class and may repeat.
+Codes 0 and 1 carry no timing, so a sub-DAC with either code is never
+measured. STATUS bit 3 shows whether the codes in force break the rule.
+After reset every code is 0, which breaks it.
 
-The rule comes from the summed record, in which one sample slot carries the
-pilots of the four sub-DACs of a position. Two equal codes at a position add
-their pilots, and two codes of different weight parity leak each other's
-timing error into both the gain and the timing sums. A table of 16
-different codes of odd weight always meets the rule, for example sub-DAC
-s = 0 to 15 on codes 2, 4, 7, 8, 11, 13, 14, 16, 19, 21, 22, 25, 26, 28, 31, 32.
-Keeping all 16 codes different, as this table does, also keeps pilots apart
-while one channel's lag differs from the others (see *Measurement limits*
-in the specification).
+The rule comes from the summed record, in which the four channels' pilots
+add. Two codes of different classes give a zero sum against each other at
+every chip shift, so the pilots of different channels never reach each
+other's phase or difference sums, whatever the delays between the channels.
+Two codes of one class correlate at some shift. With codes 2 and 3 in two
+channels, a channel delay difference of one chip puts the full pilot of
+one into the other's gain measurement.
+
+An example table gives channel c (sub-DACs 4c to 4c + 3) the codes
+2^(7 - c) + 2, + 6, + 10 and + 14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Class
+     - Codes of sub-DACs 4c to 4c + 3
+   * - 0
+     - 7
+     - 130, 134, 138, 142
+   * - 1
+     - 6
+     - 66, 70, 74, 78
+   * - 2
+     - 5
+     - 34, 38, 42, 46
+   * - 3
+     - 4
+     - 18, 22, 26, 30
 
 Cycle of effect
 ---------------

@@ -389,8 +389,9 @@ record:
 
 ::
 
-   codes_ok = for every position p, the codes of sub-DACs p, p+4, p+8 and
-              p+12 are all different and have the same weight parity
+   codes_ok = no two channels have codes of the same class, where the
+              class of a code is its highest set bit and code 0 is a class
+              of its own
    valid_s  = (P_s >= 2^(6 + a)) and (T_s != 0) and codes_ok
    zG_s     = sat_24(P_s << (8 - a))
    tau_s    = sat_24(((l_c - 16) << 14) - divq(D_s << 24, P_s * T_s) - ((tS_s + tD_c) << 8))
@@ -401,13 +402,14 @@ record:
 The gain measurement is made for each sub-DAC with ``valid_s``. The timing
 measurements (``zS`` for each sub-DAC, ``zD`` for all four) are made only if
 all four sub-DACs of the channel are valid. ``codes_ok`` is taken from the
-record's codes. In sum mode one sample slot carries the pilots of four
-sub-DACs. Two equal codes there add their pilots. The difference sum of code
-``a`` against the chips of code ``b`` is zero exactly when ``a XOR b`` has
-even weight, so mixed parities leak a pilot's timing term into another
-sub-DAC's difference sum and, scaled by its ``tau``, into its phase sum. With
-codes 2 and 3 in one position, a ``tau`` of 0.1 period on one sub-DAC moves
-the other's gain measurement by 10%. The offset measurement is made
+record's codes. The rule keeps the channels' pilots apart at every lag. If
+code ``a`` has a higher class ``H`` than code ``b``, flipping bit ``H`` of the
+chip index flips every chip of ``a`` and, at any chip shift, no chip of
+``b``, so every sum of ``a``'s chips against ``b``'s chips is zero. This holds
+for the phase and the difference chips alike, and for the ``tau`` terms of
+the observation path. The four sub-DACs of one channel share its lag and
+stay in their own sample slots, so their codes need no rule. The offset
+measurement is made
 only if the channel has a fresh window, which the update then uses up. A
 window counts for an update only if it was complete before the update
 started; one that completes during its own channel's update waits for that
@@ -469,18 +471,6 @@ clk_tx edge after ``E``. A commit also moves the waiting configuration set
 edge. The tracker keeps the
 coefficients, trims and configuration of the last two commits, so that each
 record is measured against the set that was in force while it was folded.
-
-Measurement limits. The phase and difference sums are free of leakage
-between pilots while the code rule holds and all four channels use the same
-lag ``l_c``. That is the case while every channel's delay state plus its
-delay trim is within 1/8 of a clk_tx period of zero, so always in steady
-state. A channel outside that range, such as one with a delay of 0.2 period
-before its trim has caught up, has a different lag, and a sub-DAC of another
-channel then reads its pilots one chip shifted. Walsh codes with the same
-highest set bit correlate fully at that shift, so no code table removes the
-leakage. The tracker does not subtract it, so gain and timing measurements
-carry it until the trims bring every lag back to the same value. This is an
-open item of the design review (DR-28).
 
 The tracker's arithmetic is one pipelined multiplier, one adder and one
 iterative divider, shared by all the steps above. It keeps one set of

@@ -62,7 +62,7 @@ module zenith_config #(
   logic [9:0]             new_lag;
   logic [15:0][7:0]       new_codes;
   logic [15:0][7:0]       force_codes;
-  logic [3:0]             position_ok;
+  logic [3:0][8:0]        channel_class;
   logic                   codes_refused;
   logic                   pilot_en_q;
   logic [2:0]             pilot_exp_q;
@@ -97,6 +97,16 @@ module zenith_config #(
   logic                   addr_error;
   logic [23:0]            local_data;
   logic [9:0]             lag_limited;
+
+  // Class of a code: its highest set bit, with code 0 in a class of its own
+  function automatic logic [8:0] code_class(input logic [7:0] code);
+    code_class = 9'h100;
+    for (int b = 0; b < 8; b++) begin
+      if (code[b]) begin
+        code_class = 9'(1) << b;
+      end
+    end
+  endfunction
 
   sync_2ff u_req_sync (
     .clk (clk_div4),
@@ -410,21 +420,16 @@ module zenith_config #(
   assign force_codes = applied_q ? code_q : '0;
 
   always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      position_ok[p] = 1'b1;
-      for (int m = 0; m < 4; m++) begin
-        if (^force_codes[p + 4*m] != ^force_codes[p]) begin
-          position_ok[p] = 1'b0;
-        end
-        for (int n = m + 1; n < 4; n++) begin
-          if (force_codes[p + 4*m] == force_codes[p + 4*n]) begin
-            position_ok[p] = 1'b0;
-          end
-        end
+    for (int c = 0; c < 4; c++) begin
+      channel_class[c] = '0;
+      for (int p = 0; p < 4; p++) begin
+        channel_class[c] = channel_class[c] | code_class(force_codes[4*c + p]);
       end
     end
   end
 
-  assign codes_refused = ~&position_ok;
+  assign codes_refused = ((channel_class[0] & channel_class[1]) != 9'd0) || ((channel_class[0] & channel_class[2]) != 9'd0) ||
+                         ((channel_class[0] & channel_class[3]) != 9'd0) || ((channel_class[1] & channel_class[2]) != 9'd0) ||
+                         ((channel_class[1] & channel_class[3]) != 9'd0) || ((channel_class[2] & channel_class[3]) != 9'd0);
 
 endmodule

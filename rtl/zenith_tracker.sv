@@ -41,8 +41,7 @@ module zenith_tracker (
   logic [3:0][31:0] set_codes_channel;
   logic [3:0][31:0] set_skew_channel;
   logic [3:0][7:0]  set_delay_channel;
-  logic [15:0]      code_parity;
-  logic [3:0]       position_ok;
+  logic [3:0][8:0]  channel_class;
   logic             codes_ok;
   logic             channel_event;
   logic             chan_pending_q;
@@ -100,6 +99,16 @@ module zenith_tracker (
   logic             rb_from_cov_q;
   logic [23:0]      rb_data_q;
 
+  // Class of a code: its highest set bit, with code 0 in a class of its own
+  function automatic logic [8:0] code_class(input logic [7:0] code);
+    code_class = 9'h100;
+    for (int b = 0; b < 8; b++) begin
+      if (code[b]) begin
+        code_class = 9'(1) << b;
+      end
+    end
+  endfunction
+
   // Catch the completion of each channel on the ungated clock, with the
   // record configuration of its set, because despread holds that only
   // until the last sub-DAC of the set is done.
@@ -108,27 +117,19 @@ module zenith_tracker (
   assign set_delay_channel = set_trim_delay;
   assign channel_event = sub_done && (sub_done_idx[1:0] == 2'd3) && loop_enable;
 
-  // Check that the four codes of each position differ and share one weight parity
+  // Check that no two channels use codes of one class
   always_comb begin
-    for (int s = 0; s < 16; s++) begin
-      code_parity[s] = ^set_codes[8*s +: 8];
-    end
-  end
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      position_ok[p] = (code_parity[p] == code_parity[p+4]) && (code_parity[p] == code_parity[p+8]) && (code_parity[p] == code_parity[p+12]);
-      for (int m = 0; m < 4; m++) begin
-        for (int n = m + 1; n < 4; n++) begin
-          if (set_codes[8*(p + 4*m) +: 8] == set_codes[8*(p + 4*n) +: 8]) begin
-            position_ok[p] = 1'b0;
-          end
-        end
+    for (int c = 0; c < 4; c++) begin
+      channel_class[c] = '0;
+      for (int p = 0; p < 4; p++) begin
+        channel_class[c] = channel_class[c] | code_class(set_codes[8*(4*c + p) +: 8]);
       end
     end
   end
 
-  assign codes_ok = &position_ok;
+  assign codes_ok = ((channel_class[0] & channel_class[1]) == 9'd0) && ((channel_class[0] & channel_class[2]) == 9'd0) &&
+                    ((channel_class[0] & channel_class[3]) == 9'd0) && ((channel_class[1] & channel_class[2]) == 9'd0) &&
+                    ((channel_class[1] & channel_class[3]) == 9'd0) && ((channel_class[2] & channel_class[3]) == 9'd0);
 
   always_ff @(posedge clk_div4) begin
     if (rst_div4) begin
@@ -164,7 +165,7 @@ module zenith_tracker (
     else if (channel_event && (sub_done_idx[3:2] == 2'd3)) begin
       commit_timer_q <= 11'd1;
     end
-    else if ((commit_timer_q != '0) && (commit_timer_q != COMMIT_DELAY)) begin
+    else if ((commit_timer_q != 9'd0) && (commit_timer_q != COMMIT_DELAY)) begin
       commit_timer_q <= commit_timer_q + 11'd1;
     end
   end
