@@ -79,3 +79,13 @@ standard-cell area from the placer.
      - 0
      - 10,215
      - `R6 <r06_first_signoff.rst>`_
+   * - R7 core at 63%
+     - 2d46ce3
+     - GDS
+     - +10.4
+     - 0
+     - +6.2
+     - none over capacity
+     - 0 (389 before the pin phase fix)
+     - 9,942
+     - `R7 <r07_core_size.rst>`_
