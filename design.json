@@ -68,7 +68,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 8,
+    "seconds": 10,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=lanes +seed=2",

@@ -31,6 +31,7 @@ package zenith_model_pkg;
   localparam int ADDR_LAG_BASE   = 'h001;
   localparam int ADDR_STATUS     = 'h002;
   localparam int ADDR_ENGINES    = 'h003;
+  localparam int ADDR_APPLY      = 'h004;
   localparam int ADDR_CODE       = 'h010;
   localparam int ADDR_Q          = 'h020;
   localparam int ADDR_R          = 'h024;
@@ -144,11 +145,24 @@ package zenith_model_pkg;
     return int'(sat_bits(-((longint'(time_state) + 128) >>> 8), 8));
   endfunction
 
-  // Timing needs equal weight parity among the codes that share a slot
-  function automatic bit parity_ok(int codes [SUBDACS]);
-    for (int p = 0; p < 4; p++)
-      for (int c = 1; c < 4; c++)
-        if (parity(longint'(codes[4 * c + p] & 'hff)) != parity(longint'(codes[p] & 'hff))) return 0;
+  // Class of a code: its highest set bit, with code 0 a class of its own
+  function automatic int code_class(int code);
+    code &= 'hff;
+    if (code == 0) return -1;
+    for (int b = 7; b > 0; b--) if (code[b]) return b;
+    return 0;
+  endfunction
+
+  // Code rule: no two channels use codes of one class
+  function automatic bit codes_ok(int codes [SUBDACS]);
+    int owner [9];
+    int k;
+    foreach (owner[i]) owner[i] = -1;
+    for (int s = 0; s < SUBDACS; s++) begin
+      k = code_class(codes[s]) + 1;
+      if (owner[k] >= 0 && owner[k] != s / 4) return 0;
+      owner[k] = s / 4;
+    end
     return 1;
   endfunction
 
@@ -183,6 +197,70 @@ package zenith_model_pkg;
 
     function int control_fields();
       return (int'(pilot_enable) << 1) | (exponent << 2);
+    endfunction
+
+    function bit same_as(zenith_config other);
+      return pilot_enable == other.pilot_enable && exponent == other.exponent
+             && lag_base == other.lag_base && codes == other.codes;
+    endfunction
+  endclass
+
+  // Shadow, waiting and in-force configuration
+  // A shadow write changes only the shadows. APPLY copies them into the
+  // waiting set, which a commit puts into force. A rising loop enable puts
+  // the shadows into force directly and drops the waiting set.
+
+  class zenith_config_regs;
+    zenith_config shadow;
+    zenith_config waiting;
+    zenith_config in_force;
+    bit waiting_valid;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      shadow = new();
+      waiting = new();
+      in_force = new();
+      waiting_valid = 0;
+    endfunction
+
+    function void write_control(int data);
+      shadow.pilot_enable = data[1];
+      shadow.exponent = (data >> 2) & 7;
+    endfunction
+
+    function void write_lag_base(int data);
+      shadow.lag_base = data & 'h3ff;
+    endfunction
+
+    function void write_code(int s, int data);
+      shadow.codes[s] = data & 'hff;
+    endfunction
+
+    function void write_apply(int data);
+      if (!data[0]) return;
+      waiting = shadow.copy();
+      waiting_valid = 1;
+    endfunction
+
+    function void loop_enable();
+      in_force = shadow.copy();
+      waiting_valid = 0;
+    endfunction
+
+    // Returns the configuration in force after the commit
+    function zenith_config commit();
+      if (waiting_valid) in_force = waiting.copy();
+      waiting_valid = 0;
+      return in_force.copy();
+    endfunction
+
+    // STATUS bits 2 and 3
+    function int status_bits();
+      return (int'(waiting_valid) << 2) | (int'(!codes_ok(in_force.codes)) << 3);
     endfunction
   endclass
 
@@ -332,14 +410,20 @@ package zenith_model_pkg;
     int skew_trim [SUBDACS];
     int delay_trim [CHANNELS];
 
-    // Trims committed by commit r, kept for the records they apply to
+    // Trims committed by commit r, kept for the records they apply to, and
+    // the trims in force when the loop was enabled
     int skew_history [$][SUBDACS];
     int delay_history [$][CHANNELS];
+    int base_skew [SUBDACS];
+    int base_delay [CHANNELS];
 
     // Windows below window_done are used or replaced
     int window_done [CHANNELS];
     int window_lag [int];
     bit window_lag_after [int];
+
+    // Set whose update used each window
+    int window_use [int];
 
     // Measurements of the last update of each channel
     int measured_lag [CHANNELS];
@@ -369,16 +453,19 @@ package zenith_model_pkg;
         gain_coef[s] = 16384;
         offset_coef[s] = 0;
         skew_trim[s] = 0;
+        base_skew[s] = 0;
       end
       for (int c = 0; c < CHANNELS; c++) begin
         staged_delay[c] = 0;
         delay_trim[c] = 0;
+        base_delay[c] = 0;
         window_done[c] = 0;
       end
       skew_history.delete();
       delay_history.delete();
       window_lag.delete();
       window_lag_after.delete();
+      window_use.delete();
     endfunction
 
     function zenith_tracker copy();
@@ -396,9 +483,12 @@ package zenith_model_pkg;
       other.delay_trim = delay_trim;
       other.skew_history = skew_history;
       other.delay_history = delay_history;
+      other.base_skew = base_skew;
+      other.base_delay = base_delay;
       other.window_done = window_done;
       other.window_lag = window_lag;
       other.window_lag_after = window_lag_after;
+      other.window_use = window_use;
       other.measured_lag = measured_lag;
       other.measured_timing = measured_timing;
       other.measured_offset = measured_offset;
@@ -445,12 +535,12 @@ package zenith_model_pkg;
 
     // Trims in force during record r (committed by commit r - 2)
     function int record_skew_trim(int r, int s);
-      if (r - 2 < 0 || r - 2 >= skew_history.size()) return 0;
+      if (r - 2 < 0 || r - 2 >= skew_history.size()) return base_skew[s];
       return skew_history[r - 2][s];
     endfunction
 
     function int record_delay_trim(int r, int c);
-      if (r - 2 < 0 || r - 2 >= delay_history.size()) return 0;
+      if (r - 2 < 0 || r - 2 >= delay_history.size()) return base_delay[c];
       return delay_history[r - 2][c];
     endfunction
 
@@ -495,6 +585,7 @@ package zenith_model_pkg;
       int a;
       int s;
       bit valid [4];
+      bit rule;
       bit timing;
       int phase;
       int diff;
@@ -509,12 +600,13 @@ package zenith_model_pkg;
       // Read lag and measurements
       lag = lag_of_delay(state[4 * c + 3][DELAY], record_delay_trim(r, c));
       a = cfg.exponent;
-      timing = parity_ok(cfg.codes);
+      rule = codes_ok(cfg.codes);
+      timing = 1;
       for (int p = 0; p < 4; p++) begin
         s = 4 * c + p;
         phase = results.phase_sum[s][lag];
         diff = results.diff_sum[s][lag];
-        valid[p] = (longint'(phase) >= (longint'(1) <<< (6 + a))) && (transitions(cfg.codes[s]) != 0);
+        valid[p] = (longint'(phase) >= (longint'(1) <<< (6 + a))) && (transitions(cfg.codes[s]) != 0) && rule;
         if (!valid[p]) timing = 0;
         z_gain_c[p] = sat24(longint'(phase) <<< (8 - a));
         z_offset_c[p] = sat24(64 * s_obs[p] - ((longint'(state[s][GAIN]) * s_tx[p]) >>> 12));
@@ -674,6 +766,8 @@ package zenith_model_pkg;
       foreach (hypotheses[h]) begin
         hypotheses[h].skew_history.delete();
         hypotheses[h].delay_history.delete();
+        hypotheses[h].base_skew = hypotheses[h].skew_trim;
+        hypotheses[h].base_delay = hypotheses[h].delay_trim;
       end
     endfunction
 
@@ -848,6 +942,7 @@ package zenith_model_pkg;
       window_sums(windows[id], v.window_lag[id], s_obs, s_tx);
       v.update_channel(c, r, results, cfg, 1, s_obs, s_tx, q, rr);
       v.window_done[c] = id + 1;
+      v.window_use[id] = r;
     endfunction
 
     function zenith_tracker_queue_t unique_hypotheses(zenith_tracker list [$]);

@@ -15,8 +15,7 @@ module zenith_model_tb;
   localparam int LAG_BASE = 64;
   localparam real NOISE_PD = 200.0;
   localparam real NOISE_SLOT = 40.0;
-  localparam int DEFAULT_CODES [16] = '{'h03, 'h63, 'h33, 'h72, 'h82, 'hA3, 'hB2, 'h93,
-                                         'hC3, 'hE2, 'hF3, 'hD2, 'h42, 'h22, 'h53, 'h12};
+  localparam int DEFAULT_CODES [16] = '{130, 134, 138, 142, 66, 70, 74, 78, 34, 38, 42, 46, 18, 22, 26, 30};
 
   // Analog errors of the case being run
   real gain [16];
@@ -216,6 +215,76 @@ module zenith_model_tb;
           if (tracker.cov_term(s, j, k) != 0) report($sformatf("%s: covariance %0d%0d of sub-DAC %0d is %0d", name, j, k, s, tracker.cov_term(s, j, k)));
   endtask
 
+  // Codes of different classes: every chip and difference chip sum against
+  // the other code's chips is zero at every chip shift
+  task automatic check_classes(int pairs);
+    int a;
+    int b;
+    longint phase;
+    longint diff;
+    for (int i = 0; i < pairs; i++) begin
+      a = int'(uniform() * 256.0);
+      b = int'(uniform() * 256.0);
+      if (code_class(a) == code_class(b)) continue;
+      for (int shift = 0; shift < 256; shift++) begin
+        phase = 0;
+        diff = 0;
+        for (int k = 0; k < 256; k++) begin
+          phase += chip_of(a, k) * chip_of(b, k + shift);
+          diff += diff_chip_of(a, k) * chip_of(b, k + shift);
+        end
+        if (phase != 0 || diff != 0)
+          report($sformatf("codes %0d and %0d at shift %0d: sums %0d and %0d", a, b, shift, phase, diff));
+      end
+    end
+  endtask
+
+  // Code rule on a few tables
+  task automatic check_code_rule();
+    int codes [16];
+    codes = DEFAULT_CODES;
+    if (!codes_ok(codes)) report("code rule: the default table breaks it");
+    codes[4] = 2;
+    codes[0] = 3;
+    if (codes_ok(codes)) report("code rule: codes 2 and 3 in two channels pass");
+    codes = DEFAULT_CODES;
+    codes[1] = codes[0];
+    codes[2] = codes[0];
+    if (!codes_ok(codes)) report("code rule: a code repeated within a channel fails");
+    codes[3] = 0;
+    codes[7] = 1;
+    if (!codes_ok(codes)) report("code rule: codes 0 and 1 in two channels fail");
+    codes[11] = 0;
+    if (codes_ok(codes)) report("code rule: code 0 in two channels passes");
+  endtask
+
+  // APPLY, commits and the loop enable on the configuration registers
+  task automatic check_config_regs();
+    zenith_config_regs regs;
+    zenith_config moved;
+    regs = new();
+    if (regs.status_bits() != 'h8) report($sformatf("config: STATUS bits %0h after reset, expected 8", regs.status_bits()));
+    for (int s = 0; s < 16; s++) regs.write_code(s, DEFAULT_CODES[s]);
+    regs.loop_enable();
+    if (regs.status_bits() != 0) report("config: the legal table at the loop enable leaves STATUS bits set");
+    regs.write_code(0, 66);
+    moved = regs.commit();
+    if (moved.codes[0] != DEFAULT_CODES[0]) report("config: a shadow write acted at a commit without APPLY");
+    regs.write_code(4, 130);
+    regs.write_apply(0);
+    if (regs.waiting_valid) report("config: APPLY with bit 0 clear made a waiting set");
+    regs.write_apply(1);
+    regs.write_code(4, 2);
+    if (regs.status_bits() != 'h4) report("config: no waiting set after APPLY");
+    moved = regs.commit();
+    if (moved.codes[0] != 66 || moved.codes[4] != 130) report("config: the waiting set did not go into force");
+    if (regs.status_bits() != 'h8) report("config: STATUS bits after the swapped pair went into force");
+    regs.write_apply(1);
+    regs.write_code(4, 70);
+    regs.loop_enable();
+    if (regs.waiting_valid || regs.in_force.codes[4] != 70) report("config: the loop enable did not drop the waiting set");
+  endtask
+
   // Check the closed form of T against a count over the period
   task automatic check_transitions();
     int count;
@@ -234,6 +303,11 @@ module zenith_model_tb;
 
     $display("model: checking T(code) for all 256 codes");
     check_transitions();
+
+    $display("model: code classes, the code rule and the configuration registers");
+    check_classes(48);
+    check_code_rule();
+    check_config_regs();
 
     $display("model: DR-5 pure delay of channel 1, %0d sets", SETS);
     clear_errors_of_plant();

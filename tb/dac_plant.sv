@@ -23,6 +23,11 @@ module dac_plant (
   real delay [4] = '{default: 0.0};
   int latency = 64;
 
+  // With whole_samples set, a channel whose trimmed delay passes half a
+  // channel sample is observed whole channel samples late, and only the
+  // rest is left to the first-order term. Off, every delay is first order.
+  bit whole_samples = 0;
+
   shortint history [16][HISTORY];
   longint history_release = -1;
   longint last_chip = -1;
@@ -47,8 +52,14 @@ module dac_plant (
     return real'(skew_word + delay_word) / 256.0;
   endfunction
 
-  // Channel sample m of channel c
-  function real channel_sample(int c, longint m);
+  // Whole channel samples of delay of channel c
+  function int shift_of(int c);
+    if (!whole_samples) return 0;
+    return int'($floor(4.0 * (delay[c] + real'($signed(trim_delay[8 * c +: 8])) / 256.0) + 0.5));
+  endfunction
+
+  // Channel sample m of channel c, with shift whole samples taken out of its delay
+  function real channel_sample(int c, longint m, int shift);
     longint k;
     int p;
     int s;
@@ -58,7 +69,7 @@ module dac_plant (
     k = m / 4;
     p = int'(m % 4);
     s = 4 * c + p;
-    tau = skew[s] + delay[c] + trim_of(s);
+    tau = skew[s] + delay[c] + trim_of(s) - real'(shift) / 4.0;
     y = real'(sample_out(s, k)) - tau * real'(sample_out(s, k + 1) - sample_out(s, k - 1)) / 2.0;
     return gain[s] * y + offset[s];
   endfunction
@@ -78,10 +89,11 @@ module dac_plant (
     m = n - latency;
     if (obs_select == 3'd4) begin
       sum = 0.0;
-      for (int c = 0; c < 4; c++) sum += channel_sample(c, m);
+      for (int c = 0; c < 4; c++) sum += channel_sample(c, m - shift_of(c), shift_of(c));
       return adc(sum / 16.0);
     end
-    if (obs_select < 3'd4) return adc(channel_sample(int'(obs_select), m) / 4.0);
+    if (obs_select < 3'd4)
+      return adc(channel_sample(int'(obs_select), m - shift_of(int'(obs_select)), shift_of(int'(obs_select))) / 4.0);
     return 0;
   endfunction
 

@@ -59,8 +59,12 @@ module ring_bfm (
   // Results of accesses by tag
   int result_status [int];
   int result_data [int];
+  int result_bytes [int][8];
   longint result_request [int];
   longint result_done [int];
+
+  // Bytes of the last frame whose result was taken, -1 where not valid
+  int returned_bytes [8];
 
   longint ring_cycle = 0;
   int reset_low_cycles = 0;
@@ -227,6 +231,7 @@ module ring_bfm (
       result_data[frame_tag[f]] = data;
       result_request[frame_tag[f]] = frame_request[f];
       result_done[frame_tag[f]] = tx_cycle;
+      for (int b = 0; b < 8; b++) result_bytes[frame_tag[f]][b] = frame_out_valid[f][b] ? frame_out[f][b] : -1;
     end
     if (verbose)
       $display("ring frame %0d: %02h %02h %02h %02h %02h %02h %02h %02h -> status %02h data %06h", f,
@@ -287,6 +292,7 @@ module ring_bfm (
       timeout++;
     end
     if (!result_status.exists(tag)) begin
+      for (int b = 0; b < 8; b++) returned_bytes[b] = -1;
       status = STATUS_LOST;
       data = 0;
       request = -1;
@@ -297,6 +303,8 @@ module ring_bfm (
     data = result_data[tag];
     request = result_request[tag];
     done = result_done[tag];
+    for (int b = 0; b < 8; b++) returned_bytes[b] = result_bytes[tag][b];
+    result_bytes.delete(tag);
     result_status.delete(tag);
     result_data.delete(tag);
     result_request.delete(tag);

@@ -14,8 +14,7 @@ module xcheck_tb #(
   localparam int LIMIT_CYCLES = 60000;
   localparam int WRITE = 'h01;
   localparam int READ = 'h02;
-  localparam int DEFAULT_CODES [16] = '{'h03, 'h63, 'h33, 'h72, 'h82, 'hA3, 'hB2, 'h93,
-                                         'hC3, 'hE2, 'hF3, 'hD2, 'h42, 'h22, 'h53, 'h12};
+  localparam int DEFAULT_CODES [16] = '{130, 134, 138, 142, 66, 70, 74, 78, 34, 38, 42, 46, 18, 22, 26, 30};
 
   logic         clk_tx = 0;
   logic         clk_ring = 0;

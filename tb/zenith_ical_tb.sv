@@ -12,6 +12,7 @@ module zenith_ical_tb;
   localparam int RING_RESET_MIN = 4;
   localparam int INIT_CYCLES    = 224;
   localparam int MAX_REPORTS    = 30;
+  localparam int MAX_LANE_REPORTS = 8;
 
   localparam int WRITE = 'h01;
   localparam int READ  = 'h02;
@@ -28,9 +29,8 @@ module zenith_ical_tb;
   localparam int TX_FULL    = 3;
   localparam int TX_MIXED   = 4;
 
-  // Codes of even weight with no cross terms within a slot
-  localparam int DEFAULT_CODES [16] = '{'h03, 'h63, 'h33, 'h72, 'h82, 'hA3, 'hB2, 'h93,
-                                         'hC3, 'hE2, 'hF3, 'hD2, 'h42, 'h22, 'h53, 'h12};
+  // One code class for each channel (7, 6, 5 and 4), as the code rule asks
+  localparam int DEFAULT_CODES [16] = '{130, 134, 138, 142, 66, 70, 74, 78, 34, 38, 42, 46, 18, 22, 26, 30};
 
   // Design and environment
 
@@ -113,6 +113,8 @@ module zenith_ical_tb;
   bench_random rng;
   bench_random traffic_rng;
   int errors = 0;
+  int reports = 0;
+  int lane_errors = 0;
   longint cycle_limit = 400000;
   bit finished = 0;
   bit started = 0;
@@ -138,6 +140,7 @@ module zenith_ical_tb;
   // Loop model and what is in force
   zenith_sample_log sample_log;
   zenith_loop_model model;
+  zenith_config_regs config_regs;
   zenith_config shadow;
   zenith_config lane_cfg;
   zenith_config prev_cfg;
@@ -167,18 +170,42 @@ module zenith_ical_tb;
   int control_reg = 0;
   int lag_base_reg = 0;
   int code_reg [16];
-  bit shadow_write_active = 0;
+  bit apply_write_active = 0;
   int pending [int];
   bit background = 0;
   int lane_checks = 0;
   int read_checks = 0;
   int hypothesis_peak = 1;
 
+  // Codes read back from the lane pilots, one table per pilot period
+  typedef int code_table_t [16];
+  typedef int delay_words_t [4];
+  code_table_t period_codes [longint];
+  int monitor_code [16];
+  int monitor_bits [16];
+  int records_checked = 0;
+  int record_faults = 0;
+
+  // Trims of every commit
+  code_table_t commit_skew [$];
+  delay_words_t commit_delay [$];
+
+  // STATE and COV reads that the model can check only after a later commit
+  typedef struct {
+    int address;
+    int data;
+    longint request;
+    longint done;
+  } late_read_t;
+  late_read_t late_reads [$];
+  int late_checks = 0;
+
   // Reporting
 
   function void report(string text);
     errors++;
-    if (errors <= MAX_REPORTS) $display("ERROR cycle %0d: %s", cyc, text);
+    reports++;
+    if (reports <= MAX_REPORTS) $display("ERROR cycle %0d: %s", cyc, text);
   endfunction
 
   function void note(string text);
@@ -190,8 +217,9 @@ module zenith_ical_tb;
     finished = 1;
     check_commit_period();
     errors += ring.errors;
-    $display("bench: test %s seed %0d, %0d cycles, %0d commits, %0d lane checks, %0d reads, %0d ring frames, peak %0d hypotheses (%s)",
-             test_name, seed, cyc, commits, lane_checks, read_checks, ring.frames_checked, hypothesis_peak, reason);
+    $display("bench: test %s seed %0d, %0d cycles, %0d commits, %0d lane checks, %0d reads (%0d checked after a commit), %0d ring frames, peak %0d hypotheses (%s)",
+             test_name, seed, cyc, commits, lane_checks, read_checks, late_checks, ring.frames_checked, hypothesis_peak, reason);
+    if (lane_errors > 0) $display("bench: %0d lane samples differ from the model", lane_errors);
     if (errors == 0) $display("BENCH PASS");
     else begin
       $display("bench: %0d errors", errors);
@@ -304,6 +332,7 @@ module zenith_ical_tb;
       if (k % 2 == 0)
         for (int j = 0; j < 8; j++) sample_log.put_obs(4 * k + j, int'($signed(obs_data[12 * j +: 12])));
       check_lanes(t - LANE_LATENCY);
+      monitor_codes(t - LANE_LATENCY);
       output_events(t, k);
     end
 
@@ -353,7 +382,13 @@ module zenith_ical_tb;
     return 1;
   endfunction
 
+  // Print the first few lane errors only, so that later faults stay visible
   function void lane_error(longint e, int s, int expected, int gain, int offset, zenith_config cfg);
+    lane_errors++;
+    if (lane_errors > MAX_LANE_REPORTS) begin
+      errors++;
+      return;
+    end
     report($sformatf("lane %0d sample at edge %0d (k %0d): x %0d gain %0d offset %0d pilot %0d, expected %0d, seen %0d",
                      s, e, e - release_edge, sent[int'(e % 16)][s], gain, offset,
                      pilot_of(cfg.pilot_enable, cfg.exponent, cfg.codes[s], e - release_edge), expected, lane_seen(s)));
@@ -443,6 +478,94 @@ module zenith_ical_tb;
     end
   endfunction
 
+  // Codes on the lanes
+  // The chip at index 2^b of a period is bit b of the code, so one period
+  // of pilots gives the whole code of every lane.
+
+  function int lane_gain(longint e, int s);
+    return (e < lane_from) ? prev_gain[0][s] : model.hypotheses[0].gain_coef[s];
+  endfunction
+
+  function int lane_offset(longint e, int s);
+    return (e < lane_from) ? prev_offset[0][s] : model.hypotheses[0].offset_coef[s];
+  endfunction
+
+  function void monitor_codes(longint e);
+    longint k;
+    int index;
+    int position;
+    int base;
+    int residual;
+    bit complete;
+    k = e - release_edge;
+    if (k < 0) return;
+    index = int'(k % PERIOD_CHIPS);
+    if (index == 0)
+      for (int s = 0; s < 16; s++) begin
+        monitor_code[s] = 0;
+        monitor_bits[s] = 0;
+      end
+    if (index != 0 && (index & (index - 1)) == 0) begin
+      position = $clog2(index);
+      for (int s = 0; s < 16; s++) begin
+        base = int'((longint'(sent[int'(e % 16)][s]) * lane_gain(e, s)) >>> 14) + lane_offset(e, s);
+        residual = lane_seen(s) - base;
+        if (base > 8000 || base < -8000 || residual == 0) continue;
+        if (residual < 0) monitor_code[s] |= 1 << position;
+        monitor_bits[s] |= 1 << position;
+      end
+    end
+    if (index == PERIOD_CHIPS - 1) begin
+      complete = 1;
+      for (int s = 0; s < 16; s++) if (monitor_bits[s] != 'hff) complete = 0;
+      if (complete) period_codes[k / PERIOD_CHIPS] = monitor_code;
+    end
+  endfunction
+
+  // Codes on the lanes while record r was folded, from one period before it
+  // to cover the observation path, against the codes the model despreads with
+  function void check_record_codes(int r);
+    zenith_config cfg;
+    code_table_t seen;
+    longint first;
+    longint key;
+    int periods;
+    int a;
+    int b;
+    bit bad;
+    if (r >= model.record_start.size() || model.record_start[r] < 0) return;
+    cfg = model.record_config(r);
+    if (!cfg.pilot_enable) return;
+    first = model.record_start[r] / PERIOD_CHIPS - 1;
+    periods = 0;
+    bad = 0;
+    for (longint i = first; i <= first + RECORD_PERIODS && !bad; i++) begin
+      if (!period_codes.exists(i)) continue;
+      seen = period_codes[i];
+      periods++;
+      for (int p = 0; p < 4 && !bad; p++)
+        for (int c = 0; c < 4 && !bad; c++)
+          for (int d = c + 1; d < 4 && !bad; d++) begin
+            a = 4 * c + p;
+            b = 4 * d + p;
+            if (seen[a] == seen[b] && cfg.codes[a] != cfg.codes[b]) begin
+              report($sformatf("record %0d was folded with sub-DACs %0d and %0d both on code %0d (period from k %0d)",
+                               r, a, b, seen[a], i * PERIOD_CHIPS));
+              bad = 1;
+            end
+          end
+      for (int s = 0; s < 16 && !bad; s++)
+        if (seen[s] != cfg.codes[s]) begin
+          report($sformatf("record %0d: sub-DAC %0d on code %0d in the period from k %0d, the model despreads with %0d",
+                           r, s, seen[s], i * PERIOD_CHIPS, cfg.codes[s]));
+          bad = 1;
+        end
+    end
+    if (periods > 0) records_checked++;
+    if (bad) record_faults++;
+    while (period_codes.first(key) && key < first) period_codes.delete(key);
+  endfunction
+
   // Commits, trims and the observation select
 
   function void output_events(longint t, longint k);
@@ -469,6 +592,7 @@ module zenith_ical_tb;
   endfunction
 
   function void commit_seen(longint t, longint k);
+    zenith_config moved;
     int left;
     int skew [16];
     int delay [4];
@@ -480,7 +604,7 @@ module zenith_ical_tb;
       report("commit while the loop is off");
       return;
     end
-    if (shadow_write_active) report("bench wrote a shadow register across a commit");
+    if (apply_write_active) report("bench wrote APPLY across a commit");
     if (model.record_start.size() <= r || model.record_start[r] < 0) begin
       report($sformatf("commit %0d before its record was seen", r));
       return;
@@ -494,7 +618,8 @@ module zenith_ical_tb;
     end
     prev_cfg = lane_cfg;
 
-    left = model.commit(r, k, shadow);
+    moved = config_regs.commit();
+    left = model.commit(r, k, moved);
     if (left > hypothesis_peak) hypothesis_peak = left;
     for (int s = 0; s < 16; s++) skew[s] = int'($signed(trim_skew[8 * s +: 8]));
     for (int c = 0; c < 4; c++) delay[c] = int'($signed(trim_delay[8 * c +: 8]));
@@ -508,18 +633,56 @@ module zenith_ical_tb;
           $display("  trim_delay[%0d] expected %0d seen %0d", c, model.hypotheses[0].delay_trim[c], delay[c]);
       describe_commit(r);
     end
+    check_late_reads(r);
+
     // The commit comes a fixed 1,107 clk_div4 cycles after its set ends
     if (k != model.set_start(r + 1) + 4 * 1107)
       report($sformatf("commit %0d came %0d clk_div4 cycles after set %0d ended, expected 1107",
                        r, (k - model.set_start(r + 1)) / 4, r));
-    lane_cfg = shadow.copy();
+    lane_cfg = moved;
     lane_from = t + 1;
     commit_k.push_back(k);
+    commit_skew.push_back(skew);
+    commit_delay.push_back(delay);
+    check_record_codes(r);
     commits++;
     note($sformatf("commit %0d at k %0d, %0d clk_div4 cycles after its set%s, %0d hypotheses, trim_delay %0d %0d %0d %0d",
                    r, k, (k - model.set_start(r + 1)) / 4,
                    (commits > 1) ? $sformatf(" and %0d after the last commit", (k - commit_k[commits - 2]) / 4) : "",
                    left, delay[0], delay[1], delay[2], delay[3]));
+  endfunction
+
+  // Compare the STATE and COV reads that fell after a channel's update in
+  // set r and before its next one, now that the model has run set r. Reads
+  // that met an update are dropped.
+  function void check_late_reads(int r);
+    late_read_t kept [$];
+    late_read_t entry;
+    int s;
+    int expected;
+    longint start_low;
+    longint start_high;
+    longint end_high;
+    longint next_low;
+    longint next_high;
+    longint next_end;
+    foreach (late_reads[i]) begin
+      entry = late_reads[i];
+      s = (entry.address < ADDR_COV) ? (entry.address - ADDR_STATE) / 4 : (entry.address - ADDR_COV) / 16;
+      model.update_interval(r, s / 4, start_low, start_high, end_high);
+      model.update_interval(r + 1, s / 4, next_low, next_high, next_end);
+      if (entry.request > end_high && entry.done < next_low) begin
+        late_checks++;
+        if (model.keep_register(entry.address, entry.data) == 0) begin
+          void'(model.hypotheses[0].register_value(entry.address, expected));
+          report($sformatf("read of %03h at k %0d returned %06h, model after set %0d %06h",
+                           entry.address, entry.request, entry.data, r, expected));
+        end
+      end else if (entry.request > end_high) begin
+        kept.push_back(entry);
+      end
+    end
+    late_reads = kept;
   endfunction
 
   // Print what the model measured in the set, to help find a difference
@@ -619,11 +782,16 @@ module zenith_ical_tb;
     commits = 0;
     commits_before = 0;
     commit_k.delete();
+    commit_skew.delete();
+    commit_delay.delete();
+    period_codes.delete();
+    late_reads.delete();
     windows_open = 0;
     windows_done = 0;
     model.reset();
     model.engines = (engines > 0) ? engines : 16;
-    shadow = fresh;
+    config_regs.reset();
+    shadow = config_regs.shadow;
     lane_cfg = fresh.copy();
     prev_cfg = fresh.copy();
     prev_count = 1;
@@ -698,22 +866,19 @@ module zenith_ical_tb;
 
   // Register access
 
-  function bit is_shadow(int address);
-    return address == ADDR_CONTROL || address == ADDR_LAG_BASE || (address >= ADDR_CODE && address < ADDR_CODE + 16);
-  endfunction
-
   // Update what the bench knows after a write was made
   function void written(int address, int data);
     if (address == ADDR_CONTROL) begin
       control_reg = data & 'h1f;
-      shadow.pilot_enable = data[1];
-      shadow.exponent = (data >> 2) & 7;
+      config_regs.write_control(data);
     end else if (address == ADDR_LAG_BASE) begin
       lag_base_reg = data & 'h3ff;
-      shadow.lag_base = lag_base_reg;
+      config_regs.write_lag_base(data);
+    end else if (address == ADDR_APPLY) begin
+      config_regs.write_apply(data);
     end else if (address >= ADDR_CODE && address < ADDR_CODE + 16) begin
       code_reg[address - ADDR_CODE] = data & 'hff;
-      shadow.codes[address - ADDR_CODE] = data & 'hff;
+      config_regs.write_code(address - ADDR_CODE, data);
     end else if (address >= ADDR_Q && address < ADDR_Q + 4) begin
       q_reg[address - ADDR_Q] = data & 'hffffff;
       model.q[address - ADDR_Q] = int'(sign_extend(data, 24));
@@ -731,7 +896,7 @@ module zenith_ical_tb;
   endfunction
 
   function bit address_exists(int address);
-    if (address <= ADDR_ENGINES) return 1;
+    if (address <= ADDR_APPLY) return 1;
     if (address >= ADDR_CODE && address < ADDR_CODE + 16) return 1;
     if (address >= ADDR_Q && address < ADDR_R + 4) return 1;
     if (address >= ADDR_STATE && address < ADDR_TRIM_DELAY + 4) return 1;
@@ -743,9 +908,9 @@ module zenith_ical_tb;
     longint request;
     longint done;
     for (int attempt = 0; attempt < 12; attempt++) begin
-      shadow_write_active = is_shadow(address);
+      apply_write_active = (address == ADDR_APPLY);
       ring.access(WRITE, address, data, status, read_data, request, done);
-      shadow_write_active = 0;
+      apply_write_active = 0;
       if (status & (STATUS_DONE | STATUS_ADDRESS)) begin
         if (address_exists(address)) begin
           written(address, data);
@@ -824,6 +989,7 @@ module zenith_ical_tb;
     if (address == ADDR_CONTROL) expected = control_reg;
     else if (address == ADDR_LAG_BASE) expected = lag_base_reg;
     else if (address == ADDR_ENGINES) expected = engines;
+    else if (address == ADDR_APPLY) expected = 0;
     else if (address >= ADDR_CODE && address < ADDR_CODE + 16) expected = code_reg[address - ADDR_CODE];
     else if (address >= ADDR_Q && address < ADDR_Q + 4) expected = q_reg[address - ADDR_Q];
     else if (address >= ADDR_R && address < ADDR_R + 4) expected = r_reg[address - ADDR_R];
@@ -838,6 +1004,8 @@ module zenith_ical_tb;
           void'(model.hypotheses[0].register_value(address, expected));
           report($sformatf("read of %03h returned %06h, model %06h", address, data, expected));
         end
+      end else if (loop_on && model.record_start.size() > 0) begin
+        late_reads.push_back('{address, data, request - release_edge, done - release_edge});
       end
     end else begin
       known = 0;
@@ -859,8 +1027,16 @@ module zenith_ical_tb;
     if (loop_on && record0_start >= 0 && request - release_edge > record0_start + 64 && !data[1])
       report("STATUS shows the loop not running");
     count = (data >> 8) & 'hffff;
-    if (!commit_between(request, done) && count != ((commits_before + commits) & 'hffff))
+    if (commit_between(request, done)) return;
+    if (count != ((commits_before + commits) & 'hffff))
       report($sformatf("STATUS commit count %0d, expected %0d", count, commits_before + commits));
+
+    // Waiting set and code rule
+    if (data[2] != config_regs.waiting_valid)
+      report($sformatf("STATUS bit 2 (set waiting) %0d, expected %0d", data[2], config_regs.waiting_valid));
+    if (!enable_pending && data[3] != !codes_ok(lane_cfg.codes))
+      report($sformatf("STATUS bit 3 (code rule broken) %0d, expected %0d", data[3], !codes_ok(lane_cfg.codes)));
+    if (data[7:4] != 0) report($sformatf("STATUS bits 7:4 are %0h", data[7:4]));
   endfunction
 
   // Loop set-up
@@ -920,6 +1096,7 @@ module zenith_ical_tb;
       if (status & STATUS_DONE) begin
         enable_high = done + 8;
         control_reg = control_value(1, shadow.pilot_enable, shadow.exponent);
+        config_regs.loop_enable();
         break;
       end
       enable_pending = 0;
@@ -951,6 +1128,86 @@ module zenith_ical_tb;
       limit = release_edge + record0_start + RECORD_CHIPS + set_period() + 4 * (48 + 1024) + 512;
     while (commits <= n && cyc < limit && !finished) @(negedge clk_tx);
     if (commits <= n) report($sformatf("commit %0d did not arrive by cycle %0d", n, limit));
+  endtask
+
+  // Expected edge of the next commit
+  function longint next_commit_k();
+    if (commits > 0) return commit_k[commits - 1] + set_period();
+    if (record0_start >= 0) return record0_start + RECORD_CHIPS + 4 + set_period() + 4 * 1107;
+    return -1;
+  endfunction
+
+  // Write APPLY well clear of a commit, so that the bench knows which commit takes the set
+  task automatic apply_config();
+    longint next;
+    bit saved;
+    saved = background;
+    background = 0;
+    ring.wait_idle();
+    next = next_commit_k();
+    if (loop_on && next >= 0 && k_now() > next - 1500) begin
+      wait_commit(commits);
+      wait_cycles(64);
+    end
+    write_reg(ADDR_APPLY, 1);
+    if (!config_regs.waiting_valid) report("APPLY write not done");
+    background = saved;
+  endtask
+
+  // Committed gain coefficients against what the plant needs
+  task automatic check_gains(string name, real tolerance, output real worst);
+    int data;
+    int status;
+    int worst_lane;
+    real wanted;
+    real error;
+    worst = 0.0;
+    worst_lane = 0;
+    for (int s = 0; s < 16; s++) begin
+      read_reg(ADDR_COEF + s, data, status);
+      if (status != STATUS_DONE) continue;
+      wanted = 16384.0 / plant.gain[s];
+      error = (real'(data) - wanted) / wanted;
+      if (error < 0.0) error = -error;
+      if (error > worst) begin
+        worst = error;
+        worst_lane = s;
+      end
+      if (error > tolerance)
+        report($sformatf("%s: COEF[%0d] %0d, the plant gain %0.4f needs %0.0f (%0.1f%% off)",
+                         name, s, data, plant.gain[s], wanted, 100.0 * error));
+    end
+    note($sformatf("%s: commit %0d gain coefficients within %0.2f%% (worst lane %0d)", name, commits - 1,
+                   100.0 * worst, worst_lane));
+  endtask
+
+  // Largest trim step between the last two commits
+  function int trim_step();
+    int step;
+    int n;
+    step = 0;
+    n = commit_skew.size();
+    if (n < 2) return 0;
+    for (int s = 0; s < 16; s++)
+      if ((commit_skew[n - 1][s] - commit_skew[n - 2][s]) > step) step = commit_skew[n - 1][s] - commit_skew[n - 2][s];
+      else if ((commit_skew[n - 2][s] - commit_skew[n - 1][s]) > step) step = commit_skew[n - 2][s] - commit_skew[n - 1][s];
+    for (int c = 0; c < 4; c++)
+      if ((commit_delay[n - 1][c] - commit_delay[n - 2][c]) > step) step = commit_delay[n - 1][c] - commit_delay[n - 2][c];
+      else if ((commit_delay[n - 2][c] - commit_delay[n - 1][c]) > step) step = commit_delay[n - 2][c] - commit_delay[n - 1][c];
+    return step;
+  endfunction
+
+  // Gains and trims over the commits that follow a configuration change
+  task automatic check_after_change(string name, int count, int max_step);
+    real worst;
+    int step;
+    for (int n = 0; n < count; n++) begin
+      wait_commit(commits);
+      check_gains(name, 0.02, worst);
+      step = trim_step();
+      note($sformatf("%s: commit %0d trims moved by at most %0d LSB", name, commits - 1, step));
+      if (step > max_step) report($sformatf("%s: trims jumped by %0d LSB at commit %0d", name, step, commits - 1));
+    end
   endtask
 
   // Reads that the model can check after a commit
@@ -1037,19 +1294,98 @@ module zenith_ical_tb;
     wait_until_k(record0_start + RECORD_CHIPS + 600);
     for (int s = 0; s < 16; s++) codes[s] = rng.range(0, 255);
     configure_loop(rng.range(0, 7), codes, plant.latency - 16, rng.chance(80));
+    apply_config();
     wait_commit(0);
     wait_cycles(400);
     for (int s = 0; s < 16; s++) codes[s] = rng.range(0, 255);
     configure_loop(rng.range(0, 7), codes, plant.latency - 16, 1);
+    apply_config();
     tx_mode = TX_FULL;
     wait_commit(1);
     wait_cycles(600);
+  endtask
+
+  // An access for this node, a frame for another node one idle cycle behind
+  // it, and a second access for this node one idle cycle behind that
+  longint done_first;
+
+  function string command_name(int command);
+    if (command == READ) return "read";
+    return "write";
+  endfunction
+
+  task automatic ring_collision(string name, int command1, int address1, int data1,
+                                int command2, int address2, int data2,
+                                output int status1, output int status2, output longint request2);
+    int foreign [8];
+    int sent_foreign [8];
+    int tag1;
+    int tag2;
+    int tag3;
+    int read1;
+    int read2;
+    int status;
+    int data;
+    int errors_before;
+    longint request1;
+    longint request;
+    longint done;
+    longint done2;
+    for (int b = 0; b < 8; b++) foreign[b] = rng.range(0, 255);
+    foreign[0] = 'h3C;
+    foreign[1] = READ;
+    sent_foreign = foreign;
+    errors_before = ring.errors;
+    tag1 = ring.queue_access(command1, address1, data1, 1);
+    tag2 = ring.queue_frame(foreign, 1, 1);
+    tag3 = ring.queue_access(command2, address2, data2, 1);
+    ring.wait_result(tag1, status1, read1, request1, done_first);
+    if (command1 == READ && status1 == STATUS_DONE) check_read(address1, status1, read1, request1, done_first);
+    ring.wait_result(tag2, status, data, request, done);
+    for (int b = 0; b < 8; b++)
+      if (ring.returned_bytes[b] != sent_foreign[b])
+        report($sformatf("%s: byte %0d of the foreign frame left as %0d, sent %02h", name, b, ring.returned_bytes[b], sent_foreign[b]));
+    ring.wait_result(tag3, status2, read2, request2, done2);
+    if (command2 == READ && status2 == STATUS_DONE) check_read(address2, status2, read2, request2, done2);
+    if (!(status1 & (STATUS_DONE | STATUS_BUSY)) || !(status2 & (STATUS_DONE | STATUS_BUSY)))
+      report($sformatf("%s: status %02h and %02h, each must be done or busy", name, status1, status2));
+    if (ring.errors != errors_before) report($sformatf("%s: the ring monitor saw a changed or late byte", name));
+    note($sformatf("%s: %s %03h status %02h, foreign frame checked byte by byte at the 8-cycle delay, %s %03h status %02h",
+                   name, command_name(command1), address1, status1, command_name(command2), address2, status2));
+  endtask
+
+  // Two writes to one register back to back: a done write is made, a busy one is not
+  task automatic back_to_back_writes(int address);
+    int first;
+    int second;
+    int tag1;
+    int tag2;
+    int status1;
+    int status2;
+    int data;
+    longint request;
+    longint done;
+    first = rng.range(1, 'hffff);
+    second = first ^ 'h5a5a;
+    ring.wait_idle();
+    tag1 = ring.queue_access(WRITE, address, first, 0);
+    tag2 = ring.queue_access(WRITE, address, second, 1);
+    ring.wait_result(tag1, status1, data, request, done);
+    ring.wait_result(tag2, status2, data, request, done);
+    note($sformatf("ring case 4c: writes %06h and %06h back to back: status %02h then %02h", first, second, status1, status2));
+    if (status1 != STATUS_DONE) report($sformatf("ring case 4c: first write status %02h, expected done", status1));
+    else written(address, first);
+    if (status2 == STATUS_DONE) written(address, second);
+    else if (status2 != STATUS_BUSY) report($sformatf("ring case 4c: second write status %02h, expected done or busy", status2));
+    read_check(address);
   endtask
 
   // Register ring
   task automatic test_ring();
     int data;
     int status;
+    int status2;
+    longint request2;
     int value;
     int address;
     int bytes [8];
@@ -1060,18 +1396,24 @@ module zenith_ical_tb;
     power_up();
 
     // STATE waits for the initialization sequencer, so the read leaves busy
-    ring.access(READ, ADDR_STATE + 5, 0, status, data, request, done);
-    note($sformatf("STATE read during initialization: status %02h", status));
-    if (done - release_edge < 4 * INIT_CYCLES - 64 && !(status & STATUS_BUSY))
+    // and is still in flight when a write arrives two frames behind it
+    value = rng.range(1, 'hffff);
+    ring_collision("ring case 4a", READ, ADDR_STATE + 5, 0, WRITE, ADDR_Q + 2, value, status, status2, request2);
+    if (done_first - release_edge < 4 * INIT_CYCLES - 64 && !(status & STATUS_BUSY))
       report($sformatf("STATE read during initialization returned status %02h, expected busy", status));
+    if (request2 - release_edge < 4 * INIT_CYCLES - 256 && status2 != STATUS_BUSY)
+      report($sformatf("ring case 4a: write behind a read in flight left with status %02h, expected busy", status2));
+    if (status2 & STATUS_DONE) written(ADDR_Q + 2, value);
     ring.access(READ, ADDR_CONTROL, 0, status, data, request, done);
     note($sformatf("frame behind it: status %02h", status));
     if ((status & STATUS_DONE) && data != 0) report("CONTROL read after reset not 0");
     wait_until_k(4 * INIT_CYCLES + 400);
+    note("ring case 4a: Q[2] read back, the busy write must not have been made");
+    read_check(ADDR_Q + 2);
 
     // Reset values
     read_engines();
-    for (int i = 0; i < 4; i++) read_check(i);
+    for (int i = 0; i < 5; i++) read_check(i);
     for (int s = 0; s < 16; s++) read_check(ADDR_CODE + s);
     for (int i = 0; i < 8; i++) read_check(ADDR_Q + i);
     for (int i = 0; i < 24; i++) read_check(ADDR_STATE + rng.range(0, 63));
@@ -1098,6 +1440,14 @@ module zenith_ical_tb;
       read_check(ADDR_Q + i);
     end
 
+    // APPLY reads 0, and its bit 0 alone makes a waiting set
+    write_reg(ADDR_APPLY, 'hfffffe);
+    read_check(ADDR_STATUS);
+    write_reg(ADDR_APPLY, 'h000001);
+    read_check(ADDR_APPLY);
+    read_check(ADDR_STATUS);
+    note($sformatf("APPLY with the loop off: set waiting %0d", config_regs.waiting_valid));
+
     // Read-only addresses ignore writes
     begin
       int read_only [8];
@@ -1113,7 +1463,7 @@ module zenith_ical_tb;
     // Addresses with no register
     begin
       int missing [8];
-      missing = '{'h004, 'h00f, 'h028, 'h0ff, 'h274, 'h27f, 'h800, 'hfff};
+      missing = '{'h005, 'h00f, 'h028, 'h0ff, 'h274, 'h27f, 'h800, 'hfff};
       foreach (missing[i]) begin
         ring_write(missing[i], 'h00abcd, status);
         read_check(missing[i]);
@@ -1160,10 +1510,19 @@ module zenith_ical_tb;
       end
     end
 
+    // Fast read, foreign frame and write; two writes back to back
+    background = 0;
+    value = rng.range(1, 'hffff);
+    ring_collision("ring case 4b", READ, ADDR_Q + 3, 0, WRITE, ADDR_Q + 3, value, status, status2, request2);
+    if (status2 & STATUS_DONE) written(ADDR_Q + 3, value);
+    read_check(ADDR_Q + 3);
+    back_to_back_writes(ADDR_Q + 1);
+
     // Frames during a reset of the clk_tx family
     background = 1;
     assert_tx_reset();
     repeat (3) @(negedge clk_ring);
+    note("ring case 4d: reads and writes while rst_n holds the clk_tx family in reset");
     for (int i = 0; i < 3; i++) begin
       ring.access(READ, ADDR_CONTROL, 0, status, data, request, done);
       if (status != STATUS_RESET) report($sformatf("read during reset: status %02h, expected reset", status));
@@ -1250,7 +1609,6 @@ module zenith_ical_tb;
     value = lag_base_reg + 4;
     background = 0;
     ring.wait_idle();
-    shadow_write_active = 1;
     tag = ring.queue_access(WRITE, ADDR_LAG_BASE, value, 1);
     repeat (rng.range(3, 9)) @(negedge clk_ring);
     note("ring_rst_n asserted with a write in flight");
@@ -1265,7 +1623,6 @@ module zenith_ical_tb;
     repeat (8) @(negedge clk_ring);
     pending[ADDR_LAG_BASE] = value;
     read_reg(ADDR_LAG_BASE, data, status);
-    shadow_write_active = 0;
     note($sformatf("the write in flight was %s", (lag_base_reg == value) ? "made" : "lost"));
     background = 1;
     read_check(ADDR_CONTROL);
@@ -1347,19 +1704,30 @@ module zenith_ical_tb;
     end
   endtask
 
-  // DR-5 channel delay and sub-DAC skew
+  // DR-5 channel delay and sub-DAC skew, first under a table that breaks
+  // the code rule
+  // Codes 2 and 3 are of one class and share position 0, so sub-DAC 0's
+  // timing leaks into sub-DAC 4's sums. No gain or timing measurement may
+  // be made until the legal table is in force. Channel 2 starts more than
+  // 1/8 period late, so its lag differs from the others until its trim
+  // is in force.
   task automatic test_dr5();
     int q [4];
     int r [4];
+    int codes [16];
     int expected_delay [4];
     int expected_skew [16];
     real tau [16];
     real mean;
+    real worst;
     tx_mode = TX_SMALL;
     tx_amplitude = 16;
     plant_clean();
     for (int s = 0; s < 16; s++) plant.gain[s] = 1.0 + rng.uniform(-0.02, 0.02);
+    plant.delay[0] = 0.08;
     plant.delay[1] = 0.08;
+    plant.delay[2] = 0.3;
+    plant.skew[0] = 0.05;
     plant.skew[9] = 0.06;
     plant.latency = 84;
     power_up();
@@ -1370,9 +1738,29 @@ module zenith_ical_tb;
       r[i] = 512;
     end
     set_noise(q, r);
-    start_loop(7);
+    codes = DEFAULT_CODES;
+    codes[0] = 'h02;
+    codes[4] = 'h03;
+    configure_loop(7, codes, plant.latency - 16, 1);
+    enable_loop();
+    note("DR-5 case 2: sub-DACs 0 and 4 on codes 02 and 03, which break the code rule");
     wait_commit(0);
     wait_commit(1);
+    check_refused("DR-5 case 2", 1);
+
+    // Legal table
+    codes = DEFAULT_CODES;
+    for (int s = 0; s < 16; s++) write_reg(ADDR_CODE + s, codes[s]);
+    apply_config();
+    note("DR-5 case 2: legal table applied");
+
+    // Records 2 and 3 were folded under the old table, so sets 2 and 3
+    // measure nothing although the new table is in force
+    wait_commit(2);
+    check_refused("DR-5 case 2", 0);
+    wait_commit(3);
+    if (trim_skew !== '0 || trim_delay !== '0) report("DR-5 case 2: trims moved by a set whose record broke the code rule");
+    for (int n = 4; n < 7; n++) wait_commit(n);
     readback(4);
 
     // Expected split: the channel mean goes to the delay word
@@ -1382,7 +1770,33 @@ module zenith_ical_tb;
       expected_delay[c] = -int'($floor(mean * 256.0 + 0.5));
       for (int p = 0; p < 4; p++) expected_skew[4 * c + p] = -int'($floor((tau[4 * c + p] - mean) * 256.0 + 0.5));
     end
+    note($sformatf("DR-5 case 2: trim_skew[0] %0d, expected %0d", $signed(trim_skew[7:0]), expected_skew[0]));
     check_trims_near(expected_skew, expected_delay, 2, "DR-5");
+    check_gains("DR-5 case 2", 0.02, worst);
+  endtask
+
+  // Gain and timing states, coefficients and trims as after reset
+  task automatic check_refused(string name, bit rule_broken);
+    int data;
+    int status;
+    int s;
+    read_reg(ADDR_STATUS, data, status);
+    if (status == STATUS_DONE && data[3] != rule_broken)
+      report($sformatf("%s: STATUS bit 3 is %0d, expected %0d", name, data[3], rule_broken));
+    for (int p = 0; p < 4; p++) begin
+      s = 4 * p;
+      read_reg(ADDR_STATE + 4 * s + GAIN, data, status);
+      if (status == STATUS_DONE && data != ONE) report($sformatf("%s: gain state of sub-DAC %0d is %06h", name, s, data));
+      read_reg(ADDR_STATE + 4 * s + SKEW, data, status);
+      if (status == STATUS_DONE && data != 0) report($sformatf("%s: skew state of sub-DAC %0d is %06h", name, s, data));
+      read_reg(ADDR_STATE + 4 * s + DELAY, data, status);
+      if (status == STATUS_DONE && data != 0) report($sformatf("%s: delay state of sub-DAC %0d is %06h", name, s, data));
+      read_reg(ADDR_COEF + s, data, status);
+      if (status == STATUS_DONE && data != 16384) report($sformatf("%s: COEF[%0d] is %0d", name, s, data));
+    end
+    if (trim_skew !== '0 || trim_delay !== '0) report($sformatf("%s: trims moved under a table that breaks the code rule", name));
+    note($sformatf("%s: commit %0d, states, COEF and trims of sub-DACs 0, 4, 8 and 12 checked against reset, STATUS bit 3 expected %0d",
+                   name, commits - 1, rule_broken));
   endtask
 
   task automatic check_trims_near(int expected_skew [16], int expected_delay [4], int tolerance, string name);
@@ -1400,90 +1814,208 @@ module zenith_ical_tb;
     end
   endtask
 
-  // DR-6 offsets on lanes 0 and 4
+  // DR-6 offsets that cancel in the summed record, and offset updates with
+  // near-full correction
+  // Lanes 0 and 4, and lanes 5 and 9, share a position and cancel in sum
+  // mode. With a large offset Q and the smallest R each window corrects
+  // almost all of the offset that it measures, so a window used twice, or
+  // one measured against the wrong coefficients, overshoots at once. The
+  // window lag is 3 modulo 4, so that slots 1 to 3 start a chip early.
   task automatic test_dr6();
     int q [4];
     int r [4];
+    int data;
+    int status;
     int offset [16];
-    int reference;
+    int wanted [16];
+    int first_use [4];
+    int uses [4];
+    int overlaps;
+    longint start_low;
+    longint start_high;
+    longint end_high;
+    zenith_tracker h;
+    zenith_window w;
+    zenith_window other;
     tx_mode = TX_SMALL;
     tx_amplitude = 64;
     plant_clean();
     for (int s = 0; s < 16; s++) plant.gain[s] = 1.0 + rng.uniform(-0.02, 0.02);
-    plant.offset[0] = 3.0;
-    plant.offset[4] = -3.0;
-    plant.latency = 76;
+    plant.offset = '{20.0, 20.0, 20.0, 20.0, -20.0, 3.0, 0.0, 0.0, 0.0, -3.0, 0.0, 0.0, 0.0, 0.0, 6.0, -5.0};
+    for (int s = 0; s < 16; s++) wanted[s] = -int'($floor(plant.offset[s] / plant.gain[s] + 0.5));
+    plant.latency = 79;
     power_up();
     background = 1;
     read_engines();
-    for (int i = 0; i < 4; i++) begin
-      q[i] = 16;
-      r[i] = 512;
-    end
+    q = '{16, 'h100000, 16, 16};
+    r = '{512, 512, 512, 512};
     set_noise(q, r);
     start_loop(6);
-    wait_commit(0);
-    wait_commit(1);
-    wait_commit(2);
-    wait_cycles(64);
+    note("DR-6 case 3: +20 LSB on channel 0, offset Q 16.0 and R at its floor");
 
-    // Lanes 0 and 4 take -3 and +3, the others of their channels 0
-    for (int lane = 0; lane < 8; lane++) begin
-      reference = (lane == 0) ? -3 : (lane == 4) ? 3 : 0;
-      offset[lane] = model.hypotheses[0].offset_coef[lane];
-      if (offset[lane] != reference) report($sformatf("DR-6: lane %0d offset %0d, expected %0d", lane, offset[lane], reference));
+    // Committed offsets after every commit, against the window use the model reports
+    for (int s = 0; s < 4; s++) first_use[s] = -1;
+    for (int n = 0; n < 10; n++) begin
+      wait_commit(n);
+      h = model.hypotheses[0];
+      foreach (h.window_use[id])
+        if (h.window_use[id] == n)
+          note($sformatf("DR-6 case 3: set %0d used window %0d of channel %0d (complete at k %0d)", n, id,
+                         model.windows[id].channel, model.windows[id].k_done));
+      for (int channel = 0; channel < 4; channel++)
+        if (first_use[channel] < 0)
+          foreach (h.window_use[id])
+            if (model.windows[id].channel == channel && first_use[channel] < 0) first_use[channel] = h.window_use[id];
+      // Offset states of channels 1 to 3 before their updates in this set
+      for (int s = 4; s < 16; s++) read_check(ADDR_STATE + 4 * s + OFFSET);
+      read_check(ADDR_COV + 16 * 15 + zenith_tracker::cov_index(OFFSET, OFFSET));
+
+      for (int s = 0; s < 16; s++) begin
+        read_reg(ADDR_OFFSET + s, data, status);
+        offset[s] = int'(sign_extend(data, 9));
+        if (s < 4 && offset[s] < -22) report($sformatf("DR-6 case 3: OFFSET[%0d] %0d passed -20 by more than 2 LSB", s, offset[s]));
+        if (first_use[s / 4] >= 0 && first_use[s / 4] <= n && (offset[s] > wanted[s] + 1 || offset[s] < wanted[s] - 1))
+          report($sformatf("DR-6 case 3: OFFSET[%0d] %0d after commit %0d, the plant needs %0d", s, offset[s], n, wanted[s]));
+      end
+      note($sformatf("DR-6 case 3: commit %0d offsets of channel 0 %0d %0d %0d %0d, lanes 4 5 9 14 %0d %0d %0d %0d",
+                     n, offset[0], offset[1], offset[2], offset[3], offset[4], offset[5], offset[9], offset[14]));
+
+      // Offset states of channel 0 after its update, which the model reaches at the next commit
+      for (int s = 0; s < 4; s++) read_check(ADDR_STATE + 4 * s + OFFSET);
     end
-    note($sformatf("DR-6 offset coefficients of lanes 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d", offset[0], offset[1],
-                   offset[2], offset[3], offset[4], offset[5], offset[6], offset[7]));
-    read_check(ADDR_OFFSET + 0);
-    read_check(ADDR_OFFSET + 4);
+
+    // Every window is used by exactly one update, and a kept window survives
+    // the collection of another channel's window
+    h = model.hypotheses[0];
+    overlaps = 0;
+    uses = '{0, 0, 0, 0};
+    foreach (model.windows[id]) begin
+      w = model.windows[id];
+      if (id >= h.window_done[w.channel]) continue;
+      if (!h.window_use.exists(id)) begin
+        report($sformatf("DR-6 case 3: window %0d of channel %0d was never used", id, w.channel));
+        continue;
+      end
+      uses[w.channel]++;
+      model.update_interval(h.window_use[id], w.channel, start_low, start_high, end_high);
+      foreach (model.windows[j]) begin
+        other = model.windows[j];
+        if (other.channel == w.channel || other.k_start > start_low || other.k_done < w.k_done) continue;
+        overlaps++;
+        note($sformatf("DR-6 case 3: window %0d of channel %0d kept from k %0d to its update at k %0d while window %0d of channel %0d was collected (k %0d to %0d)",
+                       id, w.channel, w.k_done, start_low, j, other.channel, other.k_start, other.k_done));
+      end
+    end
+    note($sformatf("DR-6 case 3: windows used per channel %0d %0d %0d %0d", uses[0], uses[1], uses[2], uses[3]));
+    if (uses[0] < 3) report($sformatf("DR-6 case 3: only %0d windows of channel 0 were used", uses[0]));
+    if (overlaps == 0) report("DR-6 case 3: no window was kept while another channel's window was collected");
   endtask
 
-  // DR-9 shadow writes at random points
+  // Configuration changes while the loop runs
+  // Plant gains are 1.0, so every committed gain coefficient must stay near
+  // 16384, and the channels have different delays, so that a record
+  // despread with another record's codes moves the trims.
   task automatic test_dr9();
+    int q [4];
+    int r [4];
     int codes [16];
     int s;
-    tx_mode = TX_TRAFFIC;
-    tx_amplitude = 400;
-    plant_errors(0.02, 2.0, 0.02, 0.03);
+    int first;
+    real worst;
+    tx_mode = TX_SMALL;
+    tx_amplitude = 16;
+    plant_clean();
+    for (int i = 0; i < 16; i++) begin
+      plant.offset[i] = rng.uniform(-2.0, 2.0);
+      plant.skew[i] = rng.uniform(-0.02, 0.02);
+    end
+    plant.delay = '{0.04, -0.03, 0.02, -0.05};
     plant.latency = 88;
     power_up();
     background = 1;
     read_engines();
+    q = '{16, 16, 16, 16};
+    r = '{512, 'h010000, 512, 512};
+    set_noise(q, r);
     start_loop(7);
+    for (int n = 0; n < 3; n++) wait_commit(n);
 
-    // Inside record 0 or set 0, well before commit 0
-    wait_until_k(record0_start + rng.range(200, RECORD_CHIPS + 8000));
-    s = rng.range(0, 15);
-    note($sformatf("writing CODE[%0d], LAG_BASE and the pilot exponent", s));
-    write_reg(ADDR_CODE + s, rng.range(2, 255));
-    write_reg(ADDR_LAG_BASE, plant.latency - 16 + rng.range(-1, 1));
+    // Halve the pilot amplitude
+    wait_cycles(rng.range(100, 8000));
+    note("config case 1a: pilot exponent 7 -> 6 with APPLY while the loop runs");
     write_reg(ADDR_CONTROL, control_value(1, 1, 6));
-    wait_commit(0);
+    apply_config();
+    check_after_change("config case 1a", 3, 3);
 
-    // Inside set 1, after commit 0
+    // Swap the codes of channels 2 and 3
+    wait_cycles(rng.range(100, 6000));
+    note("config case 1b: codes of channels 2 and 3 swapped with APPLY");
+    codes = code_reg;
+    for (int p = 0; p < 4; p++) begin
+      write_reg(ADDR_CODE + 8 + p, codes[12 + p]);
+      write_reg(ADDR_CODE + 12 + p, codes[8 + p]);
+    end
+    apply_config();
+    check_after_change("config case 1b", 3, 3);
+
+    // Swap the codes of channels 0 and 1 with a commit after the first write
+    codes = code_reg;
+    note($sformatf("config case 5: sub-DAC 0 on %0d and sub-DAC 4 on %0d, channels 0 and 1 swapped with a commit between the writes",
+                   codes[0], codes[4]));
+    write_reg(ADDR_CODE + 0, codes[4]);
+    first = commits;
+    wait_commit(commits);
+    check_gains("config case 5", 0.02, worst);
+    note($sformatf("config case 5: commit %0d fell between the code writes", first));
+    read_check(ADDR_STATUS);
+    write_reg(ADDR_CODE + 4, codes[0]);
+    for (int p = 1; p < 4; p++) begin
+      write_reg(ADDR_CODE + p, codes[4 + p]);
+      write_reg(ADDR_CODE + 4 + p, codes[p]);
+    end
+    apply_config();
+    read_check(ADDR_STATUS);
+    check_after_change("config case 5", 3, 3);
+    if (records_checked < commits - 1)
+      report($sformatf("config case 5: codes of only %0d records read from the lanes", records_checked));
+    note($sformatf("config case 5: codes of %0d records read from the lanes, %0d of them not as the model despreads",
+                   records_checked, record_faults));
+
+    // Shadow writes at random points act only through APPLY
     wait_cycles(rng.range(100, 8000));
     s = rng.range(0, 15);
-    write_reg(ADDR_CODE + s, rng.range(0, 255));
+    codes = code_reg;
+    note($sformatf("DR-9: writing CODE[%0d], LAG_BASE and the pilot exponent with no APPLY", s));
+    write_reg(ADDR_CODE + s, rng.range(2, 255));
+    write_reg(ADDR_LAG_BASE, plant.latency - 16 + rng.range(-1, 1));
+    write_reg(ADDR_CONTROL, control_value(1, 1, 5));
+    wait_commit(commits);
+    read_check(ADDR_STATUS);
+    readback(4);
+    note("DR-9: shadows written back, an APPLY at a random point");
+    write_reg(ADDR_CODE + s, codes[s]);
     write_reg(ADDR_LAG_BASE, plant.latency - 16);
-    wait_commit(1);
-    readback(4);
-    wait_commit(2);
-    readback(4);
+    write_reg(ADDR_CONTROL, control_value(1, 1, 6));
+    wait_cycles(rng.range(100, 4000));
+    apply_config();
+    read_check(ADDR_STATUS);
+    wait_commit(commits);
+    check_gains("DR-9", 0.02, worst);
   endtask
 
   // Lags away from 16
-  // Each channel has one slow code with bit 7 set, so that a lag that is
-  // off by whole chips or slots still gives a valid phase sum. The channel
-  // delays move the lags of sets 1 and 2 onto other engines.
+  // Each channel has one slow code, of its own class, so that a lag that
+  // is off by whole chips or slots still gives a valid phase sum. The channel
+  // delays move the lags of sets 1 and 2 onto other engines, and channel 3,
+  // whose code has bit 7 set, onto lags 21 and 20.
   task automatic test_lags();
     int q [4];
     int r [4];
     int codes [16];
     real delays [2][4];
     int slow [4];
-    slow = '{'h80, 'hE0, 'hB0, 'hA8};
-    delays = '{'{0.0, 0.6, 0.5, 1.1}, '{0.0, 0.3, -0.25, 0.75}};
+    slow = '{'h10, 'h40, 'h20, 'h80};
+    delays = '{'{0.0, 0.6, 0.5, 1.3}, '{0.0, 0.3, -0.25, 1.1}};
     tx_mode = TX_SMALL;
     tx_amplitude = 16;
     plant_clean();
@@ -1522,8 +2054,8 @@ module zenith_ical_tb;
 
   // Loop enable dropped and raised again without a reset
   // The enable falls early in set 1, so that set 0 is still committed and
-  // set 1 skips every channel. Position 0 mixes weight parities, which
-  // keeps the trims at 0 across the restart.
+  // set 1 skips every channel. The trims of commit 0 stay in force across
+  // the restart.
   task automatic test_restart();
     int q [4];
     int r [4];
@@ -1545,8 +2077,8 @@ module zenith_ical_tb;
     r = '{'h00c000, 'h018000, 'h004000, 'h002000};
     set_noise(q, r);
     codes = DEFAULT_CODES;
-    codes[4] = 'h83;
-    codes[5] = 'h01;
+    codes[9] = 0;
+    codes[13] = 1;
     configure_loop(7, codes, plant.latency - 16, 1);
     enable_loop();
 
@@ -1584,6 +2116,7 @@ module zenith_ical_tb;
     windows_done = 0;
     record0_start = -1;
     model.restart();
+    late_reads.delete();
     enable_loop();
 
     // Channel 3's memory before the new run's first update
@@ -1597,6 +2130,70 @@ module zenith_ical_tb;
     readback(4);
     wait_commit(1);
     readback(4);
+    check_never_measured();
+  endtask
+
+  // Sub-DACs 9 and 13 on codes 0 and 1, which carry no timing, are never
+  // measured, so channels 2 and 3 make no timing update either
+  task automatic check_never_measured();
+    int data;
+    int status;
+    for (int n = 0; n < 2; n++) begin
+      read_reg(ADDR_STATE + 4 * (9 + 4 * n) + GAIN, data, status);
+      if (status == STATUS_DONE && data != ONE)
+        report($sformatf("gain state of sub-DAC %0d on code %0d is %06h", 9 + 4 * n, n, data));
+      read_reg(ADDR_COEF + 9 + 4 * n, data, status);
+      if (status == STATUS_DONE && data != 16384) report($sformatf("COEF[%0d] on code %0d is %0d", 9 + 4 * n, n, data));
+    end
+    if (trim_delay[31:16] !== '0 || trim_skew[127:64] !== '0) report("channels 2 and 3 made a timing update with codes 0 and 1");
+    note("restart: sub-DACs 9 and 13 on codes 0 and 1 never measured, trims of channels 2 and 3 at 0");
+  endtask
+
+  // Channel 1 a whole channel sample late
+  // Its lag differs from the others until the delay trim catches up, so the
+  // other channels read its pilots one chip shifted.
+  task automatic test_lag_leak();
+    int q [4];
+    int r [4];
+    int codes [16];
+    int expected;
+    int seen;
+    real worst;
+    real overall;
+    tx_mode = TX_SMALL;
+    tx_amplitude = 16;
+    plant_clean();
+    plant.whole_samples = 1;
+    plant.delay[1] = 0.3;
+    plant.latency = 84;
+    power_up();
+    background = 1;
+    read_engines();
+    q = '{16, 16, 16, 16};
+    r = '{512, 'h010000, 512, 512};
+    set_noise(q, r);
+    codes = DEFAULT_CODES;
+    configure_loop(7, codes, plant.latency - 16, 1);
+    enable_loop();
+    overall = 0.0;
+    for (int n = 0; n < 8; n++) begin
+      wait_commit(n);
+      check_gains("lag leak", 0.02, worst);
+      if (worst > overall) overall = worst;
+      note($sformatf("lag leak: commit %0d lags %0d %0d %0d %0d, trim_delay[1] %0d", n,
+                     model.hypotheses[0].measured_lag[0], model.hypotheses[0].measured_lag[1],
+                     model.hypotheses[0].measured_lag[2], model.hypotheses[0].measured_lag[3],
+                     $signed(trim_delay[15:8])));
+    end
+    expected = -int'($floor(plant.delay[1] * 256.0 + 0.5));
+    seen = int'($signed(trim_delay[15:8]));
+    $display("lag leak: worst gain error %0.2f%% over 8 commits", 100.0 * overall);
+    if (seen > expected + 2 || seen < expected - 2) begin
+      $display("lag leak: loop did not converge (trim_delay[1] %0d, expected %0d)", seen, expected);
+      report($sformatf("lag leak: trim_delay[1] %0d, expected %0d", seen, expected));
+    end else begin
+      $display("lag leak: loop converged (trim_delay[1] %0d, expected %0d)", seen, expected);
+    end
   endtask
 
   // Run
@@ -1612,6 +2209,7 @@ module zenith_ical_tb;
     sample_log = new();
     model = new(sample_log);
     enable_cfg = new();
+    config_regs = new();
     clear_bench_state();
     case (test_name)
       "workload": cycle_limit = 90000;
@@ -1621,11 +2219,12 @@ module zenith_ical_tb;
       "reset_ring": cycle_limit = 70000;
       "reset_min": cycle_limit = 40000;
       "reset_commit": cycle_limit = 160000;
-      "dr5": cycle_limit = 70000;
-      "dr6": cycle_limit = 90000;
-      "dr9": cycle_limit = 90000;
+      "dr5": cycle_limit = 160000;
+      "dr6": cycle_limit = 200000;
+      "dr9": cycle_limit = 280000;
       "lags": cycle_limit = 150000;
       "restart": cycle_limit = 150000;
+      "lag_leak": cycle_limit = 170000;
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
@@ -1647,6 +2246,7 @@ module zenith_ical_tb;
       "dr9": test_dr9();
       "lags": test_lags();
       "restart": test_restart();
+      "lag_leak": test_lag_leak();
       default: ;
     endcase
     ring.wait_idle();
