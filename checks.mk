@@ -4,7 +4,7 @@ SIM_MODELS := sim/ICGx2_ASAP7_75t_L.sv sim/AO22x2_ASAP7_75t_L.sv sim/fakeregfile
 	sim/fakeregfile_64x64.sv sim/fakeram7_256x32.sv
 ENGINE_LOG := build/checks/engines
 
-.PHONY: check-engines model xcheck signoff signoff-function signoff-early ci
+.PHONY: check-engines model xcheck bench-misses signoff signoff-function signoff-early ci
 
 # Design review finding DR-2: only 4, 8 and 16 engines elaborate
 check-engines:
@@ -30,6 +30,10 @@ model:
 # Four-state reset simulation: no control output unknown after reset
 xcheck:
 	scripts/run_xcheck
+
+# Testbench cases that fail and stay listed in signoff/pending
+bench-misses:
+	scripts/run_bench_misses
 
 # Function checks of the sign-off command, as CI runs them
 signoff-function:

@@ -7,7 +7,8 @@ severity, the fix that the specification now carries, and the test or run
 that covers it. Findings DR-1 to DR-10 come from the review of the first
 plan. DR-11 to DR-26 come from the review of the specification, which
 also covers the change to the divided clocks. DR-27 to DR-31 come from a
-second review of the plan, each run on the design as it then stood.
+second review of the plan, each run on the design as it then stood, and
+DR-32 from a testbench probe that followed them.
 
 .. list-table::
    :header-rows: 1
@@ -212,8 +213,11 @@ second review of the plan, each run on the design as it then stood.
        other at every chip shift, so no leakage remains at any delay
        spread. Gain and timing are measured only under the rule, and
        STATUS reports it (interface, *Code rule*).
-     - Bench run ``dr5``: codes 2 and 3 give no update, then a legal table
-       with one channel a chip late converges with gains within 2%.
+     - Bench run ``dr5``: codes 2 and 3 in channels 0 and 1 give no update
+       and STATUS bit 3, then the example table converges with gains within
+       2% while channel 2 is 0.3 period late. ``scripts/run_bench_misses``
+       shows no gain leak with a channel a whole sample late (worst gain
+       error 0.30%), but see DR-32.
    * - DR-29
      - Offset updates that reuse an old window with the coefficients now in
        force would commit -40 for a +20 offset, and one set of slot sums
@@ -246,3 +250,17 @@ second review of the plan, each run on the design as it then stood.
        change the waiting set.
      - Bench run ``dr9``: a swap with a commit between the two writes, then
        APPLY.
+   * - DR-32
+     - A channel whose untrimmed delay puts its samples a whole channel
+       sample away from the starting lag is read in its neighbours' slots.
+       None of its sub-DACs is valid, its delay state never moves, and the
+       lag that would follow it never comes (found by a testbench probe
+       after DR-28).
+     - serious
+     - None yet. The specification states the acquisition range (within
+       half a channel sample of the starting lag), and the item stays open
+       with a test that fails. A search over the 32 lags of the record is
+       the likely fix.
+     - ``scripts/run_bench_misses`` (run ``lag_leak``, channel 1 delayed
+       0.3 period): fails, trim_delay[1] stays 0 against -77. Listed in
+       signoff/pending.

@@ -198,9 +198,8 @@ Status byte of a served frame:
    * - 0
      - done: the access was made (write applied, or read data valid)
    * - 1
-     - busy: the access was not made because the node was still serving an
-       earlier frame, or the read data did not come back in time; repeat the
-       frame
+     - busy: the access did not complete within the frame; repeat the
+       frame (see below for when a busy write is still made)
    * - 2
      - reset: the clk_tx family was in reset during the access; a write
        may still be made after the reset ends, so repeat it
@@ -217,8 +216,10 @@ byte 4 leaves the node, 8 cycles later; otherwise the frame leaves with busy
 set and the returned data is dropped. A write's status is done if the
 handshake has reached the clk_div4 side before byte 7 leaves, else busy; a
 busy write may still be made later, which is harmless since writes only set
-a value. The node serves one access at a time: a frame that arrives while an
-access is in flight leaves with busy.
+a value. The node serves one access at a time. An access starts at its
+byte (3 for a read, 6 for a write) only if no earlier access is still in
+its handshake. Otherwise it is not made at all, and the frame leaves with
+busy.
 
 Register map
 ------------

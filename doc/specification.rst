@@ -267,7 +267,16 @@ ADC sample with absolute index ``N`` sees channel samples ``N - L``, where
 the sample is ``(v_0 + v_1 + v_2 + v_3) / 16``, and with channel ``c``
 selected it is ``v_c / 4``, rounded to the nearest integer (halves up) and
 saturated to 12 bits. The model holds for ``|tau| < 1/8`` of a clk_tx
-period after trimming; larger delays are met by the lag (see *Tracker*).
+period after trimming.
+
+Acquisition range. The loop starts with every delay state at 0, so each
+channel is first read at lag ``lag_base + 16``. Set the lag base so that
+``L = lag_base + 16`` within half a channel sample, and the loop then
+acquires channel delays and skews up to 1/8 of a clk_tx period and follows
+larger ones as the lag moves with the delay state (see *Tracker*). A channel
+whose untrimmed delay puts its samples a whole channel sample or more away
+from that lag is read in its neighbours' slots, gives no valid measurement
+and is never acquired. This is an open item of the design review (DR-32).
 
 Under this model a record's phase sum at the right lag is
 ``256 * G_s * 2^a`` and its difference sum is ``-G_s * 2^a * tau_s * T``, and
