@@ -33,7 +33,7 @@ export SYNTH_NETLIST := $(BUILD)/synth/synth.v
 export SYNTH_REPORTS := $(BUILD)/synth
 export NETLIST := $(SYNTH_NETLIST)
 
-.PHONY: all synth floorplan place check-floorplan scan cts route eco final ir check-flow clean FORCE
+.PHONY: all synth floorplan place check-floorplan scan cts route eco final handoff ir check-flow clean FORCE
 all: place
 
 # Content keys
@@ -135,6 +135,51 @@ $(FINAL)/layout.png: $(FINAL)/final.gds flow/layout_picture.py
 	$(PYTHON) flow/layout_picture.py $(PLATFORM_DIR) $< $@ > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
 final: $(FINAL)/final.gds $(FINAL)/layout.png
+
+# Hand-off views of the final database
+# Each corner's SPEF and timing model come from a session that loads only
+# that corner, and each mode's constraints from a session that read only them.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := ss ff
+HANDOFF_MODES := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
+HANDOFF_SCRIPTS := flow/handoff_abstract.tcl flow/handoff_timing.tcl flow/handoff_constraints.tcl
+HANDOFF_VIEWS := $(DESIGN).gds $(DESIGN).v $(DESIGN).lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).spef $(DESIGN)_$(corner).lib) \
+	$(foreach mode,$(HANDOFF_MODES),$(DESIGN)_$(word 1,$(subst :, ,$(mode))).sdc)
+
+$(KEYS)/handoff.key: $(FINAL)/final.gds FORCE
+	$(call content_key,$(FINAL)/final.odb $(FINAL)/final.v $(FINAL)/final.gds $(HANDOFF_SCRIPTS) $(FLOW_LIB) $(FUNC_SDC) $(SHIFT_SDC),$(THREADS))
+
+$(HANDOFF)/views.txt: $(KEYS)/handoff.key
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(LOGS)
+	cp $(FINAL)/final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(FINAL)/final.v $(HANDOFF)/$(DESIGN).v
+	$(LAYOUT) flow/handoff_abstract.tcl > $(LOGS)/handoff_abstract.log 2>&1 || { tail -20 $(LOGS)/handoff_abstract.log; exit 1; }
+	@grep '^Wrote ' $(LOGS)/handoff_abstract.log
+	@for corner in $(HANDOFF_CORNERS); do \
+		echo "timing views at $$corner"; \
+		HANDOFF_CORNER=$$corner $(LAYOUT) flow/handoff_timing.tcl > $(LOGS)/handoff_$$corner.log 2>&1 \
+			|| { tail -20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+		grep '^Wrote ' $(LOGS)/handoff_$$corner.log; \
+	done
+	@for entry in $(HANDOFF_MODES); do \
+		mode=$${entry%%:*}; \
+		echo "constraints of $$mode mode"; \
+		HANDOFF_MODE=$$mode SDC_FILE=$${entry#*:} $(LAYOUT) flow/handoff_constraints.tcl > $(LOGS)/handoff_$$mode.log 2>&1 \
+			|| { tail -20 $(LOGS)/handoff_$$mode.log; exit 1; }; \
+		grep '^Wrote ' $(LOGS)/handoff_$$mode.log; \
+	done
+	@cd $(HANDOFF) && ls -l $(HANDOFF_VIEWS) > views.txt
+
+# Check that every view is there and holds something
+# A failed check drops the list, so that the next call writes the views again.
+handoff: $(HANDOFF)/views.txt
+	@status=0; for view in $(HANDOFF_VIEWS); do \
+		test -s $(HANDOFF)/$$view || { echo "hand-off view $$view is missing or empty"; status=1; }; \
+	done; \
+	test $$status = 0 || { rm -f $<; exit 1; }
+	@echo "hand-off views in $(HANDOFF):"
+	@cat $<
 
 # Bump map and static drop of the final database
 $(BUILD)/reports/ir_drop.txt: $(FINAL)/final.def flow/bump_map.tcl

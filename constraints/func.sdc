@@ -93,6 +93,11 @@ set_input_delay {*}$tx_clock -max 340.0 [get_ports scan_in*]
 set_input_delay {*}$tx_clock -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$tx_clock -max 270.0 [get_ports scan_out*]
 set_output_delay {*}$tx_clock -min 0.0 [get_ports scan_out*]
+# scan_in reaches only the scan input of the first flop of each chain, which
+# this mode never selects, but the timer keeps that pin's setup check. The
+# wire from the north edge to a chain head in the lanes cannot meet the
+# sample budget, so setup is not checked here. The hold check stays.
+set_false_path -setup -from [get_ports scan_in*]
 # The last flop of each chain is a functional register whose output also
 # reaches scan_out, and nothing outside samples scan_out in this mode.
 set_false_path -to [get_ports scan_out*]

@@ -50,7 +50,9 @@ proc source_hook {name} {
 # on top of the constraints' own, and taken off again after the repair.
 proc repair_stage {} {
     global hold_margin crossing_hold_margin hold_uncertainty crossing_clocks
-    repair_design
+    with_scan_ports_free 0 {
+        repair_design
+    }
     repair_timing -setup -setup_margin 0
     foreach from $crossing_clocks {
         foreach to $crossing_clocks {
@@ -67,6 +69,7 @@ proc repair_stage {} {
             }
         }
     }
+    puts "Buffers that joined the group of their loads: [join_load_groups]"
 }
 
 proc report_path {name} {
@@ -95,7 +98,7 @@ proc clock_slack {clock delay scene} {
 proc report_stage_timing {stage} {
     set out [open [report_path ${stage}_timing.txt] w]
     puts $out [format "%-6s %-9s %-6s %-9s %10s %12s %8s" mode scene check clock wns_ps tns_ps failing]
-    foreach {mode scenes} {func {ss ff} shift {ss_shift ff_shift}} {
+    foreach {mode scenes held} {func {ss ff} 0 shift {ss_shift ff_shift} 1} {
         set_mode $mode
         foreach scene $scenes {
             foreach {check delay} {setup max hold min} {
@@ -115,7 +118,9 @@ proc report_stage_timing {stage} {
             }
         }
         check_setup -verbose > [report_path ${stage}_check_setup_$mode.txt]
-        report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path ${stage}_electrical_$mode.txt]
+        with_scan_ports_free $held {
+            report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_path ${stage}_electrical_$mode.txt]
+        }
     }
     set_mode func
     close $out

@@ -65,6 +65,11 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     {*}$tree_options
 $first_net setDoNotTouch 0
 
+# Keep the leaves with their registers
+# The legalizer would push a tree buffer that is no lane member out of the
+# lane strips, far from the registers it drives.
+puts "Tree buffers that joined the group of their registers: [join_load_groups clock]"
+
 # Register leaves below a clock net, each with its driver
 proc clock_leaves {net} {
     set leaves {}

@@ -24,7 +24,9 @@ proc worst_slack {delay} {
 }
 set setup_worst [worst_slack max]
 set hold_worst [worst_slack min]
-with_output_to_variable checks {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+with_scan_ports_free 0 {
+    with_output_to_variable checks {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+}
 set electrical [regexp -all {VIOLATED} $checks]
 puts [format "Before the ECO: setup %.1f ps, hold %.1f ps, %d electrical violations" $setup_worst $hold_worst $electrical]
 

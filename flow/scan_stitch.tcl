@@ -120,15 +120,27 @@ proc output_net {inst pin} {
     return $net
 }
 
+# Place a new cell beside a port's pin
+proc place_beside_pin {inst port} {
+    lassign [beside_pin $port] x y
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+}
+
 # Stitch the chains
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
-set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set port_buffer_master [[ord::get_db] findMaster $port_buffer_cell]
 set lockups 0
 set chain_index 0
 set records {}
 foreach chain $chains {
-    set scan_in [[[block] findBTerm "scan_in\[$chain_index\]"] getNet]
-    set previous_net $scan_in
+    # Buffer the scan input
+    set port "scan_in\[$chain_index\]"
+    set buffer [odb::dbInst_create [block] $port_buffer_master "scan_in_buffer_$chain_index"]
+    place_beside_pin $buffer $port
+    [$buffer findITerm A] connect [[[block] findBTerm $port] getNet]
+    set previous_net [odb::dbNet_create [block] "scan_in_buffered_$chain_index"]
+    [$buffer findITerm Y] connect $previous_net
     set previous_clock ""
     set previous_inst ""
     set position 0
@@ -157,19 +169,20 @@ foreach chain $chains {
     }
 
     # Drive the scan output
-    # The tie-low that held the port is taken off, and a buffer keeps the
-    # port's wire and load off the last flop's functional net.
-    set port_net [[[block] findBTerm "scan_out\[$chain_index\]"] getNet]
+    # The tie-low that held the port is taken off, and a buffer beside the
+    # pin drives the port.
+    set port "scan_out\[$chain_index\]"
+    set port_net [[[block] findBTerm $port] getNet]
     set driver [$port_net getFirstOutput]
     if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
         attach [[$driver getInst] findITerm A] $previous_net
+        place_beside_pin [$driver getInst] $port
     } else {
         if {$driver ne "NULL"} {
             $driver disconnect
         }
         set buffer [odb::dbInst_create [block] $port_buffer_master "scan_out_buffer_$chain_index"]
-        $buffer setLocation {*}[$previous_inst getLocation]
-        $buffer setPlacementStatus PLACED
+        place_beside_pin $buffer $port
         [$buffer findITerm A] connect $previous_net
         [$buffer findITerm Y] connect $port_net
     }
@@ -194,9 +207,13 @@ global_connect
 
 # Buffer the new wires and legalize
 estimate_parasitics -placement
-repair_design
+with_scan_ports_free 0 {
+    repair_design
+}
+puts "Buffers that joined the group of their loads: [join_load_groups]"
 detailed_placement
 check_placement -verbose
+puts "Port buffers kept in place: [keep_port_buffers]"
 
 # Record the chains
 set report_dir $build_dir/reports

@@ -35,6 +35,11 @@ set group_gap 3.5
 set pin_layer_side M4
 set pin_layer_north M5
 
+# Port buffers
+# clk_scan takes the root buffer that the tree builder gives clk_tx and clk_ring.
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set clock_port_buffer_cell BUFx12f_ASAP7_75t_L
+
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
