@@ -200,8 +200,9 @@ DR-32 from a testbench probe that followed them.
      - Already in the specification: each record keeps the codes, pilot
        exponent, lag base and trims in force while it was folded, and the
        engines and tracker use that copy for the whole set.
-     - Bench run ``dr9``: pilot halved and two codes swapped while the loop
-       runs, gains within 2% over the next three commits.
+     - Bench run ``dr9``: pilot halved, then the codes of two channels
+       swapped, each through APPLY while the loop runs; gains within 2% and
+       trims within 3 LSB over the next three commits.
    * - DR-28
      - Pilots leak between codes. With codes 2 and 3 in two channels, one
        sub-DAC's timing error moves the other's gain by the same fraction,
@@ -248,8 +249,9 @@ DR-32 from a testbench probe that followed them.
      - An APPLY register: shadow values go into force together at the
        first commit after the APPLY write, and later shadow writes cannot
        change the waiting set.
-     - Bench run ``dr9``: a swap with a commit between the two writes, then
-       APPLY.
+     - Bench run ``dr9``: two channels swap codes with a commit between the
+       writes, then APPLY; no record holds two equal codes at a position,
+       and the run fails on the RTL without APPLY.
    * - DR-32
      - A channel whose untrimmed delay puts its samples a whole channel
        sample away from the starting lag is read in its neighbours' slots.
