@@ -15,6 +15,33 @@ set_routing_layers -signal $signal_layers -clock $tree_layers
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 24 \
     -output_drc [report_path 11_detail_route_drc.rpt] -verbose 1
 
+# Reroute the nets of markers that are left
+# A few markers can stay where more nets meet than a region has tracks. The
+# wires of their nets are taken out and routed again from the guides, up to
+# twice, because the extraction stops on a short.
+for {set attempt 1} {$attempt <= 2} {incr attempt} {
+    set in [open [report_path 11_detail_route_drc.rpt]]
+    set marked {}
+    foreach line [split [read $in] \n] {
+        if {![regexp {^\s*srcs:} $line]} continue
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [[block] findNet $name]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            dict set marked $name $net
+        }
+    }
+    close $in
+    if {[dict size $marked] == 0} break
+    foreach net [dict values $marked] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "Rerouting [dict size $marked] nets of the markers left: [dict keys $marked]"
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 24 \
+        -output_drc [report_path 11_detail_route_drc.rpt] -verbose 1
+}
+
 # Check the routes
 set antennas [check_antennas -report_file [report_path 11_detail_route_antennas.txt]]
 report_routing 11_detail_route [report_path 11_detail_route_drc.rpt] $antennas
