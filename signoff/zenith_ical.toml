@@ -393,8 +393,10 @@ to = ["u_ring.rdata_q", "u_ring.addr_error_q"]
 reason = "the clk_div4 side holds read data and status while its acknowledge is up; the ring node captures them after the acknowledge synchronizer"
 
 # Chain ends
+# The ring flops that end scan chains follow from the stitching by location,
+# so this list is renewed from the chain report when the layout moves.
 [[crossing]]
 scheme = "other"
-from = ["u_ring.addr_q", "u_ring.data_mid_q[0]", "u_ring.pipe_data_q[22]", "u_ring.rdata_q", "u_ring.u_rst_sync.sync_q"]
+from = ["u_ring.in_data_q[7]", "u_ring.out_data_q[3]", "u_ring.rdata_q[5]", "u_ring.wdata_q[9]"]
 to = ["scan_out"]
 reason = "ring flops that end scan chains; scan_out carries data only in shift mode, and func mode false-paths it"
