@@ -89,3 +89,13 @@ standard-cell area from the placer.
      - 0 (389 before the pin phase fix)
      - 9,942
      - `R7 <r07_core_size.rst>`_
+   * - R8 port buffers and second whole sign-off
+     - 0044928
+     - sign-off on the GDS
+     - +17.1 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - none over capacity
+     - 0
+     - 10,461
+     - `R8 <r08_port_buffers_signoff.rst>`_
