@@ -528,10 +528,11 @@ Sizes and margins
      - 3,698 um2
      - 4 x 280.9 + 8 x 234.1 + 2 x 351.1
    * - core area at 63%
-     - 19,289 um2, 170.10 x 113.40 um
-     - (8,463 um2 of cells + 3,698 um2 of macros) / 0.63 from the synthesis
-       of the frozen RTL at 16 engines (57,143 cells), rounded to whole rows
-       and sites at exactly 3:2
+     - 19,658 um2, 171.72 x 114.48 um (424 rows)
+     - (8,671 um2 of cells + 3,698 um2 of macros) / 0.63 = 19,633 um2 from
+       the synthesis of the current RTL at 16 engines (58,650 cells),
+       rounded to the nearest multiple of 8 rows, so that the memory pins
+       meet the M4 tracks, at exactly 3:2; 62.9% at the floorplan
    * - engines
      - 16
      - the largest allowed count, and the nearest to the planned 82,000
