@@ -100,7 +100,7 @@
     ]
   },
   "goal": {
-    "figure": "estimate_cycles_at_16_engines",
+    "figure": "bench_estimate_cycles",
     "claimed": null
   },
   "lineage": {

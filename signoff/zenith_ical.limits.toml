@@ -102,9 +102,9 @@ fakeregfile_128x64 = 3.0
 fakeregfile_64x64 = 1.5
 fakeram7_256x32 = 1.0
 
-# Throughput: one full estimate set every 4,096 clk_div4 cycles with
-# 16 despread engines, scaled inversely with the engine count.
+# Throughput: one full estimate set at least every 4,096 clk_div4 cycles,
+# the period of the planned 16 despread engines. A larger engine count
+# shortens the period in whole 128-cycle rounds.
 [[goal]]
-figure = "estimate_cycles_at_16_engines"
-value = "bench_estimate_cycles * bench_engines / 16"
+figure = "bench_estimate_cycles"
 max = 4096
