@@ -253,7 +253,9 @@ reset.
      - 0
      - bit 0 initialization done; bit 1 loop running (a record or set in
        progress); bit 2 a set is waiting for the next commit; bit 3 the
-       codes in force break the code rule; bits 23:8 commit count (wraps)
+       codes in force break the code rule; bits 7:4 channel 3 to 0
+       acquired (bit 4 + c, see the specification's Lag search); bits 23:8
+       commit count (wraps)
    * - 0x003
      - ENGINES
      - read
@@ -410,9 +412,8 @@ Where requests meet
      - Never the same half: a record is written into one half while the set
        reads the other. A set starts only after its record is complete.
    * - Tracker read and write sequencer on one accumulator word
-     - Cannot meet: the tracker reads a channel's words within 1,024
-       clk_div4 cycles after they are written, and the next set writes them
-       4,096 cycles after the last write (at 16 engines). The testbench
-       asserts it.
+     - Cannot meet: the next set first writes a channel's words at least
+       19 rounds (2,432 clk_div4 cycles at 20 engines) after they are
+       complete, and the tracker has read them within 980 cycles of that.
    * - Initialization sequencer and ring readback of STATE or COV
      - The read waits for the sequencer, and may leave with busy.

@@ -269,14 +269,15 @@ selected it is ``v_c / 4``, rounded to the nearest integer (halves up) and
 saturated to 12 bits. The model holds for ``|tau| < 1/8`` of a clk_tx
 period after trimming.
 
-Acquisition range. The loop starts with every delay state at 0, so each
-channel is first read at lag ``lag_base + 16``. Set the lag base so that
-``L = lag_base + 16`` within half a channel sample, and the loop then
-acquires channel delays and skews up to 1/8 of a clk_tx period and follows
-larger ones as the lag moves with the delay state (see *Tracker*). A channel
-whose untrimmed delay puts its samples a whole channel sample or more away
-from that lag is read in its neighbours' slots, gives no valid measurement
-and is never acquired. This is an open item of the design review (DR-32).
+Acquisition range. The engines despread each record at the 32 lags
+``lag_base`` to ``lag_base + 31``, a window of 32 channel samples (5.4 ns).
+Set the lag base so that every channel's path latency ``L`` lies in that
+window. The tracker finds each channel's lag by a search over the window
+(see *Lag search* under *Tracker*), so a channel anywhere in the window is
+acquired at its first update from a record with valid codes, and the loop
+then follows delays and skews as the lag moves with the delay state. A
+channel whose samples lie outside the window is never acquired, and STATUS
+shows it.
 
 Under this model a record's phase sum at the right lag is
 ``256 * G_s * 2^a`` and its difference sum is ``-G_s * 2^a * tau_s * T``, and
@@ -294,8 +295,8 @@ enable). The whole period skipped after a change lets the observation path,
 whose latency is up to 1,024 channel samples, settle to the new settings. Set ``r`` despreads record ``r``. Set 0 starts at
 the first clk_div4 edge after record 0 is complete, and each later set starts
 right after the one before, with no idle cycle, so a set starts every
-``4096 * 16 / ENGINES`` clk_div4 cycles. The interval between two commits is
-the same.
+``128 * ceil(512 / ENGINES)`` clk_div4 cycles (4,096 at 16 engines, 3,328 at
+20). The interval between two commits is the same.
 
 A record is complete one clk_div2 edge after the period boundary that
 ends it, when its last word is written, and the set that reads it starts at
@@ -309,8 +310,16 @@ channel. obs_select goes back to 4 at the window's closing boundary. Record
 When the loop enable falls, a record or window in progress is abandoned and
 a record waiting for its set is dropped. The set in progress finishes and is
 committed. A rising loop enable acts only while no set is in progress, and
-record 0 of the new run goes into half 0. With 16 engines a set is 64 pilot periods, so the
-record, the settling period and the window (33 periods) fit in one set.
+record 0 of the new run goes into half 0.
+
+A pilot period is 64 clk_div4 cycles, so a set is ``2 * ceil(512 / ENGINES)``
+periods (52 at 20 engines) and every set starts within two clk_div4 cycles
+after a period boundary ``B``. Commit ``r - 1`` comes 1,107 cycles (17
+periods and 19 cycles) after set ``r`` starts, so record ``r + 1`` starts at
+``B + 19`` periods, and the record, the settling period and the window (33
+periods) end at ``B + 52`` periods, the boundary before set ``r + 1`` starts.
+They fit in one set at every engine count, with no period to spare at 19 and
+20 engines.
 
 Offset window
 -------------
@@ -338,9 +347,14 @@ Despread
 A set is 512 jobs, one for each sub-DAC ``s`` and lag ``l`` (0 to 31), in
 the order ``job = 32 s + l``. The record is read once per round, one word a
 clk_div4 cycle from word 0 to 127, and every engine sees the same word. In
-round ``u`` engine ``t`` runs job ``u * ENGINES + t``. ENGINES is 4, 8 or 16,
-and elaboration stops on any other value. A round is 128 cycles and a set
-``512 / ENGINES`` rounds.
+round ``u`` engine ``t`` runs job ``u * ENGINES + t`` if that is below 512.
+ENGINES can be 4 to 20, and elaboration stops on any other value. A round is
+128 cycles and a set ``ceil(512 / ENGINES)`` rounds (26 at 20 engines).
+Because ENGINES is at most 20, the jobs of one round belong to at most two
+sub-DACs, and each engine takes the code, position and lag of its own job.
+When 512 is not a multiple of ENGINES, the engines with no job in the last
+round (engines 12 to 19 at 20 engines) stay idle, with their clock gated off
+for that round.
 
 Job ``(s, l)`` with lag ``L = lag_base + l`` and position ``p = s mod 4``
 computes two 32-bit sums over the record's 1,024 samples:
@@ -357,7 +371,8 @@ ones that were in force while the record was folded.
 
 The write sequencer writes each finished job as one 64-bit word
 ``{D, P}`` (D in bits 63:32) into accumulator macro ``s / 2`` at address
-``{s mod 2, l}``, one word a cycle. Job ``(s, l)`` of set ``r`` is written
+``{s mod 2, l}``, one word a cycle in job order, and writes nothing for an
+idle engine. Job ``(s, l)`` of set ``r`` is written
 at most 48 clk_div4 cycles after its round ends. Sub-DAC ``s`` is complete
 when its 32th word is written.
 
@@ -375,11 +390,18 @@ writes ``G = 1.0`` and ``O = S = Dl = 0`` for every sub-DAC, and ``P`` with
 1.0 on the diagonal and 0 elsewhere. The loop starts only after it is done.
 
 Channel update. When sub-DAC ``4c + 3`` of set ``r`` is complete and the
-loop enable is 1 at that clk_div4 edge, the tracker updates channel ``c``
-from that set's results (otherwise the channel is skipped, and a skipped
-channel 3 gives no commit). It finishes within 1,024
-clk_div4 cycles, before the results of channel ``c + 1`` are complete, so it
-keeps pace at every engine count. The update reads the lag
+loop enable is 1 at that clk_div4 edge, channel ``c`` of set ``r`` waits for
+the tracker (otherwise the channel is skipped, and a skipped channel 3 gives
+no commit). The tracker updates waiting channels one at a time, in the order
+in which they completed. The codes, pilot exponent and trims of the record
+are copied for the channel when it completes and kept for its whole update,
+also while another channel completes. An update takes at most 768 clk_div4
+cycles, a lag search included. Two channels' results complete at least 6
+rounds (768 cycles) apart at every engine count, so at most one channel
+waits while another is updated, and channel 3's update ends before the
+commit. No channel is taken between the end of channel 3's update and the
+commit, so a channel of the next set that completes in that time waits for
+the commit. The update reads the lag
 
 ::
 
@@ -391,6 +413,31 @@ force when obs_select changes), so that the lag follows the delay that the
 trim leaves, and then reads ``P_s``
 and ``D_s``, the accumulator word at lag ``l_c`` for each of the four
 sub-DACs of the channel.
+
+Lag search. Each channel is either searching or acquired. After the
+initialization every channel is searching. STATUS bit ``4 + c`` is 1 while
+channel ``c`` is acquired. An update of a searching channel first reads the
+phase sums ``P_s(l)`` of its four sub-DACs at all 32 lags and scores each
+lag with the smallest of the four, ``m(l) = min P_s(l)``. The found lag
+``l*`` is the lowest lag with the largest score. If all four sub-DACs are
+valid at ``l*`` (``valid_s`` below with ``P_s = P_s(l*)``), the channel
+becomes acquired. The delay states of its four sub-DACs are then set to
+``((l* - 16) << 14) - (tD_c << 8)``, with ``tD_c`` the delay trim in force
+during the record, so that ``l_c = l*``, and the update goes on as for an
+acquired channel, except that it makes no offset measurement and uses up a
+fresh window, since that window was taken at the lag before the search.
+Otherwise the channel stays searching, and its update makes no measurement
+and uses up a fresh window. An acquired channel returns to searching after
+an update in which none of its four sub-DACs is valid.
+
+The search needs a single peak in the window. Codes of one channel that
+differ in bits 1 to 3, as in the example table of the interface, give it,
+since a shift of the channel by a whole number of chips then turns at
+least one of the four phase sums negative. A channel with the pilot on and
+valid codes is acquired by the end of its update from set 0, at most 18
+periods plus one set and 768 cycles after the loop enable (5,248 clk_div4
+cycles or 14.2 us at 20 engines), and the commit of set 0 puts its trims
+and coefficients into force.
 
 Measurements. With ``a`` the pilot exponent and ``T_s = T(code_s)`` of the
 record, and the trims ``tS_s`` and ``tD_c`` that were in force during the
@@ -519,11 +566,12 @@ Sizes and margins
      - 678 ps less 20 ps uncertainty, 110 to 135 ps of scan flop clock to
        output and setup, 60 ps of skew, and the 5% derate
    * - estimate period
-     - 4,096 clk_div4 cycles at 16 engines
-     - 512 jobs / 16 engines x 128 words
+     - 3,328 clk_div4 cycles at 20 engines
+     - ceil(512 jobs / 20 engines) = 26 rounds of 128 words
    * - tracker time per channel
-     - at most 1,024 clk_div4 cycles
-     - a channel's results complete every 1,024 cycles at 16 engines
+     - at most 768 clk_div4 cycles
+     - job ``128 c + 127`` ends channel ``c``, in rounds 6, 12, 19 and 25
+       at 20 engines, so two channels complete at least 6 rounds apart
    * - macro area
      - 3,698 um2
      - 4 x 280.9 + 8 x 234.1 + 2 x 351.1
