@@ -423,18 +423,19 @@ lag with the smallest of the four, ``m(l) = min P_s(l)``. The found lag
 valid at ``l*`` (``valid_s`` below with ``P_s = P_s(l*)``), the channel
 becomes acquired. The delay states of its four sub-DACs are then set to
 ``((l* - 16) << 14) - (tD_c << 8)``, with ``tD_c`` the delay trim in force
-during the record, so that ``l_c = l*``, and the update goes on as for an
-acquired channel, except that it makes no offset measurement and uses up a
-fresh window, since that window was taken at the lag before the search.
-Otherwise the channel stays searching, and its update makes no measurement
-and uses up a fresh window. An acquired channel returns to searching after
-an update in which none of its four sub-DACs is valid.
+during the record, so that ``l_c = l*``. Either way the update of a
+searching channel makes no measurement (it predicts and computes the
+outputs from the states) and uses up a fresh window, since that window was
+taken at the lag before the search. Measurements start at the channel's
+next update, which keeps every update within its cycle budget. An acquired
+channel returns to searching after an update in which none of its four
+sub-DACs is valid.
 
 The search needs a single peak in the window. Codes of one channel that
 differ in bits 1 to 3, as in the example table of the interface, give it,
 since a shift of the channel by a whole number of chips then turns at
 least one of the four phase sums negative. A channel with the pilot on and
-valid codes is acquired by the end of its update from set 0, at most 18
+valid codes is acquired in its update from set 0, at most 18
 periods plus one set and 768 cycles after the loop enable (5,248 clk_div4
 cycles or 14.2 us at 20 engines), and the commit of set 0 puts its trims
 and coefficients into force.
