@@ -8,7 +8,9 @@ that covers it. Findings DR-1 to DR-10 come from the review of the first
 plan. DR-11 to DR-26 come from the review of the specification, which
 also covers the change to the divided clocks. DR-27 to DR-31 come from a
 second review of the plan, each run on the design as it then stood, and
-DR-32 from a testbench probe that followed them.
+DR-32 from a testbench probe that followed them. DR-33 to DR-42 come from a
+review of the change to 20 engines and of the lag search, made from the
+requirements and the changed sections of the specification alone.
 
 .. list-table::
    :header-rows: 1
@@ -31,12 +33,18 @@ DR-32 from a testbench probe that followed them.
        intervals, first commit from reset); sign-off goal
        estimate_cycles_at_16_engines.
    * - DR-2
-     - With 20 engines a set is 26 rounds, and the scaled period is 4,160
-       cycles. Every count but 4, 8 and 16 leaves engines idle.
+     - With 20 engines a set is 26 rounds, and the period scaled from 16
+       engines would be 4,160 cycles. Every count but 4, 8 and 16 leaves
+       engines idle in the last round.
      - serious
-     - ENGINES is 4, 8 or 16; elaboration stops on any other value.
-     - The bench figures at the chosen count; an elaboration with
-       ENGINES = 12 that is seen to fail (``make check-engines``).
+     - First fixed by allowing only 4, 8 and 16. The throughput goal is now
+       an estimate set at least every 4,096 cycles, so every count from 4
+       to 20 elaborates, a set is ceil(512 / ENGINES) rounds, and the
+       engines with no job in the last round are gated. The block is built
+       at 20 engines (3,328 cycles).
+     - Bench run ``workload`` (FIGURE estimate_cycles 3328, FIGURE engines
+       20); ``make check-engines`` (3 and 21 fail, 4, 12 and 20 elaborate,
+       a short run at 12 prints 5,504).
    * - DR-3
      - The tracker memories were read before anything wrote them, so the
        first commit's coefficients were unknown.

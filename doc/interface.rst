@@ -251,8 +251,8 @@ reset.
      - STATUS
      - read
      - 0
-     - bit 0 initialization done; bit 1 loop running (a record or set in
-       progress); bit 2 a set is waiting for the next commit; bit 3 the
+     - bit 0 initialization done; bit 1 loop running (a record, window or
+       set in progress, or a commit due); bit 2 a set is waiting for the next commit; bit 3 the
        codes in force break the code rule; bits 7:4 channel 3 to 0
        acquired (bit 4 + c, see the specification's Lag search); bits 23:8
        commit count (wraps)
@@ -339,8 +339,11 @@ the code rule. The class of a code is the position of its highest set bit
 (1 for codes 2 and 3, up to 7 for codes 128 to 255, and 0 for code 1), and
 code 0 is a class of its own. The rule is that no two channels use codes of
 the same class. Codes of one channel may share a class and may repeat.
-Codes 0 and 1 carry no timing, so a sub-DAC with either code is never
-measured. STATUS bit 3 shows whether the codes in force break the rule.
+Codes 0 and 1 carry no pilot timing, so a channel with a sub-DAC on
+either code is never acquired and none of its sub-DACs is measured. The
+codes of one channel should differ in their low bits, as in the example
+table, so that the lag search finds a single peak (see the specification's
+Lag search). STATUS bit 3 shows whether the codes in force break the rule.
 After reset every code is 0, which breaks it.
 
 The rule comes from the summed record, in which the four channels' pilots

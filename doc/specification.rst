@@ -292,7 +292,7 @@ period boundary after the loop enable, and record ``r + 1`` at the first
 period boundary after the start of set ``r`` that is also the second
 period boundary or later after commit ``r - 1`` (commit ``-1`` is the loop
 enable). The whole period skipped after a change lets the observation path,
-whose latency is up to 1,024 channel samples, settle to the new settings. Set ``r`` despreads record ``r``. Set 0 starts at
+whose latency is at most 991 channel samples (the largest lag base, 960, plus 31), settle to the new settings. Set ``r`` despreads record ``r``. Set 0 starts at
 the first clk_div4 edge after record 0 is complete, and each later set starts
 right after the one before, with no idle cycle, so a set starts every
 ``128 * ceil(512 / ENGINES)`` clk_div4 cycles (4,096 at 16 engines, 3,328 at
@@ -305,12 +305,17 @@ from 4 to channel ``r mod 4`` at the clk_div4 edge after the record's
 closing boundary. The period that starts at that boundary is the settling
 period, and the next 16 periods are added into the offset window of that
 channel. obs_select goes back to 4 at the window's closing boundary. Record
-0 has no window.
+0 has no window. Because obs_select changes one clk_div4 cycle after the
+boundary, the path has 1,008 channel samples to settle before the window,
+more than its largest latency.
 
 When the loop enable falls, a record or window in progress is abandoned and
-a record waiting for its set is dropped. The set in progress finishes and is
-committed. A rising loop enable acts only while no set is in progress, and
-record 0 of the new run goes into half 0.
+a record waiting for its set is dropped. The set in progress finishes, and
+its channels that complete while the loop enable is 0 are skipped, so the
+set is committed only if the loop enable is still 1 when its channel 3
+completes. A rising loop enable acts only while no record, window or set is
+in progress and no commit is due, and record 0 of the new run goes into half
+0.
 
 A pilot period is 64 clk_div4 cycles, so a set is ``2 * ceil(512 / ENGINES)``
 periods (52 at 20 engines) and every set starts within two clk_div4 cycles
@@ -318,15 +323,17 @@ after a period boundary ``B``. Commit ``r - 1`` comes 1,107 cycles (17
 periods and 19 cycles) after set ``r`` starts, so record ``r + 1`` starts at
 ``B + 19`` periods, and the record, the settling period and the window (33
 periods) end at ``B + 52`` periods, the boundary before set ``r + 1`` starts.
-They fit in one set at every engine count, with no period to spare at 19 and
-20 engines.
+They fit in one set at every engine count, with no period to spare at 20
+engines and two at 19.
 
 Offset window
 -------------
 
 The window of channel ``c`` has four observed slot sums and four transmitted
 slot sums. Its lag ``L_w = lag_base + l_c`` is fixed when obs_select
-changes, with ``l_c`` as in *Tracker*. Write ``L_w = 4q + m``
+changes, with ``l_c`` computed as in *Tracker* from the delay state and the
+delay trim that the last commit put into force, so that no update in
+progress can move it. Write ``L_w = 4q + m``
 (``m`` = 0 to 3). The window starts at absolute chip count ``K0``.
 
 ::
@@ -374,7 +381,7 @@ The write sequencer writes each finished job as one 64-bit word
 ``{s mod 2, l}``, one word a cycle in job order, and writes nothing for an
 idle engine. Job ``(s, l)`` of set ``r`` is written
 at most 48 clk_div4 cycles after its round ends. Sub-DAC ``s`` is complete
-when its 32th word is written.
+when its 32nd word is written.
 
 Tracker
 -------
@@ -419,26 +426,40 @@ initialization every channel is searching. STATUS bit ``4 + c`` is 1 while
 channel ``c`` is acquired. An update of a searching channel first reads the
 phase sums ``P_s(l)`` of its four sub-DACs at all 32 lags and scores each
 lag with the smallest of the four, ``m(l) = min P_s(l)``. The found lag
-``l*`` is the lowest lag with the largest score. If all four sub-DACs are
-valid at ``l*`` (``valid_s`` below with ``P_s = P_s(l*)``), the channel
-becomes acquired. The delay states of its four sub-DACs are then set to
+``l*`` is the lowest lag with the largest score. The channel becomes
+acquired if all four sub-DACs are valid at ``l*`` (``valid_s`` below with
+``P_s = P_s(l*)``) and ``m(l*)`` is at least twice the score of every other
+lag. The delay states of its four sub-DACs are then set to
 ``((l* - 16) << 14) - (tD_c << 8)``, with ``tD_c`` the delay trim in force
 during the record, so that ``l_c = l*``. Either way the update of a
 searching channel makes no measurement (it predicts and computes the
 outputs from the states) and uses up a fresh window, since that window was
 taken at the lag before the search. Measurements start at the channel's
-next update, which keeps every update within its cycle budget. An acquired
-channel returns to searching after an update in which none of its four
-sub-DACs is valid.
+next update, which keeps every update within its cycle budget.
 
-The search needs a single peak in the window. Codes of one channel that
-differ in bits 1 to 3, as in the example table of the interface, give it,
-since a shift of the channel by a whole number of chips then turns at
-least one of the four phase sums negative. A channel with the pilot on and
-valid codes is acquired in its update from set 0, at most 18
-periods plus one set and 768 cycles after the loop enable (5,248 clk_div4
-cycles or 14.2 us at 20 engines), and the commit of set 0 puts its trims
-and coefficients into force.
+An update of an acquired channel in which any of its four sub-DACs is not
+valid makes no measurement, and the channel returns to searching. A change
+of lag base or codes, or a delay state that has drifted by a whole channel
+sample, therefore leads to a new search rather than to measurements at a
+wrong lag.
+
+The search needs a single clear peak. Walsh codes repeat at some whole-chip
+shifts, so codes of one channel that are equal or share their low bits can
+give a second peak as high as the true one, and the channel then stays
+searching. With the example table of the interface every other lag scores
+at most an eighth of the true peak for a channel inside the window, and a
+channel up to 24 channel samples outside the window is not acquired.
+Further out a shifted copy of a code can pass the test, so set the lag base
+with every channel well inside the window. A sub-DAC on code 0 or 1 is
+never valid, so its channel is never acquired.
+
+A channel with the pilot on and valid codes is acquired in its update from
+set 0, at most 18 periods plus one set, 48 cycles of write-out and 768
+cycles of updates after the loop enable (5,296 clk_div4 cycles or 14.4 us
+at 20 engines). The commit of set 0 puts its trims and coefficients into
+force. The delay trim corrects at most half a clk_tx period (two channel
+samples), so a channel further than that from ``lag_base + 16`` is followed
+by its lag, with its delay trim at the limit.
 
 Measurements. With ``a`` the pilot exponent and ``T_s = T(code_s)`` of the
 record, and the trims ``tS_s`` and ``tD_c`` that were in force during the
@@ -456,18 +477,18 @@ record:
    zS_s     = sat_24(tau_s - zD_c)
    zO_s     = sat_24(64 * S_obs[p] - ((G_s * S_tx[p]) >>> 12))
 
-The gain measurement is made for each sub-DAC with ``valid_s``. The timing
-measurements (``zS`` for each sub-DAC, ``zD`` for all four) are made only if
-all four sub-DACs of the channel are valid. ``codes_ok`` is taken from the
+Measurements are made only in an update of an acquired channel whose four
+sub-DACs are all valid: the gain measurement for each sub-DAC, the timing
+measurements (``zS`` for each sub-DAC, ``zD`` for all four), and the offset
+measurement if the channel has a fresh window. ``codes_ok`` is taken from the
 record's codes. The rule keeps the channels' pilots apart at every lag. If
 code ``a`` has a higher class ``H`` than code ``b``, flipping bit ``H`` of the
 chip index flips every chip of ``a`` and, at any chip shift, no chip of
 ``b``, so every sum of ``a``'s chips against ``b``'s chips is zero. This holds
 for the phase and the difference chips alike, and for the ``tau`` terms of
 the observation path. The four sub-DACs of one channel share its lag and
-stay in their own sample slots, so their codes need no rule. The offset
-measurement is made
-only if the channel has a fresh window, which the update then uses up. A
+stay in their own sample slots, so their codes need no class rule. An
+update uses up a fresh window whether or not it measures the offset. A
 window counts for an update only if it was complete before the update
 started; one that completes during its own channel's update waits for that
 channel's next update. In
@@ -547,7 +568,8 @@ directly and drops a waiting set. Both happen only between sets, never
 inside a record or a set, and the values of one set always change together.
 A write that sets the loop enable moves the shadows as that same write
 leaves them. A rising loop enable acts only once no record,
-window or set is in progress (STATUS bit 1 is 0); until then it waits. The lanes get them as synchronous transfers from
+window or set is in progress and no commit is due (STATUS bit 1 is 0);
+until then it waits. The lanes get them as synchronous transfers from
 clk_div4 into clk_tx at the commit's clk_tx edge.
 
 When the loop enable falls, no new record starts, sets in progress finish,
