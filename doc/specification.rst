@@ -423,7 +423,8 @@ sub-DACs of the channel.
 
 Lag search. Each channel is either searching or acquired. After the
 initialization every channel is searching. STATUS bit ``4 + c`` is 1 while
-channel ``c`` is acquired. An update of a searching channel first reads the
+channel ``c`` is acquired, and it changes at the end of the channel's
+update. An update of a searching channel first reads the
 phase sums ``P_s(l)`` of its four sub-DACs at all 32 lags and scores each
 lag with the smallest of the four, ``m(l) = min P_s(l)``. The found lag
 ``l*`` is the lowest lag with the largest score. The channel becomes
