@@ -1,7 +1,7 @@
 # Zenith-ICAL build
 
 DESIGN := zenith_ical
-ENGINES ?= 16
+ENGINES ?= 20
 THREADS ?= 8
 SYNTH_EFFORT ?= medium
 FLOW_HOME ?= /opt/orfs/flow

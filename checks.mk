@@ -6,19 +6,19 @@ ENGINE_LOG := build/checks/engines
 
 .PHONY: check-engines model xcheck bench-misses signoff signoff-function signoff-early ci
 
-# Design review finding DR-2: only 4, 8 and 16 engines elaborate
+# Design review finding DR-2: only 4 to 20 engines elaborate
 check-engines:
 	@mkdir -p $(ENGINE_LOG)
-	@for count in 4 8 16; do \
+	@for count in 4 12 19 20; do \
 		echo "elaborate with ENGINES=$$count (must pass)"; \
 		$(ELABORATE) --top $(DESIGN) -G ENGINES=$$count $(RTL_FILES) $(SIM_MODELS) > $(ENGINE_LOG)/$$count.log 2>&1 \
 			|| { tail -5 $(ENGINE_LOG)/$$count.log; echo "ENGINES=$$count failed"; exit 1; }; \
 	done
-	@for count in 12 20; do \
+	@for count in 3 21; do \
 		echo "elaborate with ENGINES=$$count (must stop)"; \
 		if $(ELABORATE) --top $(DESIGN) -G ENGINES=$$count $(RTL_FILES) $(SIM_MODELS) > $(ENGINE_LOG)/$$count.log 2>&1; then \
 			echo "ENGINES=$$count elaborated"; exit 1; fi; \
-		grep -q "ENGINES must be 4, 8 or 16" $(ENGINE_LOG)/$$count.log \
+		grep -q "ENGINES must be 4 to 20" $(ENGINE_LOG)/$$count.log \
 			|| { tail -5 $(ENGINE_LOG)/$$count.log; echo "ENGINES=$$count stopped for another reason"; exit 1; }; \
 	done
 	@echo "engine count check: pass"

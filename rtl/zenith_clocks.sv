@@ -1,6 +1,8 @@
 // Clocks and resets
 
-module zenith_clocks (
+module zenith_clocks #(
+  parameter bit DESPREAD_TAIL = 1'b0
+) (
   input  logic       clk_tx,
   input  logic       clk_ring,
   input  logic       clk_scan,
@@ -8,6 +10,7 @@ module zenith_clocks (
   input  logic       test_mode,
   input  logic       fold_clk_en,
   input  logic       desp_clk_en,
+  input  logic       desp_tail_clk_en,
   input  logic       trk_clk_en,
   output logic       clk_tx_root,
   output logic       clk_div2,
@@ -15,6 +18,7 @@ module zenith_clocks (
   output logic       clk_ring_root,
   output logic       clk_fold,
   output logic       clk_desp,
+  output logic       clk_desp_tail,
   output logic       clk_trk,
   output logic       rst_tx,
   output logic       rst_div2,
@@ -132,6 +136,19 @@ module zenith_clocks (
     .test_enable (test_mode),
     .gclk        (clk_desp)
   );
+
+  // Gate the engines that sit out the last round, when a count leaves some
+  if (DESPREAD_TAIL) begin : g_despread_tail
+    clock_gate u_despread_tail_gate (
+      .clk         (clk_div4),
+      .enable      (desp_tail_clk_en),
+      .test_enable (test_mode),
+      .gclk        (clk_desp_tail)
+    );
+  end
+  else begin : g_no_despread_tail
+    assign clk_desp_tail = 1'b0;
+  end
 
   clock_gate u_tracker_gate (
     .clk         (clk_div4),

@@ -5,6 +5,7 @@ module zenith_despread #(
 ) (
   input  logic              clk_div4,
   input  logic              clk_desp,
+  input  logic              clk_desp_tail,
   input  logic              rst_div4,
   input  logic              loop_enable,
   input  logic              rec_done,
@@ -30,22 +31,28 @@ module zenith_despread #(
   output logic [2:0]        set_pilot_exp,
   output logic [127:0]      set_trim_skew,
   output logic [31:0]       set_trim_delay,
-  output logic              desp_clk_en
+  output logic              set_end,
+  output logic              desp_clk_en,
+  output logic              desp_tail_clk_en
 );
 
-  // Only engine counts that divide 512 give full rounds
-  if (ENGINES != 4 && ENGINES != 8 && ENGINES != 16) begin : g_engines_check
-    $error("zenith_despread: ENGINES must be 4, 8 or 16, not %0d", ENGINES);
+  // Above 20 engines a round could span three sub-DACs
+  if (ENGINES < 4 || ENGINES > 20) begin : g_engines_check
+    $error("zenith_despread: ENGINES must be 4 to 20, not %0d", ENGINES);
   end
+
+  // Engines from TAIL_FIRST on have no job in the last round
+  localparam int TAIL_FIRST = (512 % ENGINES == 0) ? ENGINES : 512 % ENGINES;
 
   logic [127:0]               word;
   logic                       word_valid;
   logic                       word_first;
   logic                       job_load;
-  logic [9:0]                 next_lag;
+  logic [9:0]                 next_lag_base;
+  logic [4:0]                 next_first_lag;
   logic [1:0]                 next_position;
-  logic [7:0]                 next_code;
-  logic [7:0]                 job_code;
+  logic [1:0][7:0]            next_codes;
+  logic [1:0][7:0]            job_codes;
   logic                       round_done;
   logic                       write_first;
   logic                       writer_busy;
@@ -83,33 +90,37 @@ module zenith_despread #(
     .word_valid     (word_valid),
     .word_first     (word_first),
     .job_load       (job_load),
-    .next_lag       (next_lag),
+    .next_lag_base  (next_lag_base),
+    .next_first_lag (next_first_lag),
     .next_position  (next_position),
-    .next_code      (next_code),
-    .job_code       (job_code),
+    .next_codes     (next_codes),
+    .job_codes      (job_codes),
     .round_done     (round_done),
     .set_codes      (set_codes),
     .set_pilot_exp  (set_pilot_exp),
     .set_trim_skew  (set_trim_skew),
     .set_trim_delay (set_trim_delay),
-    .desp_clk_en    (desp_clk_en)
+    .set_end        (set_end),
+    .desp_clk_en    (desp_clk_en),
+    .desp_tail_clk_en (desp_tail_clk_en)
   );
 
   for (genvar t = 0; t < ENGINES; t++) begin : g_engine
     zenith_despread_engine #(
       .INDEX (t)
     ) u_engine (
-      .clk           (clk_desp),
-      .job_load      (job_load),
-      .next_lag      (next_lag),
-      .next_position (next_position),
-      .next_code     (next_code),
-      .word          (word),
-      .word_valid    (word_valid),
-      .word_first    (word_first),
-      .job_code      (job_code),
-      .phase_sum     (phase_sums[t]),
-      .deriv_sum     (deriv_sums[t])
+      .clk            ((t < TAIL_FIRST) ? clk_desp : clk_desp_tail),
+      .job_load       (job_load),
+      .next_lag_base  (next_lag_base),
+      .next_first_lag (next_first_lag),
+      .next_position  (next_position),
+      .next_codes     (next_codes),
+      .word           (word),
+      .word_valid     (word_valid),
+      .word_first     (word_first),
+      .job_codes      (job_codes),
+      .phase_sum      (phase_sums[t]),
+      .deriv_sum      (deriv_sums[t])
     );
   end
 

@@ -5,13 +5,14 @@ module zenith_despread_engine #(
 ) (
   input  logic               clk,
   input  logic               job_load,
-  input  logic [9:0]         next_lag,
+  input  logic [9:0]         next_lag_base,
+  input  logic [4:0]         next_first_lag,
   input  logic [1:0]         next_position,
-  input  logic [7:0]         next_code,
+  input  logic [1:0][7:0]    next_codes,
   input  logic [127:0]       word,
   input  logic               word_valid,
   input  logic               word_first,
-  input  logic [7:0]         job_code,
+  input  logic [1:0][7:0]    job_codes,
   output logic signed [24:0] phase_sum,
   output logic signed [24:0] deriv_sum
 );
@@ -23,7 +24,13 @@ module zenith_despread_engine #(
   logic [7:0]         chip_q;
   logic [3:0]         chips_q;
   logic [1:0]         sample_q;
+  logic               second_q;
 
+  logic [5:0]         job_lag;
+  logic               second;
+  logic [1:0]         position;
+  logic [7:0]         next_code;
+  logic [7:0]         job_code;
   logic [9:0]         lag;
   logic [2:0]         place;
   logic [7:0]         chip_start;
@@ -40,10 +47,17 @@ module zenith_despread_engine #(
   logic signed [24:0] deriv_near;
   logic signed [24:0] deriv_far;
 
+  // Take the next job's lag, and the following sub-DAC past lag 31
+  assign job_lag   = 6'(next_first_lag) + 6'(INDEX);
+  assign second    = job_lag[5];
+  assign position  = next_position + 2'(second);
+  assign next_code = next_codes[second];
+  assign job_code  = job_codes[second_q];
+
   // Place the next job's samples in the word and find its chip at word 0.
   // Loading this with the job keeps the lag arithmetic off the word path.
-  assign lag        = next_lag + 10'(INDEX);
-  assign place      = {1'b0, next_position} + {1'b0, lag[1:0]};
+  assign lag        = next_lag_base + 10'(job_lag[4:0]);
+  assign place      = {1'b0, position} + {1'b0, lag[1:0]};
   assign chip_start = 8'd0 - (lag[9:2] + {7'd0, place[2]});
 
   // Hold the chips at k - 1, k, k + 1 and k + 2 of the current word. The
@@ -59,6 +73,7 @@ module zenith_despread_engine #(
 
   always_ff @(posedge clk) begin
     if (job_load) begin
+      second_q <= second;
       sample_q <= place[1:0];
       chip_q   <= chip_start;
       chips_q  <= start_chips;

@@ -18,6 +18,9 @@ module zenith_despread_writer #(
 );
 
   localparam int COUNT_BITS = $clog2(ENGINES + 1);
+  localparam int LAST_JOBS  = (512 % ENGINES == 0) ? ENGINES : 512 % ENGINES;
+
+  localparam logic [8:0] LAST_FIRST = 9'(512 - ENGINES);
 
   logic [ENGINES-1:0][49:0] hold_q;
   logic [COUNT_BITS-1:0]    count_q;
@@ -44,7 +47,8 @@ module zenith_despread_writer #(
   end
 
   // Count the jobs of the set. Every set writes all 512 in order, so the
-  // job number needs no other reference.
+  // job number needs no other reference. The last round writes only the
+  // jobs below 512.
   always_ff @(posedge clk) begin
     if (rst) begin
       count_q        <= '0;
@@ -58,7 +62,7 @@ module zenith_despread_writer #(
         sub_done_idx_q <= job_q[8:5];
       end
       if (load) begin
-        count_q <= COUNT_BITS'(ENGINES);
+        count_q <= (job_q >= LAST_FIRST) ? COUNT_BITS'(LAST_JOBS) : COUNT_BITS'(ENGINES);
       end
       else if (writing) begin
         count_q <= count_q - 1'b1;

@@ -1,7 +1,7 @@
 // Zenith-ICAL top
 
 module zenith_ical #(
-  parameter int ENGINES = 16
+  parameter int ENGINES = 20
 ) (
   input  logic         clk_tx,
   input  logic         clk_ring,
@@ -33,6 +33,7 @@ module zenith_ical #(
   logic clk_ring_root;
   logic clk_fold;
   logic clk_desp;
+  logic clk_desp_tail;
   logic clk_trk;
   logic rst_tx;
   logic rst_div2;
@@ -42,6 +43,7 @@ module zenith_ical #(
   logic div2_first_tx;
   logic fold_clk_en;
   logic desp_clk_en;
+  logic desp_tail_clk_en;
   logic trk_clk_en;
 
   // Transmit path
@@ -107,6 +109,7 @@ module zenith_ical #(
   logic [3:0][4:0]   trk_lag;
   logic              init_done;
   logic [15:0]       commit_count;
+  logic              set_end;
 
   // Ring handshake
   logic              hs_req;
@@ -117,7 +120,9 @@ module zenith_ical #(
   logic [23:0]       hs_rdata;
   logic              hs_status;
 
-  zenith_clocks u_clocks (
+  zenith_clocks #(
+    .DESPREAD_TAIL (512 % ENGINES != 0)
+  ) u_clocks (
     .clk_tx        (clk_tx),
     .clk_ring      (clk_ring),
     .clk_scan      (clk_scan),
@@ -125,6 +130,7 @@ module zenith_ical #(
     .test_mode     (test_mode),
     .fold_clk_en   (fold_clk_en),
     .desp_clk_en   (desp_clk_en),
+    .desp_tail_clk_en (desp_tail_clk_en),
     .trk_clk_en    (trk_clk_en),
     .clk_tx_root   (clk_tx_root),
     .clk_div2      (clk_div2),
@@ -132,6 +138,7 @@ module zenith_ical #(
     .clk_ring_root (clk_ring_root),
     .clk_fold      (clk_fold),
     .clk_desp      (clk_desp),
+    .clk_desp_tail (clk_desp_tail),
     .clk_trk       (clk_trk),
     .rst_tx        (rst_tx),
     .rst_div2      (rst_div2),
@@ -238,6 +245,7 @@ module zenith_ical #(
   ) u_despread (
     .clk_div4       (clk_div4),
     .clk_desp       (clk_desp),
+    .clk_desp_tail  (clk_desp_tail),
     .rst_div4       (rst_div4),
     .loop_enable    (loop_enable),
     .rec_done       (rec_done),
@@ -263,7 +271,9 @@ module zenith_ical #(
     .set_pilot_exp  (set_pilot_exp),
     .set_trim_skew  (set_trim_skew),
     .set_trim_delay (set_trim_delay),
-    .desp_clk_en    (desp_clk_en)
+    .set_end        (set_end),
+    .desp_clk_en    (desp_clk_en),
+    .desp_tail_clk_en (desp_tail_clk_en)
   );
 
   zenith_tracker u_tracker (
