@@ -15,6 +15,7 @@ module zenith_config #(
   input  logic             commit,
   input  logic             init_done,
   input  logic [15:0]      commit_count,
+  input  logic [3:0]       acquired,
   input  logic             rec_active,
   input  logic             set_active,
   input  logic [15:0][15:0] working_gain,
@@ -126,7 +127,7 @@ module zenith_config #(
         case (addr_q[3:0])
           4'h0:    local_data = {19'd0, pilot_exp_shadow_q, pilot_en_shadow_q, loop_write_q};
           4'h1:    local_data = {14'd0, lag_shadow_q};
-          4'h2:    local_data = {commit_count, 4'd0, codes_refused, waiting_q, rec_active | set_active, init_done};
+          4'h2:    local_data = {commit_count, acquired, codes_refused, waiting_q, rec_active | set_active, init_done};
           4'h3:    local_data = 24'(ENGINES);
           4'h4:    local_data = 24'd0;
           default: addr_error = 1'b1;

@@ -109,6 +109,7 @@ module zenith_ical #(
   logic [3:0][4:0]   trk_lag;
   logic              init_done;
   logic [15:0]       commit_count;
+  logic [3:0]        acquired;
   logic              set_end;
 
   // Ring handshake
@@ -288,6 +289,7 @@ module zenith_ical #(
     .set_pilot_exp  (set_pilot_exp),
     .set_trim_skew  (set_trim_skew),
     .set_trim_delay (set_trim_delay),
+    .set_end        (set_end),
     .q              (q),
     .r              (r),
     .win_ready      (win_ready),
@@ -311,7 +313,8 @@ module zenith_ical #(
     .rb_ack         (rb_ack),
     .rb_data        (rb_data),
     .trk_clk_en     (trk_clk_en),
-    .commit_count   (commit_count)
+    .commit_count   (commit_count),
+    .acquired       (acquired)
   );
 
   zenith_config #(
@@ -329,6 +332,7 @@ module zenith_ical #(
     .commit         (commit),
     .init_done      (init_done),
     .commit_count   (commit_count),
+    .acquired       (acquired),
     .rec_active     (rec_active),
     .set_active     (set_active),
     .working_gain   (working_gain),

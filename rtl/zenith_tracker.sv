@@ -12,6 +12,7 @@ module zenith_tracker (
   input  logic [2:0]       set_pilot_exp,
   input  logic [127:0]     set_trim_skew,
   input  logic [31:0]      set_trim_delay,
+  input  logic             set_end,
   input  logic [3:0][23:0] q,
   input  logic [3:0][23:0] r,
   input  logic             win_ready,
@@ -35,7 +36,8 @@ module zenith_tracker (
   output logic             rb_ack,
   output logic [23:0]      rb_data,
   output logic             trk_clk_en,
-  output logic [15:0]      commit_count
+  output logic [15:0]      commit_count,
+  output logic [3:0]       acquired
 );
 
   logic [3:0][31:0] set_codes_channel;
@@ -44,14 +46,19 @@ module zenith_tracker (
   logic [3:0][8:0]  channel_class;
   logic             codes_ok;
   logic             channel_event;
-  logic             chan_pending_q;
-  logic [1:0]       chan_index_q;
-  logic [31:0]      chan_codes_q;
-  logic [2:0]       chan_pilot_q;
-  logic [31:0]      chan_skew_q;
-  logic [7:0]       chan_delay_q;
-  logic             chan_codes_ok_q;
+  logic [1:0]       event_channel;
+  logic [3:0]       waiting_q;
+  logic [1:0]       next_channel_q;
+  logic [1:0][31:0] slot_codes_q;
+  logic [1:0][2:0]  slot_pilot_q;
+  logic [1:0][31:0] slot_skew_q;
+  logic [1:0][7:0]  slot_delay_q;
+  logic [1:0]       slot_codes_ok_q;
+  logic             chan_pending;
+  logic [1:0]       chan_index;
   logic             chan_take;
+  logic [1:0]       chan_current;
+  logic             chan_running;
   logic             win_pending;
   logic             ctrl_busy;
   logic             trk_clk_en_q;
@@ -91,7 +98,7 @@ module zenith_tracker (
   logic             rb_cov_go;
   logic             rb_zero;
   logic             rb_ack_q;
-  localparam logic [10:0] COMMIT_DELAY = 11'd1088;
+  localparam logic [10:0] COMMIT_DELAY = 11'd1106;
 
   logic [10:0]      commit_timer_q;
   logic             commit_due;
@@ -116,6 +123,7 @@ module zenith_tracker (
   assign set_skew_channel = set_trim_skew;
   assign set_delay_channel = set_trim_delay;
   assign channel_event = sub_done && (sub_done_idx[1:0] == 2'd3) && loop_enable;
+  assign event_channel = sub_done_idx[3:2];
 
   // Check that no two channels use codes of one class
   always_comb begin
@@ -131,30 +139,62 @@ module zenith_tracker (
                     ((channel_class[0] & channel_class[3]) == 9'd0) && ((channel_class[1] & channel_class[2]) == 9'd0) &&
                     ((channel_class[1] & channel_class[3]) == 9'd0) && ((channel_class[2] & channel_class[3]) == 9'd0);
 
+  // Queue the completed channels
   always_ff @(posedge clk_div4) begin
     if (rst_div4) begin
-      chan_pending_q <= 1'b0;
+      waiting_q <= 4'd0;
+      next_channel_q <= 2'd0;
     end
-    else if (channel_event) begin
-      chan_pending_q <= 1'b1;
+    else begin
+      for (int c = 0; c < 4; c++) begin
+        if (channel_event && (event_channel == 2'(c))) begin
+          waiting_q[c] <= 1'b1;
+        end
+        else if (chan_take && (chan_index == 2'(c))) begin
+          waiting_q[c] <= 1'b0;
+        end
+      end
+      if (chan_take) begin
+        next_channel_q <= chan_index + 2'd1;
+      end
     end
-    else if (chan_take) begin
-      chan_pending_q <= 1'b0;
+  end
+
+  // Take the oldest waiting channel. Channels complete in channel order, so
+  // it is the first one that waits from the channel after the last taken.
+  always_comb begin
+    chan_index = next_channel_q;
+    for (int d = 3; d >= 0; d--) begin
+      if (waiting_q[2'(next_channel_q + 2'(d))]) begin
+        chan_index = next_channel_q + 2'(d);
+      end
+    end
+  end
+
+  assign chan_pending = waiting_q != 4'd0;
+
+  // Copy the record configuration of a channel when it completes, into the
+  // slot of its channel parity. Channels complete at least 768 cycles apart
+  // and an update takes at most 768, so the channel two ahead never finds
+  // its slot in use.
+  always_ff @(posedge clk_div4) begin
+    if (channel_event) begin
+      slot_codes_q[event_channel[0]] <= set_codes_channel[event_channel];
+      slot_pilot_q[event_channel[0]] <= set_pilot_exp;
+      slot_skew_q[event_channel[0]] <= set_skew_channel[event_channel];
+      slot_delay_q[event_channel[0]] <= set_delay_channel[event_channel];
+      slot_codes_ok_q[event_channel[0]] <= codes_ok;
     end
   end
 
   always_ff @(posedge clk_div4) begin
-    if (channel_event) begin
-      chan_index_q <= sub_done_idx[3:2];
-      chan_codes_q <= set_codes_channel[sub_done_idx[3:2]];
-      chan_pilot_q <= set_pilot_exp;
-      chan_skew_q <= set_skew_channel[sub_done_idx[3:2]];
-      chan_delay_q <= set_delay_channel[sub_done_idx[3:2]];
-      chan_codes_ok_q <= codes_ok;
+    if (!rst_div4 && channel_event) begin
+      assert (!waiting_q[event_channel ^ 2'd2] && !(chan_running && (chan_current == (event_channel ^ 2'd2))))
+        else $error("zenith_tracker: channel %0d completed while its slot was in use", event_channel);
     end
   end
 
-  // Time the commit from the completion of sub-DAC 15
+  // Time the commit from the end of the set
   // The commit waits for a fixed count rather than for the end of the
   // update, so that commits come exactly one set apart whatever the
   // measurements made.
@@ -162,10 +202,10 @@ module zenith_tracker (
     if (rst_div4) begin
       commit_timer_q <= '0;
     end
-    else if (channel_event && (sub_done_idx[3:2] == 2'd3)) begin
+    else if (set_end) begin
       commit_timer_q <= 11'd1;
     end
-    else if ((commit_timer_q != 9'd0) && (commit_timer_q != COMMIT_DELAY)) begin
+    else if ((commit_timer_q != 11'd0) && (commit_timer_q != COMMIT_DELAY)) begin
       commit_timer_q <= commit_timer_q + 11'd1;
     end
   end
@@ -174,7 +214,7 @@ module zenith_tracker (
 
   // Keep the tracker clock running while any work is pending
   always_ff @(posedge clk_div4) begin
-    trk_clk_en_q <= rst_div4 || !init_done || ctrl_busy || channel_event || chan_pending_q || win_pending || rb_req || rb_ack_q;
+    trk_clk_en_q <= rst_div4 || !init_done || ctrl_busy || channel_event || chan_pending || win_pending || rb_req || rb_ack_q;
   end
 
   zenith_tracker_init u_init (
@@ -193,14 +233,16 @@ module zenith_tracker (
     .rst             (rst_div4),
     .init_done       (init_done),
     .commit_due      (commit_due),
-    .chan_pending    (chan_pending_q),
-    .chan_index      (chan_index_q),
-    .chan_codes      (chan_codes_q),
-    .chan_pilot_exp  (chan_pilot_q),
-    .chan_trim_skew  (chan_skew_q),
-    .chan_trim_delay (chan_delay_q),
-    .chan_codes_ok   (chan_codes_ok_q),
+    .chan_pending    (chan_pending),
+    .chan_index      (chan_index),
+    .chan_codes      (slot_codes_q[chan_current[0]]),
+    .chan_pilot_exp  (slot_pilot_q[chan_current[0]]),
+    .chan_trim_skew  (slot_skew_q[chan_current[0]]),
+    .chan_trim_delay (slot_delay_q[chan_current[0]]),
+    .chan_codes_ok   (slot_codes_ok_q[chan_current[0]]),
     .chan_take       (chan_take),
+    .chan_current    (chan_current),
+    .chan_running    (chan_running),
     .q               (q),
     .r               (r),
     .win_ready       (win_ready),
@@ -231,6 +273,7 @@ module zenith_tracker (
     .trim_delay      (trim_delay),
     .trk_lag         (trk_lag),
     .commit_count    (commit_count),
+    .acquired        (acquired),
     .busy            (ctrl_busy)
   );
 

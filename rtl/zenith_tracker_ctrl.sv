@@ -13,6 +13,8 @@ module zenith_tracker_ctrl (
   input  logic [7:0]       chan_trim_delay,
   input  logic             chan_codes_ok,
   output logic             chan_take,
+  output logic [1:0]       chan_current,
+  output logic             chan_running,
   input  logic [3:0][23:0] q,
   input  logic [3:0][23:0] r,
   input  logic             win_ready,
@@ -43,6 +45,7 @@ module zenith_tracker_ctrl (
   output logic [31:0]      trim_delay,
   output logic [3:0][4:0]  trk_lag,
   output logic [15:0]      commit_count,
+  output logic [3:0]       acquired,
   output logic             busy
 );
 
@@ -50,6 +53,8 @@ module zenith_tracker_ctrl (
     PHASE_IDLE,
     PHASE_CAPTURE,
     PHASE_LAG,
+    PHASE_SEARCH,
+    PHASE_PLACE,
     PHASE_SCAN,
     PHASE_TIMING,
     PHASE_DELAY,
@@ -181,6 +186,12 @@ module zenith_tracker_ctrl (
   logic [3:0][4:0]    lag_stage_q;
   logic [4:0]         record_lag_q;
   logic [15:0]        commit_count_q;
+  logic [3:0]         acquired_q;
+  logic               acquired_next_q;
+  logic [7:0]         search_count_q;
+  logic signed [31:0] lag_min_q;
+  logic signed [31:0] best_score_q;
+  logic [4:0]         best_lag_q;
 
   logic signed [23:0] estimate_q [4];
   logic signed [23:0] cov_q [10];
@@ -231,6 +242,11 @@ module zenith_tracker_ctrl (
   logic [7:0]         delay_trim;
   logic               prepare_go;
   logic               store_go;
+  logic [6:0]         search_word;
+  logic signed [31:0] lag_score;
+  logic               codes_timed;
+  logic               search_found;
+  logic signed [23:0] search_delay;
 
   logic               div_start;
   logic signed [31:0] div_numerator;
@@ -265,6 +281,8 @@ module zenith_tracker_ctrl (
   assign trims = chan_trim_skew;
   assign win_pending = win_ready != win_seen_q;
   assign chan_take = (phase_q == PHASE_IDLE) && init_done && chan_pending && !win_pending;
+  assign chan_current = chan_q;
+  assign chan_running = (phase_q != PHASE_IDLE) && (phase_q != PHASE_CAPTURE) && (phase_q != PHASE_COMMIT);
   assign busy = phase_q != PHASE_IDLE;
 
   // Measure gain and validity from each accumulator word
@@ -274,6 +292,18 @@ module zenith_tracker_ctrl (
   assign scan_valid = (acc_phase >= (32'sd64 <<< chan_pilot_exp)) && (pair_count(codes[scan_sub]) != 9'd0) && chan_codes_ok;
   assign scan_gain = sat24(40'(acc_phase) <<< (4'd8 - {1'b0, chan_pilot_exp}));
   assign timing_all = valid_q[0] && valid_q[1] && valid_q[2] && scan_valid;
+
+  // Score each lag of the search by its smallest phase sum. The word read
+  // in search cycle n arrives two cycles later, lag-major, four sub-DACs
+  // per lag.
+  assign search_word = 7'(search_count_q - 8'd2);
+  assign lag_score = (acc_phase < lag_min_q) ? acc_phase : lag_min_q;
+
+  // Acquire where all four are valid at the found lag
+  assign codes_timed = (pair_count(codes[0]) != 9'd0) && (pair_count(codes[1]) != 9'd0) &&
+                       (pair_count(codes[2]) != 9'd0) && (pair_count(codes[3]) != 9'd0);
+  assign search_found = (best_score_q >= (32'sd64 <<< chan_pilot_exp)) && codes_timed && chan_codes_ok;
+  assign search_delay = (24'(signed'({~best_lag_q[4], best_lag_q[3:0]})) <<< 14) - (24'(signed'(chan_trim_delay)) <<< 8);
 
   // Form tau from the lag, the divided sums and the record's trims
   assign sub_count = pair_count(codes[sub_q]);
@@ -511,6 +541,14 @@ module zenith_tracker_ctrl (
           state_addr = {2'b00, chan_index, 2'd3, 2'd3};
         end
       end
+      PHASE_PLACE: begin
+        if (search_found) begin
+          state_en = 1'b1;
+          state_we = 1'b1;
+          state_addr = {2'b00, chan_q, step_q[1:0], 2'd3};
+          state_wdata = 32'(search_delay);
+        end
+      end
       PHASE_CAPTURE: begin
         state_en = 1'b1;
         state_we = 1'b1;
@@ -581,6 +619,9 @@ module zenith_tracker_ctrl (
       lag_q <= {4{5'd16}};
       lag_stage_q <= {4{5'd16}};
       commit_count_q <= 16'd0;
+      acquired_q <= 4'd0;
+      acquired_next_q <= 1'b0;
+      search_count_q <= 8'd0;
     end
     else begin
       acc_rd_q <= 1'b0;
@@ -613,7 +654,31 @@ module zenith_tracker_ctrl (
           end
         end
         PHASE_LAG: begin
-          phase_q <= PHASE_SCAN;
+          step_q <= 5'd0;
+          search_count_q <= 8'd0;
+          phase_q <= acquired_q[chan_q] ? PHASE_SCAN : PHASE_SEARCH;
+        end
+        PHASE_SEARCH: begin
+          search_count_q <= search_count_q + 8'd1;
+          if (search_count_q < 8'd128) begin
+            acc_rd_q <= 1'b1;
+            acc_sub_q <= {chan_q, search_count_q[1:0]};
+            acc_lag_q <= search_count_q[6:2];
+          end
+          if (search_count_q == 8'd129) begin
+            phase_q <= PHASE_PLACE;
+          end
+        end
+        PHASE_PLACE: begin
+          step_q <= step_q + 5'd1;
+          if (step_q == 5'd0) begin
+            acquired_next_q <= search_found;
+          end
+          if (step_q == 5'd3) begin
+            step_q <= 5'd0;
+            sub_q <= 2'd0;
+            phase_q <= PHASE_LOAD;
+          end
         end
         PHASE_SCAN: begin
           step_q <= step_q + 5'd1;
@@ -625,6 +690,7 @@ module zenith_tracker_ctrl (
           if (step_q == 5'd5) begin
             step_q <= 5'd0;
             sub_q <= 2'd0;
+            acquired_next_q <= valid_q[0] || valid_q[1] || valid_q[2] || scan_valid;
             phase_q <= timing_all ? PHASE_TIMING : PHASE_LOAD;
           end
         end
@@ -721,9 +787,11 @@ module zenith_tracker_ctrl (
               phase_q <= PHASE_LOAD;
             end
             else if (chan_q == 2'd3) begin
+              acquired_q[chan_q] <= acquired_next_q;
               phase_q <= PHASE_COMMIT;
             end
             else begin
+              acquired_q[chan_q] <= acquired_next_q;
               phase_q <= PHASE_IDLE;
             end
           end
@@ -749,7 +817,7 @@ module zenith_tracker_ctrl (
   // Update the working registers
   always_ff @(posedge clk) begin
     if (chan_take) begin
-      window_ok_q <= fresh_q[chan_index];
+      window_ok_q <= fresh_q[chan_index] && acquired_q[chan_index];
     end
     if (phase_q == PHASE_LAG) begin
       record_lag_q <= lag_of(state_rdata[23:0], chan_trim_delay);
@@ -761,6 +829,21 @@ module zenith_tracker_ctrl (
     end
     if ((phase_q == PHASE_SCAN) && (step_q == 5'd5)) begin
       timing_ok_q <= timing_all;
+    end
+
+    // Keep the lowest lag with the largest score
+    if ((phase_q == PHASE_SEARCH) && (search_count_q >= 8'd2)) begin
+      lag_min_q <= (search_word[1:0] == 2'd0) ? acc_phase : lag_score;
+      if ((search_word[1:0] == 2'd3) && ((search_word[6:2] == 5'd0) || (lag_score > best_score_q))) begin
+        best_score_q <= lag_score;
+        best_lag_q <= search_word[6:2];
+      end
+    end
+
+    // Make no measurement in a searching update
+    if (phase_q == PHASE_PLACE) begin
+      valid_q <= 4'd0;
+      timing_ok_q <= 1'b0;
     end
 
     if ((phase_q == PHASE_TIMING) && (step_q == 5'd2)) begin
@@ -830,5 +913,6 @@ module zenith_tracker_ctrl (
   assign trim_delay = trim_delay_q;
   assign trk_lag = lag_q;
   assign commit_count = commit_count_q;
+  assign acquired = acquired_q;
 
 endmodule
