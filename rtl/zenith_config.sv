@@ -16,8 +16,9 @@ module zenith_config #(
   input  logic             init_done,
   input  logic [15:0]      commit_count,
   input  logic [3:0]       acquired,
-  input  logic             rec_active,
+  input  logic             fold_active,
   input  logic             set_active,
+  input  logic             set_closing,
   input  logic [15:0][15:0] working_gain,
   input  logic [15:0][8:0] working_offset,
   input  logic [127:0]     trim_skew,
@@ -44,6 +45,7 @@ module zenith_config #(
   logic                   loop_write_q;
   logic                   loop_enable_q;
   logic                   loop_rise_q;
+  logic                   loop_running;
   logic                   pilot_en_shadow_q;
   logic [2:0]             pilot_exp_shadow_q;
   logic [9:0]             lag_shadow_q;
@@ -127,7 +129,7 @@ module zenith_config #(
         case (addr_q[3:0])
           4'h0:    local_data = {19'd0, pilot_exp_shadow_q, pilot_en_shadow_q, loop_write_q};
           4'h1:    local_data = {14'd0, lag_shadow_q};
-          4'h2:    local_data = {commit_count, acquired, codes_refused, waiting_q, rec_active | set_active, init_done};
+          4'h2:    local_data = {commit_count, acquired, codes_refused, waiting_q, loop_running, init_done};
           4'h3:    local_data = 24'(ENGINES);
           4'h4:    local_data = 24'd0;
           default: addr_error = 1'b1;
@@ -314,15 +316,19 @@ module zenith_config #(
   assign q = q_value;
   assign r = r_value;
 
-  // Enable the loop once the tracker is initialized
+  // Enable the loop once the tracker is initialized. A rising enable waits
+  // until no record, window or set of the last run is left and its commit,
+  // if due, is made.
+  assign loop_running = fold_active | set_active | set_closing;
+
   always_ff @(posedge clk_div4) begin
     if (rst_div4) begin
       loop_enable_q <= 1'b0;
       loop_rise_q   <= 1'b0;
     end
     else begin
-      loop_enable_q <= loop_write_q & init_done;
-      loop_rise_q   <= loop_write_q & init_done & ~loop_enable_q;
+      loop_enable_q <= loop_write_q & init_done & (loop_enable_q | ~loop_running);
+      loop_rise_q   <= loop_write_q & init_done & ~loop_enable_q & ~loop_running;
     end
   end
 

@@ -9,7 +9,6 @@ module zenith_fold (
   input  logic [95:0]       obs_data,
   input  logic              loop_enable,
   input  logic              set_start,
-  input  logic              set_active,
   input  logic              commit,
   input  logic [127:0]      act_codes,
   input  logic [9:0]        act_lag_base,
@@ -25,7 +24,7 @@ module zenith_fold (
   output logic [2:0]        obs_select,
   output logic              rec_done,
   output logic              rec_half,
-  output logic              rec_active,
+  output logic              fold_active,
   output logic              arm,
   output logic [1:0]        win_channel,
   output logic [3:0][7:0]   win_start_chip,
@@ -91,7 +90,6 @@ module zenith_fold (
     .slot             (word_q[6:1]),
     .loop_enable      (loop_enable),
     .set_start        (set_start),
-    .set_active       (set_active),
     .commit           (commit),
     .act_lag_base     (act_lag_base),
     .trk_lag          (trk_lag),
@@ -110,10 +108,9 @@ module zenith_fold (
     .arm              (arm),
     .win_channel      (win_channel),
     .win_start_chip   (win_start_chip),
-    .win_ready        (win_ready)
+    .win_ready        (win_ready),
+    .active           (fold_active)
   );
-
-  assign rec_active = rec_run;
 
   // Run the fold clock while a record or window is near
   always_ff @(posedge clk_div2) begin

@@ -6,7 +6,6 @@ module zenith_fold_ctrl (
   input  logic [5:0]      slot,
   input  logic            loop_enable,
   input  logic            set_start,
-  input  logic            set_active,
   input  logic            commit,
   input  logic [9:0]      act_lag_base,
   input  logic [3:0][4:0] trk_lag,
@@ -25,7 +24,8 @@ module zenith_fold_ctrl (
   output logic            arm,
   output logic [1:0]      win_channel,
   output logic [3:0][7:0] win_start_chip,
-  output logic            win_ready
+  output logic            win_ready,
+  output logic            active
 );
 
   localparam logic [2:0] SELECT_SUM = 3'd4;
@@ -72,7 +72,7 @@ module zenith_fold_ctrl (
   assign fold_idle   = ~rec_run_q & ~settle_q & ~win_run_q & ~win_wait_q;
   // A record waits one whole period after a commit or the loop enable, so
   // that the observation path has settled to the new settings.
-  assign first_ready = first_aged_q & ~set_active;
+  assign first_ready = first_aged_q;
   assign next_ready  = run_q & (set_seen_q | set_start) & commit_aged_q;
   assign start_ready = loop_enable & fold_idle & (first_ready | next_ready);
 
@@ -262,5 +262,6 @@ module zenith_fold_ctrl (
   assign win_channel      = win_channel_q;
   assign win_start_chip   = start_chip_q;
   assign win_ready        = win_ready_q;
+  assign active           = ~fold_idle | rec_done_q;
 
 endmodule

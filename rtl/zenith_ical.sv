@@ -72,7 +72,8 @@ module zenith_ical #(
   logic [127:0]      fold_rd_data;
   logic              rec_done;
   logic              rec_half;
-  logic              rec_active;
+  logic              fold_active;
+  logic              set_closing;
   logic              arm;
   logic [1:0]        win_channel;
   logic [3:0][7:0]   win_start_chip;
@@ -211,7 +212,6 @@ module zenith_ical #(
     .obs_data       (obs_data),
     .loop_enable    (loop_enable),
     .set_start      (set_start),
-    .set_active     (set_active),
     .commit         (commit),
     .act_codes      (act_codes),
     .act_lag_base   (act_lag_base),
@@ -227,7 +227,7 @@ module zenith_ical #(
     .obs_select     (obs_select),
     .rec_done       (rec_done),
     .rec_half       (rec_half),
-    .rec_active     (rec_active),
+    .fold_active    (fold_active),
     .arm            (arm),
     .win_channel    (win_channel),
     .win_start_chip (win_start_chip),
@@ -314,7 +314,8 @@ module zenith_ical #(
     .rb_data        (rb_data),
     .trk_clk_en     (trk_clk_en),
     .commit_count   (commit_count),
-    .acquired       (acquired)
+    .acquired       (acquired),
+    .set_closing    (set_closing)
   );
 
   zenith_config #(
@@ -333,8 +334,9 @@ module zenith_ical #(
     .init_done      (init_done),
     .commit_count   (commit_count),
     .acquired       (acquired),
-    .rec_active     (rec_active),
+    .fold_active    (fold_active),
     .set_active     (set_active),
+    .set_closing    (set_closing),
     .working_gain   (working_gain),
     .working_offset (working_offset),
     .trim_skew      (trim_skew),

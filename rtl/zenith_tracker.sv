@@ -37,7 +37,8 @@ module zenith_tracker (
   output logic [23:0]      rb_data,
   output logic             trk_clk_en,
   output logic [15:0]      commit_count,
-  output logic [3:0]       acquired
+  output logic [3:0]       acquired,
+  output logic             set_closing
 );
 
   logic [3:0][31:0] set_codes_channel;
@@ -102,6 +103,7 @@ module zenith_tracker (
 
   logic [10:0]      commit_timer_q;
   logic             commit_due;
+  logic             closing_q;
   logic             rb_read_q;
   logic             rb_from_cov_q;
   logic [23:0]      rb_data_q;
@@ -211,6 +213,22 @@ module zenith_tracker (
   end
 
   assign commit_due = (commit_timer_q == COMMIT_DELAY);
+
+  // Hold a set open from its end until its commit, or until its channel 3
+  // completes with the loop enable at 0, which gives no commit
+  always_ff @(posedge clk_div4) begin
+    if (rst_div4) begin
+      closing_q <= 1'b0;
+    end
+    else if (set_end) begin
+      closing_q <= 1'b1;
+    end
+    else if (commit || (sub_done && (sub_done_idx == 4'd15) && !loop_enable)) begin
+      closing_q <= 1'b0;
+    end
+  end
+
+  assign set_closing = set_end || closing_q;
 
   // Keep the tracker clock running while any work is pending
   always_ff @(posedge clk_div4) begin

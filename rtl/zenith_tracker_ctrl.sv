@@ -192,6 +192,7 @@ module zenith_tracker_ctrl (
   logic signed [31:0] lag_min_q;
   logic signed [31:0] best_score_q;
   logic [4:0]         best_lag_q;
+  logic signed [31:0] other_score_q;
 
   logic signed [23:0] estimate_q [4];
   logic signed [23:0] cov_q [10];
@@ -206,8 +207,7 @@ module zenith_tracker_ctrl (
   logic signed [31:0] acc_delta_q;
   logic signed [23:0] process_noise_q [4];
   logic signed [23:0] meas_noise_q [4];
-  logic [3:0]         valid_q;
-  logic               timing_ok_q;
+  logic               all_valid_q;
   logic               window_ok_q;
 
   logic [3:0]         subdac;
@@ -219,7 +219,7 @@ module zenith_tracker_ctrl (
   logic [1:0]         scan_sub;
   logic               scan_valid;
   logic signed [23:0] scan_gain;
-  logic               timing_all;
+  logic               scan_all;
   logic [8:0]         sub_count;
   logic signed [25:0] lag_term;
   logic signed [8:0]  trim_sum;
@@ -244,7 +244,9 @@ module zenith_tracker_ctrl (
   logic               store_go;
   logic [6:0]         search_word;
   logic signed [31:0] lag_score;
+  logic signed [32:0] other_twice;
   logic               codes_timed;
+  logic               search_clear;
   logic               search_found;
   logic signed [23:0] search_delay;
 
@@ -291,7 +293,7 @@ module zenith_tracker_ctrl (
   assign scan_sub = step_q[1:0] + 2'd2;
   assign scan_valid = (acc_phase >= (32'sd64 <<< chan_pilot_exp)) && (pair_count(codes[scan_sub]) != 9'd0) && chan_codes_ok;
   assign scan_gain = sat24(40'(acc_phase) <<< (4'd8 - {1'b0, chan_pilot_exp}));
-  assign timing_all = valid_q[0] && valid_q[1] && valid_q[2] && scan_valid;
+  assign scan_all = all_valid_q && scan_valid;
 
   // Score each lag of the search by its smallest phase sum. The word read
   // in search cycle n arrives two cycles later, lag-major, four sub-DACs
@@ -299,10 +301,12 @@ module zenith_tracker_ctrl (
   assign search_word = 7'(search_count_q - 8'd2);
   assign lag_score = (acc_phase < lag_min_q) ? acc_phase : lag_min_q;
 
-  // Acquire where all four are valid at the found lag
+  // Acquire where all four are valid at the found lag and its peak is clear
   assign codes_timed = (pair_count(codes[0]) != 9'd0) && (pair_count(codes[1]) != 9'd0) &&
                        (pair_count(codes[2]) != 9'd0) && (pair_count(codes[3]) != 9'd0);
-  assign search_found = (best_score_q >= (32'sd64 <<< chan_pilot_exp)) && codes_timed && chan_codes_ok;
+  assign other_twice = 33'(other_score_q) <<< 1;
+  assign search_clear = 33'(best_score_q) >= other_twice;
+  assign search_found = (best_score_q >= (32'sd64 <<< chan_pilot_exp)) && codes_timed && chan_codes_ok && search_clear;
   assign search_delay = (24'(signed'({~best_lag_q[4], best_lag_q[3:0]})) <<< 14) - (24'(signed'(chan_trim_delay)) <<< 8);
 
   // Form tau from the lag, the divided sums and the record's trims
@@ -332,9 +336,8 @@ module zenith_tracker_ctrl (
   // Select the measurement of the state being updated
   always_comb begin
     case (pick_q)
-      2'd0: measured = valid_q[sub_q];
       2'd1: measured = window_ok_q;
-      default: measured = timing_ok_q;
+      default: measured = all_valid_q;
     endcase
   end
 
@@ -690,8 +693,8 @@ module zenith_tracker_ctrl (
           if (step_q == 5'd5) begin
             step_q <= 5'd0;
             sub_q <= 2'd0;
-            acquired_next_q <= valid_q[0] || valid_q[1] || valid_q[2] || scan_valid;
-            phase_q <= timing_all ? PHASE_TIMING : PHASE_LOAD;
+            acquired_next_q <= scan_all;
+            phase_q <= scan_all ? PHASE_TIMING : PHASE_LOAD;
           end
         end
         PHASE_TIMING: begin
@@ -764,7 +767,6 @@ module zenith_tracker_ctrl (
               skew_stage_q[subdac] <= trim_of(estimate_q[2]);
               if (sub_q == 2'd3) begin
                 delay_stage_q[chan_q] <= delay_trim;
-                lag_q[chan_q] <= lag_of(estimate_q[3], trim_delay_q[chan_q]);
                 lag_stage_q[chan_q] <= lag_of(estimate_q[3], delay_trim);
               end
             end
@@ -823,27 +825,39 @@ module zenith_tracker_ctrl (
       record_lag_q <= lag_of(state_rdata[23:0], chan_trim_delay);
     end
 
+    // Measure only when all four sub-DACs are valid
     if ((phase_q == PHASE_SCAN) && (step_q >= 5'd2)) begin
-      valid_q[scan_sub] <= scan_valid;
+      all_valid_q <= ((step_q == 5'd2) || all_valid_q) && scan_valid;
       meas_gain_q[scan_sub] <= scan_gain;
     end
     if ((phase_q == PHASE_SCAN) && (step_q == 5'd5)) begin
-      timing_ok_q <= timing_all;
+      window_ok_q <= window_ok_q && scan_all;
     end
 
-    // Keep the lowest lag with the largest score
+    // Keep the lowest lag with the largest score, and the largest score of
+    // the other lags. A new best passes the old one down as the other.
     if ((phase_q == PHASE_SEARCH) && (search_count_q >= 8'd2)) begin
       lag_min_q <= (search_word[1:0] == 2'd0) ? acc_phase : lag_score;
-      if ((search_word[1:0] == 2'd3) && ((search_word[6:2] == 5'd0) || (lag_score > best_score_q))) begin
-        best_score_q <= lag_score;
-        best_lag_q <= search_word[6:2];
+      if (search_word[1:0] == 2'd3) begin
+        if (search_word[6:2] == 5'd0) begin
+          best_score_q <= lag_score;
+          best_lag_q <= search_word[6:2];
+          other_score_q <= 32'sh80000000;
+        end
+        else if (lag_score > best_score_q) begin
+          best_score_q <= lag_score;
+          best_lag_q <= search_word[6:2];
+          other_score_q <= best_score_q;
+        end
+        else if (lag_score > other_score_q) begin
+          other_score_q <= lag_score;
+        end
       end
     end
 
     // Make no measurement in a searching update
     if (phase_q == PHASE_PLACE) begin
-      valid_q <= 4'd0;
-      timing_ok_q <= 1'b0;
+      all_valid_q <= 1'b0;
     end
 
     if ((phase_q == PHASE_TIMING) && (step_q == 5'd2)) begin
