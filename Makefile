@@ -33,7 +33,7 @@ export SYNTH_NETLIST := $(BUILD)/synth/synth.v
 export SYNTH_REPORTS := $(BUILD)/synth
 export NETLIST := $(SYNTH_NETLIST)
 
-.PHONY: all synth floorplan place check-floorplan scan cts route eco final handoff ir check-flow clean FORCE
+.PHONY: all synth floorplan place check-floorplan scan cts route eco final pictures handoff ir check-flow clean FORCE
 all: place
 
 # Content keys
@@ -120,7 +120,7 @@ cts: $(BUILD)/9_cts.odb
 route: $(BUILD)/11_detail_route.odb
 eco: $(BUILD)/12_eco.odb
 
-# Final database, netlist, GDS and picture
+# Final database, netlist and GDS
 $(KEYS)/final.key: $(BUILD)/12_eco.odb FORCE
 	$(call content_key,$(BUILD)/12_eco.odb flow/final.tcl $(CLOSURE_LIB),$(THREADS))
 
@@ -131,10 +131,24 @@ $(FINAL)/final.def: $(KEYS)/final.key
 $(FINAL)/final.gds: $(FINAL)/final.def flow/stream_gds.py
 	$(PYTHON) flow/stream_gds.py $(PLATFORM_DIR) $< $@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 
-$(FINAL)/layout.png: $(FINAL)/final.gds flow/layout_picture.py
-	$(PYTHON) flow/layout_picture.py $(PLATFORM_DIR) $< $@ > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
+# Pictures of the final layout
+# The placement picture colours the cells by unit and shows the memories,
+# halos, lane strips and pins, and the routed picture the upper metals.
+# Copy both into runs/ when a run is recorded.
+PICTURES := $(BUILD)/pictures
 
-final: $(FINAL)/final.gds $(FINAL)/layout.png
+$(PICTURES)/shapes.csv: $(FINAL)/final.def flow/picture_shapes.tcl
+	@mkdir -p $(LOGS) $(PICTURES)
+	$(LAYOUT) flow/picture_shapes.tcl > $(LOGS)/picture_shapes.log 2>&1 || { tail -20 $(LOGS)/picture_shapes.log; exit 1; }
+
+$(PICTURES)/placement.png $(PICTURES)/routed.png &: $(PICTURES)/shapes.csv $(FINAL)/final.gds flow/pictures.py
+	$(PYTHON) flow/pictures.py $(PLATFORM_DIR) $(PICTURES)/shapes.csv $(FINAL)/final.gds $(PICTURES) > $(LOGS)/pictures.log 2>&1 \
+		|| { tail -20 $(LOGS)/pictures.log; exit 1; }
+	@grep '^wrote' $(LOGS)/pictures.log
+
+pictures: $(PICTURES)/placement.png $(PICTURES)/routed.png
+
+final: $(FINAL)/final.gds pictures
 
 # Hand-off views of the final database
 # Each corner's SPEF and timing model come from a session that loads only
