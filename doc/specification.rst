@@ -581,7 +581,13 @@ clk_tx reaches its sinks in at most 380 ps, and the divided clocks in at most
 divided-clock sinks at crossing registers, at SS and FF. The divider gates
 hang on the first clk_tx tree stage, which the main tree shares, so that
 common-path pessimism removal covers it. The macros' clock pins are taken
-off the macro tree and joined to the register tree of their clock. Clock
-wires use M5 and above. Hold is repaired on crossing endpoints with about
+off the macro tree and joined to the register tree of their clock. Each pin
+gets a leaf buffer of its own, aimed at the registers of the register leaf
+nearest to it. Where a buffer of the tree stands nearer to the memory than
+that leaf, the pin's buffer can also stand in the row below the memory, fed
+from that buffer, and the place and tree level whose arrival comes nearest
+to the leaf's registers are kept. The fold memories need this for their
+read clock, the ungated clk_div2, whose few registers outside the fold gate
+stand 40 to 75 um west of them. Clock wires use M5 and above. Hold is repaired on crossing endpoints with about
 25 ps of margin at FF, since the two directions of crossing want opposite
 skew.

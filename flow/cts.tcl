@@ -96,11 +96,67 @@ proc clock_arrival {iterm} {
     return [get_property $pin arrival_max_rise]
 }
 
+# Tree nets from the input of a leaf driver up to the root
+proc tree_taps {driver root_name} {
+    set taps {}
+    while {[regexp {^BUF} [[$driver getMaster] getName]]} {
+        set net [[$driver findITerm A] getNet]
+        lappend taps $net
+        if {[$net getName] eq $root_name} break
+        set driver [[$net getFirstOutput] getInst]
+    }
+    return $taps
+}
+
+# Chain of buffers from a tree net to a memory clock pin
+proc memory_leaf {name master tap stages iterm location} {
+    set buffers {}
+    set input $tap
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set buffer [odb::dbInst_create [block] $master ${name}_$stage]
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $input
+        set input [odb::dbNet_create [block] ${name}_${stage}_net]
+        $input setSigType CLOCK
+        [$buffer findITerm Y] connect $input
+        lappend buffers $buffer
+    }
+    $iterm connect $input
+    return $buffers
+}
+
+# Arrival of a memory clock pin through a trial chain, from a target
+proc leaf_offset {name master tap stages iterm location target} {
+    set buffers [memory_leaf $name $master $tap $stages $iterm $location]
+    estimate_parasitics -placement
+    set offset [expr {[clock_arrival $iterm] - $target}]
+    $iterm disconnect
+    foreach buffer $buffers {
+        set net [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
+    return $offset
+}
+
+proc distance {inst location} {
+    lassign [$inst getLocation] x y
+    return [expr {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])}]
+}
+
 # Join the memory clock pins to the register trees
-# Each pin gets a leaf buffer of its own beside the register leaf nearest
-# to it, on the branch that feeds that leaf. The wire from there to the
-# memory is long, so a pin that arrives over 15 ps after the leaf's
-# registers moves one level up if that brings it nearer to them.
+# Each pin gets a leaf buffer of its own, a copy of the driver of the
+# register leaf nearest to it, and is aimed at that leaf's registers. The
+# buffer stands beside the leaf, on its branch or the branch above. Where a
+# driver higher in the tree stands nearer to the memory than the leaf, a
+# chain of one or two buffers in the row below the memory, fed from that
+# driver, is tried too, climbing toward the root until the pin arrives
+# early. The fold read clocks need it, because the clk_div2 registers
+# outside the fold gate stand 40 to 75 um west of the fold memories, and a
+# buffer there drove the whole way to the memories' 25 fF clock pins, 35 to
+# 40 ps after every clk_div2 register. The try nearest to the leaf's
+# registers is kept.
 set_propagated_clock [all_clocks]
 set joined 0
 foreach entry $memory_clocks {
@@ -116,45 +172,46 @@ foreach entry $memory_clocks {
         }
     }
     lassign $best distance net driver
-    set branch [[$driver findITerm A] getNet]
-    if {$branch eq "NULL"} {
+    set taps [tree_taps $driver $root_name]
+    if {![llength $taps]} {
         $iterm connect $net
         continue
     }
-    set name "clkbuf_memory_$joined"
-    set buffer [odb::dbInst_create [block] [$driver getMaster] $name]
-    $buffer setLocation {*}[$driver getLocation]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $branch
-    set leaf_net [odb::dbNet_create [block] ${name}_net]
-    $leaf_net setSigType CLOCK
-    [$buffer findITerm Y] connect $leaf_net
-    $iterm connect $leaf_net
-    incr joined
-
-    # Compare with the leaf's registers
+    set master [$driver getMaster]
     set register [lindex [lmap term [$net getITerms] {expr {[string match SDF* [[[$term getInst] getMaster] getName]] ? $term : [continue]}}] 0]
     estimate_parasitics -placement
     set target [clock_arrival $register]
-    set late [expr {[clock_arrival $iterm] - $target}]
-    set parent [[$branch getFirstOutput] getInst]
-    set level "its leaf's branch"
-    if {$late > 15.0 && [regexp {^BUF} [[$parent getMaster] getName]]} {
-        set higher [[$parent findITerm A] getNet]
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $higher
-        estimate_parasitics -placement
-        set early [expr {[clock_arrival $iterm] - $target}]
-        if {abs($early) < $late} {
-            set late $early
-            set level "the branch above"
-        } else {
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect $branch
+    set leaf_location [$driver getLocation]
+    set memory_box [[$iterm getInst] getBBox]
+    set memory_location [list [expr {round($pin_x)}] [expr {[$memory_box yMin] - [dbu [expr {$macro_halo + $row_height}]]}]]
+
+    # Try the taps
+    set name clkbuf_memory_$joined
+    set tries {}
+    foreach tap [lrange $taps 0 1] {
+        lappend tries [list [leaf_offset $name $master $tap 1 $iterm $leaf_location $target] $tap 1 $leaf_location "beside its leaf"]
+    }
+    foreach tap $taps {
+        set tap_driver [[$tap getFirstOutput] getInst]
+        if {![regexp {^BUF} [[$tap_driver getMaster] getName]] || [distance $tap_driver $memory_location] >= [distance $driver $memory_location]} continue
+        set offset [leaf_offset $name $master $tap 1 $iterm $memory_location $target]
+        lappend tries [list $offset $tap 1 $memory_location "below the memory"]
+        if {$offset < 0} {
+            lappend tries [list [leaf_offset $name $master $tap 2 $iterm $memory_location $target] $tap 2 $memory_location "below the memory"]
+            break
         }
     }
-    puts [format "%s/%s beside %s on %s, %+.1f ps from its registers" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$driver getName] $level $late]
+    set best [lindex $tries 0]
+    foreach try $tries {
+        if {abs([lindex $try 0]) < abs([lindex $best 0])} {
+            set best $try
+        }
+    }
+    lassign $best offset tap stages location place
+    memory_leaf $name $master $tap $stages $iterm $location
+    incr joined
+    puts [format "%s/%s: %d buffers %s from %s, %+.1f ps from its leaf's registers" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $stages $place [$tap getName] $offset]
 }
 
 # Give every clock a tree
