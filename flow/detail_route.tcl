@@ -15,19 +15,50 @@ set_routing_layers -signal $signal_layers -clock $tree_layers
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 24 \
     -output_drc [report_path 11_detail_route_drc.rpt] -verbose 1
 
-# Reroute the nets of markers that are left
+# Signal nets with a wire on a layer within a window, in microns
+proc nets_near {layer_name x0 y0 x1 y1} {
+    lassign [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]] left bottom right top
+    set found {}
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    foreach net [[block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial]} continue
+        set box [$wire getBBox]
+        if {[$box xMin] > $right || [$box xMax] < $left || [$box yMin] > $top || [$box yMax] < $bottom} continue
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer_name} continue
+            if {[$shape xMin] <= $right && [$shape xMax] >= $left && [$shape yMin] <= $top && [$shape yMax] >= $bottom} {
+                lappend found $net
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# Reroute around the markers that are left
 # A few markers can stay where more nets meet than a region has tracks. The
-# wires of their nets are taken out and routed again from the guides, up to
-# twice, because the extraction stops on a short.
+# wires of their nets, and of every net that passes within 0.5 um of them on
+# the marker's layer, are taken out and routed again from the guides, up to
+# twice, because the extraction stops on a short. Rerouting the marked nets
+# alone moved one M6 short from partner to partner.
 for {set attempt 1} {$attempt <= 2} {incr attempt} {
     set in [open [report_path 11_detail_route_drc.rpt]]
     set marked {}
     foreach line [split [read $in] \n] {
-        if {![regexp {^\s*srcs:} $line]} continue
-        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-            set net [[block] findNet $name]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-            dict set marked $name $net
+        if {[regexp {^\s*srcs:} $line]} {
+            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+                set net [[block] findNet $name]
+                if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+                dict set marked $name $net
+            }
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+            foreach net [nets_near $layer [expr {$x0 - 0.5}] [expr {$y0 - 0.5}] [expr {$x1 + 0.5}] [expr {$y1 + 0.5}]] {
+                if {[$net getSigType] in {POWER GROUND}} continue
+                dict set marked [$net getName] $net
+            }
         }
     }
     close $in
@@ -37,7 +68,7 @@ for {set attempt 1} {$attempt <= 2} {incr attempt} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "Rerouting [dict size $marked] nets of the markers left: [dict keys $marked]"
+    puts "Rerouting [dict size $marked] nets at the markers left: [dict keys $marked]"
     detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 24 \
         -output_drc [report_path 11_detail_route_drc.rpt] -verbose 1
 }
