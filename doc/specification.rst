@@ -541,8 +541,13 @@ Sizes and margins
 Floorplan
 ---------
 
-The outline is a rectangle of 3:2 along west-east. The core is split into
-two bands at the height that gives both the same utilization.
+The outline is a rectangle of 3:2 along west-east. Its size follows from
+synthesis, so that it tracks the engine count. The floorplan divides the
+cell and memory area of the netlist by the starting utilization of 63%,
+and takes the multiple of 8 rows nearest to the height of that area at
+exactly 3:2. Sizes and margins gives the figures of the current synthesis.
+The core is split into two bands at the height that gives both the same
+utilization.
 
 - The south band (about 40 um, the lanes' share of the area with 15%
   of room for the scan swap and repair) holds the 16 lanes as west-to-east rows in lane
@@ -553,11 +558,18 @@ two bands at the height that gives both the same utilization.
   the tracker with its two 256x32 macros, the engines with the eight
   accumulator macros, and the fold unit with the four fold buffer macros in
   the north-east corner beside the obs_data pins. trim, obs_select and
-  dac_phase pins sit on the east edge between obs_data and dac_data.
+  dac_phase pins sit on the east edge between obs_data and dac_data. The
+  engines have no region of their own. The placer puts them where their
+  data flow pulls them, under the accumulator and fold memories between the
+  tracker and the fold unit's corner, and the four engines beyond 16 take
+  the room that the larger core adds to the north band.
 - All 14 macros stand flush with the north core edge, in pairs whose pin
   edges (west, M4) face one shared pin channel. Rows narrower than 14 um are
   removed, so the channels carry only routing. Each macro has a 1.08 um
-  halo.
+  halo. The channels, the gaps between the backs of two pairs and the gaps
+  between groups are whole steps of 0.432 um (a common multiple of the M3
+  and M5 pitches and the site width) at any core width, so that every
+  memory pin edge keeps the track phase of the first.
 - Clock, reset and scan pins sit on the north edge in the gaps between macro
   groups, and the ring pins at the north-west.
 
