@@ -632,9 +632,9 @@ utilization.
   the north-east corner beside the obs_data pins. trim, obs_select and
   dac_phase pins sit on the east edge between obs_data and dac_data. The
   engines have no region of their own. The placer puts them where their
-  data flow pulls them, under the accumulator and fold memories between the
-  tracker and the fold unit's corner, and the four engines beyond 16 take
-  the room that the larger core adds to the north band.
+  data flow pulls them, under the accumulator memories between the tracker
+  and the fold unit, and the four engines beyond 16 take the room that the
+  larger core adds to the north band.
 - All 14 macros stand flush with the north core edge, in pairs whose pin
   edges (west, M4) face one shared pin channel. Rows narrower than 14 um are
   removed, so the channels carry only routing. Each macro has a 1.08 um
