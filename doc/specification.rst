@@ -672,6 +672,6 @@ that leaf, the pin's buffer can also stand in the row below the memory, fed
 from that buffer, and the place and tree level whose arrival comes nearest
 to the leaf's registers are kept. The fold memories need this for their
 read clock, the ungated clk_div2, whose few registers outside the fold gate
-stand 40 to 75 um west of them. Clock wires use M5 and above. Hold is repaired on crossing endpoints with about
-25 ps of margin at FF, since the two directions of crossing want opposite
-skew.
+stand 40 to 75 um west of them. Clock wires use M5 and above. Hold is
+repaired on crossing endpoints with about 25 ps of margin at FF, since the
+two directions of crossing want opposite skew.
