@@ -613,8 +613,13 @@ Sizes and margins
 Floorplan
 ---------
 
-The outline is a rectangle of 3:2 along west-east. The core is split into
-two bands at the height that gives both the same utilization.
+The outline is a rectangle of 3:2 along west-east. Its size follows from
+synthesis, so that it tracks the engine count. The floorplan divides the
+cell and memory area of the netlist by the starting utilization of 63%,
+and takes the multiple of 8 rows nearest to the height of that area at
+exactly 3:2. Sizes and margins gives the figures of the current synthesis.
+The core is split into two bands at the height that gives both the same
+utilization.
 
 - The south band (about 40 um, the lanes' share of the area with 15%
   of room for the scan swap and repair) holds the 16 lanes as west-to-east rows in lane
@@ -625,11 +630,18 @@ two bands at the height that gives both the same utilization.
   the tracker with its two 256x32 macros, the engines with the eight
   accumulator macros, and the fold unit with the four fold buffer macros in
   the north-east corner beside the obs_data pins. trim, obs_select and
-  dac_phase pins sit on the east edge between obs_data and dac_data.
+  dac_phase pins sit on the east edge between obs_data and dac_data. The
+  engines have no region of their own. The placer puts them where their
+  data flow pulls them, under the accumulator memories between the tracker
+  and the fold unit, and the four engines beyond 16 take the room that the
+  larger core adds to the north band.
 - All 14 macros stand flush with the north core edge, in pairs whose pin
   edges (west, M4) face one shared pin channel. Rows narrower than 14 um are
   removed, so the channels carry only routing. Each macro has a 1.08 um
-  halo.
+  halo. The channels, the gaps between the backs of two pairs and the gaps
+  between groups are whole steps of 0.432 um (a common multiple of the M3
+  and M5 pitches and the site width) at any core width, so that every
+  memory pin edge keeps the track phase of the first.
 - Clock, reset and scan pins sit on the north edge in the gaps between macro
   groups, and the ring pins at the north-west.
 
@@ -653,7 +665,13 @@ clk_tx reaches its sinks in at most 380 ps, and the divided clocks in at most
 divided-clock sinks at crossing registers, at SS and FF. The divider gates
 hang on the first clk_tx tree stage, which the main tree shares, so that
 common-path pessimism removal covers it. The macros' clock pins are taken
-off the macro tree and joined to the register tree of their clock. Clock
-wires use M5 and above. Hold is repaired on crossing endpoints with about
-25 ps of margin at FF, since the two directions of crossing want opposite
-skew.
+off the macro tree and joined to the register tree of their clock. Each pin
+gets a leaf buffer of its own, aimed at the registers of the register leaf
+nearest to it. Where a buffer of the tree stands nearer to the memory than
+that leaf, the pin's buffer can also stand in the row below the memory, fed
+from that buffer, and the place and tree level whose arrival comes nearest
+to the leaf's registers are kept. The fold memories need this for their
+read clock, the ungated clk_div2, whose few registers outside the fold gate
+stand 40 to 75 um west of them. Clock wires use M5 and above. Hold is
+repaired on crossing endpoints with about 25 ps of margin at FF, since the
+two directions of crossing want opposite skew.
