@@ -166,6 +166,15 @@ package zenith_model_pkg;
     return 1;
   endfunction
 
+  // Despread rounds of one set, and the round that ends channel c
+  function automatic int set_rounds(int engines);
+    return (512 + engines - 1) / engines;
+  endfunction
+
+  function automatic int channel_round(int engines, int c);
+    return (128 * c + 127) / engines;
+  endfunction
+
   function automatic int effective_lag_base(int lag_base);
     return (lag_base > MAX_LAG_BASE) ? MAX_LAG_BASE : lag_base;
   endfunction
@@ -425,6 +434,14 @@ package zenith_model_pkg;
     // Set whose update used each window
     int window_use [int];
 
+    // Lag search: acquired channels, and the found lag of the last search
+    bit acquired [CHANNELS];
+    int found_lag [CHANNELS];
+    bit searched [CHANNELS];
+
+    // Windows used by an update that measured the offset
+    bit window_measured [int];
+
     // Measurements of the last update of each channel
     int measured_lag [CHANNELS];
     bit measured_timing [CHANNELS];
@@ -460,12 +477,16 @@ package zenith_model_pkg;
         delay_trim[c] = 0;
         base_delay[c] = 0;
         window_done[c] = 0;
+        acquired[c] = 0;
+        found_lag[c] = -1;
+        searched[c] = 0;
       end
       skew_history.delete();
       delay_history.delete();
       window_lag.delete();
       window_lag_after.delete();
       window_use.delete();
+      window_measured.delete();
     endfunction
 
     function zenith_tracker copy();
@@ -489,6 +510,10 @@ package zenith_model_pkg;
       other.window_lag = window_lag;
       other.window_lag_after = window_lag_after;
       other.window_use = window_use;
+      other.window_measured = window_measured;
+      other.acquired = acquired;
+      other.found_lag = found_lag;
+      other.searched = searched;
       other.measured_lag = measured_lag;
       other.measured_timing = measured_timing;
       other.measured_offset = measured_offset;
@@ -506,6 +531,7 @@ package zenith_model_pkg;
       if (gain_coef != other.gain_coef || offset_coef != other.offset_coef) return 0;
       if (skew_trim != other.skew_trim || delay_trim != other.delay_trim) return 0;
       if (window_done != other.window_done) return 0;
+      if (acquired != other.acquired) return 0;
       if (window_lag.num() != other.window_lag.num()) return 0;
       foreach (window_lag[id])
         if (!other.window_lag.exists(id) || other.window_lag[id] != window_lag[id]) return 0;
@@ -597,10 +623,31 @@ package zenith_model_pkg;
       int z_delay_c;
       int z_offset_c [4];
 
-      // Read lag and measurements
-      lag = lag_of_delay(state[4 * c + 3][DELAY], record_delay_trim(r, c));
       a = cfg.exponent;
       rule = codes_ok(cfg.codes);
+
+      // A searching channel makes no measurement
+      if (!acquired[c]) begin
+        search_channel(c, r, results, cfg);
+        for (int p = 0; p < 4; p++) begin
+          s = 4 * c + p;
+          predict(s, q);
+          stage_outputs(s);
+          measured_valid[s] = 0;
+          z_gain[s] = 0;
+          z_skew[s] = 0;
+          z_offset[s] = 0;
+        end
+        measured_lag[c] = found_lag[c];
+        measured_timing[c] = 0;
+        measured_offset[c] = 0;
+        z_delay[c] = 0;
+        return;
+      end
+      searched[c] = 0;
+
+      // Read lag and measurements
+      lag = lag_of_delay(state[4 * c + 3][DELAY], record_delay_trim(r, c));
       timing = 1;
       for (int p = 0; p < 4; p++) begin
         s = 4 * c + p;
@@ -640,6 +687,7 @@ package zenith_model_pkg;
         stage_outputs(s);
       end
 
+      if (!valid[0] && !valid[1] && !valid[2] && !valid[3]) acquired[c] = 0;
       measured_lag[c] = lag;
       measured_timing[c] = timing;
       measured_offset[c] = use_window;
@@ -650,6 +698,47 @@ package zenith_model_pkg;
         z_skew[4 * c + p] = timing ? z_skew_c[p] : 0;
         z_offset[4 * c + p] = use_window ? z_offset_c[p] : 0;
       end
+    endfunction
+
+    // Score each lag with the smallest phase sum of the channel, and take
+    // the lowest lag with the largest score
+    function void search_channel(int c, int r, zenith_set_results results, zenith_config cfg);
+      int best;
+      int score;
+      int lag;
+      int s;
+      bit all_valid;
+      best = 0;
+      lag = 0;
+      for (int l = 0; l < LAGS; l++) begin
+        score = results.phase_sum[4 * c][l];
+        for (int p = 1; p < 4; p++)
+          if (results.phase_sum[4 * c + p][l] < score) score = results.phase_sum[4 * c + p][l];
+        if (l == 0 || score > best) begin
+          best = score;
+          lag = l;
+        end
+      end
+      all_valid = codes_ok(cfg.codes);
+      for (int p = 0; p < 4; p++) begin
+        s = 4 * c + p;
+        if (longint'(results.phase_sum[s][lag]) < (longint'(1) <<< (6 + cfg.exponent))) all_valid = 0;
+        if (transitions(cfg.codes[s]) == 0) all_valid = 0;
+      end
+      found_lag[c] = lag;
+      searched[c] = 1;
+      if (!all_valid) return;
+      acquired[c] = 1;
+      for (int p = 0; p < 4; p++)
+        state[4 * c + p][DELAY] = sat24((longint'(lag - 16) <<< 14) - (longint'(record_delay_trim(r, c)) <<< 8));
+    endfunction
+
+    // STATUS bits 7:4
+    function int acquired_bits();
+      int bits;
+      bits = 0;
+      for (int c = 0; c < CHANNELS; c++) bits |= int'(acquired[c]) << (4 + c);
+      return bits;
     endfunction
 
     function void commit();
@@ -773,7 +862,7 @@ package zenith_model_pkg;
 
     // clk_tx cycles of one set
     function longint set_chips();
-      return longint'(4) * 128 * (512 / engines);
+      return longint'(4) * 128 * set_rounds(engines);
     endfunction
 
     function void loop_enabled(longint k_edge, zenith_config cfg);
@@ -813,14 +902,21 @@ package zenith_model_pkg;
     endfunction
 
     // The update of channel c in set r starts when its last result is
-    // written, which is bounded, and writes the delay state before it ends
+    // written, which is bounded, or at the commit of set r - 1 if the
+    // channel completed before it, and ends within 768 clk_div4 cycles
     function void update_interval(int r, int c, output longint start_low, output longint start_high,
                                   output longint end_high);
       longint ready;
-      ready = longint'(4) * 128 * (128 * (c + 1) / engines);
-      start_low = set_start(r) + ready;
-      start_high = start_low + 4 * 48;
-      end_high = start_high + 4 * 1024;
+      longint commit_before;
+      ready = set_start(r) + longint'(4) * 128 * (channel_round(engines, c) + 1);
+      start_low = ready;
+      start_high = ready + 4 * 48;
+      if (r > 0) begin
+        commit_before = set_start(r) + 4 * 1107;
+        if (start_low < commit_before) start_low = commit_before;
+        if (start_high < commit_before + 4 * 2) start_high = commit_before + 4 * 2;
+      end
+      end_high = start_high + 4 * 768;
       if (r < commit_edge.size() && end_high > commit_edge[r]) end_high = commit_edge[r];
     endfunction
 
@@ -943,6 +1039,7 @@ package zenith_model_pkg;
       v.update_channel(c, r, results, cfg, 1, s_obs, s_tx, q, rr);
       v.window_done[c] = id + 1;
       v.window_use[id] = r;
+      v.window_measured[id] = !v.searched[c];
     endfunction
 
     function zenith_tracker_queue_t unique_hypotheses(zenith_tracker list [$]);
@@ -974,6 +1071,13 @@ package zenith_model_pkg;
       int expected;
       foreach (hypotheses[h])
         if (hypotheses[h].register_value(address, expected) && expected == value) kept.push_back(hypotheses[h]);
+      if (kept.size() > 0) hypotheses = kept;
+      return kept.size();
+    endfunction
+
+    function int keep_acquired(int c, bit value);
+      zenith_tracker kept [$];
+      foreach (hypotheses[h]) if (hypotheses[h].acquired[c] == value) kept.push_back(hypotheses[h]);
       if (kept.size() > 0) hypotheses = kept;
       return kept.size();
     endfunction

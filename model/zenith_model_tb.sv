@@ -22,6 +22,8 @@ module zenith_model_tb;
   real offset [16];
   real skew [16];
   real delay [4];
+  int true_lag [4];
+  int whole [4];
 
   int errors = 0;
   longint unsigned random_state = 64'h0123_4567_89ab_cdef;
@@ -51,30 +53,37 @@ module zenith_model_tb;
       offset[s] = 0.0;
       skew[s] = 0.0;
     end
-    for (int c = 0; c < 4; c++) delay[c] = 0.0;
+    for (int c = 0; c < 4; c++) begin
+      delay[c] = 0.0;
+      true_lag[c] = 16;
+    end
   endfunction
 
   // Pilot part of one sub-DAC's channel samples at chip k
   function automatic real pilot_sample(zenith_tracker tracker, int r, int s, longint k, int codes [16]);
     real tau;
     real amplitude;
-    tau = skew[s] + delay[s / 4]
+    tau = skew[s] + delay[s / 4] + real'(true_lag[s / 4] - 16) / 4.0 - real'(whole[s / 4]) / 4.0
           + real'(tracker.record_skew_trim(r, s) + tracker.record_delay_trim(r, s / 4)) / 256.0;
     amplitude = real'(1 << EXPONENT);
     return gain[s] * amplitude * (real'(chip_of(codes[s], k))
                                   - tau * real'(chip_of(codes[s], k + 1) - chip_of(codes[s], k - 1)) / 2.0);
   endfunction
 
-  // Pilot part of every sub-DAC's samples over one period
+  // Pilot part of every sub-DAC's samples over one period. Whole channel
+  // samples of delay move the channel in the record, and only the rest
+  // enters the first-order term.
   function automatic void pilot_table(zenith_tracker tracker, int r, int codes [16], output real waveform [16][PERIOD_CHIPS]);
+    for (int c = 0; c < 4; c++)
+      whole[c] = int'($floor(4.0 * (real'(true_lag[c] - 16) / 4.0 + delay[c]
+                                    + real'(tracker.record_delay_trim(r, c)) / 256.0) + 0.5));
     for (int s = 0; s < 16; s++)
       for (int k = 0; k < PERIOD_CHIPS; k++) waveform[s][k] = pilot_sample(tracker, r, s, k, codes);
   endfunction
 
-  // P and D of the four jobs of channel c at the lag that the tracker will read
-  function automatic void channel_results(zenith_tracker tracker, int r, int c, zenith_set_results results,
-                                          int codes [16], real waveform [16][PERIOD_CHIPS]);
-    int lag;
+  // P and D of the four jobs of channel c at one lag
+  function automatic void lag_results(int c, int lag, zenith_set_results results, int codes [16],
+                                      real waveform [16][PERIOD_CHIPS]);
     int shift;
     int position;
     int s;
@@ -82,23 +91,35 @@ module zenith_model_tb;
     real sample;
     real phase;
     real diff;
-    lag = lag_of_delay(tracker.state[4 * c + 3][DELAY], tracker.record_delay_trim(r, c));
-    shift = lag - 16;
     for (int p = 0; p < 4; p++) begin
       s = 4 * c + p;
-      position = int'(mod_floor(p + shift, 4));
       phase = 0.0;
       diff = 0.0;
       for (int k = 0; k < PERIOD_CHIPS; k++) begin
-        chip = int'(mod_floor(k + div_floor(p + shift, 4), PERIOD_CHIPS));
         sample = 0.0;
-        for (int channel = 0; channel < 4; channel++) sample += waveform[4 * channel + position][chip];
+        for (int channel = 0; channel < 4; channel++) begin
+          shift = lag - 16 - whole[channel];
+          position = int'(mod_floor(p + shift, 4));
+          chip = int'(mod_floor(k + div_floor(p + shift, 4), PERIOD_CHIPS));
+          sample += waveform[4 * channel + position][chip];
+        end
         phase += real'(chip_of(codes[s], k)) * sample;
         diff += real'(diff_chip_of(codes[s], k)) * sample;
       end
       results.phase_sum[s][lag] = int'($floor(phase + NOISE_PD * gaussian() + 0.5));
       results.diff_sum[s][lag] = int'($floor(diff + NOISE_PD * gaussian() + 0.5));
     end
+  endfunction
+
+  // Every lag for a searching channel, else the lag that the tracker will read
+  function automatic void channel_results(zenith_tracker tracker, int r, int c, zenith_set_results results,
+                                          int codes [16], real waveform [16][PERIOD_CHIPS]);
+    if (!tracker.acquired[c]) begin
+      for (int lag = 0; lag < LAGS; lag++) lag_results(c, lag, results, codes, waveform);
+      return;
+    end
+    lag_results(c, lag_of_delay(tracker.state[4 * c + 3][DELAY], tracker.record_delay_trim(r, c)),
+                results, codes, waveform);
   endfunction
 
   // Slot sums of a window of channel c
@@ -285,6 +306,36 @@ module zenith_model_tb;
     if (regs.waiting_valid || regs.in_force.codes[4] != 70) report("config: the loop enable did not drop the waiting set");
   endtask
 
+  // Lag search: channels near both ends of the window and one outside it
+  task automatic check_search(zenith_tracker tracker);
+    real total;
+    int seen;
+    int expected;
+    int wanted [4];
+    for (int c = 0; c < 4; c++) begin
+      total = real'(true_lag[c] - 16) / 4.0 + delay[c];
+      seen = tracker.state[4 * c + 3][DELAY];
+      expected = int'($floor(total * 65536.0 + 0.5));
+      $display("search: channel %0d at lag %0d, acquired %0d, found lag %0d, delay state %0d (true %0d), trim_delay %0d",
+               c, true_lag[c], tracker.acquired[c], tracker.found_lag[c], seen, expected, tracker.delay_trim[c]);
+      if (true_lag[c] >= 0 && true_lag[c] < LAGS) begin
+        if (!tracker.acquired[c]) report($sformatf("search: channel %0d at lag %0d not acquired", c, true_lag[c]));
+        if (seen > expected + 512 || seen < expected - 512)
+          report($sformatf("search: channel %0d delay state %0d, expected %0d", c, seen, expected));
+      end else begin
+        if (tracker.acquired[c]) report($sformatf("search: channel %0d outside the window acquired", c));
+        for (int p = 0; p < 4; p++) begin
+          wanted = '{ONE, 0, 0, 0};
+          for (int i = 0; i < 4; i++)
+            if (tracker.state[4 * c + p][i] != wanted[i])
+              report($sformatf("search: state %0d of sub-DAC %0d moved to %0d", i, 4 * c + p, tracker.state[4 * c + p][i]));
+        end
+        if (tracker.delay_trim[c] != 0) report($sformatf("search: trim_delay[%0d] %0d", c, tracker.delay_trim[c]));
+      end
+    end
+    if (tracker.acquired_bits() != 'h70) report($sformatf("search: STATUS bits 7:4 %0h, expected 7", tracker.acquired_bits() >> 4));
+  endtask
+
   // Check the closed form of T against a count over the period
   task automatic check_transitions();
     int count;
@@ -342,6 +393,15 @@ module zenith_model_tb;
       if (tracker.offset_coef[lane] != wanted)
         report($sformatf("offset: lane %0d offset coefficient %0d, expected %0d", lane, tracker.offset_coef[lane], wanted));
     end
+
+    $display("model: lag search with channels at lags 2, 16 (0.3 period late), 29 and 44, 40 sets");
+    clear_errors_of_plant();
+    for (int s = 0; s < 16; s++) gain[s] = 1.0 + 0.02 * (uniform() - 0.5);
+    true_lag = '{2, 16, 29, 44};
+    delay = '{0.05, 0.3, -0.03, 0.0};
+    tracker = new();
+    run_loop(tracker, 40, peak, low);
+    check_search(tracker);
 
     if (errors == 0) $display("MODEL PASS");
     else $display("MODEL FAIL (%0d errors)", errors);
