@@ -80,7 +80,7 @@
       "+test=dr5 +seed=8",
       "+test=dr6 +seed=9",
       "+test=dr9 +seed=10",
-      "+test=lags +seed=11",
+      "+test=lag_search +seed=11",
       "+test=restart +seed=12"
     ],
     "timescale": "1ns/1ps"

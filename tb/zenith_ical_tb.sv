@@ -199,6 +199,19 @@ module zenith_ical_tb;
   } late_read_t;
   late_read_t late_reads [$];
   int late_checks = 0;
+  int state_checks = 0;
+
+  // STATUS reads whose acquired bits the model can check only after a
+  // later commit, with the commits they have waited
+  typedef struct {
+    int data;
+    longint request;
+    longint done;
+    int waited;
+    bit [3:0] checked;
+  } late_status_t;
+  late_status_t late_status [$];
+  int acquired_checks = 0;
 
   // Reporting
 
@@ -217,8 +230,9 @@ module zenith_ical_tb;
     finished = 1;
     check_commit_period();
     errors += ring.errors;
-    $display("bench: test %s seed %0d, %0d cycles, %0d commits, %0d lane checks, %0d reads (%0d checked after a commit), %0d ring frames, peak %0d hypotheses (%s)",
-             test_name, seed, cyc, commits, lane_checks, read_checks, late_checks, ring.frames_checked, hypothesis_peak, reason);
+    $display("bench: test %s seed %0d, %0d cycles, %0d commits, %0d lane checks, %0d reads (%0d STATE or COV words against the model, %0d after a commit, %0d acquired bits), %0d ring frames, peak %0d hypotheses (%s)",
+             test_name, seed, cyc, commits, lane_checks, read_checks, state_checks, late_checks, acquired_checks,
+             ring.frames_checked, hypothesis_peak, reason);
     if (lane_errors > 0) $display("bench: %0d lane samples differ from the model", lane_errors);
     if (errors == 0) $display("BENCH PASS");
     else begin
@@ -634,6 +648,7 @@ module zenith_ical_tb;
       describe_commit(r);
     end
     check_late_reads(r);
+    check_late_status(r);
 
     // The commit comes a fixed 1,107 clk_div4 cycles after its set ends
     if (k != model.set_start(r + 1) + 4 * 1107)
@@ -673,6 +688,7 @@ module zenith_ical_tb;
       model.update_interval(r + 1, s / 4, next_low, next_high, next_end);
       if (entry.request > end_high && entry.done < next_low) begin
         late_checks++;
+        state_checks++;
         if (model.keep_register(entry.address, entry.data) == 0) begin
           void'(model.hypotheses[0].register_value(entry.address, expected));
           report($sformatf("read of %03h at k %0d returned %06h, model after set %0d %06h",
@@ -683,6 +699,41 @@ module zenith_ical_tb;
       end
     end
     late_reads = kept;
+  endfunction
+
+  // Acquired bits of STATUS reads that fell between a channel's update in
+  // set r and its next one
+  function void check_late_status(int r);
+    late_status_t kept [$];
+    late_status_t entry;
+    longint start_low;
+    longint start_high;
+    longint end_high;
+    longint next_low;
+    longint next_high;
+    longint next_end;
+    foreach (late_status[i]) begin
+      entry = late_status[i];
+      for (int c = 0; c < 4; c++) begin
+        if (entry.checked[c]) continue;
+        model.update_interval(r, c, start_low, start_high, end_high);
+        model.update_interval(r + 1, c, next_low, next_high, next_end);
+        if (entry.request > end_high && entry.done < next_low) begin
+          entry.checked[c] = 1;
+          check_acquired_bit(c, entry.data[4 + c], entry.request, r);
+        end
+      end
+      entry.waited++;
+      if (entry.checked != 4'hf && entry.waited < 2) kept.push_back(entry);
+    end
+    late_status = kept;
+  endfunction
+
+  function void check_acquired_bit(int c, bit seen, longint request, int r);
+    acquired_checks++;
+    if (model.keep_acquired(c, seen) == 0)
+      report($sformatf("STATUS read at k %0d shows channel %0d %s, the model after set %0d has it %s", request, c,
+                       seen ? "acquired" : "searching", r, model.hypotheses[0].acquired[c] ? "acquired" : "searching"));
   endfunction
 
   // Print what the model measured in the set, to help find a difference
@@ -732,6 +783,24 @@ module zenith_ical_tb;
     end
   endfunction
 
+  // Window w is collected during set w. Record w + 1, the settling period
+  // and the window end 52 periods after the boundary that starts set w, and
+  // never after set w + 1 starts.
+  function void check_window_fits(int w, longint close);
+    longint boundary;
+    if (!loop_on || model.record_start.size() == 0 || model.record_start[0] < 0) return;
+    boundary = boundary_below(model.set_start(w));
+    if (w > 0 && close != boundary + 52 * PERIOD_CHIPS)
+      report($sformatf("window %0d closed %0d periods and %0d chips after the boundary before set %0d, expected 52 periods",
+                       w, (close - boundary) / PERIOD_CHIPS, (close - boundary) % PERIOD_CHIPS, w));
+    if (close > model.set_start(w + 1))
+      report($sformatf("window %0d closed at k %0d, after set %0d started at k %0d", w, close, w + 1, model.set_start(w + 1)));
+    if (w == 1)
+      note($sformatf("set 1 from k %0d: record 2 from %0d periods after its boundary, window 1 closed at %0d periods, set 2 from k %0d",
+                     model.set_start(1), (model.record_start[2] - boundary) / PERIOD_CHIPS, (close - boundary) / PERIOD_CHIPS,
+                     model.set_start(2)));
+  endfunction
+
   function void select_changed(longint t, longint k);
     longint boundary;
     longint start;
@@ -763,6 +832,7 @@ module zenith_ical_tb;
       if (start != boundary_below(window_select) + PERIOD_CHIPS)
         report($sformatf("window from k %0d, expected one period after the select change at %0d", start, window_select));
       model.window_seen(window_channel, window_select, start, k, window_lag_base, window_delay_trim);
+      check_window_fits(windows_done, k);
       windows_done++;
     end else begin
       report($sformatf("obs_select moved from %0d to %0d", last_select, obs_select));
@@ -786,6 +856,7 @@ module zenith_ical_tb;
     commit_delay.delete();
     period_codes.delete();
     late_reads.delete();
+    late_status.delete();
     windows_open = 0;
     windows_done = 0;
     model.reset();
@@ -903,7 +974,7 @@ module zenith_ical_tb;
     return 0;
   endfunction
 
-  task automatic ring_write(int address, int data, output int status);
+  task automatic serve_write(int address, int data, output int status);
     int read_data;
     longint request;
     longint done;
@@ -930,13 +1001,51 @@ module zenith_ical_tb;
     report($sformatf("write to %03h never done (status %0h)", address, status));
   endtask
 
+  // Register accesses of the tests run in one process. Every call site of
+  // a task is built into the test process, so this keeps the access and its
+  // checks in one copy and the testbench quick to build.
+  int served_command = 0;
+  int served_address = 0;
+  int served_data = 0;
+  int served_status = 0;
+  int served_read = 0;
+  int served_asked = 0;
+  int served_answered = 0;
+
+  task automatic serve(int command, int address, int data, output int status, output int read_data);
+    wait (served_asked == served_answered);
+    served_command = command;
+    served_address = address;
+    served_data = data;
+    served_asked++;
+    wait (served_answered == served_asked);
+    status = served_status;
+    read_data = served_read;
+  endtask
+
+  initial forever begin
+    wait (served_asked != served_answered);
+    if (served_command == READ) serve_read(served_address, served_read, served_status);
+    else serve_write(served_address, served_data, served_status);
+    served_answered++;
+  end
+
+  task automatic ring_write(int address, int data, output int status);
+    int read_data;
+    serve(WRITE, address, data, status, read_data);
+  endtask
+
+  task automatic read_reg(int address, output int data, output int status);
+    serve(READ, address, 0, status, data);
+  endtask
+
   task automatic write_reg(int address, int data);
     int status;
     ring_write(address, data, status);
   endtask
 
   // Read and check; returns the data
-  task automatic read_reg(int address, output int data, output int status);
+  task automatic serve_read(int address, output int data, output int status);
     longint request;
     longint done;
     for (int attempt = 0; attempt < 12; attempt++) begin
@@ -1000,6 +1109,7 @@ module zenith_ical_tb;
       known = 0;
       s = (address < ADDR_COV) ? (address - ADDR_STATE) / 4 : (address - ADDR_COV) / 16;
       if (model.tracker_memory_stable(s, request - release_edge, done - release_edge)) begin
+        state_checks++;
         if (model.keep_register(address, data) == 0) begin
           void'(model.hypotheses[0].register_value(address, expected));
           report($sformatf("read of %03h returned %06h, model %06h", address, data, expected));
@@ -1036,7 +1146,16 @@ module zenith_ical_tb;
       report($sformatf("STATUS bit 2 (set waiting) %0d, expected %0d", data[2], config_regs.waiting_valid));
     if (!enable_pending && data[3] != !codes_ok(lane_cfg.codes))
       report($sformatf("STATUS bit 3 (code rule broken) %0d, expected %0d", data[3], !codes_ok(lane_cfg.codes)));
-    if (data[7:4] != 0) report($sformatf("STATUS bits 7:4 are %0h", data[7:4]));
+
+    // Acquired channels, now or once the model has run the update around the read
+    for (int c = 0; c < 4; c++) begin
+      if (model.tracker_memory_stable(4 * c, request - release_edge, done - release_edge))
+        check_acquired_bit(c, data[4 + c], request - release_edge, model.sets_done - 1);
+      else if (loop_on && model.record_start.size() > 0) begin
+        late_status.push_back('{data, request - release_edge, done - release_edge, 0, 4'b0});
+        break;
+      end
+    end
   endfunction
 
   // Loop set-up
@@ -1055,9 +1174,9 @@ module zenith_ical_tb;
       report($sformatf("ENGINES read status %0h", status));
       data = 16;
     end
-    if (data != 4 && data != 8 && data != 16) report($sformatf("ENGINES reads %0d", data));
+    if (data < 4 || data > 20) report($sformatf("ENGINES reads %0d", data));
     engines = data;
-    model.engines = (data == 4 || data == 8) ? data : 16;
+    model.engines = (data >= 4 && data <= 20) ? data : 20;
     note($sformatf("ENGINES %0d", engines));
   endtask
 
@@ -1261,13 +1380,28 @@ module zenith_ical_tb;
     background = 1;
     read_engines();
     $display("FIGURE engines %0d", engines);
+    cycle_limit = cyc + 40000 + 5 * set_period();
     start_loop(7);
-    for (int r = 0; r < 3; r++) begin
+    for (int r = 0; r < 4; r++) begin
       wait_commit(r);
-      readback(6);
+      read_states();
+      readback(4);
     end
     if (commits >= 3)
       $display("FIGURE estimate_cycles %0d", (commit_k[2] - commit_k[1]) / 4);
+    note($sformatf("workload: commits one set (%0d clk_div4 cycles) apart, each 1107 cycles after its set ended; %0d STATE words equal to the model",
+                   set_period() / 4, state_checks));
+    if (state_checks < 160) report($sformatf("workload: only %0d STATE words compared with the model", state_checks));
+  endtask
+
+  // Every STATE word after a commit, channel 3 and 2 first, then 0 and 1,
+  // whose updates of the next set run first. A word that met an update of
+  // its channel is not compared.
+  task automatic read_states();
+    int order [4];
+    order = '{3, 2, 0, 1};
+    foreach (order[i])
+      for (int j = 0; j < 16; j++) read_check(ADDR_STATE + 16 * order[i] + j);
   endtask
 
   function void check_commit_period();
@@ -1862,10 +1996,12 @@ module zenith_ical_tb;
         if (h.window_use[id] == n)
           note($sformatf("DR-6 case 3: set %0d used window %0d of channel %0d (complete at k %0d)", n, id,
                          model.windows[id].channel, model.windows[id].k_done));
+      // The first window of a channel goes to its lag search, which measures nothing
       for (int channel = 0; channel < 4; channel++)
         if (first_use[channel] < 0)
           foreach (h.window_use[id])
-            if (model.windows[id].channel == channel && first_use[channel] < 0) first_use[channel] = h.window_use[id];
+            if (model.windows[id].channel == channel && h.window_measured[id] && first_use[channel] < 0)
+              first_use[channel] = h.window_use[id];
       // Offset states of channels 1 to 3 before their updates in this set
       for (int s = 4; s < 16; s++) read_check(ADDR_STATE + 4 * s + OFFSET);
       read_check(ADDR_COV + 16 * 15 + zenith_tracker::cov_index(OFFSET, OFFSET));
@@ -2003,53 +2139,96 @@ module zenith_ical_tb;
     check_gains("DR-9", 0.02, worst);
   endtask
 
-  // Lags away from 16
-  // Each channel has one slow code, of its own class, so that a lag that
-  // is off by whole chips or slots still gives a valid phase sum. The channel
-  // delays move the lags of sets 1 and 2 onto other engines, and channel 3,
-  // whose code has bit 7 set, onto lags 21 and 20.
-  task automatic test_lags();
+  // Lag search over the whole window
+  // Channel 0 lies near the low end of the window and channel 2 near the
+  // high end, so their delay trims saturate and the lag follows the delay
+  // state. Channel 1 is 0.3 period late, which the plant shows as a whole
+  // channel sample, so the other channels read its pilots one chip shifted
+  // until its lag is found. Channel 3 lies outside the window, so it must
+  // stay searching, with its states as after the initialization.
+  task automatic test_lag_search();
     int q [4];
     int r [4];
     int codes [16];
-    real delays [2][4];
-    int slow [4];
-    slow = '{'h10, 'h40, 'h20, 'h80};
-    delays = '{'{0.0, 0.6, 0.5, 1.3}, '{0.0, 0.3, -0.25, 1.1}};
+    int data;
+    int status;
+    int seen;
+    int expected;
+    real lag [4];
+    real worst;
+    real overall;
     tx_mode = TX_SMALL;
     tx_amplitude = 16;
     plant_clean();
-    for (int s = 0; s < 16; s++) plant.gain[s] = 1.0 + rng.uniform(-0.02, 0.02);
-    plant.latency = 940 + rng.range(0, 20);
+    for (int s = 0; s < 12; s++) plant.gain[s] = 1.0 + rng.uniform(-0.02, 0.02);
+    plant.whole_samples = 1;
+    lag = '{1.0 + rng.uniform(0.0, 0.4), 17.2, 30.0 - rng.uniform(0.0, 0.4), 44.0};
+    for (int c = 0; c < 4; c++) plant.delay[c] = (lag[c] - 16.0) / 4.0;
+    plant.latency = 84;
     power_up();
     background = 1;
     read_engines();
-    for (int pass = 0; pass < 2; pass++) begin
-      for (int c = 0; c < 4; c++) plant.delay[c] = delays[pass][c];
-
-      // Offset covariance held above 32.0
-      q = '{16, 'h7fffff, 16, 16};
-      r = '{512, 'h300000, 512, 512};
-      set_noise(q, r);
-      for (int s = 0; s < 16; s++) codes[s] = slow[s / 4];
-      configure_loop(7, codes, plant.latency - 16, 1);
-      enable_loop();
-      for (int n = 0; n < 3; n++) begin
-        wait_commit(n);
-        note($sformatf("set %0d lags %0d %0d %0d %0d", n,
-                       model.hypotheses[0].measured_lag[0], model.hypotheses[0].measured_lag[1],
-                       model.hypotheses[0].measured_lag[2], model.hypotheses[0].measured_lag[3]));
-        read_check(ADDR_COV + 16 * 8 + 4);
-        read_check(ADDR_COV + 16 * 13 + 4);
-        read_check(ADDR_STATE + 4 * 14 + 1);
+    q = '{16, 16, 16, 16};
+    r = '{512, 'h010000, 512, 512};
+    set_noise(q, r);
+    codes = DEFAULT_CODES;
+    configure_loop(7, codes, plant.latency - 16, 1);
+    note($sformatf("lag search: channels at lags %0.2f, %0.2f, %0.2f and %0.2f of the window from lag base %0d",
+                   lag[0], lag[1], lag[2], lag[3], plant.latency - 16));
+    read_check(ADDR_STATUS);
+    enable_loop();
+    overall = 0.0;
+    for (int n = 0; n < 8; n++) begin
+      wait_commit(n);
+      read_check(ADDR_STATUS);
+      if (n >= 2) begin
+        check_gains("lag search", 0.02, worst);
+        if (worst > overall) overall = worst;
       end
-      if (pass == 0) begin
-        note("rst_n pulsed before the second pass");
-        pulse_tx_reset(TX_RESET_MIN);
-        wait_released();
-        wait_until_k(4 * INIT_CYCLES + 200);
-      end
+      note($sformatf("lag search: commit %0d lags %0d %0d %0d %0d, acquired %04b, trim_delay %0d %0d %0d %0d", n,
+                     model.hypotheses[0].measured_lag[0], model.hypotheses[0].measured_lag[1],
+                     model.hypotheses[0].measured_lag[2], model.hypotheses[0].measured_lag[3],
+                     4'(model.hypotheses[0].acquired_bits() >> 4), $signed(trim_delay[7:0]), $signed(trim_delay[15:8]),
+                     $signed(trim_delay[23:16]), $signed(trim_delay[31:24])));
+      for (int j = 0; j < 4; j++) read_check(ADDR_STATE + 16 * 3 + 4 * j + rng.range(0, 3));
     end
+    note($sformatf("lag search: worst gain error %0.2f%% over commits 2 to 7", 100.0 * overall));
+
+    // Channels in the window acquired, channel 3 searching
+    read_reg(ADDR_STATUS, data, status);
+    if (status == STATUS_DONE && data[7:4] != 4'b0111)
+      report($sformatf("lag search: STATUS bits 7:4 %04b, expected 0111", data[7:4]));
+
+    // Channel 1 converges to its trim, channels 0 and 2 saturate theirs
+    expected = -int'($floor(plant.delay[1] * 256.0 + 0.5));
+    seen = int'($signed(trim_delay[15:8]));
+    note($sformatf("lag search: trim_delay[1] %0d, expected %0d", seen, expected));
+    if (seen > expected + 2 || seen < expected - 2) report($sformatf("lag search: trim_delay[1] %0d, expected %0d", seen, expected));
+    if ($signed(trim_delay[7:0]) != 127) report($sformatf("lag search: trim_delay[0] %0d, expected 127", $signed(trim_delay[7:0])));
+    if ($signed(trim_delay[23:16]) != -128) report($sformatf("lag search: trim_delay[2] %0d, expected -128", $signed(trim_delay[23:16])));
+
+    // Delay states of channels 0 to 2 follow the plant
+    for (int c = 0; c < 3; c++) begin
+      read_reg(ADDR_STATE + 4 * (4 * c + 3) + DELAY, data, status);
+      seen = int'(sign_extend(data, 24));
+      expected = int'($floor(plant.delay[c] * 65536.0 + 0.5));
+      note($sformatf("lag search: delay state of channel %0d %0d, the plant %0d", c, seen, expected));
+      if (status == STATUS_DONE && (seen > expected + 768 || seen < expected - 768))
+        report($sformatf("lag search: delay state of channel %0d %0d, the plant %0d", c, seen, expected));
+    end
+
+    // Channel 3 holds its states, coefficients and trims
+    for (int s = 12; s < 16; s++) begin
+      for (int i = 0; i < 4; i++) begin
+        read_reg(ADDR_STATE + 4 * s + i, data, status);
+        if (status == STATUS_DONE && data != ((i == GAIN) ? ONE : 0))
+          report($sformatf("lag search: state %0d of sub-DAC %0d outside the window is %06h", i, s, data));
+      end
+      read_reg(ADDR_COEF + s, data, status);
+      if (status == STATUS_DONE && data != 16384) report($sformatf("lag search: COEF[%0d] %0d outside the window", s, data));
+    end
+    if (trim_delay[31:24] !== '0 || trim_skew[127:96] !== '0) report("lag search: trims of channel 3 moved");
+    note("lag search: channel 3 outside the window searching, states, COEF and trims as after the initialization");
   endtask
 
   // Loop enable dropped and raised again without a reset
@@ -2117,6 +2296,7 @@ module zenith_ical_tb;
     record0_start = -1;
     model.restart();
     late_reads.delete();
+    late_status.delete();
     enable_loop();
 
     // Channel 3's memory before the new run's first update
@@ -2149,53 +2329,6 @@ module zenith_ical_tb;
     note("restart: sub-DACs 9 and 13 on codes 0 and 1 never measured, trims of channels 2 and 3 at 0");
   endtask
 
-  // Channel 1 a whole channel sample late
-  // Its lag differs from the others until the delay trim catches up, so the
-  // other channels read its pilots one chip shifted.
-  task automatic test_lag_leak();
-    int q [4];
-    int r [4];
-    int codes [16];
-    int expected;
-    int seen;
-    real worst;
-    real overall;
-    tx_mode = TX_SMALL;
-    tx_amplitude = 16;
-    plant_clean();
-    plant.whole_samples = 1;
-    plant.delay[1] = 0.3;
-    plant.latency = 84;
-    power_up();
-    background = 1;
-    read_engines();
-    q = '{16, 16, 16, 16};
-    r = '{512, 'h010000, 512, 512};
-    set_noise(q, r);
-    codes = DEFAULT_CODES;
-    configure_loop(7, codes, plant.latency - 16, 1);
-    enable_loop();
-    overall = 0.0;
-    for (int n = 0; n < 8; n++) begin
-      wait_commit(n);
-      check_gains("lag leak", 0.02, worst);
-      if (worst > overall) overall = worst;
-      note($sformatf("lag leak: commit %0d lags %0d %0d %0d %0d, trim_delay[1] %0d", n,
-                     model.hypotheses[0].measured_lag[0], model.hypotheses[0].measured_lag[1],
-                     model.hypotheses[0].measured_lag[2], model.hypotheses[0].measured_lag[3],
-                     $signed(trim_delay[15:8])));
-    end
-    expected = -int'($floor(plant.delay[1] * 256.0 + 0.5));
-    seen = int'($signed(trim_delay[15:8]));
-    $display("lag leak: worst gain error %0.2f%% over 8 commits", 100.0 * overall);
-    if (seen > expected + 2 || seen < expected - 2) begin
-      $display("lag leak: loop did not converge (trim_delay[1] %0d, expected %0d)", seen, expected);
-      report($sformatf("lag leak: trim_delay[1] %0d, expected %0d", seen, expected));
-    end else begin
-      $display("lag leak: loop converged (trim_delay[1] %0d, expected %0d)", seen, expected);
-    end
-  endtask
-
   // Run
 
   initial begin
@@ -2212,7 +2345,7 @@ module zenith_ical_tb;
     config_regs = new();
     clear_bench_state();
     case (test_name)
-      "workload": cycle_limit = 90000;
+      "workload": cycle_limit = 100000;
       "lanes": cycle_limit = 70000;
       "ring": cycle_limit = 60000;
       "reset_tx": cycle_limit = 60000;
@@ -2222,9 +2355,8 @@ module zenith_ical_tb;
       "dr5": cycle_limit = 160000;
       "dr6": cycle_limit = 200000;
       "dr9": cycle_limit = 280000;
-      "lags": cycle_limit = 150000;
+      "lag_search": cycle_limit = 160000;
       "restart": cycle_limit = 150000;
-      "lag_leak": cycle_limit = 170000;
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
@@ -2244,9 +2376,8 @@ module zenith_ical_tb;
       "dr5": test_dr5();
       "dr6": test_dr6();
       "dr9": test_dr9();
-      "lags": test_lags();
+      "lag_search": test_lag_search();
       "restart": test_restart();
-      "lag_leak": test_lag_leak();
       default: ;
     endcase
     ring.wait_idle();
