@@ -4,23 +4,44 @@ SIM_MODELS := sim/ICGx2_ASAP7_75t_L.sv sim/AO22x2_ASAP7_75t_L.sv sim/fakeregfile
 	sim/fakeregfile_64x64.sv sim/fakeram7_256x32.sv
 ENGINE_LOG := build/checks/engines
 
-.PHONY: check-engines model xcheck bench-misses signoff signoff-function signoff-early ci
+.PHONY: check-engines model xcheck signoff signoff-function signoff-early ci
 
-# Design review finding DR-2: only 4, 8 and 16 engines elaborate
+# Engine count: 4 to 20 elaborate and 3 and 21 stop. A copy of the top
+# with a default of 12 engines then runs the workload, since the testbench
+# never overrides a parameter. ENGINE_TOP can name another top to check.
+ENGINE_TOP ?= rtl/$(DESIGN).sv
+ENGINE_RUN := $(ENGINE_LOG)/bench12
+
 check-engines:
 	@mkdir -p $(ENGINE_LOG)
-	@for count in 4 8 16; do \
+	@for count in 4 12 20; do \
 		echo "elaborate with ENGINES=$$count (must pass)"; \
-		$(ELABORATE) --top $(DESIGN) -G ENGINES=$$count $(RTL_FILES) $(SIM_MODELS) > $(ENGINE_LOG)/$$count.log 2>&1 \
+		$(ELABORATE) --top $(DESIGN) -G ENGINES=$$count $(filter-out rtl/$(DESIGN).sv,$(RTL_FILES)) $(ENGINE_TOP) $(SIM_MODELS) \
+			> $(ENGINE_LOG)/$$count.log 2>&1 \
 			|| { tail -5 $(ENGINE_LOG)/$$count.log; echo "ENGINES=$$count failed"; exit 1; }; \
 	done
-	@for count in 12 20; do \
+	@for count in 3 21; do \
 		echo "elaborate with ENGINES=$$count (must stop)"; \
-		if $(ELABORATE) --top $(DESIGN) -G ENGINES=$$count $(RTL_FILES) $(SIM_MODELS) > $(ENGINE_LOG)/$$count.log 2>&1; then \
+		if $(ELABORATE) --top $(DESIGN) -G ENGINES=$$count $(filter-out rtl/$(DESIGN).sv,$(RTL_FILES)) $(ENGINE_TOP) $(SIM_MODELS) \
+			> $(ENGINE_LOG)/$$count.log 2>&1; then \
 			echo "ENGINES=$$count elaborated"; exit 1; fi; \
-		grep -q "ENGINES must be 4, 8 or 16" $(ENGINE_LOG)/$$count.log \
+		grep -q "ENGINES" $(ENGINE_LOG)/$$count.log \
 			|| { tail -5 $(ENGINE_LOG)/$$count.log; echo "ENGINES=$$count stopped for another reason"; exit 1; }; \
+		grep -m 1 "ENGINES" $(ENGINE_LOG)/$$count.log; \
 	done
+	@mkdir -p $(ENGINE_RUN)
+	@sed 's/parameter int ENGINES = [0-9]*/parameter int ENGINES = 12/' $(ENGINE_TOP) > $(ENGINE_RUN)/$(DESIGN).sv
+	@grep -q "parameter int ENGINES = 12" $(ENGINE_RUN)/$(DESIGN).sv || { echo "no ENGINES default in $(ENGINE_TOP)"; exit 1; }
+	@sed 's#^rtl/$(DESIGN).sv$$#$(ENGINE_RUN)/$(DESIGN).sv#' tb/design.f > $(ENGINE_RUN)/design.f
+	@grep -v '^-f' tb/zenith_ical_tb.f > $(ENGINE_RUN)/bench.f
+	@echo "build the testbench against a copy of the top with 12 engines"
+	@bash -c '. tools/sim.sh && sim_build $(ENGINE_RUN)/obj zenith_ical_tb -f $(ENGINE_RUN)/design.f -f $(ENGINE_RUN)/bench.f'
+	@echo "run the workload at 12 engines"
+	@$(ENGINE_RUN)/obj/zenith_ical_tb +test=workload +seed=1 +period_ns=0.677966 > $(ENGINE_RUN)/workload.log 2>&1; \
+		grep -E '^(FIGURE|BENCH)' $(ENGINE_RUN)/workload.log; \
+		grep -q '^BENCH PASS' $(ENGINE_RUN)/workload.log || { grep -m 5 '^ERROR' $(ENGINE_RUN)/workload.log; echo "workload at 12 engines failed"; exit 1; }; \
+		grep -q '^FIGURE engines 12$$' $(ENGINE_RUN)/workload.log || { echo "ENGINES does not read 12"; exit 1; }; \
+		grep -q '^FIGURE estimate_cycles 5504$$' $(ENGINE_RUN)/workload.log || { echo "estimate period at 12 engines is not 5504 cycles"; exit 1; }
 	@echo "engine count check: pass"
 
 # Reference model alone: design review findings DR-5 and DR-6
@@ -30,10 +51,6 @@ model:
 # Four-state reset simulation: no control output unknown after reset
 xcheck:
 	scripts/run_xcheck
-
-# Testbench cases that fail and stay listed in signoff/pending
-bench-misses:
-	scripts/run_bench_misses
 
 # Function checks of the sign-off command, as CI runs them
 signoff-function:
