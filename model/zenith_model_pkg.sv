@@ -442,6 +442,12 @@ package zenith_model_pkg;
     // Windows used by an update that measured the offset
     bit window_measured [int];
 
+    // Noise that sub-DACs from noise_switch on take, for a ring write that
+    // lands during the update
+    int noise_switch;
+    int q_after [4];
+    int rr_after [4];
+
     // Measurements of the last update of each channel
     int measured_lag [CHANNELS];
     bit measured_timing [CHANNELS];
@@ -480,7 +486,10 @@ package zenith_model_pkg;
         acquired[c] = 0;
         found_lag[c] = -1;
         searched[c] = 0;
+        q_after[c] = 0;
+        rr_after[c] = 0;
       end
+      noise_switch = 4;
       skew_history.delete();
       delay_history.delete();
       window_lag.delete();
@@ -514,6 +523,9 @@ package zenith_model_pkg;
       other.acquired = acquired;
       other.found_lag = found_lag;
       other.searched = searched;
+      other.noise_switch = noise_switch;
+      other.q_after = q_after;
+      other.rr_after = rr_after;
       other.measured_lag = measured_lag;
       other.measured_timing = measured_timing;
       other.measured_offset = measured_offset;
@@ -622,6 +634,8 @@ package zenith_model_pkg;
       int z_skew_c [4];
       int z_delay_c;
       int z_offset_c [4];
+      int qs [4];
+      int rs [4];
 
       a = cfg.exponent;
       rule = codes_ok(cfg.codes);
@@ -631,7 +645,9 @@ package zenith_model_pkg;
         search_channel(c, r, results, cfg);
         for (int p = 0; p < 4; p++) begin
           s = 4 * c + p;
-          predict(s, q);
+          if (p >= noise_switch) qs = q_after;
+          else qs = q;
+          predict(s, qs);
           stage_outputs(s);
           measured_valid[s] = 0;
           z_gain[s] = 0;
@@ -677,12 +693,19 @@ package zenith_model_pkg;
       // Update the four sub-DACs in order
       for (int p = 0; p < 4; p++) begin
         s = 4 * c + p;
-        predict(s, q);
-        if (valid[p]) scalar_update(s, GAIN, z_gain_c[p], rr[GAIN]);
-        if (use_window) scalar_update(s, OFFSET, z_offset_c[p], rr[OFFSET]);
+        if (p >= noise_switch) begin
+          qs = q_after;
+          rs = rr_after;
+        end else begin
+          qs = q;
+          rs = rr;
+        end
+        predict(s, qs);
+        if (valid[p]) scalar_update(s, GAIN, z_gain_c[p], rs[GAIN]);
+        if (use_window) scalar_update(s, OFFSET, z_offset_c[p], rs[OFFSET]);
         if (timing) begin
-          scalar_update(s, SKEW, z_skew_c[p], rr[SKEW]);
-          scalar_update(s, DELAY, z_delay_c, rr[DELAY]);
+          scalar_update(s, SKEW, z_skew_c[p], rs[SKEW]);
+          scalar_update(s, DELAY, z_delay_c, rs[DELAY]);
         end
         stage_outputs(s);
       end
@@ -815,6 +838,16 @@ package zenith_model_pkg;
     // Slack on when a window counts as complete and when a select change lands
     longint margin;
 
+    // Ring writes of Q and R not yet in force for every update: index 0 to
+    // 3 is Q, 4 to 7 is R, made between k_low and k_high
+    typedef struct {
+      longint k_low;
+      longint k_high;
+      int index;
+      int value;
+    } noise_write_t;
+    noise_write_t noise_writes [$];
+
     zenith_set_results last_results;
 
     function new(zenith_sample_log sample_log);
@@ -838,6 +871,7 @@ package zenith_model_pkg;
       sets_done = 0;
       forks = 0;
       dropped = 0;
+      noise_writes.delete();
       for (int i = 0; i < 4; i++) begin
         q[i] = Q_RESET;
         rr[i] = R_RESET;
@@ -847,6 +881,7 @@ package zenith_model_pkg;
     // A new run after the loop enable fell: the tracker, its windows and
     // the trims in force carry over, the record and set count start again
     function void restart();
+      apply_noise(longint'(1) <<< 62);
       configs.delete();
       record_start.delete();
       commit_edge.delete();
@@ -863,6 +898,25 @@ package zenith_model_pkg;
     // clk_tx cycles of one set
     function longint set_chips();
       return longint'(4) * 128 * set_rounds(engines);
+    endfunction
+
+    // A Q or R write while the loop runs acts from the next sub-DAC update
+    function void noise_written(longint k_low, longint k_high, int index, int value);
+      noise_write_t entry;
+      if (record_start.size() == 0) begin
+        set_noise(index, value);
+        return;
+      end
+      entry.k_low = k_low;
+      entry.k_high = k_high;
+      entry.index = index;
+      entry.value = value;
+      noise_writes.push_back(entry);
+    endfunction
+
+    function void set_noise(int index, int value);
+      if (index < 4) q[index] = value;
+      else rr[index - 4] = value;
     endfunction
 
     function void loop_enabled(longint k_edge, zenith_config cfg);
@@ -926,6 +980,25 @@ package zenith_model_pkg;
 
     // Process set r at its commit, returning the hypotheses left
     function int commit(int r, longint k_edge, zenith_config moved);
+      while (commit_edge.size() <= r) commit_edge.push_back(-1);
+      commit_edge[r] = k_edge;
+      update_set(r, CHANNELS);
+      foreach (hypotheses[h]) hypotheses[h].commit();
+      configs.push_back(moved.copy());
+      sets_done = r + 1;
+      return hypotheses.size();
+    endfunction
+
+    // Set r after the loop enable fell inside it: the channels that
+    // completed before the fall are updated, and nothing is committed
+    function int skipped_set(int r, int channels);
+      if (r >= record_start.size() || record_start[r] < 0) return hypotheses.size();
+      update_set(r, channels);
+      return hypotheses.size();
+    endfunction
+
+    // Despread record r and update its first channels
+    function void update_set(int r, int channels);
       zenith_set_results results;
       zenith_config cfg;
       int record [RECORD_SAMPLES];
@@ -934,27 +1007,55 @@ package zenith_model_pkg;
       longint start_low;
       longint start_high;
       longint end_high;
-
-      while (commit_edge.size() <= r) commit_edge.push_back(-1);
-      commit_edge[r] = k_edge;
       cfg = record_config(r);
       log.fold(record_start[r], record);
       results = new();
       results.despread(record, cfg);
       last_results = results;
-
       work = hypotheses;
-      for (int c = 0; c < CHANNELS; c++) begin
+      for (int c = 0; c < channels; c++) begin
         update_interval(r, c, start_low, start_high, end_high);
+        noise_forks(start_low, end_high, work);
         next.delete();
         foreach (work[h]) channel_forks(work[h], r, c, start_low, start_high, end_high, results, cfg, next);
         work = unique_hypotheses(next);
+        foreach (work[h]) work[h].noise_switch = 4;
+        apply_noise(end_high);
       end
-      foreach (work[h]) work[h].commit();
       hypotheses = work;
-      configs.push_back(moved.copy());
-      sets_done = r + 1;
-      return hypotheses.size();
+    endfunction
+
+    // Writes made before an update act on all of it. One that lands during
+    // the update acts from one of its sub-DACs, so each hypothesis forks
+    // into the five places where the new value can first act.
+    function void noise_forks(longint start_low, longint end_high, ref zenith_tracker work [$]);
+      zenith_tracker grown [$];
+      zenith_tracker v;
+      int found;
+      apply_noise(start_low);
+      found = -1;
+      foreach (noise_writes[i])
+        if (found < 0 && noise_writes[i].k_low <= end_high) found = i;
+      if (found < 0) return;
+      foreach (work[h])
+        for (int p = 0; p <= 4; p++) begin
+          v = (p == 4) ? work[h] : work[h].copy();
+          v.q_after = q;
+          v.rr_after = rr;
+          if (noise_writes[found].index < 4) v.q_after[noise_writes[found].index] = noise_writes[found].value;
+          else v.rr_after[noise_writes[found].index - 4] = noise_writes[found].value;
+          v.noise_switch = p;
+          grown.push_back(v);
+        end
+      forks += 4 * work.size();
+      work = grown;
+    endfunction
+
+    function void apply_noise(longint k_before);
+      while (noise_writes.size() > 0 && noise_writes[0].k_high < k_before) begin
+        set_noise(noise_writes[0].index, noise_writes[0].value);
+        void'(noise_writes.pop_front());
+      end
     endfunction
 
     function void channel_forks(zenith_tracker h, int r, int c, longint start_low, longint start_high,
@@ -1007,7 +1108,11 @@ package zenith_model_pkg;
         foreach (windows[i]) begin
           w = windows[i];
           if (w.channel != c || w.id < v.window_done[c]) continue;
+          // A window with a lag of 16 or more is complete at the clk_div4
+          // edge after its closing boundary, which is never after a
+          // channel 3 update of the set that ends there starts
           if (w.k_done + margin < start_low) definite = w.id;
+          else if (w.k_done + 4 <= start_low && v.window_lag.exists(w.id) && v.window_lag[w.id] >= 16) definite = w.id;
           else if (w.k_done - margin <= start_high) maybe = w.id;
         end
         if (maybe >= 0 && v.window_lag.exists(maybe)) begin
