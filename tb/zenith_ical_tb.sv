@@ -937,6 +937,10 @@ module zenith_ical_tb;
 
   // Register access
 
+  // Ring cycles of the last write, for the model's noise registers
+  longint write_request = 0;
+  longint write_done = 0;
+
   // Update what the bench knows after a write was made
   function void written(int address, int data);
     if (address == ADDR_CONTROL) begin
@@ -950,12 +954,11 @@ module zenith_ical_tb;
     end else if (address >= ADDR_CODE && address < ADDR_CODE + 16) begin
       code_reg[address - ADDR_CODE] = data & 'hff;
       config_regs.write_code(address - ADDR_CODE, data);
-    end else if (address >= ADDR_Q && address < ADDR_Q + 4) begin
-      q_reg[address - ADDR_Q] = data & 'hffffff;
-      model.q[address - ADDR_Q] = int'(sign_extend(data, 24));
-    end else if (address >= ADDR_R && address < ADDR_R + 4) begin
-      r_reg[address - ADDR_R] = data & 'hffffff;
-      model.rr[address - ADDR_R] = int'(sign_extend(data, 24));
+    end else if (address >= ADDR_Q && address < ADDR_R + 4) begin
+      if (address < ADDR_R) q_reg[address - ADDR_Q] = data & 'hffffff;
+      else r_reg[address - ADDR_R] = data & 'hffffff;
+      model.noise_written(write_request - release_edge, write_done + 8 - release_edge, address - ADDR_Q,
+                          int'(sign_extend(data, 24)));
     end
   endfunction
 
@@ -982,6 +985,8 @@ module zenith_ical_tb;
       apply_write_active = (address == ADDR_APPLY);
       ring.access(WRITE, address, data, status, read_data, request, done);
       apply_write_active = 0;
+      write_request = request;
+      write_done = done;
       if (status & (STATUS_DONE | STATUS_ADDRESS)) begin
         if (address_exists(address)) begin
           written(address, data);
@@ -1380,7 +1385,7 @@ module zenith_ical_tb;
     background = 1;
     read_engines();
     $display("FIGURE engines %0d", engines);
-    cycle_limit = cyc + 40000 + 5 * set_period();
+    cycle_limit = cyc + 60000 + 6 * set_period();
     start_loop(7);
     for (int r = 0; r < 4; r++) begin
       wait_commit(r);
@@ -1396,12 +1401,32 @@ module zenith_ical_tb;
 
   // Every STATE word after a commit, channel 3 and 2 first, then 0 and 1,
   // whose updates of the next set run first. A word that met an update of
-  // its channel is not compared.
+  // its channel is not compared. Between them, the last covariance term and
+  // the delay state of channels 0 to 2 are read right after the latest end
+  // that their update may have, so that an update longer than 768 cycles
+  // shows as an old or partial value.
   task automatic read_states();
-    int order [4];
-    order = '{3, 2, 0, 1};
-    foreach (order[i])
-      for (int j = 0; j < 16; j++) read_check(ADDR_STATE + 16 * order[i] + j);
+    read_channel_states(3);
+    probe_update_end(0);
+    read_channel_states(2);
+    probe_update_end(1);
+    read_channel_states(0);
+    read_channel_states(1);
+    probe_update_end(2);
+  endtask
+
+  task automatic read_channel_states(int c);
+    for (int j = 0; j < 16; j++) read_check(ADDR_STATE + 16 * c + j);
+  endtask
+
+  task automatic probe_update_end(int c);
+    longint start_low;
+    longint start_high;
+    longint end_high;
+    model.update_interval(model.sets_done, c, start_low, start_high, end_high);
+    wait_until_k(end_high + 8);
+    read_check(ADDR_COV + 16 * (4 * c + 3) + zenith_tracker::cov_index(DELAY, DELAY));
+    read_check(ADDR_STATE + 4 * (4 * c + 3) + DELAY);
   endtask
 
   function void check_commit_period();
@@ -2137,6 +2162,40 @@ module zenith_ical_tb;
     read_check(ADDR_STATUS);
     wait_commit(commits);
     check_gains("DR-9", 0.02, worst);
+
+    // R written while a channel is updated acts from its next sub-DAC. Two
+    // channels a set, so that the model's forks stay few.
+    for (int n = 0; n < 3; n++) begin
+      wait_commit(commits);
+      for (int j = 0; j < 2; j++) noise_during_update((n % 2 == 0) ? 2 * j + 1 : 2 * j, (j == 0) ? GAIN : SKEW);
+    end
+    wait_commit(commits);
+    check_gains("config case 6", 0.02, worst);
+    note($sformatf("config case 6: R written inside six channel updates, %0d hypotheses left", model.hypotheses.size()));
+  endtask
+
+  // Write R of one state at a random point of channel c's next update, then
+  // read that state of its four sub-DACs once the update has ended
+  task automatic noise_during_update(int c, int i);
+    int choices [3];
+    int value;
+    longint start_low;
+    longint start_high;
+    longint end_high;
+    longint target;
+    choices = '{512, 'h004000, 'h030000};
+    model.update_interval(model.sets_done, c, start_low, start_high, end_high);
+    target = (k_now() > start_low) ? k_now() : start_low;
+    target += 4 * rng.range(10, 500);
+    if (target > end_high - 4 * 120) return;
+    wait_until_k(target);
+    value = choices[rng.range(0, 2)];
+    if (value == r_reg[i]) value = choices[(rng.range(1, 2) + (value == 512 ? 0 : value == 'h004000 ? 1 : 2)) % 3];
+    write_reg(ADDR_R + i, value);
+    note($sformatf("config case 6: R[%0d] = %06h written between k %0d and %0d, update of channel %0d from k %0d to at most %0d",
+                   i, value, write_request - release_edge, write_done + 8 - release_edge, c, start_low, end_high));
+    wait_until_k(end_high + 8);
+    for (int p = 0; p < 4; p++) read_check(ADDR_STATE + 4 * (4 * c + p) + i);
   endtask
 
   // Lag search over the whole window
@@ -2263,16 +2322,8 @@ module zenith_ical_tb;
 
     // Drop the enable inside set 1, before its first channel is done
     low = model.set_start(1) + 4 * 100;
-    high = model.set_start(1) + 4 * 1000;
-    wait_until_k(low);
-    background = 0;
-    ring.wait_idle();
-    ring.access(WRITE, ADDR_CONTROL, control_value(0, shadow.pilot_enable, shadow.exponent), status, data, request, done);
-    if (status != STATUS_DONE) report($sformatf("loop disable write status %02h", status));
-    control_reg = control_value(0, shadow.pilot_enable, shadow.exponent);
-    note($sformatf("loop enable dropped between k %0d and %0d", request - release_edge, done + 8 - release_edge));
-    if (done + 8 - release_edge > high) report("loop disable landed after set 1's first 1,000 cycles");
-    background = 1;
+    high = model.set_start(1) + 4 * 128 * (channel_round(engines, 0) + 1);
+    drop_loop(low, high, "set 1 before channel 0 is complete");
     wait_commit(0);
     loop_on = 0;
 
@@ -2287,6 +2338,67 @@ module zenith_ical_tb;
     r = '{'h000400, 'h300000, 'h010000, 'h020000};
     set_noise(q, r);
     configure_loop(6, codes, plant.latency - 16, 1);
+    restart_loop();
+
+    // Channel 3's memory before the new run's first update
+    for (int s = 12; s < 16; s++) begin
+      read_check(ADDR_COV + 16 * s);
+      read_check(ADDR_COV + 16 * s + 9);
+      read_check(ADDR_STATE + 4 * s);
+    end
+    read_check(ADDR_STATUS);
+
+    // Every variance after the new run's commits, which shows an update
+    // more or less than the model's, from the old run's last results too
+    wait_commit(0);
+    read_variances();
+    wait_commit(1);
+    check_never_measured();
+
+    // Drop the enable in set 2 once channel 1 is complete and before its
+    // window starts: channels 0 and 1 are updated, record 3 is abandoned,
+    // channels 2 and 3 are skipped and set 2 gives no commit. The next run's
+    // first commit puts the two updates into force.
+    low = model.set_start(2) + 4 * (128 * (channel_round(engines, 1) + 1) + 60);
+    high = boundary_below(model.set_start(2)) + 35 * PERIOD_CHIPS - 16;
+    if (high - low < 4 * 200) begin
+      note($sformatf("restart: no room between channel 1 and the window at %0d engines, third run left out", engines));
+      return;
+    end
+    low += 4 * rng.range(0, int'((high - low) / 4) - 200);
+    drop_loop(low, high, "set 2 after channel 1 is complete");
+    loop_on = 0;
+    wait_until_k(model.set_start(3) + 4 * 1300);
+    if (commits != 2) report($sformatf("restart: %0d commits in the second run, expected 2", commits));
+    read_reg(ADDR_STATUS, data, status);
+    if (data[1]) report("STATUS shows the loop running after set 2 ended");
+    void'(model.skipped_set(2, 2));
+    restart_loop();
+    wait_commit(0);
+    read_variances();
+    readback(4);
+    check_never_measured();
+  endtask
+
+  // Write the loop enable low so that it lands between low and high
+  task automatic drop_loop(longint low, longint high, string name);
+    int status;
+    int data;
+    longint request;
+    longint done;
+    wait_until_k(low);
+    background = 0;
+    ring.wait_idle();
+    ring.access(WRITE, ADDR_CONTROL, control_value(0, shadow.pilot_enable, shadow.exponent), status, data, request, done);
+    if (status != STATUS_DONE) report($sformatf("loop disable write status %02h", status));
+    control_reg = control_value(0, shadow.pilot_enable, shadow.exponent);
+    note($sformatf("loop enable dropped between k %0d and %0d, in %s", request - release_edge, done + 8 - release_edge, name));
+    if (done + 8 - release_edge > high) report($sformatf("loop disable landed after k %0d, not in %s", high, name));
+    background = 1;
+  endtask
+
+  // Start a new run on the tracker state that the last one left
+  task automatic restart_loop();
     check_commit_period();
     commits_before += commits;
     commits = 0;
@@ -2298,19 +2410,14 @@ module zenith_ical_tb;
     late_reads.delete();
     late_status.delete();
     enable_loop();
+  endtask
 
-    // Channel 3's memory before the new run's first update
-    for (int s = 12; s < 16; s++) begin
-      read_check(ADDR_COV + 16 * s);
-      read_check(ADDR_COV + 16 * s + 9);
-      read_check(ADDR_STATE + 4 * s);
-    end
-    read_check(ADDR_STATUS);
-    wait_commit(0);
-    readback(4);
-    wait_commit(1);
-    readback(4);
-    check_never_measured();
+  task automatic read_variances();
+    int order [4];
+    order = '{3, 2, 0, 1};
+    foreach (order[n])
+      for (int s = 4 * order[n]; s < 4 * order[n] + 4; s++)
+        for (int i = 0; i < 4; i++) read_check(ADDR_COV + 16 * s + zenith_tracker::cov_index(i, i));
   endtask
 
   // Sub-DACs 9 and 13 on codes 0 and 1, which carry no timing, are never
@@ -2354,7 +2461,7 @@ module zenith_ical_tb;
       "reset_commit": cycle_limit = 160000;
       "dr5": cycle_limit = 160000;
       "dr6": cycle_limit = 200000;
-      "dr9": cycle_limit = 280000;
+      "dr9": cycle_limit = 300000;
       "lag_search": cycle_limit = 160000;
       "restart": cycle_limit = 150000;
       default: begin
