@@ -6,7 +6,8 @@ ENGINE_LOG := build/checks/engines
 
 .PHONY: check-engines model xcheck signoff signoff-function signoff-early ci
 
-# Engine count: 4 to 20 elaborate and 3 and 21 stop. A copy of the top
+# Engine count (design review finding DR-2): 4 to 20 elaborate and 3 and
+# 21 stop. A copy of the top
 # with a default of 12 engines then runs the workload, since the testbench
 # never overrides a parameter. ENGINE_TOP can name another top to check.
 ENGINE_TOP ?= rtl/$(DESIGN).sv
@@ -14,7 +15,7 @@ ENGINE_RUN := $(ENGINE_LOG)/bench12
 
 check-engines:
 	@mkdir -p $(ENGINE_LOG)
-	@for count in 4 12 20; do \
+	@for count in 4 12 19 20; do \
 		echo "elaborate with ENGINES=$$count (must pass)"; \
 		$(ELABORATE) --top $(DESIGN) -G ENGINES=$$count $(filter-out rtl/$(DESIGN).sv,$(RTL_FILES)) $(ENGINE_TOP) $(SIM_MODELS) \
 			> $(ENGINE_LOG)/$$count.log 2>&1 \
@@ -25,7 +26,7 @@ check-engines:
 		if $(ELABORATE) --top $(DESIGN) -G ENGINES=$$count $(filter-out rtl/$(DESIGN).sv,$(RTL_FILES)) $(ENGINE_TOP) $(SIM_MODELS) \
 			> $(ENGINE_LOG)/$$count.log 2>&1; then \
 			echo "ENGINES=$$count elaborated"; exit 1; fi; \
-		grep -q "ENGINES" $(ENGINE_LOG)/$$count.log \
+		grep -q "ENGINES must be 4 to 20" $(ENGINE_LOG)/$$count.log \
 			|| { tail -5 $(ENGINE_LOG)/$$count.log; echo "ENGINES=$$count stopped for another reason"; exit 1; }; \
 		grep -m 1 "ENGINES" $(ENGINE_LOG)/$$count.log; \
 	done
