@@ -2353,26 +2353,29 @@ module zenith_ical_tb;
     wait_commit(0);
     read_variances();
     wait_commit(1);
-    check_never_measured();
+    wait_commit(2);
 
-    // Drop the enable in set 2 once channel 1 is complete and before its
-    // window starts: channels 0 and 1 are updated, record 3 is abandoned,
-    // channels 2 and 3 are skipped and set 2 gives no commit. The next run's
+    // Drop the enable in set 3 once channel 1 is complete and before its
+    // window starts: channels 0 and 1 are updated, record 4 is abandoned,
+    // channels 2 and 3 are skipped and set 3 gives no commit. The next run's
     // first commit puts the two updates into force.
-    low = model.set_start(2) + 4 * (128 * (channel_round(engines, 1) + 1) + 60);
-    high = boundary_below(model.set_start(2)) + 35 * PERIOD_CHIPS - 16;
+    low = model.set_start(3) + 4 * (128 * (channel_round(engines, 1) + 1) + 60);
+    high = boundary_below(model.set_start(3)) + 35 * PERIOD_CHIPS - 16;
     if (high - low < 4 * 200) begin
       note($sformatf("restart: no room between channel 1 and the window at %0d engines, third run left out", engines));
       return;
     end
     low += 4 * rng.range(0, int'((high - low) / 4) - 200);
-    drop_loop(low, high, "set 2 after channel 1 is complete");
+    drop_loop(low, high, "set 3 after channel 1 is complete");
     loop_on = 0;
-    wait_until_k(model.set_start(3) + 4 * 1300);
-    if (commits != 2) report($sformatf("restart: %0d commits in the second run, expected 2", commits));
+    wait_until_k(model.set_start(4) + 4 * 1300);
+    if (commits != 3) report($sformatf("restart: %0d commits in the second run, expected 3", commits));
     read_reg(ADDR_STATUS, data, status);
-    if (data[1]) report("STATUS shows the loop running after set 2 ended");
-    void'(model.skipped_set(2, 2));
+    if (data[1]) report("STATUS shows the loop running after set 3 ended");
+    void'(model.skipped_set(3, completed_before(3, drop_low, drop_high)));
+
+    // A new pilot exponent, so that the lanes show the loop enable
+    configure_loop(7, codes, plant.latency - 16, 1);
     restart_loop();
     wait_commit(0);
     read_variances();
@@ -2380,7 +2383,25 @@ module zenith_ical_tb;
     check_never_measured();
   endtask
 
+  // Channels of set r whose last word was surely written before the loop
+  // enable fell between low and high
+  function int completed_before(int r, longint low, longint high);
+    longint ready;
+    int count;
+    count = 0;
+    for (int c = 0; c < 4; c++) begin
+      ready = model.set_start(r) + longint'(4) * 128 * (channel_round(engines, c) + 1);
+      if (ready + 4 * 48 < low) count = c + 1;
+      else if (ready <= high) report($sformatf("loop disable between k %0d and %0d may meet channel %0d completing at k %0d",
+                                               low, high, c, ready));
+    end
+    return count;
+  endfunction
+
   // Write the loop enable low so that it lands between low and high
+  longint drop_low = 0;
+  longint drop_high = 0;
+
   task automatic drop_loop(longint low, longint high, string name);
     int status;
     int data;
@@ -2392,7 +2413,9 @@ module zenith_ical_tb;
     ring.access(WRITE, ADDR_CONTROL, control_value(0, shadow.pilot_enable, shadow.exponent), status, data, request, done);
     if (status != STATUS_DONE) report($sformatf("loop disable write status %02h", status));
     control_reg = control_value(0, shadow.pilot_enable, shadow.exponent);
-    note($sformatf("loop enable dropped between k %0d and %0d, in %s", request - release_edge, done + 8 - release_edge, name));
+    drop_low = request - release_edge;
+    drop_high = done + 8 - release_edge;
+    note($sformatf("loop enable dropped between k %0d and %0d, in %s", drop_low, drop_high, name));
     if (done + 8 - release_edge > high) report($sformatf("loop disable landed after k %0d, not in %s", high, name));
     background = 1;
   endtask
@@ -2463,7 +2486,7 @@ module zenith_ical_tb;
       "dr6": cycle_limit = 200000;
       "dr9": cycle_limit = 300000;
       "lag_search": cycle_limit = 160000;
-      "restart": cycle_limit = 150000;
+      "restart": cycle_limit = 200000;
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
