@@ -1135,6 +1135,7 @@ module zenith_ical_tb;
   function void check_status(int data, longint request, longint done);
     longint init_end;
     int count;
+    bit [3:0] checked;
     init_end = release_edge + 4 + 4 * INIT_CYCLES;
     if (done < init_end - 64 && data[0]) report("STATUS shows initialization done too early");
     if (request > init_end + 256 && !data[0]) report("STATUS shows initialization not done");
@@ -1153,14 +1154,14 @@ module zenith_ical_tb;
       report($sformatf("STATUS bit 3 (code rule broken) %0d, expected %0d", data[3], !codes_ok(lane_cfg.codes)));
 
     // Acquired channels, now or once the model has run the update around the read
-    for (int c = 0; c < 4; c++) begin
-      if (model.tracker_memory_stable(4 * c, request - release_edge, done - release_edge))
+    checked = 4'b0;
+    for (int c = 0; c < 4; c++)
+      if (model.tracker_memory_stable(4 * c, request - release_edge, done - release_edge)) begin
         check_acquired_bit(c, data[4 + c], request - release_edge, model.sets_done - 1);
-      else if (loop_on && model.record_start.size() > 0) begin
-        late_status.push_back('{data, request - release_edge, done - release_edge, 0, 4'b0});
-        break;
+        checked[c] = 1;
       end
-    end
+    if (checked != 4'hf && loop_on && model.record_start.size() > 0)
+      late_status.push_back('{data, request - release_edge, done - release_edge, 0, checked});
   endfunction
 
   // Loop set-up
