@@ -7,9 +7,9 @@ ENGINE_LOG := build/checks/engines
 .PHONY: check-engines model xcheck signoff signoff-function signoff-early ci
 
 # Engine count (design review finding DR-2): 4 to 20 elaborate and 3 and
-# 21 stop. A copy of the top
-# with a default of 12 engines then runs the workload, since the testbench
-# never overrides a parameter. ENGINE_TOP can name another top to check.
+# 21 stop. A copy of the top with a default of 12 engines then runs the
+# workload, since the testbench never overrides a parameter. ENGINE_TOP
+# can name another top to check.
 ENGINE_TOP ?= rtl/$(DESIGN).sv
 ENGINE_RUN := $(ENGINE_LOG)/bench12
 
