@@ -2205,7 +2205,9 @@ module zenith_ical_tb;
   // state. Channel 1 is 0.3 period late, which the plant shows as a whole
   // channel sample, so the other channels read its pilots one chip shifted
   // until its lag is found. Channel 3 lies outside the window, so it must
-  // stay searching, with its states as after the initialization.
+  // stay searching, with its states as after the initialization. The lag
+  // base is near its top, so that the chip offsets of every lag use their
+  // high bits.
   task automatic test_lag_search();
     int q [4];
     int r [4];
@@ -2224,7 +2226,7 @@ module zenith_ical_tb;
     plant.whole_samples = 1;
     lag = '{1.0 + rng.uniform(0.0, 0.4), 17.2, 30.0 - rng.uniform(0.0, 0.4), 44.0};
     for (int c = 0; c < 4; c++) plant.delay[c] = (lag[c] - 16.0) / 4.0;
-    plant.latency = 84;
+    plant.latency = 940 + rng.range(0, 20);
     power_up();
     background = 1;
     read_engines();
