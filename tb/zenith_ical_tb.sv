@@ -149,6 +149,10 @@ module zenith_ical_tb;
   int prev_offset [MAX_HYPOTHESES][16];
   int prev_count = 0;
   bit loop_on = 0;
+
+  // Set once the loop is off and its last set has ended, so that the
+  // tracker memory and STATUS hold still until the next loop enable
+  bit loop_idle = 0;
   bit enable_pending = 0;
   zenith_config enable_cfg;
   longint enable_low = -1;
@@ -845,6 +849,7 @@ module zenith_ical_tb;
     zenith_config fresh;
     fresh = new();
     loop_on = 0;
+    loop_idle = 0;
     enable_pending = 0;
     enable_edge = -1;
     enable_low = -1;
@@ -1113,7 +1118,7 @@ module zenith_ical_tb;
     end else if (address >= ADDR_STATE && address < ADDR_COEF) begin
       known = 0;
       s = (address < ADDR_COV) ? (address - ADDR_STATE) / 4 : (address - ADDR_COV) / 16;
-      if (model.tracker_memory_stable(s, request - release_edge, done - release_edge)) begin
+      if (loop_idle || model.tracker_memory_stable(s, request - release_edge, done - release_edge)) begin
         state_checks++;
         if (model.keep_register(address, data) == 0) begin
           void'(model.hypotheses[0].register_value(address, expected));
@@ -1156,7 +1161,7 @@ module zenith_ical_tb;
     // Acquired channels, now or once the model has run the update around the read
     checked = 4'b0;
     for (int c = 0; c < 4; c++)
-      if (model.tracker_memory_stable(4 * c, request - release_edge, done - release_edge)) begin
+      if (loop_idle || model.tracker_memory_stable(4 * c, request - release_edge, done - release_edge)) begin
         check_acquired_bit(c, data[4 + c], request - release_edge, model.sets_done - 1);
         checked[c] = 1;
       end
@@ -2332,6 +2337,7 @@ module zenith_ical_tb;
 
     // Set 1 ends with no update and no commit, then the loop is idle
     wait_until_k(model.set_start(2) + 4 * 300);
+    loop_idle = 1;
     read_reg(ADDR_STATUS, data, status);
     if (data[1]) report("STATUS shows the loop running after the last set ended");
     readback(4);
@@ -2373,9 +2379,11 @@ module zenith_ical_tb;
     loop_on = 0;
     wait_until_k(model.set_start(4) + 4 * 1300);
     if (commits != 3) report($sformatf("restart: %0d commits in the second run, expected 3", commits));
+    void'(model.skipped_set(3, completed_before(3, drop_low, drop_high)));
+    loop_idle = 1;
     read_reg(ADDR_STATUS, data, status);
     if (data[1]) report("STATUS shows the loop running after set 3 ended");
-    void'(model.skipped_set(3, completed_before(3, drop_low, drop_high)));
+    for (int s = 0; s < 8; s++) read_check(ADDR_STATE + 4 * s + rng.range(0, 3));
 
     // A new pilot exponent, so that the lanes show the loop enable
     configure_loop(7, codes, plant.latency - 16, 1);
@@ -2425,6 +2433,7 @@ module zenith_ical_tb;
 
   // Start a new run on the tracker state that the last one left
   task automatic restart_loop();
+    loop_idle = 0;
     check_commit_period();
     commits_before += commits;
     commits = 0;
