@@ -110,7 +110,10 @@ module ring_bfm (
     if (!ring_rst_n) begin
       if (reset_low_cycles == 0) begin
         for (int i = 0; i < HISTORY; i++)
-          if (hist_used[i]) hist_uncertain[i] = 1;
+          if (hist_used[i]) begin
+            hist_uncertain[i] = 1;
+            if (hist_frame[i] >= 0 && frame_uncertain.exists(hist_frame[i])) frame_uncertain[hist_frame[i]] = 1;
+          end
       end
       reset_low_cycles++;
       reset_rise_cycle = ring_cycle;
