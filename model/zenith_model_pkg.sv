@@ -957,18 +957,26 @@ package zenith_model_pkg;
 
     // The update of channel c in set r starts when its last result is
     // written, which is bounded, or at the commit of set r - 1 if the
-    // channel completed before it, and ends within 768 clk_div4 cycles
+    // channel completed before it, or when the update of channel c - 1
+    // ends if that one is still running, and ends within 768 clk_div4 cycles
     function void update_interval(int r, int c, output longint start_low, output longint start_high,
                                   output longint end_high);
       longint ready;
       longint commit_before;
+      longint before_low;
+      longint before_high;
+      longint before_end;
       ready = set_start(r) + longint'(4) * 128 * (channel_round(engines, c) + 1);
       start_low = ready;
       start_high = ready + 4 * 48;
-      if (r > 0) begin
+      if (r > 0 && c == 0) begin
         commit_before = set_start(r) + 4 * 1107;
         if (start_low < commit_before) start_low = commit_before;
         if (start_high < commit_before + 4 * 2) start_high = commit_before + 4 * 2;
+      end
+      if (c > 0) begin
+        update_interval(r, c - 1, before_low, before_high, before_end);
+        if (start_high < before_end) start_high = before_end;
       end
       end_high = start_high + 4 * 768;
       if (r < commit_edge.size() && end_high > commit_edge[r]) end_high = commit_edge[r];

@@ -2169,11 +2169,12 @@ module zenith_ical_tb;
     wait_commit(commits);
     check_gains("DR-9", 0.02, worst);
 
-    // R written while a channel is updated acts from its next sub-DAC. Two
-    // channels a set, so that the model's forks stay few.
-    for (int n = 0; n < 3; n++) begin
+    // R written while a channel is updated acts from its next sub-DAC. One
+    // channel a set, so that each fork of the model is settled by the reads
+    // that follow before the next one.
+    for (int n = 0; n < 6; n++) begin
       wait_commit(commits);
-      for (int j = 0; j < 2; j++) noise_during_update((n % 2 == 0) ? 2 * j + 1 : 2 * j, (j == 0) ? GAIN : SKEW);
+      noise_during_update(n % 4, (n % 2 == 0) ? GAIN : SKEW);
     end
     wait_commit(commits);
     check_gains("config case 6", 0.02, worst);
@@ -2181,19 +2182,38 @@ module zenith_ical_tb;
   endtask
 
   // Write R of one state at a random point of channel c's next update, then
-  // read that state of its four sub-DACs once the update has ended
+  // read that state and its variance for the four sub-DACs once the update
+  // has ended. A converged state can come out the same for either R, so
+  // the variance is what tells the model's forks apart.
   task automatic noise_during_update(int c, int i);
     int choices [3];
     int value;
     longint start_low;
     longint start_high;
     longint end_high;
+    longint other_low;
+    longint other_high;
+    longint other_end;
+    longint low;
+    longint high;
     longint target;
     choices = '{512, 'h004000, 'h030000};
+
+    // Land inside the part of the update that no other channel's update can share
     model.update_interval(model.sets_done, c, start_low, start_high, end_high);
-    target = (k_now() > start_low) ? k_now() : start_low;
-    target += 4 * rng.range(10, 500);
-    if (target > end_high - 4 * 120) return;
+    low = start_high;
+    high = end_high;
+    if (c > 0) begin
+      model.update_interval(model.sets_done, c - 1, other_low, other_high, other_end);
+      if (low < other_end) low = other_end;
+    end
+    if (c < 3) begin
+      model.update_interval(model.sets_done, c + 1, other_low, other_high, other_end);
+      if (high > other_low) high = other_low;
+    end
+    if (low < k_now()) low = k_now();
+    if (high - low < 4 * 200) return;
+    target = low + 4 * rng.range(0, int'((high - low) / 4) - 200);
     wait_until_k(target);
     value = choices[rng.range(0, 2)];
     if (value == r_reg[i]) value = choices[(rng.range(1, 2) + (value == 512 ? 0 : value == 'h004000 ? 1 : 2)) % 3];
@@ -2201,7 +2221,10 @@ module zenith_ical_tb;
     note($sformatf("config case 6: R[%0d] = %06h written between k %0d and %0d, update of channel %0d from k %0d to at most %0d",
                    i, value, write_request - release_edge, write_done + 8 - release_edge, c, start_low, end_high));
     wait_until_k(end_high + 8);
-    for (int p = 0; p < 4; p++) read_check(ADDR_STATE + 4 * (4 * c + p) + i);
+    for (int p = 0; p < 4; p++) begin
+      read_check(ADDR_COV + 16 * (4 * c + p) + zenith_tracker::cov_index(i, i));
+      read_check(ADDR_STATE + 4 * (4 * c + p) + i);
+    end
   endtask
 
   // Lag search over the whole window
@@ -2496,7 +2519,7 @@ module zenith_ical_tb;
       "reset_commit": cycle_limit = 160000;
       "dr5": cycle_limit = 160000;
       "dr6": cycle_limit = 200000;
-      "dr9": cycle_limit = 300000;
+      "dr9": cycle_limit = 380000;
       "lag_search": cycle_limit = 160000;
       "restart": cycle_limit = 200000;
       default: begin
