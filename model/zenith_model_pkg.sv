@@ -166,6 +166,15 @@ package zenith_model_pkg;
     return 1;
   endfunction
 
+  // Despread rounds of one set, and the round that ends channel c
+  function automatic int set_rounds(int engines);
+    return (512 + engines - 1) / engines;
+  endfunction
+
+  function automatic int channel_round(int engines, int c);
+    return (128 * c + 127) / engines;
+  endfunction
+
   function automatic int effective_lag_base(int lag_base);
     return (lag_base > MAX_LAG_BASE) ? MAX_LAG_BASE : lag_base;
   endfunction
@@ -425,6 +434,20 @@ package zenith_model_pkg;
     // Set whose update used each window
     int window_use [int];
 
+    // Lag search: acquired channels, and the found lag of the last search
+    bit acquired [CHANNELS];
+    int found_lag [CHANNELS];
+    bit searched [CHANNELS];
+
+    // Windows used by an update that measured the offset
+    bit window_measured [int];
+
+    // Noise that sub-DACs from noise_switch on take, for a ring write that
+    // lands during the update
+    int noise_switch;
+    int q_after [4];
+    int rr_after [4];
+
     // Measurements of the last update of each channel
     int measured_lag [CHANNELS];
     bit measured_timing [CHANNELS];
@@ -460,12 +483,19 @@ package zenith_model_pkg;
         delay_trim[c] = 0;
         base_delay[c] = 0;
         window_done[c] = 0;
+        acquired[c] = 0;
+        found_lag[c] = -1;
+        searched[c] = 0;
+        q_after[c] = 0;
+        rr_after[c] = 0;
       end
+      noise_switch = 4;
       skew_history.delete();
       delay_history.delete();
       window_lag.delete();
       window_lag_after.delete();
       window_use.delete();
+      window_measured.delete();
     endfunction
 
     function zenith_tracker copy();
@@ -489,6 +519,13 @@ package zenith_model_pkg;
       other.window_lag = window_lag;
       other.window_lag_after = window_lag_after;
       other.window_use = window_use;
+      other.window_measured = window_measured;
+      other.acquired = acquired;
+      other.found_lag = found_lag;
+      other.searched = searched;
+      other.noise_switch = noise_switch;
+      other.q_after = q_after;
+      other.rr_after = rr_after;
       other.measured_lag = measured_lag;
       other.measured_timing = measured_timing;
       other.measured_offset = measured_offset;
@@ -506,6 +543,7 @@ package zenith_model_pkg;
       if (gain_coef != other.gain_coef || offset_coef != other.offset_coef) return 0;
       if (skew_trim != other.skew_trim || delay_trim != other.delay_trim) return 0;
       if (window_done != other.window_done) return 0;
+      if (acquired != other.acquired) return 0;
       if (window_lag.num() != other.window_lag.num()) return 0;
       foreach (window_lag[id])
         if (!other.window_lag.exists(id) || other.window_lag[id] != window_lag[id]) return 0;
@@ -596,11 +634,36 @@ package zenith_model_pkg;
       int z_skew_c [4];
       int z_delay_c;
       int z_offset_c [4];
+      int qs [4];
+      int rs [4];
+
+      a = cfg.exponent;
+      rule = codes_ok(cfg.codes);
+
+      // A searching channel makes no measurement
+      if (!acquired[c]) begin
+        search_channel(c, r, results, cfg);
+        for (int p = 0; p < 4; p++) begin
+          s = 4 * c + p;
+          if (p >= noise_switch) qs = q_after;
+          else qs = q;
+          predict(s, qs);
+          stage_outputs(s);
+          measured_valid[s] = 0;
+          z_gain[s] = 0;
+          z_skew[s] = 0;
+          z_offset[s] = 0;
+        end
+        measured_lag[c] = found_lag[c];
+        measured_timing[c] = 0;
+        measured_offset[c] = 0;
+        z_delay[c] = 0;
+        return;
+      end
+      searched[c] = 0;
 
       // Read lag and measurements
       lag = lag_of_delay(state[4 * c + 3][DELAY], record_delay_trim(r, c));
-      a = cfg.exponent;
-      rule = codes_ok(cfg.codes);
       timing = 1;
       for (int p = 0; p < 4; p++) begin
         s = 4 * c + p;
@@ -630,16 +693,24 @@ package zenith_model_pkg;
       // Update the four sub-DACs in order
       for (int p = 0; p < 4; p++) begin
         s = 4 * c + p;
-        predict(s, q);
-        if (valid[p]) scalar_update(s, GAIN, z_gain_c[p], rr[GAIN]);
-        if (use_window) scalar_update(s, OFFSET, z_offset_c[p], rr[OFFSET]);
+        if (p >= noise_switch) begin
+          qs = q_after;
+          rs = rr_after;
+        end else begin
+          qs = q;
+          rs = rr;
+        end
+        predict(s, qs);
+        if (valid[p]) scalar_update(s, GAIN, z_gain_c[p], rs[GAIN]);
+        if (use_window) scalar_update(s, OFFSET, z_offset_c[p], rs[OFFSET]);
         if (timing) begin
-          scalar_update(s, SKEW, z_skew_c[p], rr[SKEW]);
-          scalar_update(s, DELAY, z_delay_c, rr[DELAY]);
+          scalar_update(s, SKEW, z_skew_c[p], rs[SKEW]);
+          scalar_update(s, DELAY, z_delay_c, rs[DELAY]);
         end
         stage_outputs(s);
       end
 
+      if (!valid[0] && !valid[1] && !valid[2] && !valid[3]) acquired[c] = 0;
       measured_lag[c] = lag;
       measured_timing[c] = timing;
       measured_offset[c] = use_window;
@@ -650,6 +721,47 @@ package zenith_model_pkg;
         z_skew[4 * c + p] = timing ? z_skew_c[p] : 0;
         z_offset[4 * c + p] = use_window ? z_offset_c[p] : 0;
       end
+    endfunction
+
+    // Score each lag with the smallest phase sum of the channel, and take
+    // the lowest lag with the largest score
+    function void search_channel(int c, int r, zenith_set_results results, zenith_config cfg);
+      int best;
+      int score;
+      int lag;
+      int s;
+      bit all_valid;
+      best = 0;
+      lag = 0;
+      for (int l = 0; l < LAGS; l++) begin
+        score = results.phase_sum[4 * c][l];
+        for (int p = 1; p < 4; p++)
+          if (results.phase_sum[4 * c + p][l] < score) score = results.phase_sum[4 * c + p][l];
+        if (l == 0 || score > best) begin
+          best = score;
+          lag = l;
+        end
+      end
+      all_valid = codes_ok(cfg.codes);
+      for (int p = 0; p < 4; p++) begin
+        s = 4 * c + p;
+        if (longint'(results.phase_sum[s][lag]) < (longint'(1) <<< (6 + cfg.exponent))) all_valid = 0;
+        if (transitions(cfg.codes[s]) == 0) all_valid = 0;
+      end
+      found_lag[c] = lag;
+      searched[c] = 1;
+      if (!all_valid) return;
+      acquired[c] = 1;
+      for (int p = 0; p < 4; p++)
+        state[4 * c + p][DELAY] = sat24((longint'(lag - 16) <<< 14) - (longint'(record_delay_trim(r, c)) <<< 8));
+    endfunction
+
+    // STATUS bits 7:4
+    function int acquired_bits();
+      int bits;
+      bits = 0;
+      for (int c = 0; c < CHANNELS; c++) bits |= int'(acquired[c]) << (4 + c);
+      return bits;
     endfunction
 
     function void commit();
@@ -726,6 +838,16 @@ package zenith_model_pkg;
     // Slack on when a window counts as complete and when a select change lands
     longint margin;
 
+    // Ring writes of Q and R not yet in force for every update: index 0 to
+    // 3 is Q, 4 to 7 is R, made between k_low and k_high
+    typedef struct {
+      longint k_low;
+      longint k_high;
+      int index;
+      int value;
+    } noise_write_t;
+    noise_write_t noise_writes [$];
+
     zenith_set_results last_results;
 
     function new(zenith_sample_log sample_log);
@@ -749,6 +871,7 @@ package zenith_model_pkg;
       sets_done = 0;
       forks = 0;
       dropped = 0;
+      noise_writes.delete();
       for (int i = 0; i < 4; i++) begin
         q[i] = Q_RESET;
         rr[i] = R_RESET;
@@ -758,6 +881,7 @@ package zenith_model_pkg;
     // A new run after the loop enable fell: the tracker, its windows and
     // the trims in force carry over, the record and set count start again
     function void restart();
+      apply_noise(longint'(1) <<< 62);
       configs.delete();
       record_start.delete();
       commit_edge.delete();
@@ -773,7 +897,26 @@ package zenith_model_pkg;
 
     // clk_tx cycles of one set
     function longint set_chips();
-      return longint'(4) * 128 * (512 / engines);
+      return longint'(4) * 128 * set_rounds(engines);
+    endfunction
+
+    // A Q or R write while the loop runs acts from the next sub-DAC update
+    function void noise_written(longint k_low, longint k_high, int index, int value);
+      noise_write_t entry;
+      if (record_start.size() == 0) begin
+        set_noise(index, value);
+        return;
+      end
+      entry.k_low = k_low;
+      entry.k_high = k_high;
+      entry.index = index;
+      entry.value = value;
+      noise_writes.push_back(entry);
+    endfunction
+
+    function void set_noise(int index, int value);
+      if (index < 4) q[index] = value;
+      else rr[index - 4] = value;
     endfunction
 
     function void loop_enabled(longint k_edge, zenith_config cfg);
@@ -813,14 +956,29 @@ package zenith_model_pkg;
     endfunction
 
     // The update of channel c in set r starts when its last result is
-    // written, which is bounded, and writes the delay state before it ends
+    // written, which is bounded, or at the commit of set r - 1 if the
+    // channel completed before it, or when the update of channel c - 1
+    // ends if that one is still running, and ends within 768 clk_div4 cycles
     function void update_interval(int r, int c, output longint start_low, output longint start_high,
                                   output longint end_high);
       longint ready;
-      ready = longint'(4) * 128 * (128 * (c + 1) / engines);
-      start_low = set_start(r) + ready;
-      start_high = start_low + 4 * 48;
-      end_high = start_high + 4 * 1024;
+      longint commit_before;
+      longint before_low;
+      longint before_high;
+      longint before_end;
+      ready = set_start(r) + longint'(4) * 128 * (channel_round(engines, c) + 1);
+      start_low = ready;
+      start_high = ready + 4 * 48;
+      if (r > 0 && c == 0) begin
+        commit_before = set_start(r) + 4 * 1107;
+        if (start_low < commit_before) start_low = commit_before;
+        if (start_high < commit_before + 4 * 2) start_high = commit_before + 4 * 2;
+      end
+      if (c > 0) begin
+        update_interval(r, c - 1, before_low, before_high, before_end);
+        if (start_high < before_end) start_high = before_end;
+      end
+      end_high = start_high + 4 * 768;
       if (r < commit_edge.size() && end_high > commit_edge[r]) end_high = commit_edge[r];
     endfunction
 
@@ -830,6 +988,25 @@ package zenith_model_pkg;
 
     // Process set r at its commit, returning the hypotheses left
     function int commit(int r, longint k_edge, zenith_config moved);
+      while (commit_edge.size() <= r) commit_edge.push_back(-1);
+      commit_edge[r] = k_edge;
+      update_set(r, CHANNELS);
+      foreach (hypotheses[h]) hypotheses[h].commit();
+      configs.push_back(moved.copy());
+      sets_done = r + 1;
+      return hypotheses.size();
+    endfunction
+
+    // Set r after the loop enable fell inside it: the channels that
+    // completed before the fall are updated, and nothing is committed
+    function int skipped_set(int r, int channels);
+      if (r >= record_start.size() || record_start[r] < 0) return hypotheses.size();
+      update_set(r, channels);
+      return hypotheses.size();
+    endfunction
+
+    // Despread record r and update its first channels
+    function void update_set(int r, int channels);
       zenith_set_results results;
       zenith_config cfg;
       int record [RECORD_SAMPLES];
@@ -838,27 +1015,55 @@ package zenith_model_pkg;
       longint start_low;
       longint start_high;
       longint end_high;
-
-      while (commit_edge.size() <= r) commit_edge.push_back(-1);
-      commit_edge[r] = k_edge;
       cfg = record_config(r);
       log.fold(record_start[r], record);
       results = new();
       results.despread(record, cfg);
       last_results = results;
-
       work = hypotheses;
-      for (int c = 0; c < CHANNELS; c++) begin
+      for (int c = 0; c < channels; c++) begin
         update_interval(r, c, start_low, start_high, end_high);
+        noise_forks(start_low, end_high, work);
         next.delete();
         foreach (work[h]) channel_forks(work[h], r, c, start_low, start_high, end_high, results, cfg, next);
         work = unique_hypotheses(next);
+        foreach (work[h]) work[h].noise_switch = 4;
+        apply_noise(end_high);
       end
-      foreach (work[h]) work[h].commit();
       hypotheses = work;
-      configs.push_back(moved.copy());
-      sets_done = r + 1;
-      return hypotheses.size();
+    endfunction
+
+    // Writes made before an update act on all of it. One that lands during
+    // the update acts from one of its sub-DACs, so each hypothesis forks
+    // into the five places where the new value can first act.
+    function void noise_forks(longint start_low, longint end_high, ref zenith_tracker work [$]);
+      zenith_tracker grown [$];
+      zenith_tracker v;
+      int found;
+      apply_noise(start_low);
+      found = -1;
+      foreach (noise_writes[i])
+        if (found < 0 && noise_writes[i].k_low <= end_high) found = i;
+      if (found < 0) return;
+      foreach (work[h])
+        for (int p = 0; p <= 4; p++) begin
+          v = (p == 4) ? work[h] : work[h].copy();
+          v.q_after = q;
+          v.rr_after = rr;
+          if (noise_writes[found].index < 4) v.q_after[noise_writes[found].index] = noise_writes[found].value;
+          else v.rr_after[noise_writes[found].index - 4] = noise_writes[found].value;
+          v.noise_switch = p;
+          grown.push_back(v);
+        end
+      forks += 4 * work.size();
+      work = grown;
+    endfunction
+
+    function void apply_noise(longint k_before);
+      while (noise_writes.size() > 0 && noise_writes[0].k_high < k_before) begin
+        set_noise(noise_writes[0].index, noise_writes[0].value);
+        void'(noise_writes.pop_front());
+      end
     endfunction
 
     function void channel_forks(zenith_tracker h, int r, int c, longint start_low, longint start_high,
@@ -911,7 +1116,11 @@ package zenith_model_pkg;
         foreach (windows[i]) begin
           w = windows[i];
           if (w.channel != c || w.id < v.window_done[c]) continue;
+          // A window with a lag of 16 or more is complete at the clk_div4
+          // edge after its closing boundary, which is never after a
+          // channel 3 update of the set that ends there starts
           if (w.k_done + margin < start_low) definite = w.id;
+          else if (w.k_done + 4 <= start_low && v.window_lag.exists(w.id) && v.window_lag[w.id] >= 16) definite = w.id;
           else if (w.k_done - margin <= start_high) maybe = w.id;
         end
         if (maybe >= 0 && v.window_lag.exists(maybe)) begin
@@ -943,6 +1152,7 @@ package zenith_model_pkg;
       v.update_channel(c, r, results, cfg, 1, s_obs, s_tx, q, rr);
       v.window_done[c] = id + 1;
       v.window_use[id] = r;
+      v.window_measured[id] = !v.searched[c];
     endfunction
 
     function zenith_tracker_queue_t unique_hypotheses(zenith_tracker list [$]);
@@ -974,6 +1184,13 @@ package zenith_model_pkg;
       int expected;
       foreach (hypotheses[h])
         if (hypotheses[h].register_value(address, expected) && expected == value) kept.push_back(hypotheses[h]);
+      if (kept.size() > 0) hypotheses = kept;
+      return kept.size();
+    endfunction
+
+    function int keep_acquired(int c, bit value);
+      zenith_tracker kept [$];
+      foreach (hypotheses[h]) if (hypotheses[h].acquired[c] == value) kept.push_back(hypotheses[h]);
       if (kept.size() > 0) hypotheses = kept;
       return kept.size();
     endfunction
