@@ -24,11 +24,9 @@ puts [format "Cells %.1f um2, lanes %.1f um2, memories %.1f um2" $cell_area $lan
 # the core is exactly 3:2.
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_height [expr {sqrt($core_area / $core_aspect)}]
-# Round the row count to the nearest multiple of 8, which puts the core top
-# on the M4 track grid: the memories stand flush with it, and the pins of
-# the 128x64 and 256x32 memories then lie on M4 tracks. The core is then
-# within 4 rows of the target height.
-set rows [expr {8 * round($core_height / $row_height / 8)}]
+# Round the row count to the nearest multiple of 4, which keeps the core
+# within 2 rows of the target height and exactly 3:2.
+set rows [expr {4 * round($core_height / $row_height / 4)}]
 set sites [expr {round($rows * $row_height * $core_aspect / $site_width)}]
 
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_margin
@@ -102,7 +100,14 @@ puts [format "Pin channels %.3f um, backs %.3f um apart, group gaps %.3f um" $ch
 
 # Place the macros
 # Groups run west to east from the west core edge to the east core edge, and
-# each memory stands flush with the north core edge.
+# each memory stands at the north core edge. A core of 8 k rows puts the
+# memory pins on M4 tracks with the memories flush. At 8 k + 4 rows the top
+# moves half an M4 pitch off that phase, so the memories stand that much
+# lower. At the other phase the router found no access to 2,066 pins.
+set m4_pitch 0.048
+set memory_drop [expr {fmod($rows * $row_height + 1e-6, $m4_pitch) - 1e-6}]
+set memory_drop [expr {max(0.0, round($memory_drop * 1000) / 1000.0)}]
+puts [format "Memories %.3f um below the core top" $memory_drop]
 set x $core_left
 set gaps {}
 foreach {group master orients} $macro_groups {
@@ -110,7 +115,7 @@ foreach {group master orients} $macro_groups {
     foreach inst $group_insts($group) orient $orients {
         set master_width [microns [[$inst getMaster] getWidth]]
         set master_height [microns [[$inst getMaster] getHeight]]
-        place_macro -macro_name [$inst getName] -location [list $x [expr {$core_top - $master_height}]] \
+        place_macro -macro_name [$inst getName] -location [list $x [expr {$core_top - $master_height - $memory_drop}]] \
             -orientation $orient -exact
         $inst setPlacementStatus FIRM
         set x [expr {$x + $master_width + ($orient eq "MY" ? $channel : $back_gap)}]

@@ -112,13 +112,20 @@ check "all 14 memories are placed, inside the die" {
     format "%d memories" [llength $macros]
 }
 
-check "memories stand flush with the north core edge" {
+# Allow the half M4 pitch by which an 8 k + 4 row core lowers the memories
+check "memories stand at the north core edge" {
+    set tops {}
     foreach inst $macros {
-        if {[[$inst getBBox] yMax] != $core_top} {
+        set drop [expr {$core_top - [[$inst getBBox] yMax]}]
+        if {$drop < 0 || $drop > 0.024 * $unit + 0.5} {
             error [format "%s ends at %.3f um, core at %.3f um" [$inst getName] [um [[$inst getBBox] yMax]] [um $core_top]]
         }
+        lappend tops [[$inst getBBox] yMax]
     }
-    format "tops at %.3f um" [um $core_top]
+    if {[llength [lsort -unique $tops]] != 1} {
+        error "memory tops differ: [lsort -unique $tops]"
+    }
+    format "tops at %.3f um, core at %.3f um" [um [lindex $tops 0]] [um $core_top]
 }
 
 check "memory groups run west to east with the planned orientations" {
