@@ -600,15 +600,17 @@ Sizes and margins
      - 3,698 um2
      - 4 x 280.9 + 8 x 234.1 + 2 x 351.1
    * - core area at 63%
-     - 19,658 um2, 171.72 x 114.48 um (424 rows)
-     - (8,671 um2 of cells + 3,698 um2 of macros) / 0.63 = 19,633 um2 from
-       the synthesis of the current RTL at 16 engines (58,650 cells),
-       rounded to the nearest multiple of 8 rows, so that the memory pins
-       meet the M4 tracks, at exactly 3:2; 62.9% at the floorplan
+     - 20,787 um2, 176.58 x 117.72 um (436 rows), in a 183.06 x 122.04 um
+       die (22,341 um2)
+     - (9,284 um2 of cells + 3,698 um2 of macros) / 0.63 = 20,606 um2 from
+       the synthesis at 20 engines (64,460 cells), rounded to the nearest
+       multiple of 4 rows at exactly 3:2; 63.1% at the floorplan with the
+       taps
    * - engines
-     - 16
-     - the largest allowed count, and the nearest to the planned 82,000
-       cells (8 engines would remove about 4,600 cells)
+     - 20
+     - the count in the accepted range of 4 to 20 nearest to the planned
+       82,000 cells (an engine and its share of the write sequencer take
+       about 1,000 cells)
 
 Floorplan
 ---------
@@ -616,7 +618,7 @@ Floorplan
 The outline is a rectangle of 3:2 along west-east. Its size follows from
 synthesis, so that it tracks the engine count. The floorplan divides the
 cell and memory area of the netlist by the starting utilization of 63%,
-and takes the multiple of 8 rows nearest to the height of that area at
+and takes the multiple of 4 rows nearest to the height of that area at
 exactly 3:2. Sizes and margins gives the figures of the current synthesis.
 The core is split into two bands at the height that gives both the same
 utilization.
@@ -635,8 +637,11 @@ utilization.
   data flow pulls them, under the accumulator memories between the tracker
   and the fold unit, and the four engines beyond 16 take the room that the
   larger core adds to the north band.
-- All 14 macros stand flush with the north core edge, in pairs whose pin
-  edges (west, M4) face one shared pin channel. Rows narrower than 14 um are
+- All 14 macros stand at the north core edge, in pairs whose pin edges
+  (west, M4) face one shared pin channel. With 8 k rows the memories are
+  flush with the edge and their pins lie on M4 tracks. With 8 k + 4 rows
+  the edge is half an M4 pitch off that phase, so the memories stand
+  0.024 um lower. Rows narrower than 14 um are
   removed, so the channels carry only routing. Each macro has a 1.08 um
   halo. The channels, the gaps between the backs of two pairs and the gaps
   between groups are whole steps of 0.432 um (a common multiple of the M3
