@@ -28,12 +28,13 @@ model = ["sim/fakeregfile_64x64.sv"]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
-# Scan flops and chains come in after the floorplan.
+# Scan flops and chains come in after the floorplan. The clock gates' test
+# pins follow test_mode, so they are 0 in func mode as well.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "ICGx2_ASAP7_75t_L/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan"
+reason = "scan flops are swapped in and stitched after the floorplan; clock gate test pins are driven by test_mode, which func mode holds at 0"
 
 # Resets enter through two-flop synchronizers.
 [[crossing]]
@@ -397,6 +398,6 @@ reason = "the clk_div4 side holds read data and status while its acknowledge is 
 # so this list is renewed from the chain report when the layout moves.
 [[crossing]]
 scheme = "other"
-from = ["u_ring.in_data_q[7]", "u_ring.out_data_q[3]", "u_ring.rdata_q[5]", "u_ring.wdata_q[9]"]
+from = ["u_ring.addr_q[6]", "u_ring.in_data_q[7]", "u_ring.out_data_q[0]", "u_ring.out_data_q[2]", "u_ring.u_div_reset_sync.sync_q", "u_ring.wdata_q[3]"]
 to = ["scan_out"]
 reason = "ring flops that end scan chains; scan_out carries data only in shift mode, and func mode false-paths it"
