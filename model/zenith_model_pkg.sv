@@ -429,7 +429,6 @@ package zenith_model_pkg;
     // Windows below window_done are used or replaced
     int window_done [CHANNELS];
     int window_lag [int];
-    bit window_lag_after [int];
 
     // Set whose update used each window
     int window_use [int];
@@ -437,7 +436,6 @@ package zenith_model_pkg;
     // Lag search: acquired channels, and the found lag of the last search
     bit acquired [CHANNELS];
     int found_lag [CHANNELS];
-    bit searched [CHANNELS];
 
     // Windows used by an update that measured the offset
     bit window_measured [int];
@@ -485,7 +483,6 @@ package zenith_model_pkg;
         window_done[c] = 0;
         acquired[c] = 0;
         found_lag[c] = -1;
-        searched[c] = 0;
         q_after[c] = 0;
         rr_after[c] = 0;
       end
@@ -493,7 +490,6 @@ package zenith_model_pkg;
       skew_history.delete();
       delay_history.delete();
       window_lag.delete();
-      window_lag_after.delete();
       window_use.delete();
       window_measured.delete();
     endfunction
@@ -517,12 +513,10 @@ package zenith_model_pkg;
       other.base_delay = base_delay;
       other.window_done = window_done;
       other.window_lag = window_lag;
-      other.window_lag_after = window_lag_after;
       other.window_use = window_use;
       other.window_measured = window_measured;
       other.acquired = acquired;
       other.found_lag = found_lag;
-      other.searched = searched;
       other.noise_switch = noise_switch;
       other.q_after = q_after;
       other.rr_after = rr_after;
@@ -547,7 +541,6 @@ package zenith_model_pkg;
       if (window_lag.num() != other.window_lag.num()) return 0;
       foreach (window_lag[id])
         if (!other.window_lag.exists(id) || other.window_lag[id] != window_lag[id]) return 0;
-      if (window_lag_after.num() != other.window_lag_after.num()) return 0;
       if (skew_history.size() != other.skew_history.size()) return 0;
       foreach (skew_history[i])
         if (skew_history[i] != other.skew_history[i] || delay_history[i] != other.delay_history[i]) return 0;
@@ -660,7 +653,6 @@ package zenith_model_pkg;
         z_delay[c] = 0;
         return;
       end
-      searched[c] = 0;
 
       // Read lag and measurements
       lag = lag_of_delay(state[4 * c + 3][DELAY], record_delay_trim(r, c));
@@ -701,25 +693,26 @@ package zenith_model_pkg;
           rs = rr;
         end
         predict(s, qs);
-        if (valid[p]) scalar_update(s, GAIN, z_gain_c[p], rs[GAIN]);
-        if (use_window) scalar_update(s, OFFSET, z_offset_c[p], rs[OFFSET]);
         if (timing) begin
+          scalar_update(s, GAIN, z_gain_c[p], rs[GAIN]);
+          if (use_window) scalar_update(s, OFFSET, z_offset_c[p], rs[OFFSET]);
           scalar_update(s, SKEW, z_skew_c[p], rs[SKEW]);
           scalar_update(s, DELAY, z_delay_c, rs[DELAY]);
         end
         stage_outputs(s);
       end
 
-      if (!valid[0] && !valid[1] && !valid[2] && !valid[3]) acquired[c] = 0;
+      // Any invalid sub-DAC sends the channel back to the search
+      if (!timing) acquired[c] = 0;
       measured_lag[c] = lag;
       measured_timing[c] = timing;
-      measured_offset[c] = use_window;
+      measured_offset[c] = use_window && timing;
       z_delay[c] = timing ? z_delay_c : 0;
       for (int p = 0; p < 4; p++) begin
         measured_valid[4 * c + p] = valid[p];
-        z_gain[4 * c + p] = z_gain_c[p];
+        z_gain[4 * c + p] = timing ? z_gain_c[p] : 0;
         z_skew[4 * c + p] = timing ? z_skew_c[p] : 0;
-        z_offset[4 * c + p] = use_window ? z_offset_c[p] : 0;
+        z_offset[4 * c + p] = (use_window && timing) ? z_offset_c[p] : 0;
       end
     endfunction
 
@@ -727,29 +720,32 @@ package zenith_model_pkg;
     // the lowest lag with the largest score
     function void search_channel(int c, int r, zenith_set_results results, zenith_config cfg);
       int best;
-      int score;
+      int score [LAGS];
       int lag;
       int s;
       bit all_valid;
       best = 0;
       lag = 0;
       for (int l = 0; l < LAGS; l++) begin
-        score = results.phase_sum[4 * c][l];
+        score[l] = results.phase_sum[4 * c][l];
         for (int p = 1; p < 4; p++)
-          if (results.phase_sum[4 * c + p][l] < score) score = results.phase_sum[4 * c + p][l];
-        if (l == 0 || score > best) begin
-          best = score;
+          if (results.phase_sum[4 * c + p][l] < score[l]) score[l] = results.phase_sum[4 * c + p][l];
+        if (l == 0 || score[l] > best) begin
+          best = score[l];
           lag = l;
         end
       end
       all_valid = codes_ok(cfg.codes);
+
+      // Require a clear peak: twice every other lag's score
+      for (int l = 0; l < LAGS; l++)
+        if (l != lag && longint'(best) < 2 * longint'(score[l])) all_valid = 0;
       for (int p = 0; p < 4; p++) begin
         s = 4 * c + p;
         if (longint'(results.phase_sum[s][lag]) < (longint'(1) <<< (6 + cfg.exponent))) all_valid = 0;
         if (transitions(cfg.codes[s]) == 0) all_valid = 0;
       end
       found_lag[c] = lag;
-      searched[c] = 1;
       if (!all_valid) return;
       acquired[c] = 1;
       for (int p = 0; p < 4; p++)
@@ -813,7 +809,7 @@ package zenith_model_pkg;
 
   // Loop model
   // Where the specification bounds a time without fixing it (when a
-  // window counts as fresh, or which delay state fixes a window's lag),
+  // window counts as fresh, or where a Q or R write lands in an update),
   // the model keeps one tracker for each outcome and drops those that
   // the trims, the lanes or a readback contradict.
 
@@ -1069,80 +1065,49 @@ package zenith_model_pkg;
     function void channel_forks(zenith_tracker h, int r, int c, longint start_low, longint start_high,
                                 longint end_high, zenith_set_results results, zenith_config cfg,
                                 ref zenith_tracker next [$]);
-      zenith_tracker variants [$];
-      zenith_tracker grown [$];
-      zenith_tracker v;
+      zenith_tracker other;
       zenith_window w;
       int definite;
       int maybe;
       longint no_sums [4];
       int delay_state;
+      longint select_limit;
 
-      // Fix the lag of windows whose select change came before this update
-      variants.push_back(h);
+      // Fix the lag of windows selected before the commit of this set. The
+      // lag comes from the delay state at the last commit, which no update
+      // of this channel has moved before its update in this set.
       delay_state = h.state[4 * c + 3][DELAY];
+      select_limit = (r < commit_edge.size() && commit_edge[r] >= 0) ? commit_edge[r] : longint'(1) <<< 62;
       foreach (windows[i]) begin
         w = windows[i];
-        if (w.channel != c || w.id < h.window_done[c]) continue;
-        grown.delete();
-        foreach (variants[k]) begin
-          v = variants[k];
-          if (v.window_lag.exists(w.id) || v.window_lag_after.exists(w.id)) begin
-            grown.push_back(v);
-          end else if (w.k_select + margin < start_low) begin
-            v.window_lag[w.id] = effective_lag_base(w.lag_base) + lag_of_delay(delay_state, w.delay_trim);
-            grown.push_back(v);
-          end else if (w.k_select - margin > end_high) begin
-            grown.push_back(v);
-          end else begin
-            zenith_tracker after;
-            after = v.copy();
-            v.window_lag[w.id] = effective_lag_base(w.lag_base) + lag_of_delay(delay_state, w.delay_trim);
-            after.window_lag_after[w.id] = 1;
-            grown.push_back(v);
-            grown.push_back(after);
-            forks++;
-          end
-        end
-        variants = grown;
+        if (w.channel != c || w.id < h.window_done[c] || h.window_lag.exists(w.id)) continue;
+        if (w.k_select < select_limit)
+          h.window_lag[w.id] = effective_lag_base(w.lag_base) + lag_of_delay(delay_state, w.delay_trim);
       end
 
       // A window counts only if it was complete when the update started
       foreach (no_sums[p]) no_sums[p] = 0;
-      foreach (variants[k]) begin
-        v = variants[k];
-        definite = -1;
-        maybe = -1;
-        foreach (windows[i]) begin
-          w = windows[i];
-          if (w.channel != c || w.id < v.window_done[c]) continue;
-          // A window with a lag of 16 or more is complete at the clk_div4
-          // edge after its closing boundary, which is never after a
-          // channel 3 update of the set that ends there starts
-          if (w.k_done + margin < start_low) definite = w.id;
-          else if (w.k_done + 4 <= start_low && v.window_lag.exists(w.id) && v.window_lag[w.id] >= 16) definite = w.id;
-          else if (w.k_done - margin <= start_high) maybe = w.id;
-        end
-        if (maybe >= 0 && v.window_lag.exists(maybe)) begin
-          zenith_tracker other;
-          other = v.copy();
-          use_window(other, r, c, maybe, results, cfg);
-          next.push_back(other);
-          forks++;
-        end
-        if (definite >= 0) use_window(v, r, c, definite, results, cfg);
-        else v.update_channel(c, r, results, cfg, 0, no_sums, no_sums, q, rr);
-        next.push_back(v);
+      definite = -1;
+      maybe = -1;
+      foreach (windows[i]) begin
+        w = windows[i];
+        if (w.channel != c || w.id < h.window_done[c]) continue;
+        // A window with a lag of 16 or more is complete at the clk_div4
+        // edge after its closing boundary, which is never after a
+        // channel 3 update of the set that ends there starts
+        if (w.k_done + margin < start_low) definite = w.id;
+        else if (w.k_done + 4 <= start_low && h.window_lag.exists(w.id) && h.window_lag[w.id] >= 16) definite = w.id;
+        else if (w.k_done - margin <= start_high) maybe = w.id;
       end
-
-      // Windows whose lag waited for this update take the new delay state
-      foreach (next[k]) begin
-        v = next[k];
-        foreach (v.window_lag_after[id])
-          v.window_lag[id] = effective_lag_base(windows[id].lag_base)
-                             + lag_of_delay(v.state[4 * c + 3][DELAY], windows[id].delay_trim);
-        v.window_lag_after.delete();
+      if (maybe >= 0 && h.window_lag.exists(maybe)) begin
+        other = h.copy();
+        use_window(other, r, c, maybe, results, cfg);
+        next.push_back(other);
+        forks++;
       end
+      if (definite >= 0) use_window(h, r, c, definite, results, cfg);
+      else h.update_channel(c, r, results, cfg, 0, no_sums, no_sums, q, rr);
+      next.push_back(h);
     endfunction
 
     function void use_window(zenith_tracker v, int r, int c, int id, zenith_set_results results, zenith_config cfg);
@@ -1152,7 +1117,7 @@ package zenith_model_pkg;
       v.update_channel(c, r, results, cfg, 1, s_obs, s_tx, q, rr);
       v.window_done[c] = id + 1;
       v.window_use[id] = r;
-      v.window_measured[id] = !v.searched[c];
+      v.window_measured[id] = v.measured_offset[c];
     endfunction
 
     function zenith_tracker_queue_t unique_hypotheses(zenith_tracker list [$]);
