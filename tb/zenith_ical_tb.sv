@@ -31,6 +31,7 @@ module zenith_ical_tb;
 
   // One code class for each channel (7, 6, 5 and 4), as the code rule asks
   localparam int DEFAULT_CODES [16] = '{130, 134, 138, 142, 66, 70, 74, 78, 34, 38, 42, 46, 18, 22, 26, 30};
+  localparam int FALSE_PEAK_CODES [4] = '{16, 20, 28, 24};
 
   // Design and environment
 
@@ -1707,6 +1708,7 @@ module zenith_ical_tb;
 
   // rst_n alone in the middle of a set
   task automatic test_reset_tx();
+    int codes [16];
     int status;
     int data;
     longint request;
@@ -1744,10 +1746,16 @@ module zenith_ical_tb;
     read_check(ADDR_COEF + 3);
     read_check(ADDR_STATE + 12);
 
-    // The loop starts again from reset
-    start_loop(7);
+    // The loop starts again from reset, with channel 0 on four equal codes,
+    // which tie at four lags and must keep it searching
+    codes = DEFAULT_CODES;
+    for (int s = 0; s < 4; s++) codes[s] = 130;
+    configure_loop(7, codes, plant.latency - 16, 1);
+    enable_loop();
     wait_commit(0);
     readback(4);
+    wait_commit(1);
+    check_held("DR-33 equal codes", 0, 4'b1110);
   endtask
 
   // ring_rst_n alone in mid-traffic
@@ -1869,6 +1877,31 @@ module zenith_ical_tb;
     end
   endtask
 
+  // Channel c searching with its states, coefficients and trims as after
+  // the initialization, and the channels in others acquired
+  task automatic check_held(string name, int c, bit [3:0] others);
+    int data;
+    int status;
+    read_reg(ADDR_STATUS, data, status);
+    if (status == STATUS_DONE && data[4 + c]) report($sformatf("%s: channel %0d acquired", name, c));
+    if (status == STATUS_DONE && (data[7:4] & others) != others)
+      report($sformatf("%s: STATUS bits 7:4 %04b, expected %04b acquired", name, data[7:4], others));
+    for (int s = 4 * c; s < 4 * c + 4; s++) begin
+      for (int i = 0; i < 4; i++) begin
+        read_reg(ADDR_STATE + 4 * s + i, data, status);
+        if (status == STATUS_DONE && data != ((i == GAIN) ? ONE : 0))
+          report($sformatf("%s: state %0d of sub-DAC %0d is %06h", name, i, s, data));
+      end
+      read_reg(ADDR_COEF + s, data, status);
+      if (status == STATUS_DONE && data != 16384) report($sformatf("%s: COEF[%0d] %0d", name, s, data));
+      read_reg(ADDR_OFFSET + s, data, status);
+      if (status == STATUS_DONE && data != 0) report($sformatf("%s: OFFSET[%0d] %0d", name, s, data));
+    end
+    if (trim_delay[8 * c +: 8] !== '0 || trim_skew[32 * c +: 32] !== '0) report($sformatf("%s: trims of channel %0d moved", name, c));
+    note($sformatf("%s: commit %0d, channel %0d searching with states, COEF, OFFSET and trims as after the initialization",
+                   name, commits - 1, c));
+  endtask
+
   // DR-5 channel delay and sub-DAC skew, first under a table that breaks
   // the code rule
   // Codes 2 and 3 are of one class and share position 0, so sub-DAC 0's
@@ -1889,12 +1922,18 @@ module zenith_ical_tb;
     tx_amplitude = 16;
     plant_clean();
     for (int s = 0; s < 16; s++) plant.gain[s] = 1.0 + rng.uniform(-0.02, 0.02);
+    for (int s = 12; s < 16; s++) plant.gain[s] = 1.0 + rng.uniform(-0.01, 0.01);
     plant.delay[0] = 0.08;
     plant.delay[1] = 0.08;
     plant.delay[2] = 0.3;
     plant.skew[0] = 0.05;
     plant.skew[9] = 0.06;
     plant.latency = 84;
+
+    // Channel 2 is 1.2 channel samples late, which the plant must show as a
+    // whole-sample shift. As a first-order term alone it would stay at the
+    // lag of the others and lose its lock after every delay update.
+    plant.whole_samples = 1;
     power_up();
     background = 1;
     read_engines();
@@ -1906,6 +1945,7 @@ module zenith_ical_tb;
     codes = DEFAULT_CODES;
     codes[0] = 'h02;
     codes[4] = 'h03;
+    for (int p = 0; p < 4; p++) codes[12 + p] = FALSE_PEAK_CODES[p];
     configure_loop(7, codes, plant.latency - 16, 1);
     enable_loop();
     note("DR-5 case 2: sub-DACs 0 and 4 on codes 02 and 03, which break the code rule");
@@ -1913,8 +1953,10 @@ module zenith_ical_tb;
     wait_commit(1);
     check_refused("DR-5 case 2", 1);
 
-    // Legal table
+    // Legal table, channel 3 on codes whose shift by one chip scores 160
+    // of 256, so that it stays searching
     codes = DEFAULT_CODES;
+    for (int p = 0; p < 4; p++) codes[12 + p] = FALSE_PEAK_CODES[p];
     for (int s = 0; s < 16; s++) write_reg(ADDR_CODE + s, codes[s]);
     apply_config();
     note("DR-5 case 2: legal table applied");
@@ -1938,6 +1980,7 @@ module zenith_ical_tb;
     note($sformatf("DR-5 case 2: trim_skew[0] %0d, expected %0d", $signed(trim_skew[7:0]), expected_skew[0]));
     check_trims_near(expected_skew, expected_delay, 2, "DR-5");
     check_gains("DR-5 case 2", 0.02, worst);
+    check_held("DR-33 codes 16, 20, 28, 24", 3, 4'b0111);
   endtask
 
   // Gain and timing states, coefficients and trims as after reset
@@ -2240,6 +2283,9 @@ module zenith_ical_tb;
     int q [4];
     int r [4];
     int codes [16];
+    int lag_base;
+    int outside;
+    bit [3:0] searched;
     int data;
     int status;
     int seen;
@@ -2252,7 +2298,8 @@ module zenith_ical_tb;
     plant_clean();
     for (int s = 0; s < 12; s++) plant.gain[s] = 1.0 + rng.uniform(-0.02, 0.02);
     plant.whole_samples = 1;
-    lag = '{1.0 + rng.uniform(0.0, 0.4), 17.2, 30.0 - rng.uniform(0.0, 0.4), 44.0};
+    outside = rng.range(8, 20);
+    lag = '{1.0 + rng.uniform(0.0, 0.4), 17.2, 30.0 - rng.uniform(0.0, 0.4), real'(31 + outside)};
     for (int c = 0; c < 4; c++) plant.delay[c] = (lag[c] - 16.0) / 4.0;
     plant.latency = 940 + rng.range(0, 20);
     power_up();
@@ -2308,17 +2355,30 @@ module zenith_ical_tb;
     end
 
     // Channel 3 holds its states, coefficients and trims
-    for (int s = 12; s < 16; s++) begin
-      for (int i = 0; i < 4; i++) begin
-        read_reg(ADDR_STATE + 4 * s + i, data, status);
-        if (status == STATUS_DONE && data != ((i == GAIN) ? ONE : 0))
-          report($sformatf("lag search: state %0d of sub-DAC %0d outside the window is %06h", i, s, data));
-      end
-      read_reg(ADDR_COEF + s, data, status);
-      if (status == STATUS_DONE && data != 16384) report($sformatf("lag search: COEF[%0d] %0d outside the window", s, data));
+    check_held("lag search", 3, 4'b0111);
+
+    // Move the lag base two samples down, so that every channel in the
+    // window is two lags later. Each one must search again and acquire at
+    // its new lag, with no gain measurement at the old one.
+    lag_base = plant.latency - 18;
+    write_reg(ADDR_LAG_BASE, lag_base);
+    apply_config();
+    note($sformatf("DR-35: lag base %0d applied before commit %0d", lag_base, commits));
+    searched = 4'b0;
+    for (int n = 0; n < 5; n++) begin
+      wait_commit(commits);
+      read_check(ADDR_STATUS);
+      for (int c = 0; c < 3; c++) if (!model.hypotheses[0].acquired[c]) searched[c] = 1;
+      check_gains("DR-35", 0.02, worst);
+      note($sformatf("DR-35: commit %0d lags %0d %0d %0d, acquired %04b", commits - 1,
+                     model.hypotheses[0].measured_lag[0], model.hypotheses[0].measured_lag[1],
+                     model.hypotheses[0].measured_lag[2], 4'(model.hypotheses[0].acquired_bits() >> 4)));
     end
-    if (trim_delay[31:24] !== '0 || trim_skew[127:96] !== '0) report("lag search: trims of channel 3 moved");
-    note("lag search: channel 3 outside the window searching, states, COEF and trims as after the initialization");
+    if (searched != 4'b0111) report($sformatf("DR-35: channels %04b went back to searching, expected 0111", searched));
+    read_reg(ADDR_STATUS, data, status);
+    if (status == STATUS_DONE && data[7:4] != 4'b0111)
+      report($sformatf("DR-35: STATUS bits 7:4 %04b after the lag base change, expected 0111", data[7:4]));
+    check_held("DR-34", 3, 4'b0111);
   endtask
 
   // Loop enable dropped and raised again without a reset
@@ -2326,6 +2386,8 @@ module zenith_ical_tb;
   // set 1 skips every channel. The trims of commit 0 stay in force across
   // the restart.
   task automatic test_restart();
+    int last;
+    longint acting;
     int q [4];
     int r [4];
     int codes [16];
@@ -2415,6 +2477,71 @@ module zenith_ical_tb;
     read_variances();
     readback(4);
     check_never_measured();
+
+    // Drop the enable once channel 3 of a set is complete and raise it
+    // again before that set's commit. The commit still comes, the next set
+    // finishes with every channel skipped and no commit, and the rise acts
+    // only once that set has ended, so that record 0 of the new run starts
+    // two boundaries after it.
+    last = commits;
+    if (k_now() > model.set_start(last + 1) + 4 * 40) last++;
+    low = model.set_start(last + 1) + 4 * 60;
+    high = model.set_start(last + 1) + 4 * 128 * (channel_round(engines, 0) + 1) - 8;
+    drop_loop(low, high, $sformatf("set %0d after channel 3 of set %0d is complete", last + 1, last));
+    check_running("DR-37 after the fall");
+    low = model.set_start(last + 1) + 4 * (128 * (channel_round(engines, 0) + 1) + 48 + 4);
+    high = model.set_start(last + 1) + 4 * 1107 - 8;
+    raise_loop(low, high);
+    check_running("DR-37 after the rise");
+    wait_commit(last);
+    check_running("DR-37 after the commit");
+    acting = model.set_start(last + 2);
+    wait_until_k(acting);
+    check_commit_period();
+    commits_before += commits;
+    commits = 0;
+    commit_k.delete();
+    windows_open = 0;
+    windows_done = 0;
+    model.restart();
+    late_reads.delete();
+    late_status.delete();
+    record0_start = boundary_below(acting) + 2 * PERIOD_CHIPS;
+    model.loop_enabled(acting, enable_cfg);
+    model.record_seen(0, record0_start);
+    note($sformatf("DR-37: rise taken at the end of set %0d, k %0d, record 0 from k %0d", last + 1, acting, record0_start));
+    wait_commit(0);
+    check_running("DR-37 after the first commit of the new run");
+    read_variances();
+    check_never_measured();
+  endtask
+
+  // STATUS bit 1 while a record, window or set is in progress or a commit is due
+  task automatic check_running(string name);
+    int data;
+    int status;
+    read_reg(ADDR_STATUS, data, status);
+    if (status == STATUS_DONE && !data[1]) report($sformatf("%s: STATUS bit 1 is 0", name));
+    note($sformatf("%s: STATUS %06h", name, data));
+  endtask
+
+  // Write the loop enable high so that it lands between low and high
+  task automatic raise_loop(longint low, longint high);
+    int status;
+    int data;
+    longint request;
+    longint done;
+    wait_until_k(low);
+    background = 0;
+    ring.wait_idle();
+    enable_cfg = shadow.copy();
+    ring.access(WRITE, ADDR_CONTROL, control_value(1, shadow.pilot_enable, shadow.exponent), status, data, request, done);
+    if (status != STATUS_DONE) report($sformatf("loop enable write status %02h", status));
+    control_reg = control_value(1, shadow.pilot_enable, shadow.exponent);
+    config_regs.loop_enable();
+    note($sformatf("loop enable raised between k %0d and %0d, before its commit", request - release_edge, done + 8 - release_edge));
+    if (done + 8 - release_edge > high) report($sformatf("loop enable landed after k %0d", high));
+    background = 1;
   endtask
 
   // Channels of set r whose last word was surely written before the loop
@@ -2491,6 +2618,9 @@ module zenith_ical_tb;
       if (status == STATUS_DONE && data != 16384) report($sformatf("COEF[%0d] on code %0d is %0d", 9 + 4 * n, n, data));
     end
     if (trim_delay[31:16] !== '0 || trim_skew[127:64] !== '0) report("channels 2 and 3 made a timing update with codes 0 and 1");
+    read_reg(ADDR_STATUS, data, status);
+    if (status == STATUS_DONE && data[7:6] != 2'b00)
+      report($sformatf("STATUS bits 7:6 %02b, channels 2 and 3 on codes 0 and 1 acquired", data[7:6]));
     note("restart: sub-DACs 9 and 13 on codes 0 and 1 never measured, trims of channels 2 and 3 at 0");
   endtask
 
@@ -2513,15 +2643,15 @@ module zenith_ical_tb;
       "workload": cycle_limit = 100000;
       "lanes": cycle_limit = 70000;
       "ring": cycle_limit = 60000;
-      "reset_tx": cycle_limit = 60000;
+      "reset_tx": cycle_limit = 90000;
       "reset_ring": cycle_limit = 70000;
       "reset_min": cycle_limit = 40000;
       "reset_commit": cycle_limit = 160000;
       "dr5": cycle_limit = 160000;
       "dr6": cycle_limit = 200000;
       "dr9": cycle_limit = 380000;
-      "lag_search": cycle_limit = 160000;
-      "restart": cycle_limit = 200000;
+      "lag_search": cycle_limit = 240000;
+      "restart": cycle_limit = 280000;
       default: begin
         $display("ERROR unknown test %s", test_name);
         $display("BENCH FAIL");
