@@ -1910,6 +1910,10 @@ module zenith_ical_tb;
   // 1/8 period late, so its lag differs from the others until its trim
   // is in force.
   task automatic test_dr5();
+    int lag_base;
+    int data;
+    int status;
+    bit [3:0] searched;
     int q [4];
     int r [4];
     int codes [16];
@@ -1981,6 +1985,28 @@ module zenith_ical_tb;
     check_trims_near(expected_skew, expected_delay, 2, "DR-5");
     check_gains("DR-5 case 2", 0.02, worst);
     check_held("DR-33 codes 16, 20, 28, 24", 3, 4'b0111);
+
+    // Raise the lag base by one chip. At that shift two sub-DACs of each
+    // channel still pass the valid test, so the channels must search again
+    // rather than measure gains at the old lag.
+    lag_base = plant.latency - 12;
+    write_reg(ADDR_LAG_BASE, lag_base);
+    apply_config();
+    note($sformatf("DR-35: lag base %0d applied before commit %0d", lag_base, commits));
+    searched = 4'b0;
+    for (int n = 0; n < 5; n++) begin
+      wait_commit(commits);
+      read_check(ADDR_STATUS);
+      for (int c = 0; c < 3; c++) if (!model.hypotheses[0].acquired[c]) searched[c] = 1;
+      check_gains("DR-35", 0.02, worst);
+      note($sformatf("DR-35: commit %0d lags %0d %0d %0d, acquired %04b", commits - 1,
+                     model.hypotheses[0].measured_lag[0], model.hypotheses[0].measured_lag[1],
+                     model.hypotheses[0].measured_lag[2], 4'(model.hypotheses[0].acquired_bits() >> 4)));
+    end
+    if (searched != 4'b0111) report($sformatf("DR-35: channels %04b went back to searching, expected 0111", searched));
+    read_reg(ADDR_STATUS, data, status);
+    if (status == STATUS_DONE && data[7:4] != 4'b0111)
+      report($sformatf("DR-35: STATUS bits 7:4 %04b after the lag base change, expected 0111", data[7:4]));
   endtask
 
   // Gain and timing states, coefficients and trims as after reset
@@ -2285,6 +2311,9 @@ module zenith_ical_tb;
     int codes [16];
     int lag_base;
     int outside;
+    longint start_low;
+    longint start_high;
+    longint end_high;
     bit [3:0] searched;
     int data;
     int status;
@@ -2328,6 +2357,15 @@ module zenith_ical_tb;
                      4'(model.hypotheses[0].acquired_bits() >> 4), $signed(trim_delay[7:0]), $signed(trim_delay[15:8]),
                      $signed(trim_delay[23:16]), $signed(trim_delay[31:24])));
       for (int j = 0; j < 4; j++) read_check(ADDR_STATE + 16 * 3 + 4 * j + rng.range(0, 3));
+
+      // Read channel 0's offset states once its next update has ended. Its
+      // update in set 0 moves its lag before window 0 opens, and that
+      // window must still take the lag of the enable.
+      if (n < 4) begin
+        model.update_interval(model.sets_done, 0, start_low, start_high, end_high);
+        wait_until_k(end_high + 8);
+        for (int s = 0; s < 4; s++) read_check(ADDR_STATE + 4 * s + OFFSET);
+      end
     end
     note($sformatf("lag search: worst gain error %0.2f%% over commits 2 to 7", 100.0 * overall));
 
@@ -2647,7 +2685,7 @@ module zenith_ical_tb;
       "reset_ring": cycle_limit = 70000;
       "reset_min": cycle_limit = 40000;
       "reset_commit": cycle_limit = 160000;
-      "dr5": cycle_limit = 160000;
+      "dr5": cycle_limit = 240000;
       "dr6": cycle_limit = 200000;
       "dr9": cycle_limit = 380000;
       "lag_search": cycle_limit = 240000;
