@@ -336,6 +336,50 @@ module zenith_model_tb;
     if (tracker.acquired_bits() != 'h70) report($sformatf("search: STATUS bits 7:4 %0h, expected 7", tracker.acquired_bits() >> 4));
   endtask
 
+  // Search and return rules on phase sums made up for channel 0, with the
+  // pilot exponent 7 (nominal 32768, valid from 8192)
+  task automatic check_peak_rules();
+    zenith_tracker tracker;
+    zenith_set_results results;
+    zenith_config cfg;
+    longint no_sums [4];
+    int q [4];
+    int rr [4];
+    int second [4];
+    bit wanted [4];
+    cfg = new();
+    cfg.exponent = 7;
+    cfg.codes = DEFAULT_CODES;
+    q = '{16, 16, 16, 16};
+    rr = '{512, 512, 512, 512};
+    no_sums = '{0, 0, 0, 0};
+    second = '{16385, 16384, 32768, 20000};
+    wanted = '{0, 1, 0, 0};
+    for (int n = 0; n < 4; n++) begin
+      tracker = new();
+      results = new();
+      for (int s = 0; s < 4; s++) begin
+        for (int l = 0; l < LAGS; l++) results.phase_sum[s][l] = -100;
+        results.phase_sum[s][20] = 32768;
+        results.phase_sum[s][24] = (s == 1) ? 40000 : second[n];
+      end
+      tracker.update_channel(0, 0, results, cfg, 0, no_sums, no_sums, q, rr);
+      if (tracker.acquired[0] != wanted[n])
+        report($sformatf("peak: second score %0d against 32768 gives acquired %0d", second[n], tracker.acquired[0]));
+    end
+
+    // One invalid sub-DAC sends the acquired channel back with no measurement
+    tracker = new();
+    for (int s = 0; s < 4; s++) results.phase_sum[s][24] = 16384;
+    tracker.update_channel(0, 0, results, cfg, 0, no_sums, no_sums, q, rr);
+    if (!tracker.acquired[0]) report("peak: the channel was not acquired at lag 20");
+    results.phase_sum[2][20] = 8191;
+    tracker.update_channel(0, 1, results, cfg, 0, no_sums, no_sums, q, rr);
+    if (tracker.acquired[0]) report("peak: an update with sub-DAC 2 invalid left the channel acquired");
+    if (tracker.state[0][GAIN] != ONE || tracker.state[1][GAIN] != ONE)
+      report("peak: an update with sub-DAC 2 invalid measured a gain");
+  endtask
+
   // Check the closed form of T against a count over the period
   task automatic check_transitions();
     int count;
@@ -359,6 +403,9 @@ module zenith_model_tb;
     check_classes(48);
     check_code_rule();
     check_config_regs();
+
+    $display("model: clear peak and return to searching");
+    check_peak_rules();
 
     $display("model: DR-5 pure delay of channel 1, %0d sets", SETS);
     clear_errors_of_plant();
