@@ -397,7 +397,8 @@ writes ``G = 1.0`` and ``O = S = Dl = 0`` for every sub-DAC, and ``P`` with
 1.0 on the diagonal and 0 elsewhere. The loop starts only after it is done.
 
 Channel update. When sub-DAC ``4c + 3`` of set ``r`` is complete and the
-loop enable is 1 at that clk_div4 edge, channel ``c`` of set ``r`` waits for
+loop enable is 1 at that clk_div4 edge (the enable that has acted, so a
+rise that still waits counts as 0), channel ``c`` of set ``r`` waits for
 the tracker (otherwise the channel is skipped, and a skipped channel 3 gives
 no commit). The tracker updates waiting channels one at a time, in the order
 in which they completed. The codes, pilot exponent and trims of the record
