@@ -397,8 +397,8 @@ Where requests meet
    * - Requests
      - Outcome
    * - Ring write to Q or R and a tracker update that reads it
-     - The update uses the value held when it starts; a write during an
-       update acts from the next sub-DAC.
+     - A sub-DAC takes each Q and R once, at the start of its update; a
+       write during an update acts from the next sub-DAC.
    * - Ring write to CODE, LAG_BASE or pilot and a commit
      - A shadow write never changes the values in force or the waiting
        set. It acts only through a later APPLY or loop enable.

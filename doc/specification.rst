@@ -344,8 +344,11 @@ progress can move it. Write ``L_w = 4q + m``
 
 ``S_obs`` is 24-bit and ``S_tx`` 26-bit, and neither can overflow. Each sum
 has exactly 4,096 terms. The transmitted sums run on clk_tx near the lanes,
-the observed ones in the fold unit. A window is complete when both are. A
-complete window is fresh for its channel until the tracker uses it, and a
+the observed ones in the fold unit. A window is complete when both are.
+When ``L_w`` is 16 or more, the transmitted sums are final by the clk_div4
+edge after the window's closing boundary, which is the edge at which the
+next set starts, so a window of channel 3 collected during set ``r`` is used
+by channel 3's update of set ``r``. A complete window is fresh for its channel until the tracker uses it, and a
 newer window for the channel replaces an unused one.
 
 Despread
@@ -381,7 +384,10 @@ The write sequencer writes each finished job as one 64-bit word
 ``{s mod 2, l}``, one word a cycle in job order, and writes nothing for an
 idle engine. Job ``(s, l)`` of set ``r`` is written
 at most 48 clk_div4 cycles after its round ends. Sub-DAC ``s`` is complete
-when its 32nd word is written.
+when its 32nd word is written. When the loop enable falls during a set, the
+engines and the write sequencer still finish it, every word is written and
+every sub-DAC completes, and the engine clock stops only after the last
+word.
 
 Tracker
 -------
@@ -404,7 +410,11 @@ no commit). The tracker updates waiting channels one at a time, in the order
 in which they completed. The codes, pilot exponent and trims of the record
 are copied for the channel when it completes and kept for its whole update,
 also while another channel completes. An update takes at most 768 clk_div4
-cycles, a lag search included. Two channels' results complete at least 6
+cycles, a lag search included, and the worst measured on the RTL at 20
+engines is 718 cycles (an acquired channel with a window), against 260 for
+a search. A channel that completes while another is updated starts when
+that update ends. The states and covariances are final when the update
+ends, and a STATE or COV read that starts after that returns them. Two channels' results complete at least 6
 rounds (768 cycles) apart at every engine count, so at most one channel
 waits while another is updated, and channel 3's update ends before the
 commit. No channel is taken between the end of channel 3's update and the
