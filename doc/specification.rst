@@ -410,9 +410,10 @@ no commit). The tracker updates waiting channels one at a time, in the order
 in which they completed. The codes, pilot exponent and trims of the record
 are copied for the channel when it completes and kept for its whole update,
 also while another channel completes. An update takes at most 768 clk_div4
-cycles, a lag search included, and the worst measured on the RTL at 20
-engines is 718 cycles (an acquired channel with a window), against 260 for
-a search. A channel that completes while another is updated starts when
+cycles, a lag search included. The longest seen in simulation of the
+testbench runs at 20 engines is 718 cycles (an acquired channel with a
+window), and a search takes 260, since the sequencer's steps do not depend
+on the data. A channel that completes while another is updated starts when
 that update ends. The states and covariances are final when the update
 ends, and a STATE or COV read that starts after that returns them. Two channels' results complete at least 6
 rounds (768 cycles) apart at every engine count, so at most one channel
