@@ -193,7 +193,7 @@ requirements and the changed sections of the specification alone.
    * - DR-25
      - The tracker's arithmetic budget was not derived; a one-bit divider needs about 1,100 cycles a channel.
      - minor
-     - The RTL sizes its divider and multiplier to the 1,024-cycle bound; the bench checks the commit bound.
+     - The RTL sizes its divider and multiplier to the update bound, now 768 cycles at 20 engines (DR-40); the bench checks the commit bound.
      - Bench workload.
    * - DR-26
      - The clk_tx stage budget left out the 60 ps of allowed skew.
@@ -224,9 +224,8 @@ requirements and the changed sections of the specification alone.
        STATUS reports it (interface, *Code rule*).
      - Bench run ``dr5``: codes 2 and 3 in channels 0 and 1 give no update
        and STATUS bit 3, then the example table converges with gains within
-       2% while channel 2 is 0.3 period late. ``scripts/run_bench_misses``
-       shows no gain leak with a channel a whole sample late (worst gain
-       error 0.30%), but see DR-32.
+       2% while channel 2 is 0.3 period late. Run ``lag_search`` keeps
+       every gain within 2% with a channel a whole sample late (see DR-32).
    * - DR-29
      - Offset updates that reuse an old window with the coefficients now in
        force would commit -40 for a +20 offset, and one set of slot sums
@@ -267,10 +266,109 @@ requirements and the changed sections of the specification alone.
        lag that would follow it never comes (found by a testbench probe
        after DR-28).
      - serious
-     - None yet. The specification states the acquisition range (within
-       half a channel sample of the starting lag), and the item stays open
-       with a test that fails. A search over the 32 lags of the record is
-       the likely fix.
-     - ``scripts/run_bench_misses`` (run ``lag_leak``, channel 1 delayed
-       0.3 period): fails, trim_delay[1] stays 0 against -77. Listed in
-       signoff/pending.
+     - A lag search: an update of a searching channel scores all 32 lags
+       of the record and, on a clear peak with all four sub-DACs valid,
+       sets the channel's delay states to that lag. STATUS bits 7:4 show
+       the acquired channels. The acquisition range is the 32-lag window.
+     - Bench run ``lag_search``: channels near lag 1 and lag 30 are acquired
+       in set 0, and channel 1 a whole channel sample late converges to
+       trim_delay[1] -77 (it stayed 0 before the search). Run ``dr5``:
+       channel 2 at -81 against -81.
+   * - DR-33
+     - Legal codes give false or tied peaks in the window: codes 2, 3, 2, 3
+       repeat every 16 channel samples, four equal codes score equally at
+       four neighbouring lags, and codes 16, 20, 28, 24 give a second peak
+       of 160 against 256. The lowest-lag rule then locks on a copy.
+     - serious
+     - A channel is acquired only when its best score is at least twice
+       that of every other lag, so an ambiguous channel stays searching.
+       The specification states which codes give a single peak.
+     - Run ``dr5``: channel 3 on codes 16, 20, 28, 24 stays searching and held
+       for 7 commits while the others acquire. Run ``reset_tx``: channel 0
+       on four codes of 130 stays searching. Both fail on a model without
+       the rule.
+   * - DR-34
+     - A channel outside the window can pass the search on a shifted copy
+       of its code (example channel 0 at 33 samples before the window
+       scores 192 at lag 31), against the plan's claim that it never does.
+     - moderate
+     - The claim is narrowed to what holds: with the example table a
+       channel up to 24 channel samples outside the window is not acquired,
+       and the lag base must put every channel well inside it.
+     - Run ``lag_search``: a channel 8 to 20 channel samples outside the
+       window stays searching, with STATUS showing it and its states,
+       coefficients and trims held.
+   * - DR-35
+     - After a lag base change an acquired channel keeps its delay state,
+       two of its sub-DACs stay valid at the wrong lag, and their gains are
+       pulled toward 2.1 and 3.8.
+     - serious
+     - An update of an acquired channel with any sub-DAC not valid makes
+       no measurement and returns the channel to searching. Gain is
+       measured only when all four are valid.
+     - Run ``dr5``: after a lag base move of one chip every channel searches,
+       re-acquires at the new lag and keeps every gain coefficient within
+       2%; it fails on a model with the old rule.
+   * - DR-36
+     - A channel 8 samples from ``lag_base + 16`` gets a delay state of two
+       periods and a delay trim at its limit, which moves its DAC half a
+       period.
+     - moderate
+     - No design change: the delay trim is the only timing output, and the
+       lag follows the rest. The specification states the trim's range and
+       that the lag carries what the trim cannot.
+     - Specification, Lag search.
+   * - DR-37
+     - The plan said both that a set in progress is committed when the loop
+       enable falls and that channels completing with the enable at 0 are
+       skipped. A rising enable just after such a set could start a record
+       that a late commit then changes.
+     - moderate
+     - The set is committed only if the enable is still 1 when its channel
+       3 completes. A rising enable waits while a commit is due, which
+       STATUS bit 1 shows.
+     - Run ``restart``: the enable falls after channel 3 of a set and rises
+       before its commit. STATUS bit 1 stays 1, the commit comes, and the
+       new run starts after it.
+   * - DR-38
+     - The window lag was taken from the delay state when obs_select
+       changes, 2,240 cycles into a set at 20 engines, while the channel's
+       own update may be running, so the lag depended on update timing.
+     - moderate
+     - The window lag comes from the delay state and trim of the last
+       commit, which no update in progress can change.
+     - Run ``lag_search``: channel 0's offset states, read bit for bit against
+       the model, follow a window taken at the committed lag.
+   * - DR-39
+     - obs_select changes one clk_div4 cycle after the boundary, so the
+       settling period is 1,008 channel samples, not the stated 1,024.
+     - minor
+     - No design change: the largest path latency the lag window allows is
+       991 channel samples. The specification states both figures.
+     - Specification, Record and window timing.
+   * - DR-40
+     - The 768-cycle budget for a channel update was stated, not derived
+       from the work, which the review puts at 740 to 820 cycles with a
+       search.
+     - moderate
+     - The acquiring update makes no measurement, so a search and a full
+       update never share one budget. The worst update measured on the RTL
+       is stated in the specification.
+     - Run ``workload``: STATE and COV reads just after each update's latest
+       end (768 cycles after its start) match the model bit for bit.
+   * - DR-41
+     - The acquisition time left out channel 3's write-out (12 to 48
+       cycles), and the estimate period is not exactly inverse to the
+       engine count except at 4, 8 and 16.
+     - minor
+     - Corrected to 5,296 cycles (14.4 us), and the period is stated as
+       whole rounds, ``128 * ceil(512 / ENGINES)``.
+     - Specification, Lag search and Despread.
+   * - DR-42
+     - A sub-DAC on code 0 or 1 keeps its whole channel from being
+       acquired.
+     - minor
+     - Stated in the interface's Code rule. Codes 0 and 1 carry no pilot
+       timing, so such a channel cannot be timed.
+     - Run ``restart``: channels with a sub-DAC on code 0 or 1 keep STATUS
+       bits 7:6 at 0 and their states, coefficients and trims at reset.
