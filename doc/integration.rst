@@ -49,7 +49,7 @@ estimate and carries the 10% derate that the block's own timing uses.
 Placement and pins
 ------------------
 
-The die is 178.20 x 118.80 um, 3:2 west to east. Samples (tx_data) enter on
+The die is 183.06 x 122.04 um, 3:2 west to east. Samples (tx_data) enter on
 the west edge. DAC data, dac_phase, trim words, obs_select and obs_data sit
 on the east edge, next to the analog front end. Clocks, resets, the ring and
 the scan ports sit on the north edge, with the ring pins at the north-west
@@ -107,10 +107,10 @@ Test
 
 Scan shift mode sets test_mode and scan_en to 1. Clock muxes at the clk_tx
 and clk_ring roots then select clk_scan, every clock gate passes its clock,
-and the internal resets are held inactive. There are 32 chains of 390 to
-391 flops between scan_in[i] and scan_out[i], with lockup latches where a
+and the internal resets are held inactive. There are 32 chains of 412 to
+413 flops between scan_in[i] and scan_out[i], with lockup latches where a
 chain changes clock tree. The flops of ASAP7 give an inverted output, so
-31 of the chains invert. ``build/zenith_ical/final/scan_chains.csv`` lists
+a chain can invert between its ends. ``build/zenith_ical/final/scan_chains.csv`` lists
 each chain's cells in shift order, with the inversions between them, for
 the top's pattern generation. The block
 has no test compression and no built-in memory test.
