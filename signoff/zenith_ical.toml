@@ -28,13 +28,12 @@ model = ["sim/fakeregfile_64x64.sv"]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
-# Scan flops and chains come in after the floorplan. The clock gates' test
-# pins follow test_mode, so they are 0 in func mode as well.
+# Scan flops and chains come in after the floorplan.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0, "ICGx2_ASAP7_75t_L/SE" = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after the floorplan; clock gate test pins are driven by test_mode, which func mode holds at 0"
+reason = "scan flops are swapped in and stitched after the floorplan"
 
 # Resets enter through two-flop synchronizers.
 [[crossing]]
