@@ -99,3 +99,13 @@ standard-cell area from the placer.
      - 0
      - 10,461
      - `R8 <r08_port_buffers_signoff.rst>`_
+   * - R9 20 engines, memory clock leaves, 4-row core step
+     - d8c039c
+     - GDS
+     - +28.1
+     - 0
+     - +6.4
+     - none over capacity
+     - 0
+     - 10,852
+     - `R9 <r09_twenty_engines.rst>`_
