@@ -96,8 +96,13 @@ set_output_delay {*}$tx_clock -min 0.0 [get_ports scan_out*]
 # scan_in reaches only the scan input of the first flop of each chain, which
 # this mode never selects, but the timer keeps that pin's setup check. The
 # wire from the north edge to a chain head in the lanes cannot meet the
-# sample budget, so setup is not checked here. The hold check stays.
-set_false_path -setup -from [get_ports scan_in*]
+# sample budget, so setup is not checked into the clk_tx family. The hold
+# check stays. A chain head in the ring node makes scan_in a crossing into
+# clk_ring, which must stay bounded. This mode never selects that pin, so it
+# gets one clk_ring period, the budget of the ring ports, rather than the
+# clk_tx period of the handshake crossings below.
+set_false_path -setup -from [get_ports scan_in*] -to [get_clocks {clk_tx clk_div2 clk_div4}]
+set_max_delay -ignore_clock_latency $ring_period -from [get_ports scan_in*] -to [get_clocks clk_ring]
 # The last flop of each chain is a functional register whose output also
 # reaches scan_out, and nothing outside samples scan_out in this mode.
 set_false_path -to [get_ports scan_out*]
