@@ -109,3 +109,13 @@ standard-cell area from the placer.
      - 0
      - 10,852
      - `R9 <r09_twenty_engines.rst>`_
+   * - R10 whole sign-off at 20 engines
+     - aa9b734
+     - sign-off on the GDS, clean checkout
+     - +37.4 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - none over capacity
+     - 0
+     - 10,852
+     - `R10 <r10_twenty_engine_signoff.rst>`_
