@@ -108,3 +108,10 @@ fakeram7_256x32 = 1.0
 [[goal]]
 figure = "bench_estimate_cycles"
 max = 4096
+
+# Outline: the frozen 20-engine RTL at the specified 63% starting
+# utilization, 3:2 west to east (core 176.58 x 117.72 um, die
+# 183.06 x 122.04 um = 22,340.6 um2). The die may not grow.
+[[goal]]
+figure = "die_area_um2"
+max = 22341
