@@ -690,5 +690,30 @@ from that buffer, and the place and tree level whose arrival comes nearest
 to the leaf's registers are kept. The fold memories need this for their
 read clock, the ungated clk_div2, whose few registers outside the fold gate
 stand 40 to 75 um west of them. Clock wires use M5 and above. Hold is
-repaired on crossing endpoints with about 25 ps of margin at FF, since the
-two directions of crossing want opposite skew.
+repaired to 8 ps of margin at FF, and on crossing endpoints to about 25 ps
+more, since the two directions of crossing want opposite skew. The routed
+design gets a repair round whenever its hold falls below that margin.
+
+Test
+----
+
+Shift mode (see Modes) shifts 32 scan chains between scan_in[i] and
+scan_out[i] on clk_scan. Every register becomes a scan flop after the
+floorplan, and the chains are stitched by location after placement. The
+flops are taken along a serpentine of four-row bands from the north edge
+and cut into 32 chains of equal length. The two stages of a synchronizer
+stay together, so no chain ends on a first stage and lengths differ by at
+most two. Within a chain the flops are grouped by clock tree, and a lockup
+latch, open while the clock of the flop before it is low, stands at each
+change of tree.
+
+The chain ends are fixed by design. scan_out is timed against the clk_tx
+family, so every chain ends on a flop of that family. Where a chain holds
+ring node flops (clk_ring) that would come last, they move to its head, and
+the stitching stops with an error if a chain would still end on one. The
+crossing check therefore needs no list of chain tails, whatever the
+placement. A ring node head makes scan_in a crossing into clk_ring, which
+the functional constraints bound to one clk_ring period.
+
+The scan shift simulation (``make scan-sim``) shifts a pattern through
+every chain of the final netlist and must fail on a copy with one link cut.

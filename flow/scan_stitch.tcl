@@ -92,14 +92,37 @@ lappend segments $segment
 # change of domain gets a lockup latch, open while the clock of the flop
 # before it is low, so that the bit is held for half a shift cycle and the
 # different insertion delays of the two trees cannot break hold in shift.
+#
+# The ring node's flops never end a chain. scan_out is timed against the
+# clk_tx family, so a clk_ring tail would make it a crossing that moves
+# with every placement. Where the ring group would come last it goes first,
+# and scan_in into a clk_ring head has its own bound in the constraints.
+set ring_clock ""
+dict for {clock driver} $domain_names {
+    if {$driver eq "u_clocks.u_ring_mux.u_cell"} {
+        set ring_clock $clock
+    }
+}
+if {$ring_clock eq ""} {
+    error "no scan flop is clocked by the ring clock mux"
+}
 set chains {}
+set ring_heads 0
 foreach segment $segments {
     set groups {}
     foreach name $segment {
         dict lappend groups [dict get $flops $name clock] $name
     }
+    if {[dict size $groups] > 1 && [lindex [dict keys $groups] end] eq $ring_clock} {
+        set groups [dict merge [dict create $ring_clock [dict get $groups $ring_clock]] $groups]
+        incr ring_heads
+    }
+    if {[dict size $groups] == 1 && [dict keys $groups] eq $ring_clock} {
+        error "a chain holds only ring node flops, so it would end on one"
+    }
     lappend chains [concat {*}[dict values $groups]]
 }
+puts "Chains whose ring node flops moved to the head: $ring_heads"
 
 # Connect a pin to a net
 proc attach {iterm net} {
@@ -166,6 +189,11 @@ foreach chain $chains {
         set previous_net [output_net $inst QN]
         set previous_clock $clock
         set previous_inst $inst
+    }
+
+    # Refuse a ring node tail
+    if {$previous_clock eq $ring_clock} {
+        error "chain $chain_index ends on the ring node flop [$previous_inst getName]"
     }
 
     # Drive the scan output

@@ -1,5 +1,10 @@
 include = "signoff/zenith_ical.limits.toml"
 design = "design.json"
+# The flat block's longest checks (rtl equivalence, mutants, gate simulation)
+# ran 16 to 23 minutes at -j 8 and finished within their time-outs at 3. The
+# mutant proof step keeps its own 20 s CPU limit at any patience (the same
+# limit stood at 3 and at 10), so a larger value would not decide the
+# survivors; the project's own proofs do (make prove-mutants).
 patience = 3
 
 [files]
@@ -391,12 +396,3 @@ scheme = "qualified"
 from = ["u_config.rdata_q", "u_config.status_q"]
 to = ["u_ring.rdata_q", "u_ring.addr_error_q"]
 reason = "the clk_div4 side holds read data and status while its acknowledge is up; the ring node captures them after the acknowledge synchronizer"
-
-# Chain ends
-# The ring flops that end scan chains follow from the stitching by location,
-# so this list is renewed from the chain report when the layout moves.
-[[crossing]]
-scheme = "other"
-from = ["u_ring.addr_q[6]", "u_ring.in_data_q[7]", "u_ring.out_data_q[0]", "u_ring.out_data_q[2]", "u_ring.u_div_reset_sync.sync_q", "u_ring.wdata_q[3]"]
-to = ["scan_out"]
-reason = "ring flops that end scan chains; scan_out carries data only in shift mode, and func mode false-paths it"
