@@ -11,10 +11,11 @@ time_routes 12_eco_start
 report_stage_timing 12_eco_start
 
 # Find what is left to mend
-# The round runs only where a setup, hold, slew, capacitance or fanout
-# check fails on the extracted routes, so a clean design passes unchanged.
+# The round runs only where a setup, slew, capacitance or fanout check
+# fails on the extracted routes, or hold falls below the repair margin, so a
+# clean design passes unchanged.
 proc worst_slack {delay} {
-    set worst 0.0
+    set worst 1e9
     foreach scene {ss ff ss_shift ff_shift} {
         foreach end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1] {
             set worst [expr {min($worst, [get_property $end slack])}]
@@ -30,7 +31,7 @@ with_scan_ports_free 0 {
 set electrical [regexp -all {VIOLATED} $checks]
 puts [format "Before the ECO: setup %.1f ps, hold %.1f ps, %d electrical violations" $setup_worst $hold_worst $electrical]
 
-if {$setup_worst < 0 || $hold_worst < 0 || $electrical > 0} {
+if {$setup_worst < 0 || $hold_worst < $hold_margin || $electrical > 0} {
     # Note the cells as routed
     set before {}
     foreach inst [[block] getInsts] {
