@@ -86,3 +86,38 @@ ci: tools-check
 	$(MAKE) check-flow
 	$(MAKE) equiv
 	@echo "ci: pass"
+
+# Tracker update cycles
+# A monitor bound into the tracker times every channel update of two bench
+# runs against the specification's bound. The same logs are then checked
+# against a bound one cycle below the worst update, which must fail.
+UPDATE_BOUND ?= 768
+UPDATE_LOG := build/checks/update_cycles
+UPDATE_RUNS := workload:1 lag_search:11
+UPDATE_LOGS := $(foreach run,$(UPDATE_RUNS),$(UPDATE_LOG)/$(firstword $(subst :, ,$(run))).log)
+
+.PHONY: check-update-cycles
+ci: check-update-cycles
+
+check-update-cycles:
+	@mkdir -p $(UPDATE_LOG)
+	@echo "build the testbench with the update monitor bound into the tracker"
+	@bash -c '. tools/sim.sh && sim_build $(UPDATE_LOG)/obj zenith_ical_tb -j $(THREADS) -f tb/zenith_ical_tb.f tb/update_monitor.sv'
+	@for run in $(UPDATE_RUNS); do \
+		name=$${run%%:*}; seed=$${run##*:}; \
+		echo "run $$name with seed $$seed"; \
+		$(UPDATE_LOG)/obj/zenith_ical_tb +test=$$name +seed=$$seed +period_ns=0.677966 > $(UPDATE_LOG)/$$name.log 2>&1 \
+			|| { tail -5 $(UPDATE_LOG)/$$name.log; echo "$$name stopped with an error"; exit 1; }; \
+	done
+	@echo "check every update against a bound of $(UPDATE_BOUND) cycles"
+	@tclsh scripts/update_cycles.tcl $(UPDATE_BOUND) $(UPDATE_LOGS) > $(UPDATE_LOG)/summary.txt; \
+		status=$$?; cat $(UPDATE_LOG)/summary.txt; exit $$status
+	@worst=$$(sed -n 's/^FIGURE worst_update_cycles //p' $(UPDATE_LOG)/summary.txt | sort -n | tail -1); \
+		below=$$((worst - 1)); \
+		echo "check again against $$below cycles, below the worst update (must fail)"; \
+		if tclsh scripts/update_cycles.tcl $$below $(UPDATE_LOGS) > $(UPDATE_LOG)/below.txt; then \
+			echo "a bound of $$below cycles passed"; exit 1; fi; \
+		grep -m 2 'over the bound' $(UPDATE_LOG)/below.txt \
+			|| { tail -3 $(UPDATE_LOG)/below.txt; echo "the check failed for another reason"; exit 1; }; \
+		grep '^update cycles' $(UPDATE_LOG)/below.txt
+	@echo "update cycle check: pass"
