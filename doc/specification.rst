@@ -410,10 +410,16 @@ no commit). The tracker updates waiting channels one at a time, in the order
 in which they completed. The codes, pilot exponent and trims of the record
 are copied for the channel when it completes and kept for its whole update,
 also while another channel completes. An update takes at most 768 clk_div4
-cycles, a lag search included. The longest seen in simulation of the
-testbench runs at 20 engines is 718 cycles (an acquired channel with a
-window), and a search takes 260, since the sequencer's steps do not depend
-on the data. A channel that completes while another is updated starts when
+cycles, a lag search included. It is counted from the cycle in which the
+tracker takes the channel to the cycle in which it writes the channel's
+last coefficient. The sequencer's steps do not depend on the data, so an
+update of an acquired channel takes 718 cycles with a window and 590
+without, an acquired channel that returns to searching takes 132, and a
+search takes 260. ``make check-update-cycles`` times every update of the
+workload and lag_search testbench runs at 20 engines and fails if one takes
+more than 768 cycles. In those runs a channel waits at most 200 cycles from
+its completion to its take (channel 0, behind the commit of the set
+before). A channel that completes while another is updated starts when
 that update ends. The states and covariances are final when the update
 ends, and a STATE or COV read that starts after that returns them. Two channels' results complete at least 6
 rounds (768 cycles) apart at every engine count, so at most one channel
@@ -605,9 +611,11 @@ Sizes and margins
      - 3,328 clk_div4 cycles at 20 engines
      - ceil(512 jobs / 20 engines) = 26 rounds of 128 words
    * - tracker time per channel
-     - at most 768 clk_div4 cycles
+     - at most 768 clk_div4 cycles (718 measured)
      - job ``128 c + 127`` ends channel ``c``, in rounds 6, 12, 19 and 25
-       at 20 engines, so two channels complete at least 6 rounds apart
+       at 20 engines, so two channels complete at least 6 rounds apart.
+       The longest update that ``make check-update-cycles`` measures is
+       718 cycles (an acquired channel with a window), 50 below the bound
    * - macro area
      - 3,698 um2
      - 4 x 280.9 + 8 x 234.1 + 2 x 351.1
