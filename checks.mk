@@ -59,13 +59,14 @@ signoff-function:
 
 # Whole sign-off from a clean build
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
-# the main figures.
+# the main figures. The hand-off views are built first, because the sign-off
+# command holds the committed ones equal to them.
 # Every script runs even when one fails, then the sign-off command, and the
 # verdict covers both.
 signoff:
-	$(MAKE) final
+	$(MAKE) final handoff
 	@status=0; \
-	$(MAKE) -k clock-report area-report scan-sim equiv xcheck model check-engines || status=1; \
+	$(MAKE) -k clock-report area-report scan-sim equiv xcheck model check-engines check-abstract || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every script passed; the SIGNOFF line above is the verdict"; \
 	else echo "make signoff: NOT signed off (see the lines above)"; fi; \
