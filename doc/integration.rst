@@ -11,71 +11,159 @@ Views
 -----
 
 ``make handoff`` builds every view from the final routed database into
-``build/zenith_ical/handoff/``. Each view is rebuilt from the repository, so
-none of them is committed.
+``build/zenith_ical/handoff/``. Only the hand-off step runs when the layout
+is already built. The abstract, the two timing models and the two sets of
+chip constraints are small text files, and they are also committed in
+``handoff/`` at the top of the repository. ``make handoff-commit`` copies the
+built ones there, and the sign-off command holds the committed ones equal to
+the ones that it builds (timing figures within 1% or 0.5 ps). Every text
+view names the script and the make target that wrote it in its first line.
+Two runs of ``make handoff`` on one layout give identical files.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Written by
      - Use
    * - layout
      - ``zenith_ical.gds``
+     - copy of the final GDS
      - the merged layout, with the memories' layouts
-   * - abstract
-     - ``zenith_ical.lef``
-     - outline, pins and routing obstructions for the top's placement and
-       routing
-   * - timing models
-     - ``zenith_ical_ss.lib``, ``zenith_ical_ff.lib``
-     - the block's port timing at each corner, one corner a file
    * - netlist
      - ``zenith_ical.v``
-     - the final gate-level netlist, with scan and clock trees
+     - copy of the final netlist
+     - the gate-level netlist, with scan and clock trees
+   * - abstract
+     - ``zenith_ical.lef`` (committed)
+     - ``flow/handoff_abstract.tcl``
+     - outline, pins, supply straps and routing obstructions
+   * - timing models
+     - ``zenith_ical_ss.lib``, ``zenith_ical_ff.lib`` (committed)
+     - ``flow/handoff_timing.tcl``
+     - the block's port timing in func mode, one corner a file
    * - parasitics
      - ``zenith_ical_ss.spef``, ``zenith_ical_ff.spef``
-     - extracted at each corner, for flat timing of the top
-   * - constraints
-     - ``zenith_ical_func.sdc``, ``zenith_ical_shift.sdc``
-     - the block's own constraints in each mode
+     - ``flow/handoff_timing.tcl``
+     - extracted wires, for flat timing of the chip
+   * - chip constraints
+     - ``zenith_ical_func.sdc``, ``zenith_ical_shift.sdc`` (committed)
+     - ``flow/handoff_sdc.tcl``
+     - clocks, port budgets, case analysis and port exceptions of each mode
+   * - clock trees
+     - ``zenith_ical_clocks.txt``
+     - ``scripts/clock_report.tcl``
+     - insertion delay and skew of each domain at SS and FF
+   * - scan chains
+     - ``zenith_ical_scan.txt``, ``zenith_ical_scan_chains.csv``
+     - ``flow/handoff_scan.tcl``
+     - chains with their ports, lengths, ends and lockup latches, and each
+       chain's cells in shift order
 
 Each timing model is written in a session that loads its corner alone,
 because with several corners loaded the fast model takes the slow corner's
-clock-to-output and hides hold misses at the top. The memories have typical
+clock-to-output and hides hold misses at the top. The models are written
+without the ports' driving cells, which would otherwise count into every
+arc. Their delay arcs are nominal, so derate the block by 5% as the rest of
+the chip, as the block's own sign-off does. The memories have typical
 timing views only, so every figure that passes through a memory is an
-estimate and carries the 10% derate that the block's own timing uses.
+estimate.
+
+The chip constraints hold what the chip needs at the block's ports. The
+clocks and crossings inside the block are left out, because the timing
+model holds them. Budgets count from the mean clock arrival at the block's
+port registers (see *Zenith-ICAL interface*, section *Ports*). Each budget
+is set against a virtual clock whose source latency is the late and early
+clock arrival at a register near that mean, at the corner that the Tcl
+variable ``zenith_ical_corner`` names (``ss`` or ``ff``, ``ss`` when you do
+not set it). The obs_data budget on clk_div2 and the trim and obs_select
+budgets on clk_div4 count two and four clk_tx cycles through multicycle
+paths, since the model relates every arc to clk_tx.
+
+``make check-abstract`` reads the abstract and a timing model into a small
+top that holds the block, applies the func constraints, and compares the
+worst setup slack at SS and hold slack at FF of each port group with flat
+timing of the final layout. The model agrees within 1.2 ps, and the check
+allows 5 ps. The model carries no clock reconvergence credit inside the
+block, so flat timing is compared without it too. Setup of rst_n,
+ring_rst_n and scan_in is listed and not compared, since those bounds ignore
+clock latency and the model's setup arcs hold it. Through the model these
+bounds read later by the synchronizer's or chain head's clock arrival. The
+check also holds the abstract's pins equal to the netlist's ports, each on
+its planned edge, and shows that it fails on a model with one arc slowed
+and on an abstract with one pin on the wrong edge. The timing models hold
+func mode only, so time scan shift at the chip flat, with the netlist, the
+parasitics and the shift constraints.
 
 Placement and pins
 ------------------
 
-The die is 183.06 x 122.04 um, 3:2 west to east. Samples (tx_data) enter on
-the west edge. DAC data, dac_phase, trim words, obs_select and obs_data sit
-on the east edge, next to the analog front end. Clocks, resets, the ring and
-the scan ports sit on the north edge, with the ring pins at the north-west
-corner. Lane i's tx_data and dac_data pins stand at the same height, in lane
-order from south to north, so route the sample bus straight across. Every
-digital port has a buffer next to its pin, and the interface document gives
-each port's budget, counted from the mean clock arrival at the port
-registers.
+The die is 183.06 x 122.04 um, 3:2 west to east, with its origin at the
+lower left corner. Every pin stands on the die edge, 0.084 um deep on M4 and
+M5 and 0.070 um on M6. Every digital port has a buffer next to its pin.
 
-The block routes signals on M1 to M7, and its M8 and M9 carry the supply
-straps, so treat the outline as a routing blockage on every layer and join
-the block's supply on its M9 straps.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Layer
+     - Span
+   * - west
+     - tx_data, lane 0 at the south
+     - M4
+     - y = 2.2 to 40.4 um
+   * - west
+     - ring_in_valid, ring_in_data, ring_out_valid, ring_out_data
+     - M4
+     - y = 73.3 to 76.7 um, just below the tracker memories
+   * - east
+     - dac_data, lane 0 at the south
+     - M4
+     - y = 2.3 to 40.4 um
+   * - east
+     - dac_phase, obs_select, trim_update, trim_delay, trim_skew, then
+       obs_data beside the fold memories
+     - M4 and M6 in turn
+     - y = 41.1 to 84.9 um
+   * - north
+     - test_mode, scan_en and scan_in, in the gaps between memory groups
+     - M5
+     - x = 26.5 to 128.1 um
+   * - north
+     - clk_scan, clk_tx, rst_n, clk_ring, ring_rst_n
+     - M5
+     - x = 92.3 to 93.7 um
+   * - north
+     - scan_out
+     - M5
+     - x = 128.1 to 130.6 um
+
+Lane i's tx_data and dac_data pins stand at the same height, so route the
+sample bus straight across. The abstract gives each pin its shape on the
+edge, with the enclosure of the block's own access via where it reaches out
+of the pin. The block routes signals on M1 to M7. The abstract obstructs each
+of these layers over the whole die, except for the strip along an edge that
+carries pins on that layer, and the abstract writer stops if any other shape
+of the block lies in such a strip. M8 and M9 hold only the supply straps.
 
 Supply and IR drop
 ------------------
 
-VDD and VSS are M9 straps, 1.6 um wide at a 21.6 um pitch, over the whole
-block. The block was judged with the chip's bumps as feed points: a 16 um
-pad for each rail every 50 um in a checkerboard, each modelled as points on
-the M8 and M9 straps under the pad (``make ir`` writes the map to
+VDD and VSS are straps 1.6 um wide on M8 (west to east) and M9 (south to
+north), at a 21.6 um pitch for each rail, and the abstract gives them as the
+block's VDD and VSS pins. Join the chip's grid to the M9 straps. The block
+was judged with the chip's bumps as feed points: a 16 um pad for each rail
+every 50 um in a checkerboard, each modelled as points on the M8 and M9
+straps under the pad (``make ir`` writes the map to
 ``build/zenith_ical/reports/bump_map.txt``). The specification allows 3%
-static drop per rail in all. The block's own share, with that bump map, is
-the figure of the latest sign-off run in the README. The chip's bumps,
-package and any grid between the bumps and the block's M9 straps must stay
-within what is left. The memories' power is the specification's estimate,
-so the drop is an estimate.
+static drop per rail in all. With that bump map the block's own drop is
+2.43% on VDD and 2.28% on VSS. This is an estimate, because it rests on the
+specification's estimated power of about 50 to 60 mW, in which the memories
+take 3 mW for each 128x64 register file, 1.5 mW for each 64x64 and 1 mW for
+each 256x32 memory. The chip's bumps, package and any grid between the bumps
+and the block's M9 straps must stay within what is left.
 
 Clocks
 ------
@@ -89,18 +177,54 @@ obs_select change only on the clk_tx edges at which dac_phase becomes 0.
 clk_ring (100 MHz) is asynchronous to all of them. clk_scan runs in scan
 shift only.
 
-The block's clock trees start at its clock pins. Their insertion delays at
-SS and FF are in the clock report (``make clock-report``), and the timing
-models carry them as latency. Balance the top's tree to the block's clock
-pins with those figures.
+The block's clock trees start at its clock pins. Balance the chip's tree so
+that the block's registers are clocked with the chip's registers that talk
+to them, which means that the chip's clock reaches the block's pin earlier
+by the block's insertion delay. The clock tree view gives the latest arrival
+(insertion delay) and the skew of each domain, without derates, and the chip
+constraints give the derated arrival at the reference register of each
+budget. The timing models also carry the insertion delay as their clock
+tree arcs. The figures of the current layout, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion delay, SS
+     - Skew, SS
+     - Insertion delay, FF
+     - Skew, FF
+   * - clk_tx
+     - 307.0
+     - 43.0
+     - 175.2
+     - 24.4
+   * - clk_div2
+     - 301.9
+     - 30.0
+     - 170.5
+     - 14.9
+   * - clk_div4
+     - 322.8
+     - 44.4
+     - 189.1
+     - 27.6
+   * - clk_ring
+     - 169.0
+     - 10.5
+     - 100.2
+     - 7.3
 
 Resets
 ------
 
-rst_n and ring_rst_n are asynchronous, active low, and synchronized inside.
-Hold rst_n low for at least 3 clk_tx cycles and ring_rst_n for at least 4
+rst_n and ring_rst_n are asynchronous, active low, and each enters through
+a two-flop synchronizer, rst_n on clk_tx and ring_rst_n on clk_ring. Hold
+rst_n low for at least 3 clk_tx cycles and ring_rst_n for at least 4
 clk_ring cycles. After rst_n rises the block stays in reset for 18 more
-clk_tx cycles. The interface document gives the output values during reset.
+clk_tx cycles. Inside the block, the wire from each reset port to its
+synchronizer is bounded to one clk_tx period. The interface document gives
+the output values during reset.
 
 Test
 ----
@@ -109,16 +233,34 @@ Scan shift mode sets test_mode and scan_en to 1. Clock muxes at the clk_tx
 and clk_ring roots then select clk_scan, every clock gate passes its clock,
 and the internal resets are held inactive. There are 32 chains of 412 to
 413 flops between scan_in[i] and scan_out[i], with lockup latches where a
-chain changes clock tree. The flops of ASAP7 give an inverted output, so
-a chain can invert between its ends. ``build/zenith_ical/final/scan_chains.csv`` lists
-each chain's cells in shift order, with the inversions between them, for
-the top's pattern generation. The block
-has no test compression and no built-in memory test.
+chain changes clock tree. Shift at 100 MHz, with budgets of 5 ns on scan_in
+and scan_out. The flops of ASAP7 give an inverted output, so a chain can
+invert between its ends. The scan view lists each chain's ports, length,
+inversion, head and tail flops and lockup latches, and the chain file lists
+each chain's cells in shift order, with the inversions between them, for the
+chip's pattern generation. The block has no test compression and no
+built-in memory test.
 
 Ring
 ----
 
 The block is one node of the chip's configuration ring, with node
-identifier 0x5A. Every byte passes from ring_in to ring_out with a fixed
-delay of 8 clk_ring cycles, so count 8 cycles for this node when you budget
-the ring's loop.
+identifier 0x5A. Its ring pins stand on the west edge below the tracker
+memories. Every byte passes from ring_in to ring_out with a fixed delay of
+8 clk_ring cycles, so count 8 cycles for this node when you budget the
+ring's loop. The ring ports have 5 ns budgets on clk_ring.
+
+Sample stream and observation data
+----------------------------------
+
+The 256-bit sample stream crosses the block from west to east, while the
+fold buffers and the engines need the observation ADC's data, which comes
+from the analog front end on the east side. The floorplan keeps the two
+apart. The 16 lanes fill the south band as west-to-east rows, each with its
+tx_data pins on the west edge and its dac_data pins on the east edge at the
+same height, so no sample wire leaves its lane's row. The fold unit and its
+four buffer memories stand in the north-east corner, next to the obs_data
+pins at the top of the east edge, and the engines lie between the fold unit
+and the tracker under their accumulator memories. At the chip, bring
+obs_data to the upper part of the east edge and keep the sample bus on the
+west edge at the lanes' heights.
