@@ -86,6 +86,7 @@ ci: tools-check
 	$(MAKE) signoff-early
 	$(MAKE) check-flow
 	$(MAKE) equiv
+	$(MAKE) check-abstract
 	@echo "ci: pass"
 
 # Tracker update cycles

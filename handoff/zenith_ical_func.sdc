@@ -29,8 +29,8 @@ if {![info exists ::zenith_ical_corner]} {
 
 # Reference arrivals, late and early, in ps
 set ::zenith_ical_arrival [dict get {
-    ss {clk_div2 {306.85 260.54} clk_div4 {321.12 270.52} clk_ring {176.05 150.61} clk_tx {299.12 253.57}}
-    ff {clk_div2 {174.42 148.66} clk_div4 {186.11 158.31} clk_ring {103.96 89.77} clk_tx {171.11 147.13}}
+    ss {clk_div2 {312.32 263.52} clk_div4 {323.99 272.3} clk_ring {173.64 147.91} clk_tx {286.25 242.99}}
+    ff {clk_div2 {178.5 152.59} clk_div4 {187.65 160.09} clk_ring {102.45 88.14} clk_tx {168.74 144.19}}
 } $::zenith_ical_corner]
 
 # clk_tx

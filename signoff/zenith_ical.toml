@@ -396,3 +396,18 @@ scheme = "qualified"
 from = ["u_config.rdata_q", "u_config.status_q"]
 to = ["u_ring.rdata_q", "u_ring.addr_error_q"]
 reason = "the clk_div4 side holds read data and status while its acknowledge is up; the ring node captures them after the acknowledge synchronizer"
+
+# Hand-off views
+# The committed abstract, timing models and chip constraints equal the ones
+# that make handoff writes from the final layout.
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "build/zenith_ical/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/zenith_ical/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/zenith_ical/handoff/*.sdc"
