@@ -66,7 +66,7 @@ signoff-function:
 signoff:
 	$(MAKE) final handoff
 	@status=0; \
-	$(MAKE) -k clock-report area-report scan-sim equiv xcheck model check-engines check-abstract || status=1; \
+	$(MAKE) -k clock-report area-report scan-sim equiv xcheck model check-engines check-abstract hold-report check-update-cycles || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every script passed; the SIGNOFF line above is the verdict"; \
 	else echo "make signoff: NOT signed off (see the lines above)"; fi; \
@@ -86,7 +86,7 @@ ci: tools-check
 	$(MAKE) signoff-early
 	$(MAKE) check-flow
 	$(MAKE) equiv
-	$(MAKE) check-abstract
+	$(MAKE) check-abstract hold-report
 	@echo "ci: pass"
 
 # Tracker update cycles
@@ -123,3 +123,30 @@ check-update-cycles:
 			|| { tail -3 $(UPDATE_LOG)/below.txt; echo "the check failed for another reason"; exit 1; }; \
 		grep '^update cycles' $(UPDATE_LOG)/below.txt
 	@echo "update cycle check: pass"
+
+# Hold margin by path class
+# The worst hold path of each class (scan shift, memory pins, input ports,
+# crossings, each clock) at FF, in each mode, held to the margin that the
+# release keeps. The same report must then fail against a margin above the
+# worst slack.
+HOLD_MARGIN_PS ?= 6.6
+HOLD_LOG := build/checks/hold
+
+.PHONY: hold-report
+
+hold-report: handoff
+	@mkdir -p $(HOLD_LOG)
+	@status=0; for mode in func shift; do \
+		HOLD_MODE=$$mode HOLD_DB=$(FINAL)/final.odb HOLD_SPEF=$(HANDOFF)/$(DESIGN)_ff.spef HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
+			HOLD_REPORT=$(HOLD_LOG)/hold_$$mode.txt $(LAYOUT) scripts/hold_report.tcl > $(HOLD_LOG)/hold_$$mode.log 2>&1 || status=1; \
+		grep -vE '^(read |generated-by|\[)' $(HOLD_LOG)/hold_$$mode.log; \
+	done; test $$status = 0
+	@worst=$$(sed -n 's/^scan shift[^0-9-]*\([-0-9.]*\).*/\1/p' $(HOLD_LOG)/hold_func.txt); \
+		test -n "$$worst" || { echo "no scan shift line in $(HOLD_LOG)/hold_func.txt"; exit 1; }; \
+		above=$$(awk -v worst=$$worst 'BEGIN {print worst + 0.5}'); \
+		echo "report again against $$above ps, above the worst shift path (must fail)"; \
+		if HOLD_MODE=func HOLD_DB=$(FINAL)/final.odb HOLD_SPEF=$(HANDOFF)/$(DESIGN)_ff.spef HOLD_MARGIN_PS=$$above \
+			$(LAYOUT) scripts/hold_report.tcl > $(HOLD_LOG)/above.log 2>&1; then \
+			echo "a margin of $$above ps passed"; exit 1; fi; \
+		grep '^HOLD REPORT FAIL' $(HOLD_LOG)/above.log
+	@echo "hold report: pass"
