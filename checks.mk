@@ -4,7 +4,7 @@ SIM_MODELS := sim/ICGx2_ASAP7_75t_L.sv sim/AO22x2_ASAP7_75t_L.sv sim/fakeregfile
 	sim/fakeregfile_64x64.sv sim/fakeram7_256x32.sv
 ENGINE_LOG := build/checks/engines
 
-.PHONY: check-engines model xcheck signoff signoff-function signoff-early ci
+.PHONY: check-engines model xcheck prove-mutants signoff signoff-function signoff-early ci
 
 # Engine count (design review finding DR-2): 4 to 20 elaborate and 3 and
 # 21 stop. A copy of the top with a default of 12 engines then runs the
@@ -52,6 +52,11 @@ model:
 # Four-state reset simulation: no control output unknown after reset
 xcheck:
 	scripts/run_xcheck
+
+# Proofs of the mutants that the benches leave, and of one that the
+# divider's output shows, which must be found
+prove-mutants:
+	scripts/prove_mutants
 
 # Function checks of the sign-off command, as CI runs them
 signoff-function:
