@@ -71,7 +71,7 @@ signoff-function:
 signoff:
 	$(MAKE) final handoff
 	@status=0; \
-	$(MAKE) -k clock-report area-report scan-sim equiv xcheck model check-engines check-abstract hold-report check-update-cycles || status=1; \
+	$(MAKE) -k clock-report area-report scan-sim equiv xcheck model check-engines check-abstract hold-report check-update-cycles prove-mutants || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every script passed; the SIGNOFF line above is the verdict"; \
 	else echo "make signoff: NOT signed off (see the lines above)"; fi; \
@@ -85,7 +85,7 @@ signoff-early: $(BUILD)/8_scan_stitch.odb
 # What continuous integration runs, in order
 ci: tools-check
 	$(MAKE) signoff-function
-	$(MAKE) check-engines model xcheck
+	$(MAKE) check-engines model xcheck prove-mutants
 	$(MAKE) final
 	$(MAKE) check-floorplan
 	$(MAKE) signoff-early
