@@ -184,7 +184,7 @@ by the block's insertion delay. The clock tree view gives the latest arrival
 (insertion delay) and the skew of each domain, without derates, and the chip
 constraints give the derated arrival at the reference register of each
 budget. The timing models also carry the insertion delay as their clock
-tree arcs. The figures of the current layout, in ps:
+tree arcs. The figures of the release layout (run R12), in ps:
 
 .. list-table::
    :header-rows: 1
@@ -195,25 +195,25 @@ tree arcs. The figures of the current layout, in ps:
      - Insertion delay, FF
      - Skew, FF
    * - clk_tx
-     - 307.0
-     - 43.0
-     - 175.2
-     - 24.4
+     - 287.1
+     - 27.9
+     - 169.6
+     - 18.9
    * - clk_div2
-     - 301.9
-     - 30.0
-     - 170.5
-     - 14.9
+     - 307.1
+     - 54.0
+     - 175.7
+     - 26.0
    * - clk_div4
-     - 322.8
-     - 44.4
-     - 189.1
-     - 27.6
+     - 332.2
+     - 46.8
+     - 196.9
+     - 32.3
    * - clk_ring
-     - 169.0
-     - 10.5
-     - 100.2
-     - 7.3
+     - 166.4
+     - 7.9
+     - 98.9
+     - 6.5
 
 Resets
 ------
@@ -233,8 +233,9 @@ Scan shift mode sets test_mode and scan_en to 1. Clock muxes at the clk_tx
 and clk_ring roots then select clk_scan, every clock gate passes its clock,
 and the internal resets are held inactive. There are 32 chains of 412 to
 413 flops between scan_in[i] and scan_out[i], with lockup latches where a
-chain changes clock tree. Shift at 100 MHz, with budgets of 5 ns on scan_in
-and scan_out. The flops of ASAP7 give an inverted output, so a chain can
+chain changes clock tree. Every chain ends on a clk_tx family flop, and
+six chains start in the ring node. Shift at 100 MHz, with budgets of 5 ns on
+scan_in and scan_out. The flops of ASAP7 give an inverted output, so a chain can
 invert between its ends. The scan view lists each chain's ports, length,
 inversion, head and tail flops and lockup latches, and the chain file lists
 each chain's cells in shift order, with the inversions between them, for the
