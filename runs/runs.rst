@@ -119,3 +119,13 @@ standard-cell area from the placer.
      - 0
      - 10,852
      - `R10 <r10_twenty_engine_signoff.rst>`_
+   * - R11 chain ends by design, 8 ps hold margin, hand-off views
+     - 281ec75
+     - GDS, sign-off timing and crossings
+     - +20.9, +31.9 (sign-off)
+     - 0
+     - +8.3, +8.3 (sign-off)
+     - none over capacity
+     - 0
+     - 11,324
+     - `R11 <r11_chain_ends_views.rst>`_
