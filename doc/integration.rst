@@ -159,10 +159,10 @@ every 50 um in a checkerboard, each modelled as points on the M8 and M9
 straps under the pad (``make ir`` writes the map to
 ``build/zenith_ical/reports/bump_map.txt``). The specification allows 3%
 static drop per rail in all. With that bump map the block's own drop is
-2.43% on VDD and 2.28% on VSS. This is an estimate, because it rests on the
-specification's estimated power of about 50 to 60 mW, in which the memories
-take 3 mW for each 128x64 register file, 1.5 mW for each 64x64 and 1 mW for
-each 256x32 memory. The chip's bumps, package and any grid between the bumps
+2.43% on VDD and 2.28% on VSS, and its power on the testbench's workload is
+98.2 mW (run R12). Both are estimates, because the memories have typical
+timing and power views only. The specification budgets 3 mW for each 128x64
+register file, 1.5 mW for each 64x64 and 1 mW for each 256x32 memory. The chip's bumps, package and any grid between the bumps
 and the block's M9 straps must stay within what is left.
 
 Clocks

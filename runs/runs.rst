@@ -129,3 +129,13 @@ standard-cell area from the placer.
      - 0
      - 11,324
      - `R11 <r11_chain_ends_views.rst>`_
+   * - R12 release 1.0 sign-off
+     - 17194ad
+     - whole sign-off and release run, clean checkout
+     - +31.9 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - none over capacity
+     - 0
+     - 11,324
+     - `R12 <r12_release_1_0.rst>`_
