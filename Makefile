@@ -93,6 +93,13 @@ place: $(BUILD)/place.def $(BUILD)/reports/place_timing.txt
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/place.def
 	CHECK_INPUT=$(BUILD)/place.odb $(LAYOUT) scripts/check_floorplan.tcl
+	@mkdir -p build/checks/floorplan
+	@echo "check a copy with ring_in_valid on the west edge (must fail)"
+	@CHECK_INPUT=$(BUILD)/place.odb BAD_OUTPUT=build/checks/floorplan/ring_west.odb $(LAYOUT) tests/cases/floorplan_ring_west.tcl \
+		> build/checks/floorplan/ring_west_make.log 2>&1 || { tail -5 build/checks/floorplan/ring_west_make.log; exit 1; }
+	@if CHECK_INPUT=build/checks/floorplan/ring_west.odb $(LAYOUT) scripts/check_floorplan.tcl > build/checks/floorplan/ring_west.log 2>&1; then \
+		echo "the floorplan check passed a west ring pin"; exit 1; fi
+	@grep 'FAIL  every pin stands on its edge: ring_in_valid on the west edge, planned north' build/checks/floorplan/ring_west.log
 
 # Scan chains, clock trees, routing and ECO
 # Each stage starts from the database of the one before it, and the shift

@@ -643,13 +643,33 @@ exactly 3:2. Sizes and margins gives the figures of the current synthesis.
 The core is split into two bands at the height that gives both the same
 utilization.
 
+Every port stands on the edge that the table below gives. The samples enter
+on the west edge. The DAC data, the divider phase, the trim words and the
+observation ADC face the analog front end on the east edge. The ring, the
+clocks, the resets and the scan pins stand on the north edge. Every port of
+the port table (*Zenith-ICAL interface*, section *Ports*) must appear here,
+and the floorplan check (``make check-floorplan``) takes each pin's edge
+from this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - west
+     - tx_data
+   * - east
+     - dac_data, dac_phase, obs_data, obs_select, trim_skew, trim_delay, trim_update
+   * - north
+     - clk_tx, clk_ring, clk_scan, rst_n, ring_rst_n, ring_in_data, ring_in_valid, ring_out_data, ring_out_valid, scan_in, scan_out, scan_en, test_mode
+
 - The south band (about 40 um, the lanes' share of the area with 15%
   of room for the scan swap and repair) holds the 16 lanes as west-to-east rows in lane
   order. Lane i's tx_data pins sit on the west edge and its dac_data pins on
   the east edge at the same height, so each lane's data flows straight
   across.
-- The north band holds, from west to east, the ring node and configuration,
-  the tracker with its two 256x32 macros, the engines with the eight
+- The north band holds, from west to east, the configuration, the tracker
+  with its two 256x32 macros, the ring node under the ring pins, the engines with the eight
   accumulator macros, and the fold unit with the four fold buffer macros in
   the north-east corner beside the obs_data pins. trim, obs_select and
   dac_phase pins sit on the east edge between obs_data and dac_data. The
@@ -667,8 +687,12 @@ utilization.
   between groups are whole steps of 0.432 um (a common multiple of the M3
   and M5 pitches and the site width) at any core width, so that every
   memory pin edge keeps the track phase of the first.
-- Clock, reset and scan pins sit on the north edge in the gaps between macro
-  groups, and the ring pins at the north-west.
+- North pins stand only between memories, never over a memory or a pin
+  channel. The clock and reset pins stand over the gap between the backs of
+  two memory pairs nearest the middle of the edge. The ring pins stand at
+  the west end of the gap between the tracker and engine memories, so the
+  ring node sits right under them, and the scan pins fill the rest of that
+  gap and the gap between the engine and fold memories.
 
 Signals route on M1 to M7. The supply grid has M1 and M2 rails, M5 and M6
 straps at a 5.4 um pitch, M7 straps at 10.8 um, and 1.6 um M8 and M9 straps

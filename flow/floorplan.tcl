@@ -110,6 +110,7 @@ set memory_drop [expr {max(0.0, round($memory_drop * 1000) / 1000.0)}]
 puts [format "Memories %.3f um below the core top" $memory_drop]
 set x $core_left
 set gaps {}
+set back_gaps {}
 foreach {group master orients} $macro_groups {
     set group_left $x
     foreach inst $group_insts($group) orient $orients {
@@ -119,7 +120,11 @@ foreach {group master orients} $macro_groups {
             -orientation $orient -exact
         $inst setPlacementStatus FIRM
         set x [expr {$x + $master_width + ($orient eq "MY" ? $channel : $back_gap)}]
+        if {$orient eq "R0"} {
+            lappend back_gaps [list [expr {$x - $back_gap}] $x]
+        }
     }
+    set back_gaps [lrange $back_gaps 0 end-1]
     set x [expr {$x - $back_gap}]
     dict set group_span $group [list $group_left $x]
     lappend gaps [list $x [expr {$x + $group_space}]]
@@ -201,22 +206,12 @@ set east_ports [concat [bus obs_data 96] [bus trim_skew 128] [bus trim_delay 32]
 set east_layers [expr {($fold_bottom - $south_top) / [llength $east_ports] < 0.192 ? [list $pin_layer_side M6] : $pin_layer_side}]
 place_column [lreverse $east_ports] east [expr {$south_top + 0.5}] $fold_bottom $east_layers
 
-# Ring pins
-# The ring sits in the north-west corner under the tracker memories, so its
-# pins stand on the west edge just below them.
-set tracker_bottom [expr {$core_top - 42.0 - $macro_halo}]
-set ring_ports [concat ring_in_valid [bus ring_in_data 8] ring_out_valid [bus ring_out_data 8]]
-place_column $ring_ports west [expr {$tracker_bottom - 0.2 * [llength $ring_ports]}] $tracker_bottom $pin_layer_side
-
 # North pins
-# The clocks and the resets stand over the back gap nearest the middle,
-# and the scan pins in the gaps between the memory groups.
+# The clocks and the resets stand over the back gap nearest the middle.
 set middle [expr {($core_left + $core_right) / 2}]
 set best {}
-foreach inst [[block] getInsts] {
-    if {![[$inst getMaster] isBlock] || [$inst getOrient] ne "R0"} continue
-    set gap_right [microns [[$inst getBBox] xMin]]
-    set gap_left [expr {$gap_right - 2 * $macro_halo}]
+foreach gap $back_gaps {
+    lassign $gap gap_left gap_right
     set distance [expr {abs(($gap_left + $gap_right) / 2 - $middle)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
         set best [list $distance $gap_left $gap_right]
@@ -225,12 +220,18 @@ foreach inst [[block] getInsts] {
 lassign $best distance clock_left clock_right
 place_row {clk_scan clk_tx rst_n clk_ring ring_rst_n} [expr {$clock_left + 0.2}] [expr {$clock_right - 0.2}] $pin_layer_north
 
+# Share the group gaps
+# The ring pins come first, in the westmost gap between the tracker and the
+# engines, so that the ring node sits right under them and clear of every
+# memory pin channel. The scan pins fill the rest of both gaps evenly.
+set ring_ports [concat ring_in_valid [bus ring_in_data 8] ring_out_valid [bus ring_out_data 8]]
 set scan_ports [concat test_mode scan_en [bus scan_in 32] [bus scan_out 32]]
-set per_gap [expr {int(ceil([llength $scan_ports] / double([llength $gaps])))}]
+set gap_ports [concat $ring_ports $scan_ports]
+set per_gap [expr {int(ceil([llength $gap_ports] / double([llength $gaps])))}]
 foreach gap $gaps {
     lassign $gap left right
-    place_row [lrange $scan_ports 0 [expr {$per_gap - 1}]] [expr {$left + 0.5}] [expr {$right - 0.5}] $pin_layer_north
-    set scan_ports [lrange $scan_ports $per_gap end]
+    place_row [lrange $gap_ports 0 [expr {$per_gap - 1}]] [expr {$left + 0.5}] [expr {$right - 0.5}] $pin_layer_north
+    set gap_ports [lrange $gap_ports $per_gap end]
 }
 
 # Check that every port is placed

@@ -234,45 +234,139 @@ proc pin_y {name} {
     return $y
 }
 
-check "every pin stands on its edge" {
-    set rules {
-        {tx_data*} west
-        {dac_data* dac_phase* obs_data* obs_select* trim_*} east
-        {ring_in* ring_out*} west
-        {clk_* rst_n ring_rst_n scan_* test_mode} north
+# Read a table of the documents
+# Returns the rows of the list table whose first header cell is given, each
+# row a list of its cells.
+proc document_table {file header} {
+    set in [open $file]
+    set lines [split [read $in] \n]
+    close $in
+    set rows {}
+    set inside 0
+    foreach line $lines {
+        if {[string match "*.. list-table::*" $line]} {
+            set inside 1
+            set rows {}
+            continue
+        }
+        if {!$inside} continue
+        if {[regexp {^\s*\* - (.*)$} $line -> cell]} {
+            lappend rows [list [string trim $cell]]
+        } elseif {[regexp {^\s+- (.*)$} $line -> cell] && [llength $rows]} {
+            lset rows end [concat [lindex $rows end] [list [string trim $cell]]]
+        } elseif {[regexp {^\s{7,}(\S.*)$} $line -> more] && [llength $rows]} {
+            set row [lindex $rows end]
+            lset rows end end "[lindex $row end] [string trim $more]"
+        } elseif {[regexp {^\S} $line] && [llength $rows]} {
+            if {[lindex $rows 0 0] eq $header} {
+                return [lrange $rows 1 end]
+            }
+            set inside 0
+        }
     }
+    if {$inside && [llength $rows] && [lindex $rows 0 0] eq $header} {
+        return [lrange $rows 1 end]
+    }
+    error "$file has no table headed $header"
+}
+
+proc port_names {cell} {
+    return [lmap name [split $cell ,] {string trim $name}]
+}
+
+# Derive the planned edges
+# Ports come from the port table of the interface document, and edges from
+# the floorplan section of the specification. Each port must have one edge.
+set doc_dir [expr {[info exists ::env(DOC_DIR)] ? $::env(DOC_DIR) : "$root/doc"}]
+set planned_edge {}
+check "the port table and the pin edge table name the same ports" {
+    set ports {}
+    foreach row [document_table $doc_dir/interface.rst Port] {
+        lappend ports {*}[port_names [lindex $row 0]]
+    }
+    foreach row [document_table $doc_dir/specification.rst Edge] {
+        lassign $row edge names
+        if {$edge ni {west east north south}} {
+            error "the pin edge table has an edge $edge"
+        }
+        foreach name [port_names $names] {
+            if {[dict exists $planned_edge $name]} {
+                error "$name has two edges"
+            }
+            dict set planned_edge $name $edge
+        }
+    }
+    foreach name $ports {
+        if {![dict exists $planned_edge $name]} {
+            error "$name has no edge in the specification"
+        }
+    }
+    foreach name [dict keys $planned_edge] {
+        if {$name ni $ports} {
+            error "$name is not in the port table"
+        }
+    }
+    format "%d ports" [llength $ports]
+}
+
+check "every pin stands on its edge" {
     set counts {}
+    set misplaced {}
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} continue
         set name [$bterm getName]
-        set side [pin_side $bterm]
-        set wanted ""
-        foreach {patterns edge} $rules {
-            foreach pattern $patterns {
-                if {[string match $pattern $name]} { set wanted $edge }
-            }
-        }
-        if {$wanted eq ""} {
+        regsub {\[[0-9]+\]$} $name {} port
+        if {![dict exists $planned_edge $port]} {
             error "$name has no planned edge"
         }
+        set wanted [dict get $planned_edge $port]
+        set side [pin_side $bterm]
         if {$side ne $wanted} {
-            error "$name is on the $side edge, planned $wanted"
+            dict lappend misplaced "$side edge, planned $wanted" $port
         }
         dict incr counts $side
+    }
+    if {[dict size $misplaced]} {
+        set text {}
+        dict for {where names} $misplaced {
+            set ports [lmap port [lsort -unique $names] {
+                set pins [llength [lsearch -all -exact $names $port]]
+                expr {$pins > 1 ? "$port ($pins pins)" : $port}
+            }]
+            lappend text "[join $ports {, }] on the $where"
+        }
+        error [join $text "; "]
     }
     set text {}
     dict for {side count} $counts { lappend text "$count $side" }
     join $text ", "
 }
 
-check "ring pins stand in the north-west, above the lanes" {
-    set lanes_top [tcl::mathfunc::max {*}[lmap name [bits tx_data 0 256] {pin_y $name}]]
-    foreach name {ring_in_valid ring_out_valid} {
-        if {[pin_y $name] <= $lanes_top} {
-            error "$name is among the lanes"
+check "north pins stand between memories, clear of the pin channels" {
+    set blocked {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        lappend blocked [list [$box xMin] [$box xMax] "over [$inst getName]"]
+    }
+    set sorted [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros]
+    foreach inst $sorted next [lrange $sorted 1 end] {
+        if {[$inst getOrient] eq "MY" && $next ne "" && [$next getOrient] eq "R0"} {
+            lappend blocked [list [[$inst getBBox] xMax] [[$next getBBox] xMin] "in the pin channel east of [$inst getName]"]
         }
     }
-    format "above %.2f um" [um $lanes_top]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [pin_side $bterm] ne "north"} continue
+        set box [$bterm getBBox]
+        foreach span $blocked {
+            lassign $span low high where
+            if {[$box xMax] > $low && [$box xMin] < $high} {
+                error "[$bterm getName] stands $where"
+            }
+        }
+        incr count
+    }
+    format "%d north pins" $count
 }
 
 check "samples and results of each lane share their heights, in lane order" {
