@@ -131,10 +131,9 @@ check-update-cycles:
 
 # Hold margin by path class
 # The worst hold path of each class (scan shift, memory pins, input ports,
-# crossings, each clock) at FF, in each mode, held to the margin that the
-# release keeps. The same report must then fail against a margin above the
+# crossings, each clock) at FF, in each mode, held to the hold margin of the
+# flow's settings. The same report must then fail against a margin above the
 # worst slack.
-HOLD_MARGIN_PS ?= 6.6
 HOLD_LOG := build/checks/hold
 
 .PHONY: hold-report
@@ -142,7 +141,7 @@ HOLD_LOG := build/checks/hold
 hold-report: handoff
 	@mkdir -p $(HOLD_LOG)
 	@status=0; for mode in func shift; do \
-		HOLD_MODE=$$mode HOLD_DB=$(FINAL)/final.odb HOLD_SPEF=$(HANDOFF)/$(DESIGN)_ff.spef HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
+		HOLD_MODE=$$mode HOLD_DB=$(FINAL)/final.odb HOLD_SPEF=$(HANDOFF)/$(DESIGN)_ff.spef \
 			HOLD_REPORT=$(HOLD_LOG)/hold_$$mode.txt $(LAYOUT) scripts/hold_report.tcl > $(HOLD_LOG)/hold_$$mode.log 2>&1 || status=1; \
 		grep -vE '^(read |generated-by|\[)' $(HOLD_LOG)/hold_$$mode.log; \
 	done; test $$status = 0

@@ -1,13 +1,11 @@
 # Zenith-ICAL timing closure library
 
 # Clock tree and repair settings
-# Clock trunks route on M5 to M7. Hold is repaired to 8 ps of margin, and
-# crossings among clk_tx, clk_div2 and clk_div4 to 25 ps more, because the
-# two directions of a crossing want opposite skew and the tree balances
-# neither. At 5 ps the input ports' first registers ended at +5.2 ps after
-# routing, and the release keeps the +6.6 ps that sign-off measured before.
+# Clock trunks route on M5 to M7. Hold is repaired to the hold margin of the
+# settings, and crossings among clk_tx, clk_div2 and clk_div4 to 25 ps more,
+# because the two directions of a crossing want opposite skew and the tree
+# balances neither.
 set tree_layers M5-M7
-set hold_margin 8.0
 set crossing_hold_margin 25.0
 set hold_uncertainty 8.0
 set crossing_clocks {clk_tx clk_div2 clk_div4}

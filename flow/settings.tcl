@@ -40,6 +40,13 @@ set pin_layer_north M5
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set clock_port_buffer_cell BUFx12f_ASAP7_75t_L
 
+# Hold margin
+# Hold is repaired to this margin at FF, the routed design gets a repair
+# round whenever it falls below, and make hold-report holds the final layout
+# to it. At 5 ps the input ports' first registers ended at +5.2 ps after
+# routing.
+set hold_margin 8.0
+
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7

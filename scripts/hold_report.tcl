@@ -16,7 +16,7 @@ proc setting {name default} {
 set input [setting HOLD_DB build/zenith_ical/final/final.odb]
 set spef [setting HOLD_SPEF build/zenith_ical/handoff/zenith_ical_ff.spef]
 set mode [setting HOLD_MODE func]
-set margin [setting HOLD_MARGIN_PS 6.6]
+set margin [setting HOLD_MARGIN_PS $hold_margin]
 set report_file [setting HOLD_REPORT ""]
 set_thread_count [setting THREADS 4]
 
