@@ -62,5 +62,11 @@ if missing:
     sys.exit(f"no drawn view for {', '.join(sorted(missing))}")
 print(f"replaced {replaced} cells; left empty: {', '.join(sorted(empty)) or 'none'}")
 
-layout.write(gds_path)
+# Write with zero dates
+# The library and structure headers would otherwise carry the time of
+# writing, and a rebuild of the same layout would not repeat byte for byte.
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(gds_path, save_options)
 print(f"wrote {gds_path}")
