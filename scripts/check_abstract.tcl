@@ -8,11 +8,8 @@ set design zenith_ical
 file mkdir $out_dir
 
 # Edges of the ports, from the specification's floorplan
-set planned_edges {
-    {tx_data* ring_in_* ring_out_*} west
-    {dac_data* dac_phase* obs_data* obs_select* trim_*} east
-    {clk_* rst_n ring_rst_n scan_* test_mode} north
-}
+source $root/scripts/pin_edges.tcl
+set planned_edges [pin_edges $root/doc]
 
 # Port groups whose worst slack is compared, with the ports' direction
 # Setup on the bounded groups is listed and not compared: their bound
@@ -223,12 +220,8 @@ switch $role {
         set counts {}
         dict for {name entry} $pins {
             lassign $entry direction rects
-            set planned ""
-            foreach {patterns edge} $planned_edges {
-                foreach pattern $patterns {
-                    if {$planned eq "" && [string match $pattern $name]} { set planned $edge }
-                }
-            }
+            regsub {\[[0-9]+\]$} $name {} port
+            set planned [expr {[dict exists $planned_edges $port] ? [dict get $planned_edges $port] : ""}]
             set edges {}
             foreach shape $rects {
                 lassign $shape layer xmin ymin xmax ymax

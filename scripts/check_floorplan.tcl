@@ -5,6 +5,7 @@ if {![info exists ::env(PLATFORM_DIR)]} {
     set ::env(PLATFORM_DIR) /opt/orfs/flow/platforms/asap7
 }
 source $root/flow/settings.tcl
+source $root/scripts/pin_edges.tcl
 
 set input [expr {[info exists ::env(CHECK_INPUT)] ? $::env(CHECK_INPUT) : "build/zenith_ical/place.odb"}]
 puts "Checking $input against the floorplan and scan targets"
@@ -234,79 +235,12 @@ proc pin_y {name} {
     return $y
 }
 
-# Read a table of the documents
-# Returns the rows of the list table whose first header cell is given, each
-# row a list of its cells.
-proc document_table {file header} {
-    set in [open $file]
-    set lines [split [read $in] \n]
-    close $in
-    set rows {}
-    set inside 0
-    foreach line $lines {
-        if {[string match "*.. list-table::*" $line]} {
-            set inside 1
-            set rows {}
-            continue
-        }
-        if {!$inside} continue
-        if {[regexp {^\s*\* - (.*)$} $line -> cell]} {
-            lappend rows [list [string trim $cell]]
-        } elseif {[regexp {^\s+- (.*)$} $line -> cell] && [llength $rows]} {
-            lset rows end [concat [lindex $rows end] [list [string trim $cell]]]
-        } elseif {[regexp {^\s{7,}(\S.*)$} $line -> more] && [llength $rows]} {
-            set row [lindex $rows end]
-            lset rows end end "[lindex $row end] [string trim $more]"
-        } elseif {[regexp {^\S} $line] && [llength $rows]} {
-            if {[lindex $rows 0 0] eq $header} {
-                return [lrange $rows 1 end]
-            }
-            set inside 0
-        }
-    }
-    if {$inside && [llength $rows] && [lindex $rows 0 0] eq $header} {
-        return [lrange $rows 1 end]
-    }
-    error "$file has no table headed $header"
-}
-
-proc port_names {cell} {
-    return [lmap name [split $cell ,] {string trim $name}]
-}
-
 # Derive the planned edges
-# Ports come from the port table of the interface document, and edges from
-# the floorplan section of the specification. Each port must have one edge.
 set doc_dir [expr {[info exists ::env(DOC_DIR)] ? $::env(DOC_DIR) : "$root/doc"}]
 set planned_edge {}
 check "the port table and the pin edge table name the same ports" {
-    set ports {}
-    foreach row [document_table $doc_dir/interface.rst Port] {
-        lappend ports {*}[port_names [lindex $row 0]]
-    }
-    foreach row [document_table $doc_dir/specification.rst Edge] {
-        lassign $row edge names
-        if {$edge ni {west east north south}} {
-            error "the pin edge table has an edge $edge"
-        }
-        foreach name [port_names $names] {
-            if {[dict exists $planned_edge $name]} {
-                error "$name has two edges"
-            }
-            dict set planned_edge $name $edge
-        }
-    }
-    foreach name $ports {
-        if {![dict exists $planned_edge $name]} {
-            error "$name has no edge in the specification"
-        }
-    }
-    foreach name [dict keys $planned_edge] {
-        if {$name ni $ports} {
-            error "$name is not in the port table"
-        }
-    }
-    format "%d ports" [llength $ports]
+    set planned_edge [pin_edges $doc_dir]
+    format "%d ports" [dict size $planned_edge]
 }
 
 check "every pin stands on its edge" {
