@@ -35,6 +35,37 @@ for {set lane 0} {$lane < 16} {incr lane} {
     puts [format "Lane %d: %d cells in %.2f-%.2f um" $lane [llength $members] [microns $bottom] [microns $top]]
 }
 
+# Keep the ring node under its pins
+# The ring pins stand in the gap between the tracker and engine memories.
+# The node takes a square region of the rows right under the memory below
+# them, so its frame path stays short and the placer cannot pull it towards
+# the configuration registers.
+set ring_xs [lmap bterm [[block] getBTerms] {
+    if {![regexp {^ring_(in|out)_} [$bterm getName]]} continue
+    lindex [$bterm getFirstPinLocation] 1
+}]
+set ring_x [expr {([tcl::mathfunc::min {*}$ring_xs] + [tcl::mathfunc::max {*}$ring_xs]) / 2}]
+set ring_top [$core yMax]
+foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] - [dbu $macro_halo] <= $ring_x && [$box xMax] + [dbu $macro_halo] >= $ring_x} {
+        set ring_top [expr {min($ring_top, [$box yMin] - [dbu $macro_halo])}]
+    }
+}
+set members [unit_cells {u_ring.*}]
+set ring_side [dbu [expr {sqrt([instance_area $members] / $ring_region_utilization)}]]
+set ring_left [expr {$ring_x - $ring_side / 2}]
+set region [odb::dbRegion_create [block] ring_node]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $ring_left [expr {$ring_top - $ring_side}] [expr {$ring_left + $ring_side}] $ring_top
+set group [odb::dbGroup_create $region ring_node]
+foreach inst $members {
+    $group addInst $inst
+}
+puts [format "Ring node: %d cells, %.1f um2, in a %.2f um square at %.2f, %.2f um" [llength $members] \
+    [instance_area $members] [microns $ring_side] [microns $ring_left] [microns [expr {$ring_top - $ring_side}]]]
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 save_stage 5_global_place

@@ -21,6 +21,10 @@ set min_row_piece 14.0
 # rest, since each lane strip is a placement region of its own.
 set lane_band_margin 1.15
 
+# The ring node's region under the ring pins is sized for this share of its
+# area, which leaves room for repair and the tree.
+set ring_region_utilization 0.4
+
 # Macro groups, west to east from the west core edge, each with its master
 # and the orientation of each memory in instance order. MY turns the pin edge
 # from west to east, so every pair faces one shared pin channel.
