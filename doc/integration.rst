@@ -114,10 +114,6 @@ M5 and 0.070 um on M6. Every digital port has a buffer next to its pin.
      - tx_data, lane 0 at the south
      - M4
      - y = 2.2 to 40.4 um
-   * - west
-     - ring_in_valid, ring_in_data, ring_out_valid, ring_out_data
-     - M4
-     - y = 73.3 to 76.7 um, just below the tracker memories
    * - east
      - dac_data, lane 0 at the south
      - M4
@@ -126,19 +122,29 @@ M5 and 0.070 um on M6. Every digital port has a buffer next to its pin.
      - dac_phase, obs_select, trim_update, trim_delay, trim_skew, then
        obs_data beside the fold memories
      - M4 and M6 in turn
-     - y = 41.1 to 84.9 um
+     - y = 41.1 to 85.1 um
+   * - north
+     - ring_in_valid, ring_in_data, ring_out_valid, ring_out_data, at the
+       west end of the gap between the tracker and engine memories
+     - M5
+     - x = 26.6 to 27.6 um
    * - north
      - test_mode, scan_en and scan_in, in the gaps between memory groups
      - M5
-     - x = 26.5 to 128.1 um
+     - x = 27.7 to 128.6 um
    * - north
-     - clk_scan, clk_tx, rst_n, clk_ring, ring_rst_n
+     - clk_scan, clk_tx, rst_n, clk_ring, ring_rst_n, over the gap between
+       the backs of two engine memories
      - M5
-     - x = 92.3 to 93.7 um
+     - x = 102.9 to 104.4 um
    * - north
      - scan_out
      - M5
-     - x = 128.1 to 130.6 um
+     - x = 128.7 to 130.6 um
+
+The edge of every port is set by the pin edge table of *Zenith-ICAL
+specification*, section *Floorplan*. North pins stand only between
+memories, never over a memory or a memory pin channel.
 
 Lane i's tx_data and dac_data pins stand at the same height, so route the
 sample bus straight across. The abstract gives each pin its shape on the
@@ -246,8 +252,9 @@ Ring
 ----
 
 The block is one node of the chip's configuration ring, with node
-identifier 0x5A. Its ring pins stand on the west edge below the tracker
-memories. Every byte passes from ring_in to ring_out with a fixed delay of
+identifier 0x5A. Its ring pins stand on the north edge, at the west end of
+the gap between the tracker and engine memories, and the ring node sits
+right under them. Every byte passes from ring_in to ring_out with a fixed delay of
 8 clk_ring cycles, so count 8 cycles for this node when you budget the
 ring's loop. The ring ports have 5 ns budgets on clk_ring.
 
