@@ -58,7 +58,7 @@ synth: $(SYNTH_NETLIST)
 
 # Layout stages, each from the database of the one before
 LAYOUT_STAGES := 1_setup:setup 2_floorplan:floorplan 3_power_grid:power_grid 4_scan:scan \
-	5_global_place:global_place 6_repair:repair 7_detail_place:detail_place
+	5_global_place:global_place 5_spare_cells:spare_cells 6_repair:repair 7_detail_place:detail_place
 
 define layout_stage
 $(KEYS)/$(1).key: $(2) FORCE
@@ -319,7 +319,7 @@ define keep_if_passed
 @test "$$(cat $@.status)" = 0 && mv $@.new $@
 endef
 
-.PHONY: clock-report area-report scan-sim equiv
+.PHONY: clock-report area-report check-spares scan-sim equiv
 
 # Netlist of the layout
 $(CHECK_KEYS)/netlist.key: FORCE
@@ -358,6 +358,25 @@ $(CHECKS)/area_report.txt: $(CHECK_KEYS)/area_report.key
 
 area-report: $(CHECKS)/area_report.txt
 	@grep -h '^AREA REPORT' $<
+
+# Spare cells against the record of the spare stage
+# The same database must then fail with one spare deleted and another
+# spare's output driving a working flop.
+SPARE_RECORD := $(BUILD)/spare_cells.csv
+CHECK_SPARES = SPARE_DB=$(LAYOUT_DB) SPARE_RECORD=$(SPARE_RECORD) SPARE_CHAINS=$(LAYOUT_CHAINS) $(LAYOUT) scripts/check_spares.tcl
+
+check-spares:
+	$(need_layout)
+	@mkdir -p $(CHECKS)
+	@$(CHECK_SPARES) > $(CHECKS)/spares.log 2>&1; status=$$?; \
+		grep -E '^(check_spares|pass|FAIL|SPARE CHECK)' $(CHECKS)/spares.log; exit $$status
+	@echo "bad case: one spare deleted and one spare output connected (must fail)"
+	@SPARE_EDIT=tests/cases/spare_cells_bad.tcl $(CHECK_SPARES) > $(CHECKS)/spares_bad.log 2>&1 \
+		&& { cat $(CHECKS)/spares_bad.log; echo "spare check passed a bad layout"; exit 1; } || true
+	@grep -F 'spare_0_0_nand2 is missing' $(CHECKS)/spares_bad.log && grep -F 'spare_0_1_inv/Y drives' $(CHECKS)/spares_bad.log \
+		&& grep '^SPARE CHECK FAIL' $(CHECKS)/spares_bad.log \
+		|| { cat $(CHECKS)/spares_bad.log; echo "spare check failed the bad layout for another reason"; exit 1; }
+	@echo "spare check: pass, and the bad case fails"
 
 # Scan shift through every chain, and through a netlist with one link cut
 $(CHECK_KEYS)/cut_link.key: FORCE

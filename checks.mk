@@ -71,7 +71,7 @@ signoff-function:
 signoff:
 	$(MAKE) final handoff
 	@status=0; \
-	$(MAKE) -k clock-report area-report scan-sim equiv xcheck model check-engines check-abstract hold-report check-update-cycles prove-mutants || status=1; \
+	$(MAKE) -k clock-report area-report check-spares scan-sim equiv xcheck model check-engines check-abstract hold-report check-update-cycles prove-mutants || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every script passed; the SIGNOFF line above is the verdict"; \
 	else echo "make signoff: NOT signed off (see the lines above)"; fi; \
@@ -87,7 +87,7 @@ ci: tools-check
 	$(MAKE) signoff-function
 	$(MAKE) check-engines model xcheck prove-mutants
 	$(MAKE) final
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan check-spares
 	$(MAKE) signoff-early
 	$(MAKE) check-flow
 	$(MAKE) equiv

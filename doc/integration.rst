@@ -248,6 +248,52 @@ each chain's cells in shift order, with the inversions between them, for the
 chip's pattern generation. The block has no test compression and no
 built-in memory test.
 
+Spare cells
+-----------
+
+The block contains 1,080 spare cells for a change of the metal and via
+layers alone, in 108 groups of ten cells in one row. Each group has one
+NAND2x1, NOR2x1, INVx2, BUFx2, AO21x1, OA21x2, AO22x1 (the library has no
+2:1 mux) and SDFHx1 scan flop, all LVT, and a TIELO and a TIEHI cell that
+hold every input of the group. Every output is open. The spare flops have
+their clock pins tied low, so they are no clock tree sinks, and they are
+on no scan chain. The groups are fixed in the DEF and are ordinary
+instances of the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid rows
+     - Where
+     - Groups
+   * - 0 to 15
+     - row i in lane i's strip, on its middle row (y = 3.2 to 39.2 um)
+     - 4 a row, 64
+   * - 16 to 19
+     - above the lanes, every 9.6 um (y = 45.1 to 74.0 um)
+     - 8 a row, 32
+   * - 20 and 21
+     - beside the tracker memories and below the accumulator memories
+       (y = 83.4 and 90.5 um)
+     - 7 and 5, 12
+
+Each cell is named ``spare_<row>_<column>_<type>``, with the columns
+counted from the west and the types ``nand2``, ``nor2``, ``inv``, ``buf``,
+``ao21``, ``oa21``, ``ao22``, ``flop``, ``tielo`` and ``tiehi``. The tie
+nets are ``spare_<row>_<column>_low`` and ``spare_<row>_<column>_high``.
+For example, ``spare_3_1_flop`` is the flop of the second group in lane 3's
+strip. The spare stage lists every spare with its master, location in um
+and orientation in ``build/zenith_ical/spare_cells.csv``. In a layout
+session, ``get_cells spare_*`` finds them all.
+
+To use a spare, take its input pins off the tie net and connect them to the
+change's nets, and connect its output. A spare flop needs its clock pin on
+a leaf buffer of the clock tree of its domain, and its scan enable and scan
+input on scan_en and a chain, or tied as before. ``make check-spares`` holds
+a layout to the spare stage's list (each spare in place and fixed, every
+input tied, every output open, no flop clocked or on a chain), so on the
+database of such a change it lists exactly the spares that the change took.
+
 Ring
 ----
 

@@ -706,6 +706,109 @@ under the pad. The estimated power density is about 2 W/mm2 (50 to 60 mW in
 0.02 mm2), with 26 mW in the memories by their stated estimates, so figures
 that rest on the memories are estimates.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cells in the base layers let a fault that is found after tape-out be
+mended by a change of the metal and via layers alone. They stand in groups
+of ten cells in one row, 74 sites (4.0 um) wide. Each group has one cell of
+each type below, all LVT and of a drive that the flow's dont_use list
+allows. Every input is held by one of the group's own two tie cells, and
+every output is left open. The flop's clock, data, scan input and scan
+enable are all tied low, so the flop is no clock tree sink and stands on no
+scan chain. The 7.5-track library has no 2:1 mux, so AO22 stands in for one,
+with the group's inverter on the select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Cell
+     - Inputs
+     - In the block
+   * - nand2
+     - NAND2x1_ASAP7_75t_L
+     - TIELO
+     - 108
+   * - nor2
+     - NOR2x1_ASAP7_75t_L
+     - TIEHI
+     - 108
+   * - inv
+     - INVx2_ASAP7_75t_L
+     - TIELO
+     - 108
+   * - buf
+     - BUFx2_ASAP7_75t_L
+     - TIELO
+     - 108
+   * - ao21
+     - AO21x1_ASAP7_75t_L
+     - TIEHI
+     - 108
+   * - oa21
+     - OA21x2_ASAP7_75t_L
+     - TIEHI
+     - 108
+   * - ao22 (mux)
+     - AO22x1_ASAP7_75t_L
+     - TIEHI
+     - 108
+   * - flop
+     - SDFHx1_ASAP7_75t_L
+     - TIELO, clock included
+     - 108
+   * - tielo, tiehi
+     - TIELOx1_ASAP7_75t_L, TIEHIx1_ASAP7_75t_L
+     - (drive 8 and 12 pins)
+     - 108 each
+
+Either level gives every cell a defined output. NOR2 and the AND-OR and
+OR-AND cells take the high tie, which splits the inputs 8 to 12 between the
+two tie cells.
+
+The groups form a grid over the standard-cell area. Each lane strip
+(2.40 um, eight whole rows) takes a row of four groups on its middle row,
+at a pitch of 44.15 um (a quarter of the 176.58 um core width). The groups
+of odd lanes are shifted by half a pitch, so that two neighbouring lanes
+have a group every 22.07 um between them. Above the lanes a grid row
+follows every four strips (9.59 um), with eight groups at 22.07 um, and
+again every odd row is shifted by half a pitch. That gives 64 grid points
+in the lanes and 64 above them, of which 20 fall on the memories, their
+halos or the pin channels. A group goes to the free place nearest to its
+grid point, site-aligned in a row of its own strip or grid row, within a
+quarter of the column pitch and clear of taps, memories and halos.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - groups
+     - 108
+     - 16 strips x 4 + 64 points above the lanes - 20 on the memories
+   * - spare cells
+     - 1,080, 1.7% of the cells
+     - 108 x 10, against the 64,446 cells of synthesis
+   * - spare area
+     - 116.5 um2, 0.56% of the core
+     - 108 x 74 sites x 0.054 um x 0.270 um, against 20,787 um2
+   * - utilization
+     - 0.56 points higher with the spares
+     - ``make area-report`` gives the figure with and without them
+
+Every unit's region has groups. The lanes have four each in their own
+strip, and the grid rows above them cover the ring node, the configuration
+and the tracker in the north-west, the engines below and between the
+accumulator memories, and the fold unit in the north-east. In the current
+layout every register of clk_tx, clk_div2, clk_div4 and clk_ring lies
+within 18 um (Manhattan distance) of a spare flop, and 7 um on average.
+
+The groups are placed right after global placement and fixed, before any
+repair, so that legalization moves the logic around them. Their cells and
+tie nets are kept from every repair, the clock trees and the routed ECO.
+
 Clock tree
 ----------
 
@@ -746,6 +849,9 @@ the stitching stops with an error if a chain would still end on one. The
 crossing check therefore needs no list of chain tails, whatever the
 placement. A ring node head makes scan_in a crossing into clk_ring, which
 the functional constraints bound to one clk_ring period.
+
+The spare flops (see Spare cells) are left off the chains, with their scan
+enable and scan input tied low.
 
 The scan shift simulation (``make scan-sim``) shifts a pattern through
 every chain of the final netlist and must fail on a copy with one link cut.

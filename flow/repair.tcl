@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 5_global_place
+open_stage 5_spare_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 estimate_parasitics -placement

@@ -9,10 +9,11 @@ set_dont_use $dont_use_cells
 
 # Collect the scan flops
 # A flop's domain is the net on its clock pin: the output of a root mux or
-# of a clock gate, since no tree is built yet.
+# of a clock gate, since no tree is built yet. The spare flops stay off the
+# chains with every pin tied.
 set flops {}
 foreach inst [[block] getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set clock [[$inst findITerm CLK] getNet]
     set box [$inst getBBox]
     dict set flops [$inst getName] [dict create inst $inst clock [$clock getName] \
@@ -221,7 +222,7 @@ puts "Stitched $chain_index chains with $lockups lockup latches"
 # Remove the unused tie cells
 set removed 0
 foreach inst [[block] getInsts] {
-    if {![string match TIELO* [[$inst getMaster] getName]]} continue
+    if {![string match TIELO* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set net [[$inst findITerm L] getNet]
     if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
     odb::dbInst_destroy $inst

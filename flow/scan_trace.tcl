@@ -78,10 +78,10 @@ proc report_scan_chains {summary_file {order_file ""}} {
         lappend rows [list $chain $length $lockups $parity $first $last]
     }
 
-    # Check that every scan flop is on a chain
+    # Check that every scan flop but the spares is on a chain
     set flops 0
     foreach inst [$block getInsts] {
-        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
         incr flops
         if {![dict exists $visited [$inst getName]]} {
             error "[$inst getName] is on no chain"

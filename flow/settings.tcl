@@ -59,3 +59,24 @@ set top_routing_layer M7
 # Placement
 set place_density 0.70
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICG*}
+
+# Spare cells
+# A group is one row of cells from west to east. Each entry gives the type
+# that names the cell, its master and the level of its inputs, and a tie
+# cell gives its own level. Every lane strip takes a row of groups, and
+# above the lanes one row follows every few strips.
+set spare_group {
+    nor2  NOR2x1_ASAP7_75t_L  high
+    ao21  AO21x1_ASAP7_75t_L  high
+    tiehi TIEHIx1_ASAP7_75t_L high
+    oa21  OA21x2_ASAP7_75t_L  high
+    ao22  AO22x1_ASAP7_75t_L  high
+    nand2 NAND2x1_ASAP7_75t_L low
+    inv   INVx2_ASAP7_75t_L   low
+    tielo TIELOx1_ASAP7_75t_L low
+    buf   BUFx2_ASAP7_75t_L   low
+    flop  SDFHx1_ASAP7_75t_L  low
+}
+set spare_lane_columns 4
+set spare_north_columns 8
+set spare_north_strips 4

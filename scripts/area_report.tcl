@@ -53,6 +53,8 @@ set unit [$block getDbUnitsPerMicron]
 # toward the threshold voltage shares, since they carry no logic.
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
+set spare_cells 0
 set logic_cells 0
 set slvt_cells 0
 set flavours {}
@@ -66,6 +68,10 @@ foreach inst [$block getInsts] {
         continue
     }
     set cell_area [expr {$cell_area + $area}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spare_cells
+    }
     if {$type in {CORE_WELLTAP CORE_ANTENNACELL ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
     incr logic_cells
     if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
@@ -109,6 +115,7 @@ if {$role eq "floorplan"} {
 } else {
     add_row "utilization" [format "%.2f%%" $utilization] "-" ""
 }
+add_row "without spare cells" [format "%.2f%%" [expr {100.0 * ($cell_area - $spare_area + $macro_area) / $core_area}]] "-" ""
 
 # Measure the outline
 set die [$block getDieArea]
@@ -132,6 +139,7 @@ lappend lines [format "Die %.3f x %.3f um, core %.3f x %.3f um (%.1f um2)" \
 lappend lines [format "Cells %.1f um2, memories %.1f um2, %d logic cells (LVT %d, RVT %d, SLVT %d)" \
     $cell_area $macro_area $logic_cells [expr {[dict exists $flavours L] ? [dict get $flavours L] : 0}] \
     [expr {[dict exists $flavours R] ? [dict get $flavours R] : 0}] $slvt_cells]
+lappend lines [format "Spare cells %d, %.1f um2 (%.2f%% of the core)" $spare_cells $spare_area [expr {100.0 * $spare_area / $core_area}]]
 lappend lines ""
 lappend lines [format "%-22s %10s %12s  %s" figure value limit result]
 foreach row $rows {

@@ -114,13 +114,15 @@ puts "clock_report: parasitics $parasitics"
 
 # Collect the sinks
 # A sink is a clock pin of a flop, latch or memory. Negative-edge flops are
-# measured at the falling edge, everything else at the rising edge.
+# measured at the falling edge, everything else at the rising edge. Spare
+# flops have their clock pins tied and are no sinks.
 set sinks {}
 set untreed {}
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
     set inst [get_property $pin instance]
     set name [get_full_name $inst]
+    if {[string match spare_* $name]} continue
     set master [get_property $inst ref_name]
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
     if {[llength $clocks] != 1} {
