@@ -816,18 +816,30 @@ clk_tx reaches its sinks in at most 380 ps, and the divided clocks in at most
 450 ps. Skew is at most 60 ps within each domain and between clk_tx and
 divided-clock sinks at crossing registers, at SS and FF. The divider gates
 hang on the first clk_tx tree stage, which the main tree shares, so that
-common-path pessimism removal covers it. The macros' clock pins are taken
-off the macro tree and joined to the register tree of their clock. Each pin
-gets a leaf buffer of its own, aimed at the registers of the register leaf
-nearest to it. Where a buffer of the tree stands nearer to the memory than
-that leaf, the pin's buffer can also stand in the row below the memory, fed
-from that buffer, and the place and tree level whose arrival comes nearest
-to the leaf's registers are kept. The fold memories need this for their
-read clock, the ungated clk_div2, whose few registers outside the fold gate
-stand 40 to 75 um west of them. Clock wires use M5 and above. Hold is
-repaired to 8 ps of margin at FF, and on crossing endpoints to about 25 ps
-more, since the two directions of crossing want opposite skew. The routed
-design gets a repair round whenever its hold falls below that margin.
+common-path pessimism removal covers it. The tree builder holds that stage
+as built, so it balances the main tree and the trees behind the divider
+gates apart, and the divided trees, which pass one or two clock gates more,
+reach their registers about 30 ps later. Once the trees stand, a chain of
+tree buffers ahead of the main head delays the main tree by the difference
+between the middles of the clk_tx and the divided register arrivals. The
+port budgets are measured from the mean clk_tx arrival, so they move with
+it.
+
+The macros' clock pins are taken off the macro tree and joined to the
+register tree of their clock once it is built. The pins that came off one
+clock net get a leaf buffer each in the row below their memory, fed from a
+buffer of the branch of the nearest register leaf or of a branch above it,
+directly or through one branch buffer. The tap is chosen so that the sinks
+of the clock keep the least spread and the later ones are delayed least,
+with the memory pins near the middle. The memory pins stand at the core top,
+33 um and more above the nearest row, and placement estimates price such
+clock wires at about twice their extracted delay, so the clock tree step
+uses estimates that foretell extraction from the tree on.
+
+Clock wires use M5 and above. Hold is repaired to 8 ps of margin at FF, and
+on crossing endpoints to about 25 ps more, since the two directions of
+crossing want opposite skew. The routed design gets a repair round whenever
+its hold falls below that margin.
 
 Test
 ----
