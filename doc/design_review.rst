@@ -10,7 +10,8 @@ also covers the change to the divided clocks. DR-27 to DR-31 come from a
 second review of the plan, each run on the design as it then stood, and
 DR-32 from a testbench probe that followed them. DR-33 to DR-42 come from a
 review of the change to 20 engines and of the lag search, made from the
-requirements and the changed sections of the specification alone.
+requirements and the changed sections of the specification alone. DR-43 to
+DR-47 come from the review of release 1.0 against the requirements.
 
 .. list-table::
    :header-rows: 1
@@ -372,3 +373,43 @@ requirements and the changed sections of the specification alone.
        timing, so such a channel cannot be timed.
      - Run ``restart``: channels with a sub-DAC on code 0 or 1 keep STATUS
        bits 7:6 at 0 and their states, coefficients and trims at reset.
+   * - DR-43
+     - The ring pins stood on the west edge, while the requirements put the
+       ring on the north edge. The floorplan check held them there by its
+       own rules, so it passed a layout that the requirements reject. The
+       clock pins also stood over a memory pin channel.
+     - serious
+     - The ring pins stand on the north edge at the west end of the gap
+       between the tracker and engine memories, with the ring node in a
+       region right under them, and the clock pins over a back gap. The
+       specification's pin edge table is the one statement of each port's
+       edge, and the floorplan and abstract checks read it.
+     - ``make check-floorplan``: fails on the 1.0 layout and on a copy with
+       ring_in_valid on the west edge, passes on release 1.1 (run R13).
+   * - DR-44
+     - The layout had no spare cells, so a fault found after tape-out could
+       not be mended in the metal layers alone.
+     - moderate
+     - 108 groups of spare cells on a grid over the standard-cell area,
+       inputs tied, outputs open, fixed from placement on.
+     - ``make check-spares`` on the final layout, and its bad case (run R13).
+   * - DR-45
+     - The clock skew margin fell from 44.4 ps in a domain and 49.8 ps at
+       crossings (R9) to 54.0 and 58.7 ps (R12), against 60 ps.
+     - moderate
+     - See run R13 for the cause and the tree change.
+     - ``make clock-report`` at SS and FF (runs R13 and R14).
+   * - DR-46
+     - The README named a tag that the repository did not hold, and the
+       hold report was held to 6.6 ps while the flow repaired to 8 ps.
+     - minor
+     - The README lists each release by the commits of its sign-off and of
+       its records. The hold margin is set once in the flow settings, and
+       the hold report reads it.
+     - ``make hold-report`` (run R14) and the README's table of releases.
+   * - DR-47
+     - Two builds of one commit gave GDS files that differed in their header
+       dates, so the published checksum could not be repeated.
+     - minor
+     - The GDS is written with zero header dates.
+     - Two builds of the release commit with the same GDS checksum (run R14).
