@@ -397,7 +397,12 @@ DR-47 come from the review of release 1.0 against the requirements.
      - The clock skew margin fell from 44.4 ps in a domain and 49.8 ps at
        crossings (R9) to 54.0 and 58.7 ps (R12), against 60 ps.
      - moderate
-     - See run R13 for the cause and the tree change.
+     - The divided trees pass one or two clock gates more and reached
+       their registers about 30 ps after the main tree, and the memory
+       leaves were chosen on wire estimates that priced the long memory
+       clock wires at about twice their extracted delay. A chain of tree
+       buffers now delays the main tree by the difference, and the memory
+       leaves are chosen on estimates that foretell extraction.
      - ``make clock-report`` at SS and FF (runs R13 and R14).
    * - DR-46
      - The README named a tag that the repository did not hold, and the
