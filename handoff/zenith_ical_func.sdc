@@ -29,8 +29,8 @@ if {![info exists ::zenith_ical_corner]} {
 
 # Reference arrivals, late and early, in ps
 set ::zenith_ical_arrival [dict get {
-    ss {clk_div2 {312.32 263.52} clk_div4 {323.99 272.3} clk_ring {173.64 147.91} clk_tx {286.25 242.99}}
-    ff {clk_div2 {178.5 152.59} clk_div4 {187.65 160.09} clk_ring {102.45 88.14} clk_tx {168.74 144.19}}
+    ss {clk_div2 {306.9 260.33} clk_div4 {312.28 260.81} clk_ring {162.65 138.92} clk_tx {301.04 256.33}}
+    ff {clk_div2 {175.53 150.51} clk_div4 {179.58 154.26} clk_ring {96.54 83.1} clk_tx {176.01 151.16}}
 } $::zenith_ical_corner]
 
 # clk_tx

@@ -27,8 +27,8 @@ if {![info exists ::zenith_ical_corner]} {
 
 # Reference arrivals, late and early, in ps
 set ::zenith_ical_arrival [dict get {
-    ss {clk_scan {308.68 261.94}}
-    ff {clk_scan {178.11 153.78}}
+    ss {clk_scan {310.45 264.95}}
+    ff {clk_scan {178.51 154.4}}
 } $::zenith_ical_corner]
 
 # clk_scan
