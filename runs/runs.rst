@@ -139,3 +139,13 @@ standard-cell area from the placer.
      - 0
      - 11,324
      - `R12 <r12_release_1_0.rst>`_
+   * - R13 clock skew under 50 ps
+     - b0d42de
+     - final layout (no GDS), sign-off slack, electrical and clocks
+     - +22.0, +34.0 (sign-off)
+     - 0
+     - +8.1, +8.1 (sign-off)
+     - none over capacity
+     - 0
+     - 11,304
+     - `R13 <r13_clock_skew.rst>`_
