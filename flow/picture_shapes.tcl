@@ -22,7 +22,7 @@ set units {}
 for {set lane 0} {$lane < 16} {incr lane} {
     lappend units [expr {$lane % 2 ? "lane_odd" : "lane_even"}] "g_lane\\\[$lane\\\].*"
 }
-lappend units fold u_fold.* engines u_despread.* tracker u_tracker.* config u_config.* config u_ring.* clocks u_clocks.*
+lappend units fold u_fold.* engines u_despread.* tracker u_tracker.* config u_config.* ring u_ring.* clocks u_clocks.*
 set unit_of {}
 foreach {unit pattern} $units {
     foreach inst [unit_cells $pattern] {
@@ -33,8 +33,8 @@ foreach {unit pattern} $units {
 }
 
 # Write the cells
-# Every buffer on a clock net is drawn with the clock unit, and fill and
-# taps are left out.
+# Every buffer on a clock net is drawn with the clock unit, the spare cells
+# on their own, and fill and taps are left out.
 set counts {}
 foreach inst [[block] getInsts] {
     set master [$inst getMaster]
@@ -42,6 +42,9 @@ foreach inst [[block] getInsts] {
     set unit other
     if {[dict exists $unit_of [$inst getName]]} {
         set unit [dict get $unit_of [$inst getName]]
+    }
+    if {[string match spare_* [$inst getName]]} {
+        set unit spare
     }
     if {[regexp {^(BUF|INV)} [$master getName]]} {
         foreach iterm [$inst getITerms] {

@@ -33,7 +33,8 @@ styles = {
     "fold": (0x30b050, 0, "fold unit"),
     "engines": (0xe08020, 0, "despread engines"),
     "tracker": (0xc03030, 0, "tracker"),
-    "config": (0xa040c0, 0, "configuration and ring"),
+    "config": (0xa040c0, 0, "configuration"),
+    "ring": (0x502090, 0, "ring node"),
     "clocks": (0x101010, 0, "clocks and clock tree"),
     "other": (0x9a9a9a, 0, "other logic and buffers"),
     "strip": (0x404040, 0, None),
@@ -44,6 +45,7 @@ styles = {
     "pin_west": (0x00a0a0, 0, "pins, west edge"),
     "pin_east": (0xd000d0, 0, "pins, east edge"),
     "pin_north": (0xd0a000, 0, "pins, north edge"),
+    "spare": (0x90ff00, 0, "spare cells (drawn enlarged)"),
 }
 
 # Read the shapes
@@ -73,6 +75,8 @@ with open(shapes_path) as source:
             x0, x1 = x1, x1 + 3.0
         elif kind == "pin_north":
             y0, y1 = y1, y1 + 3.0
+        if kind == "spare":
+            x0, y0, x1, y1 = x0 - 0.3, y0 - 0.4, x1 + 0.3, y1 + 0.4
         if kind.startswith("pin_"):
             y0, y1 = min(y0, (y0 + y1) / 2 - 0.1), max(y1, (y0 + y1) / 2 + 0.1)
         insert(kind, db.DBox(x0, y0, x1, y1))
