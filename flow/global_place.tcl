@@ -53,7 +53,10 @@ foreach inst [[block] getInsts] {
         set ring_top [expr {min($ring_top, [$box yMin] - [dbu $macro_halo])}]
     }
 }
-set members [unit_cells {u_ring.*}]
+# Take the node's own registers only. Its logic cone reaches through the
+# read-back path into the trim and configuration registers, whose port
+# buffers the region would otherwise hold 150 um from their pins.
+set members [lmap cell [get_cells u_ring.*] {sta::sta_to_db_inst $cell}]
 set ring_side [dbu [expr {sqrt([instance_area $members] / $ring_region_utilization)}]]
 set ring_left [expr {$ring_x - $ring_side / 2}]
 set region [odb::dbRegion_create [block] ring_node]
@@ -67,5 +70,12 @@ puts [format "Ring node: %d cells, %.1f um2, in a %.2f um square at %.2f, %.2f u
     [instance_area $members] [microns $ring_side] [microns $ring_left] [microns [expr {$ring_top - $ring_side}]]]
 
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Release the ring node's region
+# Repair adds its new buffers to the groups of the cells that they serve,
+# and the small ring region would then hold port buffers of other units far
+# from their pins. The node stays where it was placed.
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 
 save_stage 5_global_place
