@@ -97,6 +97,17 @@ foreach mode {func shift} {
     }
 }
 
+# Slew and capacitance, mode by mode
+foreach mode {func shift} {
+    check flow/electrical/$mode "no pin exceeds its slew or capacitance limit in $mode mode" {
+        set pins [lmap line [read_lines [file join $reports final_electrical_$mode.txt]] {
+            expr {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin] ? $pin : [continue]}
+        }]
+        set pins [lsort -unique $pins]
+        list [llength $pins] "[llength $pins] pins over[expr {[llength $pins] ? ", such as [lindex $pins 0]" : ""}]"
+    }
+}
+
 # Constraints that match nothing
 check flow/unmatched_constraints "every constraint matches an object" {
     set warnings [lmap line [read_lines [file join $logs final.log]] {
