@@ -29,8 +29,8 @@ if {![info exists ::zenith_ical_corner]} {
 
 # Reference arrivals, late and early, in ps
 set ::zenith_ical_arrival [dict get {
-    ss {clk_div2 {306.9 260.33} clk_div4 {312.28 260.81} clk_ring {162.65 138.92} clk_tx {301.04 256.33}}
-    ff {clk_div2 {175.53 150.51} clk_div4 {179.58 154.26} clk_ring {96.54 83.1} clk_tx {176.01 151.16}}
+    ss {clk_div2 {292.61 249.16} clk_div4 {300.32 251.85} clk_ring {148.76 125.46} clk_tx {301.48 255.86}}
+    ff {clk_div2 {166.01 142.25} clk_div4 {173.14 147.5} clk_ring {87.34 74.64} clk_tx {180.56 154.7}}
 } $::zenith_ical_corner]
 
 # clk_tx
