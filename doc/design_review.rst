@@ -385,14 +385,14 @@ DR-47 come from the review of release 1.0 against the requirements.
        specification's pin edge table is the one statement of each port's
        edge, and the floorplan and abstract checks read it.
      - ``make check-floorplan``: fails on the 1.0 layout and on a copy with
-       ring_in_valid on the west edge, passes on release 1.1 (run R13).
+       ring_in_valid on the west edge, passes on release 1.1 (run R14).
    * - DR-44
      - The layout had no spare cells, so a fault found after tape-out could
        not be mended in the metal layers alone.
      - moderate
      - 108 groups of spare cells on a grid over the standard-cell area,
        inputs tied, outputs open, fixed from placement on.
-     - ``make check-spares`` on the final layout, and its bad case (run R13).
+     - ``make check-spares`` on the final layout, and its bad case (runs R14 and R15).
    * - DR-45
      - The clock skew margin fell from 44.4 ps in a domain and 49.8 ps at
        crossings (R9) to 54.0 and 58.7 ps (R12), against 60 ps.
@@ -403,7 +403,7 @@ DR-47 come from the review of release 1.0 against the requirements.
        clock wires at about twice their extracted delay. A chain of tree
        buffers now delays the main tree by the difference, and the memory
        leaves are chosen on estimates that foretell extraction.
-     - ``make clock-report`` at SS and FF (runs R13 and R14).
+     - ``make clock-report`` at SS and FF (runs R13 and R15).
    * - DR-46
      - The README named a tag that the repository did not hold, and the
        hold report was held to 6.6 ps while the flow repaired to 8 ps.
@@ -411,10 +411,10 @@ DR-47 come from the review of release 1.0 against the requirements.
      - The README lists each release by the commits of its sign-off and of
        its records. The hold margin is set once in the flow settings, and
        the hold report reads it.
-     - ``make hold-report`` (run R14) and the README's table of releases.
+     - ``make hold-report`` (run R15) and the README's table of releases.
    * - DR-47
      - Two builds of one commit gave GDS files that differed in their header
        dates, so the published checksum could not be repeated.
      - minor
      - The GDS is written with zero header dates.
-     - Two builds of the release commit with the same GDS checksum (run R14).
+     - Two builds of the release commit with the same GDS checksum (run R15).

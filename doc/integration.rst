@@ -18,7 +18,9 @@ chip constraints are small text files, and they are also committed in
 built ones there, and the sign-off command holds the committed ones equal to
 the ones that it builds (timing figures within 1% or 0.5 ps). Every text
 view names the script and the make target that wrote it in its first line.
-Two runs of ``make handoff`` on one layout give identical files.
+Two runs of ``make handoff`` on one layout give identical files, and two
+builds of one commit give the same bytes for every view, the GDS included,
+whose header dates are written as zero (run R15).
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +168,7 @@ straps under the pad (``make ir`` writes the map to
 ``build/zenith_ical/reports/bump_map.txt``). The specification allows 3%
 static drop per rail in all. With that bump map the block's own drop is
 2.43% on VDD and 2.28% on VSS, and its power on the testbench's workload is
-98.2 mW (run R12). Both are estimates, because the memories have typical
+98.7 mW (run R15). Both are estimates, because the memories have typical
 timing and power views only. The specification budgets 3 mW for each 128x64
 register file, 1.5 mW for each 64x64 and 1 mW for each 256x32 memory. The chip's bumps, package and any grid between the bumps
 and the block's M9 straps must stay within what is left.
@@ -190,7 +192,7 @@ by the block's insertion delay. The clock tree view gives the latest arrival
 (insertion delay) and the skew of each domain, without derates, and the chip
 constraints give the derated arrival at the reference register of each
 budget. The timing models also carry the insertion delay as their clock
-tree arcs. The figures of the release layout (run R12), in ps:
+tree arcs. The figures of release 1.1 (run R15), in ps:
 
 .. list-table::
    :header-rows: 1
@@ -201,25 +203,28 @@ tree arcs. The figures of the release layout (run R12), in ps:
      - Insertion delay, FF
      - Skew, FF
    * - clk_tx
-     - 287.1
-     - 27.9
-     - 169.6
-     - 18.9
+     - 306.8
+     - 37.5
+     - 187.0
+     - 28.6
    * - clk_div2
-     - 307.1
-     - 54.0
-     - 175.7
-     - 26.0
+     - 288.5
+     - 30.4
+     - 162.9
+     - 18.4
    * - clk_div4
-     - 332.2
-     - 46.8
-     - 196.9
-     - 32.3
+     - 299.7
+     - 36.9
+     - 175.2
+     - 26.2
    * - clk_ring
-     - 166.4
-     - 7.9
-     - 98.9
-     - 6.5
+     - 142.3
+     - 6.0
+     - 83.8
+     - 3.5
+
+Skew between clk_tx and divided-clock registers at crossings is at most
+36.0 ps at SS and 32.4 ps at FF.
 
 Resets
 ------

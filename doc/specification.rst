@@ -692,7 +692,11 @@ from this table.
   two memory pairs nearest the middle of the edge. The ring pins stand at
   the west end of the gap between the tracker and engine memories, so the
   ring node sits right under them, and the scan pins fill the rest of that
-  gap and the gap between the engine and fold memories.
+  gap and the gap between the engine and fold memories. During global
+  placement a region right under the ring pins, sized for 40% of the area
+  of the ring node's registers, holds those registers. The region is
+  released before repair, which would otherwise put the buffers that it
+  adds for other units into it.
 
 Signals route on M1 to M7. The supply grid has M1 and M2 rails, M5 and M6
 straps at a 5.4 um pitch, M7 straps at 10.8 um, and 1.6 um M8 and M9 straps

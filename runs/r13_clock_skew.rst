@@ -4,8 +4,9 @@ R13: clock skew back under 50 ps
 Release 1.0 (R12) closed the clock report with less room than R9: 54.0 ps
 within clk_div2 and 57.4 and 58.7 ps at the clk_tx and clk_div4 crossings,
 at SS. This run finds why and rebuilds the trees so that every skew figure
-is under 50 ps at both corners. The flow of commit b0d42de ran from scan
-stitching to the final layout with 4 threads on the R12 placement.
+is under 50 ps at both corners. The tree step of commit 73f43d8, with the
+hook of 5fbfb75, ran from scan stitching to the final layout with 4 threads
+on the R12 placement.
 
 Cause
 -----

@@ -131,7 +131,7 @@ standard-cell area from the placer.
      - `R11 <r11_chain_ends_views.rst>`_
    * - R12 release 1.0 sign-off
      - 17194ad
-     - whole sign-off and release run, clean checkout
+     - whole sign-off, clean checkout (release run not made)
      - +31.9 (sign-off)
      - 0
      - +8.3 (sign-off)
@@ -140,7 +140,7 @@ standard-cell area from the placer.
      - 11,324
      - `R12 <r12_release_1_0.rst>`_
    * - R13 clock skew under 50 ps
-     - b0d42de
+     - 73f43d8 (tree step only)
      - final layout (no GDS), sign-off slack, electrical and clocks
      - +22.0, +34.0 (sign-off)
      - 0
@@ -149,3 +149,23 @@ standard-cell area from the placer.
      - 0
      - 11,304
      - `R13 <r13_clock_skew.rst>`_
+   * - R14 ring pins north, spare cells, new tree step on the new placement
+     - e20e951
+     - GDS
+     - +10.6
+     - 0
+     - +8.0
+     - none over capacity
+     - 0
+     - 11,623
+     - `R14 <r14_ring_pins_spares.rst>`_
+   * - R15 release 1.1 sign-off
+     - e20e951
+     - whole sign-off, clean checkout (release run not made)
+     - +9.0 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - none over capacity
+     - 0
+     - 11,623
+     - `R15 <r15_release_1_1.rst>`_

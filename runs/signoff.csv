@@ -1,16 +1,16 @@
 name,figure,value
 zenith_ical,bench_engines,20
 zenith_ical,bench_estimate_cycles,3328
-zenith_ical,cell_area_um2,11272.2
+zenith_ical,cell_area_um2,11571
 zenith_ical,core_area_um2,15637.9
 zenith_ical,die_area_um2,22340.6
-zenith_ical,excepted_endpoints,252
+zenith_ical,excepted_endpoints,228
 zenith_ical,exceptions,19
-zenith_ical,hold_slack_ns,0.008251
+zenith_ical,hold_slack_ns,0.007397
 zenith_ical,max_delays_ns,10.678
 zenith_ical,period_ns,0.677966
-zenith_ical,power_mw,98.155
-zenith_ical,setup_slack_ns,0.031942
+zenith_ical,power_mw,98.7057
+zenith_ical,setup_slack_ns,0.008959
 zenith_ical,synth_cells,64446
-zenith_ical,timed_endpoints,55657
-zenith_ical,wire_length_um,617675
+zenith_ical,timed_endpoints,55643
+zenith_ical,wire_length_um,635639
