@@ -241,7 +241,8 @@ reset.
      - CONTROL
      - read/write
      - 0
-     - bit 0 loop enable; bit 1 pilot enable; bits 4:2 pilot exponent a
+     - bit 0 loop enable; bit 1 pilot enable; bits 4:2 pilot exponent a;
+       bit 5 trim hold (release 1.2, see *Trim hold*)
    * - 0x001
      - LAG_BASE
      - read/write
@@ -331,6 +332,46 @@ example), write all of them and then APPLY. A commit that falls between the
 code writes then changes nothing, and both codes change at the same commit.
 STATUS bit 2 is 1 from the APPLY write until that commit.
 
+Trim hold
+---------
+
+CONTROL bit 5 holds the analog timing trims while the gain and offset loop
+goes on. It exists from release 1.2 on. In release 1.1 the bit is not stored
+and reads 0.
+
+Each set is either held or not, as a whole. A set takes the value of bit 5
+at the clk_div4 edge that ends the first cycle of the tracker's update of
+the set's channel 0, which is the cycle after the tracker takes the
+channel. A CONTROL write applied at that edge counts from the next set, and
+one applied at an earlier edge counts for this set. When channel 0 has
+completed before the commit of the set before (the normal case while the
+loop runs), the tracker takes it at the edge after the commit edge ``E``,
+so the set takes bit 5 at edge ``E + 2``.
+
+The commit of a held set leaves trim_skew and trim_delay as they are, and
+so the TRIM_SKEW and TRIM_DELAY readback. Everything else of the commit
+goes on: trim_update is 1 for one clk_div4 cycle, the lanes load their new
+gain and offset coefficients, a waiting configuration set goes into force
+and the commit count advances. The tracker stages trims from its estimates
+in every set, held or not, so the first commit of a set that is not held
+sends the trims of the estimates of that moment. That can be a step of many
+codes.
+
+The tracker measures gain, skew and delay against the trims that were in
+force during each record, so these measurements stay right while the trims
+are held. The lag of an offset window, however, comes from the delay trim
+that the tracker staged, which a held commit does not put into force, so
+offsets are not measured while the trims are held. The tracker keeps the
+hold value of the last three sets whose channel 0 update it has started.
+An update measures no offset if either of the two sets before its own was
+held, and still uses up its fresh window. A window that an update of set
+``r`` uses was placed after commit ``r - 2`` or ``r - 1``, so no window
+placed at a lag that the trims in force do not match is ever measured.
+
+Bit 5 and the three hold values are 0 after every clk_tx family reset.
+The reset also clears the trims, which trim_update sends once after the
+release, whatever bit 5 was before the reset.
+
 Code rule
 ---------
 
@@ -386,7 +427,8 @@ clk_ring cycles from byte 3 to that edge depends on the clock phases, so a
 testbench must not rely on it. What it can rely on is the order: a write
 that completed with status done before a frame is sent is seen by that
 frame's read, and a waiting set acts at the next commit after the APPLY
-write.
+write. The trim hold (CONTROL bit 5) acts from the first set that takes it
+(see *Trim hold*).
 
 Where requests meet
 -------------------
@@ -408,6 +450,21 @@ Where requests meet
    * - Ring readback of COEF, OFFSET or trims during a commit
      - The read returns either the whole old set or the whole new set of
        that register, never a mixture.
+   * - Ring write to CONTROL bit 5 and the start of a set's channel 0
+       update
+     - The set takes bit 5 as it stands after every write applied up to
+       the edge before the one that ends the update's first cycle. A write
+       applied at that edge or later counts from the next set.
+   * - Bit 5 set and cleared again inside one record or one set
+     - Only its value at the set's sampling edge counts. The whole set and
+       its commit follow that value.
+   * - Ring readback of TRIM_SKEW or TRIM_DELAY during the commit of a
+       held set
+     - The read returns the held trims, which the commit does not change.
+   * - clk_tx family reset while the trims are held
+     - The reset clears bit 5, the hold values and the trims. The reset
+       trims are sent once after the release, and the next set is not
+       held unless bit 5 is written again.
    * - Ring readback of STATE or COV while the tracker uses its memory
      - The tracker has priority. The read waits; if it is not served within
        the node's 8-cycle window, the frame leaves with busy.

@@ -332,8 +332,8 @@ Offset window
 The window of channel ``c`` has four observed slot sums and four transmitted
 slot sums. Its lag ``L_w = lag_base + l_c`` is fixed when obs_select
 changes, with ``l_c`` computed as in *Tracker* from the delay state and the
-delay trim that the last commit put into force, so that no update in
-progress can move it. Write ``L_w = 4q + m``
+delay trim that the last commit staged, so that no update in progress can
+move it. Without the trim hold that is the trim in force. Write ``L_w = 4q + m``
 (``m`` = 0 to 3). The window starts at absolute chip count ``K0``.
 
 ::
@@ -568,6 +568,20 @@ clk_tx edge after ``E``. A commit also moves the waiting configuration set
 edge. The tracker keeps the
 coefficients, trims and configuration of the last two commits, so that each
 record is measured against the set that was in force while it was folded.
+
+Trim hold. From release 1.2 on, CONTROL bit 5 holds the trims. A set takes
+the bit at the clk_div4 edge that ends the first cycle of its channel 0
+update, and the commit of a held set leaves trim_skew and trim_delay as
+they are while the rest of the commit goes on. The staging goes on in every
+set, so the first commit of a set that is not held sends the trims of the
+estimates of that moment. The window lag ``l_c`` comes from the staged
+delay trim (see *Offset window*), which a held commit does not put into
+force, and a lag select from the trims in force cannot be made from the
+spare cells. The tracker therefore keeps the hold values of the last three
+sets, and an update of set ``r`` makes no offset measurement if set
+``r - 1`` or ``r - 2`` was held, since its window was placed after commit
+``r - 2`` or ``r - 1``. Gain and timing measurements use the record's own
+trims and go on. The interface's *Trim hold* gives the cycle of effect.
 
 The tracker's arithmetic is one pipelined multiplier, one adder and one
 iterative divider, shared by all the steps above. It keeps one set of
