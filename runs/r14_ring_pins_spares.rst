@@ -113,3 +113,8 @@ from clk_div4 into the lanes keep what is left. Before the tree change
 those transfers were the worst paths (``u_config.code_written_q`` to
 ``g_lane[4].u_lane.code_q``, +12.5 ps), with launch 50 ps after capture.
 The release sign-off of this layout is run R15.
+
+Correction (run R16): the paths of the sign-off do not bear the paragraph
+above out. The DAC outputs and the clk_div4 transfers gain slack on this
+layout against R13, which has the same tree step on the R12 placement. The
+worst paths are sample inputs that carry surplus hold buffers.

@@ -26,8 +26,11 @@ An earlier sign-off of commit 4f49832 failed its electrical check
 Figures: setup +9.0 ps, hold +7.4 ps at sign-off (+8.0 ps in make
 hold-report, which has no derates), 0 router violations, IR drop 2.44% on
 VDD and power 98.7 mW (both estimates). Setup and hold are smaller than in
-R12 (+31.9 and +8.3 ps), because the main tree is now delayed to meet the
-divided trees (run R14). Skew is at most 37.5 ps in a domain and 36.0 ps
+R12 (+31.9 and +8.3 ps). Setup was first put on the tree step that delays
+the main tree to meet the divided trees, but the paths show otherwise (run
+R16): the tree step costs nothing on the R12 placement (R13, +34.0 ps), and
+the loss is surplus hold padding on the sample inputs, tx_data[3] to
+g_lane[0].u_lane.x_q[3] being the worst path. Skew is at most 37.5 ps in a domain and 36.0 ps
 at crossings at SS, 28.6 and 32.4 ps at FF.
 
 Hand-off checksums (sha256), equal in this build and in an incremental
@@ -41,4 +44,5 @@ pictures:
 
 The pictures in runs/ were drawn from this layout by the picture script of
 the records commit, which adds the spare cells and the ring node colours.
-Not run: the release run, and CI on the records commit.
+Not run here: the release run, which run R16 made on the lock copy's
+commit, and CI on the records commit.

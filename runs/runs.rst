@@ -169,3 +169,13 @@ standard-cell area from the placer.
      - 0
      - 11,623
      - `R15 <r15_release_1_1.rst>`_
+   * - R16 release 1.1 release run, setup cause
+     - c893bc8
+     - whole sign-off and release run, clean checkout
+     - +9.0 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - none over capacity
+     - 0
+     - 11,623
+     - `R16 <r16_release_1_1_run.rst>`_
