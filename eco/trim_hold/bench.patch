@@ -175,6 +175,47 @@ diff -ruN a/model/zenith_model_tb.sv b/model/zenith_model_tb.sv
        if (r >= 8) begin
          for (int s = 0; s < 16; s++)
            for (int i = 0; i < 4; i++) begin
+diff -ruN a/tb/ring_bfm.sv b/tb/ring_bfm.sv
+--- a/tb/ring_bfm.sv
++++ b/tb/ring_bfm.sv
+@@ -63,6 +63,13 @@
+   longint result_request [int];
+   longint result_done [int];
+ 
++  // Time of the clk_ring edge at which the node takes byte 6 of a tracked
++  // frame, in ps, and that of the last result taken
++  longint byte6_ps [int];
++  longint last_byte6_ps = -1;
++  int driven_tag = 0;
++  int driven_pos = -1;
++
+   // Bytes of the last frame whose result was taken, -1 where not valid
+   int returned_bytes [8];
+ 
+@@ -104,6 +111,14 @@
+     track_reset();
+     register_input(ring_cycle + 1, slot);
+     observe_output(ring_cycle);
++    driven_tag = slot.tag;
++    driven_pos = slot.valid ? frame_pos : -1;
++  end
++
++  always @(posedge clk_ring) begin
++    real ns;
++    ns = $realtime;
++    if (driven_tag > 0 && driven_pos == 6) byte6_ps[driven_tag] = $rtoi(ns * 1000.0 + 0.5);
+   end
+ 
+   function void track_reset();
+@@ -306,6 +321,8 @@
+     data = result_data[tag];
+     request = result_request[tag];
+     done = result_done[tag];
++    last_byte6_ps = byte6_ps.exists(tag) ? byte6_ps[tag] : -1;
++    byte6_ps.delete(tag);
+     for (int b = 0; b < 8; b++) returned_bytes[b] = result_bytes[tag][b];
+     result_bytes.delete(tag);
+     result_status.delete(tag);
 diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 --- a/tb/zenith_ical_tb.sv
 +++ b/tb/zenith_ical_tb.sv
@@ -186,7 +227,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    int lag_base_reg = 0;
    int code_reg [16];
    bit apply_write_active = 0;
-@@ -218,6 +219,19 @@
+@@ -218,6 +219,20 @@
    late_status_t late_status [$];
    int acquired_checks = 0;
  
@@ -200,13 +241,14 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +  hold_write_t hold_writes [$];
 +  bit commit_held [$];
 +  longint hold_sample [int];
++  int commit_step [int];
 +  int held_commits = 0;
 +  int held_reads = 0;
 +
    // Reporting
  
    function void report(string text);
-@@ -238,6 +252,7 @@
+@@ -238,6 +253,7 @@
      $display("bench: test %s seed %0d, %0d cycles, %0d commits, %0d lane checks, %0d reads (%0d STATE or COV words against the model, %0d after a commit, %0d acquired bits), %0d ring frames, peak %0d hypotheses (%s)",
               test_name, seed, cyc, commits, lane_checks, read_checks, state_checks, late_checks, acquired_checks,
               ring.frames_checked, hypothesis_peak, reason);
@@ -214,7 +256,58 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      if (lane_errors > 0) $display("bench: %0d lane samples differ from the model", lane_errors);
      if (errors == 0) $display("BENCH PASS");
      else begin
-@@ -616,6 +631,7 @@
+@@ -267,6 +283,10 @@
+     end
+   end
+ 
++  // A low phase of clk_ring can be stretched once, to place a ring frame at
++  // a chosen time against the clk_tx family
++  longint ring_stretch_ps = 0;
++
+   initial begin
+     real phase;
+     wait (started);
+@@ -275,9 +295,39 @@
+     forever begin
+       #(ring_period_ns / 2.0) clk_ring = 1;
+       #(ring_period_ns / 2.0) clk_ring = 0;
++      if (ring_stretch_ps > 0) begin
++        #(real'(ring_stretch_ps) / 1000.0);
++        ring_stretch_ps = 0;
++      end
+     end
+   end
+ 
++  // Time of the clk_tx edge that starts the last cycle, and the period, in ps
++  longint edge_ps = -1;
++  longint edge_cycle = -1;
++  longint tx_period_ps = 0;
++
++  // Simulation time in ps. The time is taken into a real first, since a
++  // cast of an expression with $realtime loses its fraction here.
++  function longint now_ps();
++    real ns;
++    ns = $realtime;
++    return $rtoi(ns * 1000.0 + 0.5);
++  endfunction
++
++  always @(posedge clk_tx) begin
++    longint now;
++    now = now_ps();
++    if (edge_ps >= 0) tx_period_ps = now - edge_ps;
++    edge_ps = now;
++    edge_cycle = cyc + 1;
++  end
++
++  // Time of the clk_tx edge after which the cycle counter is c
++  function longint cycle_ps(longint c);
++    return edge_ps + (c - edge_cycle) * tx_period_ps;
++  endfunction
++
+   always @(posedge clk_tx) begin
+     cyc <= cyc + 1;
+     if (cyc >= cycle_limit && !finished) begin
+@@ -616,6 +666,7 @@
      int skew [16];
      int delay [4];
      int r;
@@ -222,7 +315,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      update_rise = t;
      r = commits;
      if (k % 4 != 0) report($sformatf("trim_update rose at k %0d, not at a clk_div4 edge", k));
-@@ -638,6 +654,7 @@
+@@ -638,6 +689,7 @@
      prev_cfg = lane_cfg;
  
      moved = config_regs.commit();
@@ -230,7 +323,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      left = model.commit(r, k, moved);
      if (left > hypothesis_peak) hypothesis_peak = left;
      for (int s = 0; s < 16; s++) skew[s] = int'($signed(trim_skew[8 * s +: 8]));
-@@ -652,6 +669,7 @@
+@@ -652,6 +704,7 @@
            $display("  trim_delay[%0d] expected %0d seen %0d", c, model.hypotheses[0].delay_trim[c], delay[c]);
        describe_commit(r);
      end
@@ -238,7 +331,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      check_late_reads(r);
      check_late_status(r);
  
-@@ -662,14 +680,17 @@
+@@ -662,14 +715,17 @@
      lane_cfg = moved;
      lane_from = t + 1;
      commit_k.push_back(k);
@@ -259,7 +352,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    endfunction
  
    // Compare the STATE and COV reads that fell after a channel's update in
-@@ -741,6 +762,96 @@
+@@ -741,6 +797,98 @@
                         seen ? "acquired" : "searching", r, model.hypotheses[0].acquired[c] ? "acquired" : "searching"));
    endfunction
  
@@ -306,9 +399,8 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +    int step;
 +    int in_force;
 +
-+    // Report the step that the first commit after a held one sends
++    // Step that a commit that is not held sends, and the one after a held commit
 +    if (!model.held(r)) begin
-+      if (r == 0 || !model.held(r - 1)) return;
 +      step = 0;
 +      for (int s = 0; s < 16; s++) begin
 +        in_force = int'($signed(last_skew[8 * s +: 8]));
@@ -320,7 +412,9 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +        if (delay[c] - in_force > step) step = delay[c] - in_force;
 +        if (in_force - delay[c] > step) step = in_force - delay[c];
 +      end
-+      note($sformatf("commit %0d after the hold sends the staged trims, a step of up to %0d codes", r, step));
++      commit_step[r] = step;
++      if (r > 0 && model.held(r - 1))
++        note($sformatf("commit %0d after the hold sends the staged trims, a step of up to %0d codes", r, step));
 +      return;
 +    end
 +    held_commits++;
@@ -337,6 +431,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +      if (model.hypotheses[0].staged_delay[c] - in_force > step) step = model.hypotheses[0].staged_delay[c] - in_force;
 +      if (in_force - model.hypotheses[0].staged_delay[c] > step) step = in_force - model.hypotheses[0].staged_delay[c];
 +    end
++    commit_step[r] = step;
 +    note($sformatf("commit %0d holds the trims (set %0d took bit 5 at k %0d), staged trims %0d codes away",
 +                   r, r, hold_sample[r], step));
 +  endfunction
@@ -356,7 +451,29 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    // Print what the model measured in the set, to help find a difference
    function void describe_commit(int r);
      zenith_tracker h;
-@@ -880,6 +991,10 @@
+@@ -806,6 +954,10 @@
+                      model.set_start(2)));
+   endfunction
+ 
++  // A loop enable fall that is expected to abandon a window
++  bit fall_watch = 0;
++  longint fall_select_k = -1;
++
+   function void select_changed(longint t, longint k);
+     longint boundary;
+     longint start;
+@@ -831,6 +983,10 @@
+       window_lag_base = model.configs[model.configs.size() - 1].lag_base;
+       window_delay_trim = int'($signed(trim_delay[8 * window_channel +: 8]));
+       windows_open++;
++    end else if (obs_select == 3'd4 && fall_watch && k != boundary) begin
++      fall_select_k = k;
++      note($sformatf("window %0d abandoned, obs_select back to 4 at k %0d, %0d clk_tx cycles after a period boundary",
++                     windows_done, k, k - boundary));
+     end else if (obs_select == 3'd4) begin
+       start = boundary - RECORD_CHIPS;
+       if (k != boundary) report($sformatf("obs_select returned to 4 %0d clk_tx cycles after a period boundary", k - boundary));
+@@ -880,6 +1036,11 @@
      lane_from = 0;
      update_rise = -100;
      control_reg = 0;
@@ -364,10 +481,11 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +    hold_writes.delete();
 +    commit_held.delete();
 +    hold_sample.delete();
++    commit_step.delete();
      lag_base_reg = 0;
      for (int i = 0; i < 4; i++) begin
        q_reg[i] = Q_RESET;
-@@ -950,7 +1065,7 @@
+@@ -950,7 +1111,7 @@
    // Update what the bench knows after a write was made
    function void written(int address, int data);
      if (address == ADDR_CONTROL) begin
@@ -376,7 +494,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
        config_regs.write_control(data);
      end else if (address == ADDR_LAG_BASE) begin
        lag_base_reg = data & 'h3ff;
-@@ -968,8 +1083,21 @@
+@@ -968,8 +1129,21 @@
      end
    endfunction
  
@@ -399,7 +517,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      if (address == ADDR_LAG_BASE) return 'h3ff;
      if (address >= ADDR_CODE && address < ADDR_CODE + 16) return 'hff;
      return 'hffffff;
-@@ -1128,6 +1256,13 @@
+@@ -1128,6 +1302,13 @@
        end else if (loop_on && model.record_start.size() > 0) begin
          late_reads.push_back('{address, data, request - release_edge, done - release_edge});
        end
@@ -413,7 +531,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      end else begin
        known = 0;
        if (!commit_between(request, done) && model.keep_register(address, data) == 0) begin
-@@ -1173,7 +1308,7 @@
+@@ -1173,7 +1354,7 @@
    // Loop set-up
  
    function int control_value(bit enable, bit pilot, int exponent);
@@ -422,7 +540,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    endfunction
  
    task automatic read_engines();
-@@ -1226,7 +1361,7 @@
+@@ -1226,7 +1407,7 @@
        ring.access(WRITE, ADDR_CONTROL, control_value(1, shadow.pilot_enable, shadow.exponent), status, data, request, done);
        if (status & STATUS_DONE) begin
          enable_high = done + 8;
@@ -431,7 +549,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
          config_regs.loop_enable();
          break;
        end
-@@ -1702,6 +1837,7 @@
+@@ -1702,6 +1883,7 @@
      read_check(ADDR_LAG_BASE);
      read_check(ADDR_STATUS);
      read_check(ADDR_Q + 1);
@@ -439,7 +557,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      background = 0;
      ring.wait_idle();
    endtask
-@@ -2502,6 +2638,7 @@
+@@ -2502,6 +2684,7 @@
      loop_on = 0;
      wait_until_k(model.set_start(4) + 4 * 1300);
      if (commits != 3) report($sformatf("restart: %0d commits in the second run, expected 3", commits));
@@ -447,7 +565,16 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      void'(model.skipped_set(3, completed_before(3, drop_low, drop_high)));
      loop_idle = 1;
      read_reg(ADDR_STATUS, data, status);
-@@ -2554,6 +2691,153 @@
+@@ -2539,6 +2722,8 @@
+     commits_before += commits;
+     commits = 0;
+     commit_k.delete();
++    commit_held.delete();
++    hold_sample.delete();
+     windows_open = 0;
+     windows_done = 0;
+     model.restart();
+@@ -2554,6 +2739,438 @@
      check_never_measured();
    endtask
  
@@ -490,15 +617,20 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +  task automatic read_trims_across_commit(string name);
 +    longint commit_at;
 +    int reads_before;
++    bit saved;
 +    commit_at = next_commit_k();
 +    reads_before = held_reads;
++    saved = background;
++    background = 0;
++    ring.wait_idle();
 +
 +    // Start the first read so that its frame is about half way through at the commit
-+    wait_until_k(commit_at - 140);
++    wait_until_k(commit_at - 150);
 +    while (k_now() < commit_at + 400) begin
 +      read_check(ADDR_TRIM_SKEW + rng.range(0, 15));
 +      read_check(ADDR_TRIM_DELAY + rng.range(0, 3));
 +    end
++    background = saved;
 +    note($sformatf("%s: %0d trim reads met the held commit at k %0d", name, held_reads - reads_before, commit_at));
 +    if (held_reads == reads_before) report($sformatf("%s: no trim read met the held commit", name));
 +  endtask
@@ -517,6 +649,18 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +  function void drift_delays();
 +    for (int c = 0; c < 4; c++) plant.delay[c] += (c % 2 == 0) ? 0.012 : -0.012;
 +  endfunction
++
++  // Write bit 5 to the other value and back inside the record that folds
++  // during set r, which lies between the sampling edges of sets r and r + 1
++  task automatic hold_inside_record(int r, bit value);
++    longint boundary;
++    boundary = boundary_below(model.set_start(r));
++    wait_until_k(boundary + 20 * PERIOD_CHIPS);
++    write_hold(!value, "inside one record");
++    write_hold(value, "inside one record");
++    if (k_now() > boundary + 34 * PERIOD_CHIPS || k_now() > sampling_k(r + 1) - 200)
++      report($sformatf("bit 5 written back at k %0d, after record %0d or set %0d's sampling edge", k_now(), r + 1, r + 1));
++  endtask
 +
 +  // Trims held across two commits, offsets while held sets are recent, a
 +  // trim readback during a held commit, and rst_n while the trims are held
@@ -538,16 +682,22 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +    r = '{'h10000, 512, 'h10000, 'h10000};
 +    set_noise(q, r);
 +    start_loop(7);
-+    for (int n = 0; n < 2; n++) begin
-+      wait_commit(n);
-+      drift_delays();
-+    end
++    wait_commit(0);
++    drift_delays();
 +
-+    // Sets 3 and 4 held: bit 5 is set after commit 1 and cleared after commit 3
++    // Bit 5 set and cleared inside record 2, between the sampling edges of
++    // sets 1 and 2, so that neither set is held
++    hold_inside_record(1, 0);
++    wait_commit(1);
++    drift_delays();
++
++    // Sets 3 and 4 held: bit 5 is set after commit 1 and cleared after
++    // commit 3, and cleared and set again inside record 4
 +    write_hold(1, "trim hold");
 +    read_check(ADDR_CONTROL);
 +    wait_commit(2);
 +    drift_delays();
++    hold_inside_record(3, 1);
 +    wait_commit(3);
 +    drift_delays();
 +    read_offsets(first);
@@ -576,6 +726,8 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +    end
 +    if (!model.blocked(4) || !model.blocked(5) || !model.blocked(6) || model.blocked(7))
 +      report("trim hold: the model did not block offsets in exactly sets 4 to 6");
++    for (int n = 0; n < 8; n++)
++      if (model.held(n) != (n == 3 || n == 4)) report($sformatf("trim hold: set %0d held %0d, the writes make only sets 3 and 4 held", n, model.held(n)));
 +
 +    // rst_n after set 9 took the hold, with commit 8 held
 +    wait_commit(8);
@@ -598,10 +750,270 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +    note($sformatf("trim hold: %0d held commits, %0d reads during a held commit", held_commits, held_reads));
 +  endtask
 +
++  // Write timing against the clk_div4 edges
++  // A write is applied at the clk_div4 edge after its request is first seen
++  // behind the synchronizer, so the time from the node's byte 6 to that
++  // edge depends only on where byte 6 falls against the clk_div4 edges. A
++  // fall of the loop enable inside a window shows the edge at which it is
++  // applied, since obs_select returns to 4 two clk_div4 edges later. Byte 6
++  // of a later write, placed at the same time before a chosen edge, then
++  // lands exactly on that edge.
++  longint apply_ps = -1;
++
++  // Drop the loop enable inside window 0, after channel 1 of set 0 is
++  // complete, read the applied edge from obs_select, and let set 0 end
++  // without a commit
++  task automatic calibrate_write_timing();
++    longint low;
++    longint high;
++    longint byte6;
++    longint applied;
++    while (windows_open == 0 && k_now() < model.set_start(1)) @(negedge clk_tx);
++    low = window_select + 2 * PERIOD_CHIPS;
++    if (low < model.set_start(0) + 4 * (128 * (channel_round(engines, 1) + 1) + 48 + 60))
++      low = model.set_start(0) + 4 * (128 * (channel_round(engines, 1) + 1) + 48 + 60);
++    high = boundary_below(window_select) + 16 * PERIOD_CHIPS;
++    if (high - low < 1200) begin
++      report($sformatf("write timing: no room for a fall in window 0 (k %0d to %0d)", low, high));
++      return;
++    end
++    low += 4 * rng.range(0, int'((high - low) / 4) - 250);
++    fall_watch = 1;
++    fall_select_k = -1;
++    drop_loop(low, high, "window 0, to time the writes");
++    byte6 = ring.last_byte6_ps;
++    loop_on = 0;
++    while (fall_select_k < 0 && k_now() < high + 64) @(negedge clk_tx);
++    fall_watch = 0;
++    if (fall_select_k < 0 || byte6 < 0) begin
++      report("write timing: the loop enable fall did not show on obs_select");
++      return;
++    end
++    applied = fall_select_k - 8;
++    apply_ps = cycle_ps(release_edge + applied) - byte6;
++    note($sformatf("write timing: byte 6 at %0d ps, applied at the clk_div4 edge of k %0d, %0d ps later", byte6, applied, apply_ps));
++    if (applied < drop_low || applied > drop_high)
++      report($sformatf("write timing: applied at k %0d, outside its frame (k %0d to %0d)", applied, drop_low, drop_high));
++
++    // Set 0 ends with channel 3 skipped and no commit
++    wait_until_k(model.set_start(1) + 4 * 300);
++    decide_hold(0);
++    void'(model.skipped_set(0, completed_before(0, drop_low, drop_high)));
++    loop_idle = 1;
++  endtask
++
++  // Write CONTROL so that it is applied at the clk_div4 edge of k_apply.
++  // The clk_ring low phase before the frame is stretched so that byte 6
++  // comes the calibrated time before that edge.
++  task automatic timed_control_write(int data, longint k_apply, string name);
++    longint target;
++    longint start;
++    longint ring_ps;
++    int tag;
++    int status;
++    int read_data;
++    longint request;
++    longint done;
++    bit saved;
++    if (apply_ps < 0) begin
++      report($sformatf("%s: no write timing to place the write with", name));
++      return;
++    end
++    saved = background;
++    background = 0;
++    ring.wait_idle();
++    repeat (8) @(posedge clk_ring);
++    ring_ps = $rtoi(ring_period_ns * 1000.0 + 0.5);
++    target = cycle_ps(release_edge + k_apply) - apply_ps;
++    forever begin
++      @(posedge clk_ring);
++      start = now_ps() + 7 * ring_ps;
++      if (target < start) begin
++        report($sformatf("%s: too late to place a write at k %0d", name, k_apply));
++        background = saved;
++        return;
++      end
++      if (target - start < ring_ps) break;
++    end
++    ring_stretch_ps = target - start;
++    tag = ring.queue_access(WRITE, ADDR_CONTROL, data, 1);
++    ring.wait_result(tag, status, read_data, request, done);
++    if (status != STATUS_DONE) report($sformatf("%s: write status %02h", name, status));
++    if (ring.last_byte6_ps != target)
++      report($sformatf("%s: byte 6 at %0d ps, placed at %0d ps", name, ring.last_byte6_ps, target));
++    control_written(data, k_apply, k_apply);
++    config_regs.write_control(data);
++    note($sformatf("%s: CONTROL %02h applied at the clk_div4 edge of k %0d", name, data, k_apply));
++    background = saved;
++  endtask
++
++  // Edge at which set r takes bit 5: two clk_div4 edges after commit r - 1
++  function longint sampling_k(int r);
++    longint ready;
++    ready = model.set_start(r) + longint'(4) * 128 * (channel_round(model.engines, 0) + 1) + 4 * 48;
++    if (ready >= model.set_start(r) + 4 * 1107) report($sformatf("set %0d: channel 0 may complete after commit %0d", r, r - 1));
++    return model.set_start(r) + 4 * 1107 + 8;
++  endfunction
++
++  // Bit 5 applied a number of clk_div4 edges from the sampling edge of set r
++  task automatic timed_hold(bit value, int r, int edges, string name);
++    timed_control_write((control_reg & 'h1f) | (int'(value) << 5), sampling_k(r) + 4 * edges,
++                        $sformatf("bit 5 to %0d %s the sampling edge of set %0d", value, name, r));
++  endtask
++
++  // A commit that can tell a held set from one that is not held
++  function void check_decided(int r, string name);
++    if (!commit_step.exists(r)) report($sformatf("%s: commit %0d not seen", name, r));
++    else if (commit_step[r] == 0) report($sformatf("%s: set %0d staged the trims in force, so its commit cannot show the hold", name, r));
++  endfunction
++
++  // CONTROL bit 5 applied at, one edge before and one edge after the edge
++  // at which a set takes it
++  task automatic test_hold_timing();
++    int q [4];
++    int r [4];
++    bit expected [8];
++    longint fall;
++    tx_mode = TX_TRAFFIC;
++    tx_amplitude = 600;
++    plant_errors(0.03, 4.0, 0.03, 0.04);
++    plant.latency = 70;
++    power_up();
++    background = 1;
++    read_engines();
++    q = '{16, 'h1000, 'h1000, 'h1000};
++    r = '{'h10000, 'h4000, 'h10000, 'h10000};
++    set_noise(q, r);
++    start_loop(7);
++    calibrate_write_timing();
++
++    // A new pilot exponent, so that the lanes show the loop enable
++    configure_loop(6, DEFAULT_CODES, plant.latency - 16, 1);
++    restart_loop();
++
++    // Held sets 2, 5 and 6, from writes at, before, after and at the edge
++    expected = '{0, 0, 1, 0, 0, 1, 1, 0};
++    timed_hold(1, 1, 0, "at");
++    timed_hold(0, 3, -1, "one edge before");
++    timed_hold(1, 4, 1, "one edge after");
++    timed_hold(0, 6, 0, "at");
++    for (int n = 0; n < 8; n++) begin
++      wait_commit(n);
++      drift_delays();
++    end
++    for (int n = 0; n < 8; n++) begin
++      if (model.held(n) != expected[n])
++        report($sformatf("hold timing: set %0d held %0d, the writes make it %0d", n, model.held(n), expected[n]));
++      if (n > 0) check_decided(n, "hold timing");
++    end
++
++    // A fall placed inside window 8 must return obs_select to 4 two edges
++    // after the edge that it is placed on
++    fall = boundary_below(model.set_start(8)) + 44 * PERIOD_CHIPS + 4 * rng.range(0, 300);
++    fall_watch = 1;
++    fall_select_k = -1;
++    timed_control_write(control_reg & 'h3e, fall, "loop enable fall");
++    loop_on = 0;
++    wait_until_k(fall + 64);
++    fall_watch = 0;
++    if (fall_select_k != fall + 8)
++      report($sformatf("hold timing: obs_select back to 4 at k %0d, expected %0d from a fall placed at k %0d", fall_select_k, fall + 8, fall));
++    else note("hold timing: the placed fall of the loop enable returned obs_select to 4 two clk_div4 edges after its edge");
++  endtask
++
++  // TH-1: trims held from the loop enable, with channel 1 one channel sample late
++  // Set 0 acquires channel 1 at lag 17 and stages a delay trim near -64,
++  // which puts its lag at 16, while the held commits keep trim_delay at 0.
++  // A window placed at the staged lag reads sub-DAC 4's offset in sub-DAC
++  // 5's slot, so the offsets must not be measured until two sets after the
++  // hold ends.
++  task automatic test_th1();
++    int q [4];
++    int r [4];
++    int data;
++    int status;
++    int offset [16];
++    int state [16];
++    longint s_obs [4];
++    longint s_tx [4];
++    int lag;
++    zenith_tracker h;
++    zenith_window w;
++    tx_mode = TX_SMALL;
++    tx_amplitude = 64;
++    plant_clean();
++    plant.whole_samples = 1;
++    plant.delay[1] = 0.25;
++    plant.offset[4] = 20.0;
++    plant.offset[5] = -20.0;
++    plant.latency = 76;
++    power_up();
++    background = 1;
++    read_engines();
++    q = '{16, 'h100000, 16, 16};
++    r = '{512, 512, 512, 512};
++    set_noise(q, r);
++    hold_reg = 1;
++    start_loop(6);
++    note("TH-1: bit 5 set with the loop enable, channel 1 one channel sample late, +20 and -20 LSB on sub-DACs 4 and 5");
++
++    for (int n = 0; n < 8; n++) begin
++      wait_commit(n);
++      h = model.hypotheses[0];
++      if (n == 1) write_hold(0, "TH-1");
++
++      // Set 0 stages the trim that moves channel 1 by one sample
++      if (n == 0) begin
++        lag = lag_of_delay(h.state[7][DELAY], h.staged_delay[1]);
++        note($sformatf("TH-1: set 0 staged delay trim %0d and lag %0d for channel 1, trim_delay[1] stays %0d",
++                       h.staged_delay[1], lag, int'($signed(trim_delay[15:8]))));
++        if (h.staged_delay[1] > -56 || h.staged_delay[1] < -72 || lag != 16)
++          report("TH-1: set 0 did not stage a delay trim near -64 with lag 16 for channel 1");
++      end
++
++      // What a window at the staged lag would have measured
++      if (n == 1 && model.windows.size() > 1) begin
++        w = model.windows[1];
++        for (int l = 17; l >= 16; l--) begin
++          model.log.slot_sums(1, w.k_start, effective_lag_base(w.lag_base) + l, s_obs, s_tx);
++          for (int p = 0; p < 2; p++) state[p] = sat24(64 * s_obs[p] - ((longint'(ONE) * s_tx[p]) >>> 12));
++          note($sformatf("TH-1: window 1 at lag %0d measures %0.1f and %0.1f LSB on sub-DACs 4 and 5", l,
++                         real'(state[0]) / 65536.0, real'(state[1]) / 65536.0));
++        end
++
++        // At the staged lag sub-DAC 5 reads sub-DAC 4's +20 LSB, and its
++        // coefficient would leave it near -40 LSB
++        note($sformatf("TH-1: measured at the staged lag, lane 5 would take %0d and leave sub-DAC 5 at %0.0f LSB",
++                       -int'($floor(real'(state[1]) / 65536.0 + 0.5)), plant.offset[5] - real'(state[1]) / 65536.0));
++        if (real'(state[1]) / 65536.0 < 10.0) report("TH-1: window 1 at the staged lag does not show the fault, so the case tests nothing");
++      end
++
++      for (int s = 4; s < 8; s++) read_check(ADDR_STATE + 4 * s + OFFSET);
++      for (int s = 0; s < 16; s++) begin
++        read_reg(ADDR_OFFSET + s, data, status);
++        offset[s] = int'(sign_extend(data, 9));
++      end
++      note($sformatf("TH-1: commit %0d offsets of lanes 4 and 5 %0d %0d, trim_delay[1] %0d", n, offset[4], offset[5],
++                     int'($signed(trim_delay[15:8]))));
++
++      // No offset is measured up to set 4, so states and coefficients stay at 0
++      if (n <= 4) begin
++        for (int s = 0; s < 16; s++) begin
++          if (offset[s] != 0) report($sformatf("TH-1: OFFSET[%0d] %0d after commit %0d, before any offset measurement", s, offset[s], n));
++          if (h.state[s][OFFSET] != 0) report($sformatf("TH-1: model offset state of sub-DAC %0d moved in set %0d", s, n));
++        end
++      end
++      if (n >= 6 && (offset[4] < -22 || offset[4] > -18 || offset[5] < 18 || offset[5] > 22))
++        report($sformatf("TH-1: lanes 4 and 5 at %0d and %0d after commit %0d, the plant needs -20 and 20", offset[4], offset[5], n));
++    end
++    for (int n = 1; n < 5; n++)
++      if (!model.blocked(n)) report($sformatf("TH-1: set %0d measured offsets after a held set", n));
++  endtask
++
    // STATUS bit 1 while a record, window or set is in progress or a commit is due
    task automatic check_running(string name);
      int data;
-@@ -2575,7 +2859,7 @@
+@@ -2575,7 +3192,7 @@
      enable_cfg = shadow.copy();
      ring.access(WRITE, ADDR_CONTROL, control_value(1, shadow.pilot_enable, shadow.exponent), status, data, request, done);
      if (status != STATUS_DONE) report($sformatf("loop enable write status %02h", status));
@@ -610,7 +1022,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      config_regs.loop_enable();
      note($sformatf("loop enable raised between k %0d and %0d, before its commit", request - release_edge, done + 8 - release_edge));
      if (done + 8 - release_edge > high) report($sformatf("loop enable landed after k %0d", high));
-@@ -2611,7 +2895,7 @@
+@@ -2611,7 +3228,7 @@
      ring.wait_idle();
      ring.access(WRITE, ADDR_CONTROL, control_value(0, shadow.pilot_enable, shadow.exponent), status, data, request, done);
      if (status != STATUS_DONE) report($sformatf("loop disable write status %02h", status));
@@ -619,16 +1031,17 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      drop_low = request - release_edge;
      drop_high = done + 8 - release_edge;
      note($sformatf("loop enable dropped between k %0d and %0d, in %s", drop_low, drop_high, name));
-@@ -2626,6 +2910,8 @@
+@@ -2626,6 +3243,9 @@
      commits_before += commits;
      commits = 0;
      commit_k.delete();
 +    commit_held.delete();
 +    hold_sample.delete();
++    commit_step.delete();
      windows_open = 0;
      windows_done = 0;
      record0_start = -1;
-@@ -2664,6 +2950,49 @@
+@@ -2664,6 +3284,51 @@
  
    // Run
  
@@ -661,6 +1074,8 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +      "lag_search": return 240000;
 +      "restart": return 280000;
 +      "trim_hold": return 260000;
++      "hold_timing": return 200000;
++      "th1": return 160000;
 +      default: return 0;
 +    endcase
 +  endfunction
@@ -678,7 +1093,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    initial begin
      int value;
      if ($value$plusargs("test=%s", test_name)) ;
-@@ -2677,28 +3006,30 @@
+@@ -2677,28 +3342,30 @@
      enable_cfg = new();
      config_regs = new();
      clear_bench_state();
@@ -726,11 +1141,13 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
        "workload": test_workload();
        "lanes": test_lanes();
        "ring": test_ring();
-@@ -2711,10 +3042,9 @@
+@@ -2711,10 +3378,11 @@
        "dr9": test_dr9();
        "lag_search": test_lag_search();
        "restart": test_restart();
 +      "trim_hold": test_trim_hold();
++      "hold_timing": test_hold_timing();
++      "th1": test_th1();
        default: ;
      endcase
 -    ring.wait_idle();

@@ -1,12 +1,15 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -74,14 +74,14 @@
+@@ -72,16 +72,16 @@
+     "plusargs": [
+       "+test=workload +seed=1",
        "+test=lanes +seed=2",
-       "+test=ring +seed=3",
-       "+test=reset_tx +seed=4",
+-      "+test=ring +seed=3",
+-      "+test=reset_tx +seed=4",
 -      "+test=reset_ring +seed=5",
 -      "+test=reset_min +seed=6",
++      "+test=ring,reset_tx +seed=3",
 +      "+test=reset_ring,reset_min +seed=5",
        "+test=reset_commit +seed=7",
        "+test=dr5 +seed=8",
@@ -15,7 +18,8 @@ diff -ruN a/design.json b/design.json
        "+test=lag_search +seed=11",
 -      "+test=restart +seed=12"
 +      "+test=restart +seed=12",
-+      "+test=trim_hold +seed=13"
++      "+test=trim_hold,hold_timing +seed=13",
++      "+test=th1 +seed=15"
      ],
      "timescale": "1ns/1ps"
    },
