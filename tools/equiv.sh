@@ -65,6 +65,18 @@ if grep -qE '^\s*output\b.*\bscan_out\b' "$in/net.v"; then
   exit 1
 fi
 
+# Give registers that a metal change made from spare flops the names of
+# their RTL registers in the copy, so that the checker can pair them
+# EQUIV_NAMES lists one instance and its register a line.
+if [ -n "${EQUIV_NAMES:-}" ]; then
+  while read -r instance register; do
+    [ -z "$instance" ] && continue
+    grep -qE "^\s*\S+\s+$instance\s*\(" "$in/net.v" || { echo "EQUIV FAIL: no instance $instance in the netlist"; exit 1; }
+    sed -i -E "s/^(\s*\S+\s+)$instance(\s*\()/\1\\\\$register\$_DFF_P_ \2/" "$in/net.v"
+    echo "equiv: $instance compared as $register"
+  done < "$EQUIV_NAMES"
+fi
+
 # Write the job
 # Functional mode holds scan_en and test_mode low. An x of the RTL must
 # match whatever value the netlist gives it.
