@@ -65,15 +65,20 @@ signoff-function:
 # Whole sign-off from a clean build
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the main figures. The hand-off views are built first, because the sign-off
-# command holds the committed ones equal to them.
+# command holds the committed ones equal to them. Release 1.1 and its trim
+# hold change are built and judged one after the other, each with its own
+# scripts and configuration.
 # Every script runs even when one fails, then the sign-off command, and the
 # verdict covers both.
 signoff:
 	$(MAKE) final handoff
+	$(MAKE) trim-hold-layout trim-hold-handoff trim-hold-synth
 	@status=0; \
 	$(MAKE) -k clock-report area-report check-spares scan-sim equiv xcheck model check-engines check-abstract hold-report check-update-cycles prove-mutants || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	if [ $$status -eq 0 ]; then echo "make signoff: every script passed; the SIGNOFF line above is the verdict"; \
+	$(MAKE) -k trim-hold-base trim-hold-pictures trim-hold-checks prove-mutants-trim-hold prove-trim-hold-base || status=1; \
+	signoff run signoff/$(DESIGN)_trim_hold.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: every script passed; the SIGNOFF lines above are the verdicts"; \
 	else echo "make signoff: NOT signed off (see the lines above)"; fi; \
 	exit $$status
 
@@ -85,6 +90,7 @@ signoff-early: $(BUILD)/8_scan_stitch.odb
 # What continuous integration runs, in order
 ci: tools-check
 	$(MAKE) signoff-function
+	$(MAKE) trim-hold-function
 	$(MAKE) check-engines model xcheck prove-mutants
 	$(MAKE) final
 	$(MAKE) check-floorplan check-spares

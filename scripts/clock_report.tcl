@@ -114,15 +114,19 @@ puts "clock_report: parasitics $parasitics"
 
 # Collect the sinks
 # A sink is a clock pin of a flop, latch or memory. Negative-edge flops are
-# measured at the falling edge, everything else at the rising edge. Spare
-# flops have their clock pins tied and are no sinks.
+# measured at the falling edge, everything else at the rising edge. Unused
+# spare flops have their clock pins tied and are no sinks, while a spare
+# flop that a metal change clocks from the tree is one.
 set sinks {}
 set untreed {}
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
     set inst [get_property $pin instance]
     set name [get_full_name $inst]
-    if {[string match spare_* $name]} continue
+    if {[string match spare_* $name]} {
+        set clock_net [[[$block findInst $name] findITerm CLK] getNet]
+        if {$clock_net eq "NULL" || [$clock_net getSigType] ne "CLOCK"} continue
+    }
     set master [get_property $inst ref_name]
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
     if {[llength $clocks] != 1} {
