@@ -73,3 +73,18 @@ foreach {mode scenes} {func {ss ff} shift {ss_shift ff_shift}} {
 }
 set_mode func
 close $out
+
+# Worst slew on each net of the change, against its limit
+# The timer reports the pin with the least slew slack of each net, over
+# both corners.
+set out [open [report_path final_change_slews.txt] w]
+puts $out [format "%-34s %6s %10s %10s %10s" net pins limit_ps slew_ps slack_ps]
+foreach name $names {
+    set net [get_nets $name]
+    with_output_to_variable report {report_check_types -max_slew -net $net}
+    if {![regexp {\n\S+\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((MET|VIOLATED)\)} $report -> limit slew slack]} {
+        error "no slew check on $name"
+    }
+    puts $out [format "%-34s %6d %10.1f %10.1f %10.1f" $name [llength [get_pins -of_objects $net]] $limit $slew $slack]
+}
+close $out
