@@ -1,7 +1,7 @@
 diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
 --- a/model/zenith_model_pkg.sv
 +++ b/model/zenith_model_pkg.sv
-@@ -426,6 +426,10 @@
+@@ -426,10 +426,17 @@
      int base_skew [SUBDACS];
      int base_delay [CHANNELS];
  
@@ -12,7 +12,14 @@ diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
      // Windows below window_done are used or replaced
      int window_done [CHANNELS];
      int window_lag [int];
-@@ -480,6 +484,7 @@
+ 
++    // Windows placed with a delay trim other than the one in force
++    bit window_off_trim [int];
++
+     // Set whose update used each window
+     int window_use [int];
+ 
+@@ -480,6 +487,7 @@
          staged_delay[c] = 0;
          delay_trim[c] = 0;
          base_delay[c] = 0;
@@ -20,15 +27,26 @@ diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
          window_done[c] = 0;
          acquired[c] = 0;
          found_lag[c] = -1;
-@@ -511,6 +516,7 @@
+@@ -490,6 +498,7 @@
+       skew_history.delete();
+       delay_history.delete();
+       window_lag.delete();
++      window_off_trim.delete();
+       window_use.delete();
+       window_measured.delete();
+     endfunction
+@@ -511,8 +520,10 @@
        other.delay_history = delay_history;
        other.base_skew = base_skew;
        other.base_delay = base_delay;
 +      other.window_trim = window_trim;
        other.window_done = window_done;
        other.window_lag = window_lag;
++      other.window_off_trim = window_off_trim;
        other.window_use = window_use;
-@@ -760,13 +766,17 @@
+       other.window_measured = window_measured;
+       other.acquired = acquired;
+@@ -760,13 +771,17 @@
        return bits;
      endfunction
  
@@ -51,7 +69,7 @@ diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
      endfunction
  
      // Register values held by the tracker and the lanes
-@@ -846,6 +856,14 @@
+@@ -846,6 +861,17 @@
  
      zenith_set_results last_results;
  
@@ -63,10 +81,13 @@ diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
 +    bit set_blocked [int];
 +    bit offsets_blocked;
 +
++    // Offsets measured from a window placed with a delay trim not in force
++    int off_trim_measured;
++
      function new(zenith_sample_log sample_log);
        log = sample_log;
        engines = 16;
-@@ -872,6 +890,11 @@
+@@ -872,6 +898,12 @@
          q[i] = Q_RESET;
          rr[i] = R_RESET;
        end
@@ -75,10 +96,11 @@ diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
 +      set_blocked.delete();
 +      hold_line = '{0, 0, 0};
 +      offsets_blocked = 0;
++      off_trim_measured = 0;
      endfunction
  
      // A new run after the loop enable fell: the tracker, its windows and
-@@ -883,6 +906,9 @@
+@@ -883,6 +915,9 @@
        commit_edge.delete();
        enable_edge = -1;
        sets_done = 0;
@@ -88,7 +110,7 @@ diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
        foreach (hypotheses[h]) begin
          hypotheses[h].skew_history.delete();
          hypotheses[h].delay_history.delete();
-@@ -915,6 +941,19 @@
+@@ -915,6 +950,19 @@
        else rr[index - 4] = value;
      endfunction
  
@@ -108,7 +130,7 @@ diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
      function void loop_enabled(longint k_edge, zenith_config cfg);
        enable_edge = k_edge;
        configs.push_back(cfg.copy());
-@@ -987,7 +1026,7 @@
+@@ -987,7 +1035,7 @@
        while (commit_edge.size() <= r) commit_edge.push_back(-1);
        commit_edge[r] = k_edge;
        update_set(r, CHANNELS);
@@ -117,7 +139,7 @@ diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
        configs.push_back(moved.copy());
        sets_done = r + 1;
        return hypotheses.size();
-@@ -1017,6 +1056,18 @@
+@@ -1017,6 +1065,18 @@
        results.despread(record, cfg);
        last_results = results;
        work = hypotheses;
@@ -136,7 +158,7 @@ diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
        for (int c = 0; c < channels; c++) begin
          update_interval(r, c, start_low, start_high, end_high);
          noise_forks(start_low, end_high, work);
-@@ -1075,14 +1126,15 @@
+@@ -1075,14 +1135,17 @@
  
        // Fix the lag of windows selected before the commit of this set. The
        // lag comes from the delay state at the last commit, which no update
@@ -148,18 +170,22 @@ diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
        foreach (windows[i]) begin
          w = windows[i];
          if (w.channel != c || w.id < h.window_done[c] || h.window_lag.exists(w.id)) continue;
-         if (w.k_select < select_limit)
+-        if (w.k_select < select_limit)
 -          h.window_lag[w.id] = effective_lag_base(w.lag_base) + lag_of_delay(delay_state, w.delay_trim);
++        if (w.k_select < select_limit) begin
 +          h.window_lag[w.id] = effective_lag_base(w.lag_base) + lag_of_delay(delay_state, h.window_trim[c]);
++          if (w.delay_trim != h.window_trim[c]) h.window_off_trim[w.id] = 1;
++        end
        end
  
        // A window counts only if it was complete when the update started
-@@ -1114,7 +1166,7 @@
+@@ -1114,7 +1177,8 @@
        longint s_obs [4];
        longint s_tx [4];
        window_sums(windows[id], v.window_lag[id], s_obs, s_tx);
 -      v.update_channel(c, r, results, cfg, 1, s_obs, s_tx, q, rr);
 +      v.update_channel(c, r, results, cfg, !offsets_blocked, s_obs, s_tx, q, rr);
++      if (v.measured_offset[c] && v.window_off_trim.exists(id)) off_trim_measured++;
        v.window_done[c] = id + 1;
        v.window_use[id] = r;
        v.window_measured[id] = v.measured_offset[c];
@@ -323,15 +349,17 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      left = model.commit(r, k, moved);
      if (left > hypothesis_peak) hypothesis_peak = left;
      for (int s = 0; s < 16; s++) skew[s] = int'($signed(trim_skew[8 * s +: 8]));
-@@ -652,6 +704,7 @@
+@@ -652,6 +704,9 @@
            $display("  trim_delay[%0d] expected %0d seen %0d", c, model.hypotheses[0].delay_trim[c], delay[c]);
        describe_commit(r);
      end
 +    check_held_commit(r, skew, delay);
++    if (model.off_trim_measured > 0)
++      report($sformatf("set %0d measured an offset from a window placed with a delay trim that was not in force", r));
      check_late_reads(r);
      check_late_status(r);
  
-@@ -662,14 +715,17 @@
+@@ -662,14 +717,17 @@
      lane_cfg = moved;
      lane_from = t + 1;
      commit_k.push_back(k);
@@ -352,7 +380,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    endfunction
  
    // Compare the STATE and COV reads that fell after a channel's update in
-@@ -741,6 +797,98 @@
+@@ -741,6 +799,97 @@
                         seen ? "acquired" : "searching", r, model.hypotheses[0].acquired[c] ? "acquired" : "searching"));
    endfunction
  
@@ -386,6 +414,8 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +    high = ready + 4 * 48 + 8;
 +    if (r > 0 && r - 1 < commit_k.size()) begin
 +      if (high < commit_k[r - 1]) low = commit_k[r - 1] + 8;
++      else note($sformatf("set %0d: channel 0 may complete after commit %0d, so bit 5 is taken between k %0d and %0d",
++                          r, r - 1, low, commit_k[r - 1] + 8));
 +      if (high < commit_k[r - 1] + 8) high = commit_k[r - 1] + 8;
 +    end
 +    value = hold_at(low, high, unsure);
@@ -394,46 +424,43 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +    model.hold_set(r, value);
 +  endfunction
 +
-+  // A held commit keeps the trims at the ports
-+  function void check_held_commit(int r, const ref int skew [16], const ref int delay [4]);
++  // Largest distance of a set of trims from the trims before this commit
++  function int trim_distance(const ref int skew [16], const ref int delay [4]);
 +    int step;
-+    int in_force;
++    int d;
++    step = 0;
++    for (int s = 0; s < 16; s++) begin
++      d = skew[s] - int'($signed(last_skew[8 * s +: 8]));
++      if (d < 0) d = -d;
++      if (d > step) step = d;
++    end
++    for (int c = 0; c < 4; c++) begin
++      d = delay[c] - int'($signed(last_delay[8 * c +: 8]));
++      if (d < 0) d = -d;
++      if (d > step) step = d;
++    end
++    return step;
++  endfunction
 +
-+    // Step that a commit that is not held sends, and the one after a held commit
++  // A held commit keeps the trims at the ports. Keep the distance between
++  // the staged trims and those in force, which shows whether a commit can
++  // tell a held set from one that is not held.
++  function void check_held_commit(int r, const ref int skew [16], const ref int delay [4]);
++    int staged_skew [16];
++    int staged_delay [4];
 +    if (!model.held(r)) begin
-+      step = 0;
-+      for (int s = 0; s < 16; s++) begin
-+        in_force = int'($signed(last_skew[8 * s +: 8]));
-+        if (skew[s] - in_force > step) step = skew[s] - in_force;
-+        if (in_force - skew[s] > step) step = in_force - skew[s];
-+      end
-+      for (int c = 0; c < 4; c++) begin
-+        in_force = int'($signed(last_delay[8 * c +: 8]));
-+        if (delay[c] - in_force > step) step = delay[c] - in_force;
-+        if (in_force - delay[c] > step) step = in_force - delay[c];
-+      end
-+      commit_step[r] = step;
++      commit_step[r] = trim_distance(skew, delay);
 +      if (r > 0 && model.held(r - 1))
-+        note($sformatf("commit %0d after the hold sends the staged trims, a step of up to %0d codes", r, step));
++        note($sformatf("commit %0d after the hold sends the staged trims, a step of up to %0d codes", r, commit_step[r]));
 +      return;
 +    end
 +    held_commits++;
-+    step = 0;
-+    for (int s = 0; s < 16; s++) begin
-+      in_force = int'($signed(last_skew[8 * s +: 8]));
-+      if (skew[s] != in_force) report($sformatf("held commit %0d moved trim_skew[%0d] from %0d to %0d", r, s, in_force, skew[s]));
-+      if (model.hypotheses[0].staged_skew[s] - in_force > step) step = model.hypotheses[0].staged_skew[s] - in_force;
-+      if (in_force - model.hypotheses[0].staged_skew[s] > step) step = in_force - model.hypotheses[0].staged_skew[s];
-+    end
-+    for (int c = 0; c < 4; c++) begin
-+      in_force = int'($signed(last_delay[8 * c +: 8]));
-+      if (delay[c] != in_force) report($sformatf("held commit %0d moved trim_delay[%0d] from %0d to %0d", r, c, in_force, delay[c]));
-+      if (model.hypotheses[0].staged_delay[c] - in_force > step) step = model.hypotheses[0].staged_delay[c] - in_force;
-+      if (in_force - model.hypotheses[0].staged_delay[c] > step) step = in_force - model.hypotheses[0].staged_delay[c];
-+    end
-+    commit_step[r] = step;
++    if (trim_distance(skew, delay) != 0) report($sformatf("held commit %0d moved the trims", r));
++    staged_skew = model.hypotheses[0].staged_skew;
++    staged_delay = model.hypotheses[0].staged_delay;
++    commit_step[r] = trim_distance(staged_skew, staged_delay);
 +    note($sformatf("commit %0d holds the trims (set %0d took bit 5 at k %0d), staged trims %0d codes away",
-+                   r, r, hold_sample[r], step));
++                   r, r, hold_sample[r], commit_step[r]));
 +  endfunction
 +
 +  // Commits near a read, and whether each of them was held
@@ -451,7 +478,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    // Print what the model measured in the set, to help find a difference
    function void describe_commit(int r);
      zenith_tracker h;
-@@ -806,6 +954,10 @@
+@@ -806,6 +955,10 @@
                       model.set_start(2)));
    endfunction
  
@@ -462,7 +489,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    function void select_changed(longint t, longint k);
      longint boundary;
      longint start;
-@@ -831,6 +983,10 @@
+@@ -831,6 +984,10 @@
        window_lag_base = model.configs[model.configs.size() - 1].lag_base;
        window_delay_trim = int'($signed(trim_delay[8 * window_channel +: 8]));
        windows_open++;
@@ -473,7 +500,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      end else if (obs_select == 3'd4) begin
        start = boundary - RECORD_CHIPS;
        if (k != boundary) report($sformatf("obs_select returned to 4 %0d clk_tx cycles after a period boundary", k - boundary));
-@@ -880,6 +1036,11 @@
+@@ -880,6 +1037,11 @@
      lane_from = 0;
      update_rise = -100;
      control_reg = 0;
@@ -485,7 +512,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      lag_base_reg = 0;
      for (int i = 0; i < 4; i++) begin
        q_reg[i] = Q_RESET;
-@@ -950,7 +1111,7 @@
+@@ -950,7 +1112,7 @@
    // Update what the bench knows after a write was made
    function void written(int address, int data);
      if (address == ADDR_CONTROL) begin
@@ -494,7 +521,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
        config_regs.write_control(data);
      end else if (address == ADDR_LAG_BASE) begin
        lag_base_reg = data & 'h3ff;
-@@ -968,8 +1129,21 @@
+@@ -968,8 +1130,21 @@
      end
    endfunction
  
@@ -517,7 +544,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      if (address == ADDR_LAG_BASE) return 'h3ff;
      if (address >= ADDR_CODE && address < ADDR_CODE + 16) return 'hff;
      return 'hffffff;
-@@ -1128,6 +1302,13 @@
+@@ -1128,6 +1303,13 @@
        end else if (loop_on && model.record_start.size() > 0) begin
          late_reads.push_back('{address, data, request - release_edge, done - release_edge});
        end
@@ -531,7 +558,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      end else begin
        known = 0;
        if (!commit_between(request, done) && model.keep_register(address, data) == 0) begin
-@@ -1173,7 +1354,7 @@
+@@ -1173,7 +1355,7 @@
    // Loop set-up
  
    function int control_value(bit enable, bit pilot, int exponent);
@@ -540,7 +567,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    endfunction
  
    task automatic read_engines();
-@@ -1226,7 +1407,7 @@
+@@ -1226,7 +1408,7 @@
        ring.access(WRITE, ADDR_CONTROL, control_value(1, shadow.pilot_enable, shadow.exponent), status, data, request, done);
        if (status & STATUS_DONE) begin
          enable_high = done + 8;
@@ -549,7 +576,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
          config_regs.loop_enable();
          break;
        end
-@@ -1702,6 +1883,7 @@
+@@ -1702,6 +1884,7 @@
      read_check(ADDR_LAG_BASE);
      read_check(ADDR_STATUS);
      read_check(ADDR_Q + 1);
@@ -557,7 +584,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      background = 0;
      ring.wait_idle();
    endtask
-@@ -2502,6 +2684,7 @@
+@@ -2502,6 +2685,7 @@
      loop_on = 0;
      wait_until_k(model.set_start(4) + 4 * 1300);
      if (commits != 3) report($sformatf("restart: %0d commits in the second run, expected 3", commits));
@@ -565,16 +592,17 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      void'(model.skipped_set(3, completed_before(3, drop_low, drop_high)));
      loop_idle = 1;
      read_reg(ADDR_STATUS, data, status);
-@@ -2539,6 +2722,8 @@
+@@ -2539,6 +2723,9 @@
      commits_before += commits;
      commits = 0;
      commit_k.delete();
 +    commit_held.delete();
 +    hold_sample.delete();
++    commit_step.delete();
      windows_open = 0;
      windows_done = 0;
      model.restart();
-@@ -2554,6 +2739,438 @@
+@@ -2554,6 +2741,438 @@
      check_never_measured();
    endtask
  
@@ -1013,7 +1041,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    // STATUS bit 1 while a record, window or set is in progress or a commit is due
    task automatic check_running(string name);
      int data;
-@@ -2575,7 +3192,7 @@
+@@ -2575,7 +3194,7 @@
      enable_cfg = shadow.copy();
      ring.access(WRITE, ADDR_CONTROL, control_value(1, shadow.pilot_enable, shadow.exponent), status, data, request, done);
      if (status != STATUS_DONE) report($sformatf("loop enable write status %02h", status));
@@ -1022,7 +1050,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      config_regs.loop_enable();
      note($sformatf("loop enable raised between k %0d and %0d, before its commit", request - release_edge, done + 8 - release_edge));
      if (done + 8 - release_edge > high) report($sformatf("loop enable landed after k %0d", high));
-@@ -2611,7 +3228,7 @@
+@@ -2611,7 +3230,7 @@
      ring.wait_idle();
      ring.access(WRITE, ADDR_CONTROL, control_value(0, shadow.pilot_enable, shadow.exponent), status, data, request, done);
      if (status != STATUS_DONE) report($sformatf("loop disable write status %02h", status));
@@ -1031,7 +1059,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      drop_low = request - release_edge;
      drop_high = done + 8 - release_edge;
      note($sformatf("loop enable dropped between k %0d and %0d, in %s", drop_low, drop_high, name));
-@@ -2626,6 +3243,9 @@
+@@ -2626,6 +3245,9 @@
      commits_before += commits;
      commits = 0;
      commit_k.delete();
@@ -1041,7 +1069,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      windows_open = 0;
      windows_done = 0;
      record0_start = -1;
-@@ -2664,6 +3284,51 @@
+@@ -2664,6 +3286,52 @@
  
    // Run
  
@@ -1086,6 +1114,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +    background = 0;
 +    ring.wait_idle();
 +    plant.whole_samples = 0;
++    pending.delete();
 +    assert_tx_reset();
 +    wait_cycles(RESET_SETTLE + 2);
 +  endtask
@@ -1093,7 +1122,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    initial begin
      int value;
      if ($value$plusargs("test=%s", test_name)) ;
-@@ -2677,28 +3342,30 @@
+@@ -2677,28 +3345,30 @@
      enable_cfg = new();
      config_regs = new();
      clear_bench_state();
@@ -1141,7 +1170,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
        "workload": test_workload();
        "lanes": test_lanes();
        "ring": test_ring();
-@@ -2711,10 +3378,11 @@
+@@ -2711,10 +3381,11 @@
        "dr9": test_dr9();
        "lag_search": test_lag_search();
        "restart": test_restart();
