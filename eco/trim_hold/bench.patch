@@ -602,7 +602,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      windows_open = 0;
      windows_done = 0;
      model.restart();
-@@ -2554,6 +2741,438 @@
+@@ -2554,6 +2741,451 @@
      check_never_measured();
    endtask
  
@@ -697,10 +697,11 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +    int r [4];
 +    int first [16];
 +    int later [16];
-+    int data;
-+    int status;
++    int used;
++    zenith_tracker h;
 +    tx_mode = TX_TRAFFIC;
 +    tx_amplitude = 600;
++    used = 0;
 +    plant_errors(0.03, 8.0, 0.03, 0.04);
 +    plant.latency = 76;
 +    power_up();
@@ -754,16 +755,28 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +    end
 +    if (!model.blocked(4) || !model.blocked(5) || !model.blocked(6) || model.blocked(7))
 +      report("trim hold: the model did not block offsets in exactly sets 4 to 6");
++
++    // Sets 4 to 6 still use up their fresh windows
++    h = model.hypotheses[0];
++    foreach (h.window_use[id])
++      if (h.window_use[id] >= 4 && h.window_use[id] <= 6) begin
++        used++;
++        if (h.window_measured[id]) report($sformatf("trim hold: set %0d measured window %0d", h.window_use[id], id));
++        note($sformatf("trim hold: set %0d used up window %0d of channel %0d without measuring it", h.window_use[id], id,
++                       model.windows[id].channel));
++      end
++    if (used == 0) report("trim hold: sets 4 to 6 used up no window");
 +    for (int n = 0; n < 8; n++)
 +      if (model.held(n) != (n == 3 || n == 4)) report($sformatf("trim hold: set %0d held %0d, the writes make only sets 3 and 4 held", n, model.held(n)));
 +
 +    // rst_n after set 9 took the hold, with commit 8 held
 +    wait_commit(8);
 +    wait_until_k(commit_k[8] + 400);
-+    note("rst_n asserted while the trims are held");
-+    pulse_tx_reset(6);
++    note("rst_n asserted for its minimum length while the trims are held");
++    pulse_tx_reset(TX_RESET_MIN);
 +    wait_released();
 +    wait_until_k(4 * INIT_CYCLES + 200);
++    note("trim hold: trim_update sent the reset trims once after the release");
 +    read_check(ADDR_CONTROL);
 +    read_check(ADDR_STATUS);
 +    for (int c = 0; c < 4; c++) read_check(ADDR_TRIM_DELAY + c);
@@ -1041,7 +1054,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    // STATUS bit 1 while a record, window or set is in progress or a commit is due
    task automatic check_running(string name);
      int data;
-@@ -2575,7 +3194,7 @@
+@@ -2575,7 +3207,7 @@
      enable_cfg = shadow.copy();
      ring.access(WRITE, ADDR_CONTROL, control_value(1, shadow.pilot_enable, shadow.exponent), status, data, request, done);
      if (status != STATUS_DONE) report($sformatf("loop enable write status %02h", status));
@@ -1050,7 +1063,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      config_regs.loop_enable();
      note($sformatf("loop enable raised between k %0d and %0d, before its commit", request - release_edge, done + 8 - release_edge));
      if (done + 8 - release_edge > high) report($sformatf("loop enable landed after k %0d", high));
-@@ -2611,7 +3230,7 @@
+@@ -2611,7 +3243,7 @@
      ring.wait_idle();
      ring.access(WRITE, ADDR_CONTROL, control_value(0, shadow.pilot_enable, shadow.exponent), status, data, request, done);
      if (status != STATUS_DONE) report($sformatf("loop disable write status %02h", status));
@@ -1059,7 +1072,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      drop_low = request - release_edge;
      drop_high = done + 8 - release_edge;
      note($sformatf("loop enable dropped between k %0d and %0d, in %s", drop_low, drop_high, name));
-@@ -2626,6 +3245,9 @@
+@@ -2626,6 +3258,9 @@
      commits_before += commits;
      commits = 0;
      commit_k.delete();
@@ -1069,7 +1082,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      windows_open = 0;
      windows_done = 0;
      record0_start = -1;
-@@ -2664,6 +3286,52 @@
+@@ -2664,6 +3299,52 @@
  
    // Run
  
@@ -1122,7 +1135,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    initial begin
      int value;
      if ($value$plusargs("test=%s", test_name)) ;
-@@ -2677,28 +3345,30 @@
+@@ -2677,28 +3358,30 @@
      enable_cfg = new();
      config_regs = new();
      clear_bench_state();
@@ -1170,7 +1183,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
        "workload": test_workload();
        "lanes": test_lanes();
        "ring": test_ring();
-@@ -2711,10 +3381,11 @@
+@@ -2711,10 +3394,11 @@
        "dr9": test_dr9();
        "lag_search": test_lag_search();
        "restart": test_restart();
