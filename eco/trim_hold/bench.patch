@@ -253,7 +253,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    int lag_base_reg = 0;
    int code_reg [16];
    bit apply_write_active = 0;
-@@ -218,6 +219,20 @@
+@@ -218,6 +219,21 @@
    late_status_t late_status [$];
    int acquired_checks = 0;
  
@@ -268,13 +268,14 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +  bit commit_held [$];
 +  longint hold_sample [int];
 +  int commit_step [int];
++  bit drift = 0;
 +  int held_commits = 0;
 +  int held_reads = 0;
 +
    // Reporting
  
    function void report(string text);
-@@ -238,6 +253,7 @@
+@@ -238,6 +254,7 @@
      $display("bench: test %s seed %0d, %0d cycles, %0d commits, %0d lane checks, %0d reads (%0d STATE or COV words against the model, %0d after a commit, %0d acquired bits), %0d ring frames, peak %0d hypotheses (%s)",
               test_name, seed, cyc, commits, lane_checks, read_checks, state_checks, late_checks, acquired_checks,
               ring.frames_checked, hypothesis_peak, reason);
@@ -282,7 +283,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      if (lane_errors > 0) $display("bench: %0d lane samples differ from the model", lane_errors);
      if (errors == 0) $display("BENCH PASS");
      else begin
-@@ -267,6 +283,10 @@
+@@ -267,6 +284,10 @@
      end
    end
  
@@ -293,7 +294,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    initial begin
      real phase;
      wait (started);
-@@ -275,9 +295,39 @@
+@@ -275,9 +296,39 @@
      forever begin
        #(ring_period_ns / 2.0) clk_ring = 1;
        #(ring_period_ns / 2.0) clk_ring = 0;
@@ -333,7 +334,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    always @(posedge clk_tx) begin
      cyc <= cyc + 1;
      if (cyc >= cycle_limit && !finished) begin
-@@ -616,6 +666,7 @@
+@@ -616,6 +667,7 @@
      int skew [16];
      int delay [4];
      int r;
@@ -341,7 +342,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      update_rise = t;
      r = commits;
      if (k % 4 != 0) report($sformatf("trim_update rose at k %0d, not at a clk_div4 edge", k));
-@@ -638,6 +689,7 @@
+@@ -638,6 +690,7 @@
      prev_cfg = lane_cfg;
  
      moved = config_regs.commit();
@@ -349,7 +350,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      left = model.commit(r, k, moved);
      if (left > hypothesis_peak) hypothesis_peak = left;
      for (int s = 0; s < 16; s++) skew[s] = int'($signed(trim_skew[8 * s +: 8]));
-@@ -652,6 +704,9 @@
+@@ -652,6 +705,9 @@
            $display("  trim_delay[%0d] expected %0d seen %0d", c, model.hypotheses[0].delay_trim[c], delay[c]);
        describe_commit(r);
      end
@@ -359,7 +360,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      check_late_reads(r);
      check_late_status(r);
  
-@@ -662,14 +717,17 @@
+@@ -662,14 +718,18 @@
      lane_cfg = moved;
      lane_from = t + 1;
      commit_k.push_back(k);
@@ -377,10 +378,11 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 -                   (commits > 1) ? $sformatf(" and %0d after the last commit", (k - commit_k[commits - 2]) / 4) : "",
 -                   left, delay[0], delay[1], delay[2], delay[3]));
 +                   r, k, (k - model.set_start(r + 1)) / 4, since, left, delay[0], delay[1], delay[2], delay[3]));
++    if (drift) drift_delays();
    endfunction
  
    // Compare the STATE and COV reads that fell after a channel's update in
-@@ -741,6 +799,97 @@
+@@ -741,6 +801,97 @@
                         seen ? "acquired" : "searching", r, model.hypotheses[0].acquired[c] ? "acquired" : "searching"));
    endfunction
  
@@ -478,7 +480,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    // Print what the model measured in the set, to help find a difference
    function void describe_commit(int r);
      zenith_tracker h;
-@@ -806,6 +955,10 @@
+@@ -806,6 +957,10 @@
                       model.set_start(2)));
    endfunction
  
@@ -489,7 +491,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    function void select_changed(longint t, longint k);
      longint boundary;
      longint start;
-@@ -831,6 +984,10 @@
+@@ -831,6 +986,10 @@
        window_lag_base = model.configs[model.configs.size() - 1].lag_base;
        window_delay_trim = int'($signed(trim_delay[8 * window_channel +: 8]));
        windows_open++;
@@ -500,7 +502,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      end else if (obs_select == 3'd4) begin
        start = boundary - RECORD_CHIPS;
        if (k != boundary) report($sformatf("obs_select returned to 4 %0d clk_tx cycles after a period boundary", k - boundary));
-@@ -880,6 +1037,11 @@
+@@ -880,6 +1039,11 @@
      lane_from = 0;
      update_rise = -100;
      control_reg = 0;
@@ -512,7 +514,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      lag_base_reg = 0;
      for (int i = 0; i < 4; i++) begin
        q_reg[i] = Q_RESET;
-@@ -950,7 +1112,7 @@
+@@ -950,7 +1114,7 @@
    // Update what the bench knows after a write was made
    function void written(int address, int data);
      if (address == ADDR_CONTROL) begin
@@ -521,7 +523,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
        config_regs.write_control(data);
      end else if (address == ADDR_LAG_BASE) begin
        lag_base_reg = data & 'h3ff;
-@@ -968,8 +1130,21 @@
+@@ -968,8 +1132,21 @@
      end
    endfunction
  
@@ -544,7 +546,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      if (address == ADDR_LAG_BASE) return 'h3ff;
      if (address >= ADDR_CODE && address < ADDR_CODE + 16) return 'hff;
      return 'hffffff;
-@@ -1128,6 +1303,13 @@
+@@ -1128,6 +1305,13 @@
        end else if (loop_on && model.record_start.size() > 0) begin
          late_reads.push_back('{address, data, request - release_edge, done - release_edge});
        end
@@ -558,7 +560,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      end else begin
        known = 0;
        if (!commit_between(request, done) && model.keep_register(address, data) == 0) begin
-@@ -1173,7 +1355,7 @@
+@@ -1173,7 +1357,7 @@
    // Loop set-up
  
    function int control_value(bit enable, bit pilot, int exponent);
@@ -567,7 +569,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    endfunction
  
    task automatic read_engines();
-@@ -1226,7 +1408,7 @@
+@@ -1226,7 +1410,7 @@
        ring.access(WRITE, ADDR_CONTROL, control_value(1, shadow.pilot_enable, shadow.exponent), status, data, request, done);
        if (status & STATUS_DONE) begin
          enable_high = done + 8;
@@ -576,7 +578,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
          config_regs.loop_enable();
          break;
        end
-@@ -1702,6 +1884,7 @@
+@@ -1702,6 +1886,7 @@
      read_check(ADDR_LAG_BASE);
      read_check(ADDR_STATUS);
      read_check(ADDR_Q + 1);
@@ -584,7 +586,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      background = 0;
      ring.wait_idle();
    endtask
-@@ -2502,6 +2685,7 @@
+@@ -2502,6 +2687,7 @@
      loop_on = 0;
      wait_until_k(model.set_start(4) + 4 * 1300);
      if (commits != 3) report($sformatf("restart: %0d commits in the second run, expected 3", commits));
@@ -592,7 +594,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      void'(model.skipped_set(3, completed_before(3, drop_low, drop_high)));
      loop_idle = 1;
      read_reg(ADDR_STATUS, data, status);
-@@ -2539,6 +2723,9 @@
+@@ -2539,6 +2725,9 @@
      commits_before += commits;
      commits = 0;
      commit_k.delete();
@@ -602,7 +604,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      windows_open = 0;
      windows_done = 0;
      model.restart();
-@@ -2554,6 +2741,451 @@
+@@ -2554,6 +2743,447 @@
      check_never_measured();
    endtask
  
@@ -672,8 +674,9 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +    end
 +  endtask
 +
-+  // Move every channel's delay by a few trim codes, so that each set stages
-+  // new trims and a held commit differs from one that is not held
++  // Move every channel's delay by a few trim codes at each commit, so that
++  // each set stages new trims and a held commit differs from one that is
++  // not held
 +  function void drift_delays();
 +    for (int c = 0; c < 4; c++) plant.delay[c] += (c % 2 == 0) ? 0.012 : -0.012;
 +  endfunction
@@ -710,31 +713,27 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +    q = '{16, 'h4000, 'h1000, 'h1000};
 +    r = '{'h10000, 512, 'h10000, 'h10000};
 +    set_noise(q, r);
++    drift = 1;
 +    start_loop(7);
 +    wait_commit(0);
-+    drift_delays();
 +
 +    // Bit 5 set and cleared inside record 2, between the sampling edges of
 +    // sets 1 and 2, so that neither set is held
 +    hold_inside_record(1, 0);
 +    wait_commit(1);
-+    drift_delays();
 +
 +    // Sets 3 and 4 held: bit 5 is set after commit 1 and cleared after
 +    // commit 3, and cleared and set again inside record 4
 +    write_hold(1, "trim hold");
 +    read_check(ADDR_CONTROL);
 +    wait_commit(2);
-+    drift_delays();
 +    hold_inside_record(3, 1);
 +    wait_commit(3);
-+    drift_delays();
 +    read_offsets(first);
 +    write_hold(0, "trim hold");
 +    read_check(ADDR_STATUS);
 +    read_trims_across_commit("trim hold");
 +    wait_commit(4);
-+    drift_delays();
 +    readback(6);
 +    read_check(ADDR_STATUS);
 +
@@ -748,13 +747,13 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +    for (int s = 0; s < 16; s++) read_check(ADDR_STATE + 4 * s + OFFSET);
 +    for (int n = 6; n < 8; n++) begin
 +      wait_commit(n);
-+      drift_delays();
 +      if (n == 6) write_hold(1, "reset while held");
 +      for (int s = 0; s < 16; s++) read_check(ADDR_STATE + 4 * s + OFFSET);
 +      readback(4);
 +    end
 +    if (!model.blocked(4) || !model.blocked(5) || !model.blocked(6) || model.blocked(7))
 +      report("trim hold: the model did not block offsets in exactly sets 4 to 6");
++    for (int n = 2; n < 6; n++) check_decided(n, "trim hold");
 +
 +    // Sets 4 to 6 still use up their fresh windows
 +    h = model.hypotheses[0];
@@ -771,6 +770,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +
 +    // rst_n after set 9 took the hold, with commit 8 held
 +    wait_commit(8);
++    check_decided(8, "trim hold");
 +    wait_until_k(commit_k[8] + 400);
 +    note("rst_n asserted for its minimum length while the trims are held");
 +    pulse_tx_reset(TX_RESET_MIN);
@@ -925,6 +925,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +    q = '{16, 'h1000, 'h1000, 'h1000};
 +    r = '{'h10000, 'h4000, 'h10000, 'h10000};
 +    set_noise(q, r);
++    drift = 1;
 +    start_loop(7);
 +    calibrate_write_timing();
 +
@@ -938,10 +939,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +    timed_hold(0, 3, -1, "one edge before");
 +    timed_hold(1, 4, 1, "one edge after");
 +    timed_hold(0, 6, 0, "at");
-+    for (int n = 0; n < 8; n++) begin
-+      wait_commit(n);
-+      drift_delays();
-+    end
++    wait_commit(7);
 +    for (int n = 0; n < 8; n++) begin
 +      if (model.held(n) != expected[n])
 +        report($sformatf("hold timing: set %0d held %0d, the writes make it %0d", n, model.held(n), expected[n]));
@@ -1054,7 +1052,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    // STATUS bit 1 while a record, window or set is in progress or a commit is due
    task automatic check_running(string name);
      int data;
-@@ -2575,7 +3207,7 @@
+@@ -2575,7 +3205,7 @@
      enable_cfg = shadow.copy();
      ring.access(WRITE, ADDR_CONTROL, control_value(1, shadow.pilot_enable, shadow.exponent), status, data, request, done);
      if (status != STATUS_DONE) report($sformatf("loop enable write status %02h", status));
@@ -1063,7 +1061,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      config_regs.loop_enable();
      note($sformatf("loop enable raised between k %0d and %0d, before its commit", request - release_edge, done + 8 - release_edge));
      if (done + 8 - release_edge > high) report($sformatf("loop enable landed after k %0d", high));
-@@ -2611,7 +3243,7 @@
+@@ -2611,7 +3241,7 @@
      ring.wait_idle();
      ring.access(WRITE, ADDR_CONTROL, control_value(0, shadow.pilot_enable, shadow.exponent), status, data, request, done);
      if (status != STATUS_DONE) report($sformatf("loop disable write status %02h", status));
@@ -1072,7 +1070,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      drop_low = request - release_edge;
      drop_high = done + 8 - release_edge;
      note($sformatf("loop enable dropped between k %0d and %0d, in %s", drop_low, drop_high, name));
-@@ -2626,6 +3258,9 @@
+@@ -2626,6 +3256,9 @@
      commits_before += commits;
      commits = 0;
      commit_k.delete();
@@ -1082,7 +1080,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      windows_open = 0;
      windows_done = 0;
      record0_start = -1;
-@@ -2664,6 +3299,52 @@
+@@ -2664,6 +3297,53 @@
  
    // Run
  
@@ -1127,6 +1125,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +    background = 0;
 +    ring.wait_idle();
 +    plant.whole_samples = 0;
++    drift = 0;
 +    pending.delete();
 +    assert_tx_reset();
 +    wait_cycles(RESET_SETTLE + 2);
@@ -1135,7 +1134,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    initial begin
      int value;
      if ($value$plusargs("test=%s", test_name)) ;
-@@ -2677,28 +3358,30 @@
+@@ -2677,28 +3357,30 @@
      enable_cfg = new();
      config_regs = new();
      clear_bench_state();
@@ -1183,7 +1182,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
        "workload": test_workload();
        "lanes": test_lanes();
        "ring": test_ring();
-@@ -2711,10 +3394,11 @@
+@@ -2711,10 +3393,11 @@
        "dr9": test_dr9();
        "lag_search": test_lag_search();
        "restart": test_restart();
