@@ -12,6 +12,9 @@ DR-32 from a testbench probe that followed them. DR-33 to DR-42 come from a
 review of the change to 20 engines and of the lag search, made from the
 requirements and the changed sections of the specification alone. DR-43 to
 DR-47 come from the review of release 1.0 against the requirements.
+TH-1 to TH-3 come from the review of the plan of the trim hold change of
+release 1.2, made from the released RTL and documents without running
+anything.
 
 .. list-table::
    :header-rows: 1
@@ -418,3 +421,37 @@ DR-47 come from the review of release 1.0 against the requirements.
      - minor
      - The GDS is written with zero header dates.
      - Two builds of the release commit with the same GDS checksum (run R15).
+   * - TH-1
+     - The offset window lag follows the staged delay trim. With the hold
+       set together with the loop enable and channel 1 one channel sample
+       late, set 0 stages a delay trim of -64 codes and lag 16. At the held
+       commit trim_delay stays 0 but the lag takes 16 while the samples sit
+       at lag 17, so a window sums sub-DAC p - 1 into slot p, and offsets
+       of +20 and -20 LSB on sub-DACs 0 and 1 drive sub-DAC 1 to about
+       -40 LSB.
+     - serious
+     - A lag from the trim in force cannot be made from the spares, so an
+       update makes no offset measurement while either of the two sets
+       before its own was held (interface, Trim hold).
+     - Bench run th1 and the model over three commits with the hold, and
+       the offsets after its release (trim hold bench, run R17).
+   * - TH-2
+     - The trim enable muxes take the enable in both polarities. Gating
+       only the true select clears the trims at a held commit, because
+       AO22(0, stage, 0, q) is 0, and the gated nets carry 320 pins, not
+       160.
+     - serious
+     - Both selects of all 160 trim muxes move to gated nets, each
+       driven in four clusters of at most 43 pins by an OA21x2.
+     - The sign-off command's equivalence of the changed netlist with the
+       patched synthesis, its electrical check at SS, and the bench's held
+       commits on the changed netlist (gate simulation), run R17.
+   * - TH-3
+     - A CONTROL write applied at the edge at which a set takes the hold
+       value has no stated outcome.
+     - minor
+     - The interface states the edge (the end of the first cycle of the
+       set's channel 0 update) and that a write applied at that edge counts
+       from the next set, with a row in Where requests meet.
+     - Bench run hold_timing: writes applied at, one edge before and one
+       edge after the sampling edge, each against the model (run R17).

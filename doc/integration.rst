@@ -299,6 +299,43 @@ a layout to the spare stage's list (each spare in place and fixed, every
 input tied, every output open, no flop clocked or on a chain), so on the
 database of such a change it lists exactly the spares that the change took.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the trim hold, CONTROL bit 5 (see *Zenith-ICAL interface*,
+section *Trim hold*), as a change of the metal and via layers of release
+1.1 made with 31 of its spare cells. Every cell, its place, the pins, the
+outline and the abstract are release 1.1's. ``make trim-hold-handoff``
+builds the views of the changed layout into
+``build/zenith_ical_trim_hold/handoff/``, and its timing models and chip
+constraints are committed in ``handoff/trim_hold/``. Use those with the
+release 1.2 GDS and netlist. They differ from release 1.1's only in the
+scan input arcs, whose chains now run through four more flops, and in the
+reference arrivals of the chip constraints, by at most 2.1 ps on clk_div4
+and 1.6 ps on clk_scan, because the reference register is the one nearest
+the mean arrival of each clock's registers.
+
+The trim hold changes what the analog timing interface sees in three ways:
+
+- While a set is held, its commit leaves trim_skew and trim_delay as they
+  are, and trim_update still rises for one clk_div4 cycle at every commit.
+  A DAC timing circuit that loads the trims on trim_update therefore loads
+  the same values again.
+- The first commit of a set that is not held sends the trims of the
+  current estimates, which can differ from the held ones by many codes at
+  once (one code is 1/256 of a clk_tx period, 2.65 ps). The DAC timing
+  circuit must accept a step of up to the full trim range at that
+  trim_update.
+- While either of the two sets before an update was held, the update
+  measures no offset, so the offset coefficients stay as they are for two
+  sets after the hold ends.
+
+The used spares are listed by role in the change's notes
+(``eco/trim_hold/notes.rst``), and ``make trim-hold-checks`` holds them to
+the spare stage's list. They are no longer free for a later change. The
+four used spare flops are clock tree sinks on clk_div4 leaves and sit on
+scan chains 4, 5, 7 and 15, whose lengths grow by one.
+
 Ring
 ----
 

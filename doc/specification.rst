@@ -785,6 +785,10 @@ Either level gives every cell a defined output. NOR2 and the AND-OR and
 OR-AND cells take the high tie, which splits the inputs 8 to 12 between the
 two tie cells.
 
+Release 1.2 uses 31 of the spares, in 11 groups over the configuration and
+the tracker, for the trim hold. Its notes list them, and every other spare
+keeps its ties.
+
 The groups form a grid over the standard-cell area. Each lane strip
 (2.40 um, eight whole rows) takes a row of four groups on its middle row,
 at a pitch of 44.15 um (a quarter of the 176.58 um core width). The groups
