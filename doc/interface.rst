@@ -340,9 +340,9 @@ goes on. It exists from release 1.2 on. In release 1.1 the bit is not stored
 and reads 0.
 
 Each set is either held or not, as a whole. A set takes the value of bit 5
-at the clk_div4 edge that ends the first cycle of the tracker's update of
-the set's channel 0, which is the cycle after the tracker takes the
-channel. A CONTROL write applied at that edge counts from the next set, and
+at the clk_div4 edge that ends the cycle after the tracker takes the set's
+channel 0, the first cycle of its lag phase. (The update cycle count of the
+specification starts one cycle earlier, at the take.) A CONTROL write applied at that edge counts from the next set, and
 one applied at an earlier edge counts for this set. When channel 0 has
 completed before the commit of the set before (the normal case while the
 loop runs), the tracker takes it at the edge after the commit edge ``E``,
@@ -428,7 +428,9 @@ testbench must not rely on it. What it can rely on is the order: a write
 that completed with status done before a frame is sent is seen by that
 frame's read, and a waiting set acts at the next commit after the APPLY
 write. The trim hold (CONTROL bit 5) acts from the first set that takes it
-(see *Trim hold*).
+(see *Trim hold*). A write that clears the loop enable while a window runs
+returns obs_select to 4 at the second clk_div4 edge after the edge at which
+it is applied, which lets a testbench find that edge at the port.
 
 Where requests meet
 -------------------

@@ -433,8 +433,9 @@ the commit. The update reads the lag
    l_c = clamp(16 + ((Dl_(4c+3) + (tD_c << 8) + 8192) >>> 14), 0, 31)
 
 from the current delay state of sub-DAC ``4c + 3`` and the delay trim
-``tD_c`` that was in force during the record (for a window, the trim in
-force when obs_select changes), so that the lag follows the delay that the
+``tD_c`` that was in force during the record (for a window, the trim that
+the last commit staged when obs_select changes, which is the one in force
+unless that commit was held), so that the lag follows the delay that the
 trim leaves, and then reads ``P_s``
 and ``D_s``, the accumulator word at lag ``l_c`` for each of the four
 sub-DACs of the channel.
@@ -570,17 +571,19 @@ coefficients, trims and configuration of the last two commits, so that each
 record is measured against the set that was in force while it was folded.
 
 Trim hold. From release 1.2 on, CONTROL bit 5 holds the trims. A set takes
-the bit at the clk_div4 edge that ends the first cycle of its channel 0
-update, and the commit of a held set leaves trim_skew and trim_delay as
+the bit at the clk_div4 edge that ends the cycle after the tracker takes
+its channel 0 (the first cycle of the lag phase), and the commit of a held set leaves trim_skew and trim_delay as
 they are while the rest of the commit goes on. The staging goes on in every
 set, so the first commit of a set that is not held sends the trims of the
 estimates of that moment. The window lag ``l_c`` comes from the staged
 delay trim (see *Offset window*), which a held commit does not put into
 force, and a lag select from the trims in force cannot be made from the
 spare cells. The tracker therefore keeps the hold values of the last three
-sets, and an update of set ``r`` makes no offset measurement if set
-``r - 1`` or ``r - 2`` was held, since its window was placed after commit
-``r - 2`` or ``r - 1``. Gain and timing measurements use the record's own
+sets whose channel 0 it has taken, and an update makes no offset
+measurement if either of the two such sets before its own was held. While
+the loop runs these are sets ``r - 1`` and ``r - 2`` of an update of set
+``r``, whose window was placed after commit ``r - 2`` or ``r - 1``. A set
+whose channel 0 is skipped, as when the loop enable falls, does not count. Gain and timing measurements use the record's own
 trims and go on. The interface's *Trim hold* gives the cycle of effect.
 
 The tracker's arithmetic is one pipelined multiplier, one adder and one
