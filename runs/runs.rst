@@ -179,3 +179,13 @@ standard-cell area from the placer.
      - 0
      - 11,623
      - `R16 <r16_release_1_1_run.rst>`_
+   * - R17 release 1.2, trim hold as a metal change
+     - 1fe0994
+     - whole sign-off of both releases and the release run, clean checkout
+     - +9.9 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - not run (metal change)
+     - 0
+     - 11,571 (sign-off cell area, no cell changed)
+     - `R17 <r17_release_1_2.rst>`_

@@ -14,3 +14,18 @@ zenith_ical,setup_slack_ns,0.008959
 zenith_ical,synth_cells,64446
 zenith_ical,timed_endpoints,55643
 zenith_ical,wire_length_um,635639
+zenith_ical_trim_hold,bench_engines,20
+zenith_ical_trim_hold,bench_estimate_cycles,3328
+zenith_ical_trim_hold,cell_area_um2,11571
+zenith_ical_trim_hold,core_area_um2,15637.9
+zenith_ical_trim_hold,die_area_um2,22340.6
+zenith_ical_trim_hold,excepted_endpoints,228
+zenith_ical_trim_hold,exceptions,19
+zenith_ical_trim_hold,hold_slack_ns,0.007399
+zenith_ical_trim_hold,max_delays_ns,10.678
+zenith_ical_trim_hold,period_ns,0.677966
+zenith_ical_trim_hold,power_mw,98.7092
+zenith_ical_trim_hold,setup_slack_ns,0.009913
+zenith_ical_trim_hold,synth_cells,64396
+zenith_ical_trim_hold,timed_endpoints,55659
+zenith_ical_trim_hold,wire_length_um,636624
