@@ -92,4 +92,14 @@ Not checked
 
 The proposed fix was not routed or judged by the sign-off command. Setup
 was compared at SS in the functional mode only, and hold on the sample
-paths only. CI_LINE
+paths only.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 06cf4e7 with an empty HOME and 8
+threads, after both releases were recorded, passed in 1,287 s (21.5
+minutes), with the lock, design and bench checks of both configurations.
+The commits that close this issue add only records and documents to it.
+An earlier try on the same commit, beside the release run, lost two
+compiler processes to memory exhaustion and stopped in the model build.
