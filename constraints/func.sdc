@@ -1,6 +1,7 @@
 # Zenith-ICAL functional mode
 
-set tx_period 677.966
+# clk_tx period in ps: the block's, or a speed grade's from TX_PERIOD_PS
+set tx_period [expr {[info exists ::env(TX_PERIOD_PS)] ? $::env(TX_PERIOD_PS) : 677.966}]
 set ring_period 10000.0
 set port_driver BUFx4_ASAP7_75t_L
 set port_load 5.0

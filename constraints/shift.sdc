@@ -1,7 +1,8 @@
 # Zenith-ICAL scan shift mode
 
 set scan_period 10000.0
-set tx_period 677.966
+# clk_tx period in ps: the block's, or a speed grade's from TX_PERIOD_PS
+set tx_period [expr {[info exists ::env(TX_PERIOD_PS)] ? $::env(TX_PERIOD_PS) : 677.966}]
 set port_driver BUFx4_ASAP7_75t_L
 set port_load 5.0
 set macro_cells {fakeregfile_128x64 fakeregfile_64x64 fakeram7_256x32}

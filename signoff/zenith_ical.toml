@@ -1,6 +1,14 @@
 include = ["signoff/zenith_ical.limits.toml", "signoff/zenith_ical_block.toml"]
 design = "design.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [files]
 synth = "build/zenith_ical/synth/synth.v"
 def = "build/zenith_ical/final/final.def"

@@ -7,14 +7,6 @@
 # survivors; the project's own proofs do (make prove-mutants).
 patience = 3
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # Kit memories; the shipped register-file models have other ports.
 [[macro]]
 name = "fakeregfile_128x64"

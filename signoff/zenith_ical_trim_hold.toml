@@ -1,6 +1,14 @@
 include = ["signoff/zenith_ical_trim_hold.limits.toml", "signoff/zenith_ical_block.toml"]
 design = "build/zenith_ical_trim_hold/src/design.json"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 # The patched sources, their synthesis and the layout of the metal change
 [files]
 synth = "build/zenith_ical_trim_hold/synth/synth.v"
