@@ -46,6 +46,11 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# A speed grade's own synthesis options
+if {[info exists ::env(GRADE_SYNTH)] && $::env(GRADE_SYNTH) ne ""} {
+    source $::env(GRADE_SYNTH)
+}
+
 synthesize -effort $::env(SYNTH_EFFORT)
 
 # Reports
