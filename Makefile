@@ -13,7 +13,13 @@ LOGS := $(BUILD)/logs
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/lib/*.sv))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-FLOW_LIB := flow/common.tcl flow/settings.tcl
+# A speed grade names its own flow settings, which the block's settings
+# read last, its synthesis options and its clk_tx period in ps. All three are
+# empty for the block itself.
+GRADE_SETTINGS ?=
+GRADE_SYNTH ?=
+TX_PERIOD_PS ?=
+FLOW_LIB := flow/common.tcl flow/settings.tcl $(GRADE_SETTINGS)
 CLOSURE_LIB := $(FLOW_LIB) flow/closure.tcl flow/scan_trace.tcl $(FUNC_SDC) $(SHIFT_SDC) \
 	$(wildcard tools/hooks/*.tcl)
 FINAL := $(BUILD)/final
@@ -22,8 +28,13 @@ PYTHON ?= $(or $(PYTHON_EXE),python3)
 include tools/tools.mk
 include checks.mk
 include eco/trim_hold/trim_hold.mk
+include grade/1g6/grade.mk
 
 export PLATFORM_DIR THREADS ENGINES SYNTH_EFFORT
+ifneq ($(strip $(TX_PERIOD_PS)),)
+export TX_PERIOD_PS
+endif
+export GRADE_SETTINGS GRADE_SYNTH
 export DESIGN_TOP := $(DESIGN)
 export RTL_FILES
 export SDC_FILE := $(FUNC_SDC)
@@ -48,7 +59,7 @@ endef
 
 # Synthesis
 $(KEYS)/synth.key: FORCE
-	$(call content_key,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,$(ENGINES) $(SYNTH_EFFORT) $(RTL_FILES))
+	$(call content_key,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(GRADE_SYNTH),$(ENGINES) $(SYNTH_EFFORT) $(RTL_FILES) $(TX_PERIOD_PS))
 
 $(SYNTH_NETLIST): $(KEYS)/synth.key
 	@mkdir -p $(LOGS)
@@ -63,7 +74,7 @@ LAYOUT_STAGES := 1_setup:setup 2_floorplan:floorplan 3_power_grid:power_grid 4_s
 
 define layout_stage
 $(KEYS)/$(1).key: $(2) FORCE
-	$$(call content_key,$(2) flow/$(3).tcl $(FLOW_LIB) $(FUNC_SDC),$(THREADS))
+	$$(call content_key,$(2) flow/$(3).tcl $(FLOW_LIB) $(FUNC_SDC),$(THREADS) $(TX_PERIOD_PS))
 
 $(BUILD)/$(1).odb: $(KEYS)/$(1).key
 	@mkdir -p $(LOGS)
@@ -79,7 +90,7 @@ floorplan: $(BUILD)/4_scan.odb
 
 # Placed design and its timing
 $(KEYS)/report.key: $(BUILD)/7_detail_place.odb FORCE
-	$(call content_key,$(BUILD)/7_detail_place.odb flow/report.tcl $(FLOW_LIB) $(FUNC_SDC),)
+	$(call content_key,$(BUILD)/7_detail_place.odb flow/report.tcl $(FLOW_LIB) $(FUNC_SDC),$(TX_PERIOD_PS))
 
 $(BUILD)/reports/place_timing.txt: $(KEYS)/report.key
 	$(LAYOUT) flow/report.tcl > $(LOGS)/report.log 2>&1 || { tail -20 $(LOGS)/report.log; exit 1; }
@@ -105,17 +116,20 @@ check-floorplan: $(BUILD)/place.def
 # Scan chains, clock trees, routing and ECO
 # Each stage starts from the database of the one before it, and the shift
 # constraints count from the clock tree on.
+# A speed grade may end in routed stages of its own, the last named 12_eco.
+ECO_STAGES ?= 12_eco:eco
 CLOSURE_STAGES := 8_scan_stitch:scan_stitch 9_cts:cts 10_global_route:global_route \
-	11_detail_route:detail_route 12_eco:eco
+	11_detail_route:detail_route $(ECO_STAGES)
 
 define closure_stage
 $(KEYS)/$(1).key: $(2) FORCE
-	$$(call content_key,$(2) flow/$(3).tcl $(CLOSURE_LIB),$(THREADS))
+	$$(call content_key,$(2) flow/$(3).tcl $(CLOSURE_LIB),$(THREADS) $(TX_PERIOD_PS))
 
 $(BUILD)/$(1).odb: $(KEYS)/$(1).key
 	@mkdir -p $(LOGS)
 	@date +"$(1) started %T"
-	$$(LAYOUT) flow/$(3).tcl > $(LOGS)/$(1).log 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+	STAGE_INPUT=$(notdir $(basename $(2))) STAGE_NAME=$(1) $$(LAYOUT) flow/$(3).tcl > $(LOGS)/$(1).log 2>&1 \
+		|| { tail -20 $(LOGS)/$(1).log; exit 1; }
 	@date +"$(1) finished %T"
 endef
 
@@ -134,7 +148,7 @@ eco: $(BUILD)/12_eco.odb
 FINAL_SOURCE ?= flow
 ifeq ($(FINAL_SOURCE),flow)
 $(KEYS)/final.key: $(BUILD)/12_eco.odb FORCE
-	$(call content_key,$(BUILD)/12_eco.odb flow/final.tcl $(CLOSURE_LIB),$(THREADS))
+	$(call content_key,$(BUILD)/12_eco.odb flow/final.tcl $(CLOSURE_LIB),$(THREADS) $(TX_PERIOD_PS))
 
 $(FINAL)/final.def: $(KEYS)/final.key
 	@mkdir -p $(LOGS) $(FINAL)
@@ -183,7 +197,7 @@ HANDOFF_VIEWS := $(DESIGN).gds $(DESIGN).v $(HANDOFF_COMMITTED) \
 HANDOFF_LIBERTY_LIMIT := 4000000
 
 $(KEYS)/handoff.key: $(FINAL)/final.gds FORCE
-	$(call content_key,$(FINAL)/final.odb $(FINAL)/final.v $(FINAL)/final.gds $(HANDOFF_SCRIPTS) $(FLOW_LIB) $(FUNC_SDC) $(SHIFT_SDC),$(THREADS))
+	$(call content_key,$(FINAL)/final.odb $(FINAL)/final.v $(FINAL)/final.gds $(HANDOFF_SCRIPTS) $(FLOW_LIB) $(FUNC_SDC) $(SHIFT_SDC),$(THREADS) $(TX_PERIOD_PS))
 
 $(HANDOFF)/views.txt: $(KEYS)/handoff.key
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF) $(LOGS) $(BUILD)/reports

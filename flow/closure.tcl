@@ -13,13 +13,14 @@ set crossing_clocks {clk_tx clk_div2 clk_div4}
 # Time both modes
 # The functional constraints stay the mode of commands, and the shift mode
 # gets a slow and a fast scene of its own, so that repairs see both.
-proc read_modes {} {
+proc read_modes {{corners {ss ff}}} {
     global lib_dir memory_masters
     set ::clock_tree_built 1
     set_mode func
     read_constraints
     set_mode shift
-    foreach corner {ss ff} tag {SS FF} {
+    foreach corner $corners {
+        set tag [string toupper $corner]
         set libraries {}
         foreach vt {LVT RVT SLVT} {
             foreach group {AO INVBUF OA SIMPLE SEQ} {
@@ -53,6 +54,11 @@ proc repair_stage {} {
         repair_design
     }
     repair_timing -setup -setup_margin 0
+    if {!$::hold_repair_unrouted} {
+        puts "Hold is left to the routed repair"
+        puts "Buffers that joined the group of their loads: [join_load_groups]"
+        return
+    }
     foreach from $crossing_clocks {
         foreach to $crossing_clocks {
             if {$from ne $to} {
@@ -245,4 +251,108 @@ proc time_routes {stage} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build_dir/$stage.spef
     read_spef $build_dir/$stage.spef
+}
+
+# Routed repair at one corner
+# A routed stage of a speed grade repairs at one corner a session, as
+# sign-off times it: hold with only the fast corner loaded, then setup with
+# only the slow one. Each session places its new and resized cells around
+# the locked routed ones and reroutes the nets that changed.
+proc stage_input {} {
+    return $::env(STAGE_INPUT)
+}
+
+proc stage_name {} {
+    return $::env(STAGE_NAME)
+}
+
+proc open_routed_stage {corner} {
+    global signal_layers tree_layers dont_use_cells
+    open_stage [stage_input] $corner
+    read_modes $corner
+    set_routing_layers -signal $signal_layers -clock $tree_layers
+    set_dont_use $dont_use_cells
+    time_routes [stage_name]_start
+}
+
+# Cells with their masters and places, to find what a repair changed
+proc cell_record {} {
+    set record {}
+    foreach inst [[block] getInsts] {
+        dict set record [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    return $record
+}
+
+# Place the changed cells and reroute their nets
+# extra_nets are nets that lost a cell, whose wires no longer fit.
+proc place_and_reroute {before stage {extra_nets {}}} {
+    set locked {}
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set touched {}
+    foreach net $extra_nets {
+        dict set touched [$net getName] $net
+    }
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "[dict size $touched] nets rerouted"
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+        -output_drc [report_path ${stage}_drc.rpt] -verbose 1
+    global_connect
+    set antennas [check_antennas -report_file [report_path ${stage}_antennas.txt]]
+    report_routing $stage [report_path ${stage}_drc.rpt] $antennas
+}
+
+# Worst slack and failing ends of each mode at the loaded corner
+proc corner_slack {corner delay {floor 0.0}} {
+    set lines {}
+    foreach {mode scene} [list func $corner shift ${corner}_shift] {
+        set_mode $mode
+        set worst ""
+        foreach end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1] {
+            set slack [get_property $end slack]
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+        }
+        set failing [llength [find_timing_paths -path_delay $delay -scenes $scene \
+            -group_path_count 1000000 -endpoint_path_count 1 -slack_max $floor]]
+        lappend lines [format "%s %s %s: worst %.1f ps, %d ends under %.1f ps" $mode $corner \
+            [expr {$delay eq "max" ? "setup" : "hold"}] $worst $failing $floor]
+    }
+    set_mode func
+    return $lines
+}
+
+# Hold buffers and their count
+proc hold_buffer_count {} {
+    set count 0
+    foreach inst [[block] getInsts] {
+        if {[string match hold* [$inst getName]]} { incr count }
+    }
+    return $count
 }

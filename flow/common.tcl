@@ -38,9 +38,9 @@ proc read_constraints {} {
     source $platform/setRC.tcl
 }
 
-proc open_stage {stage} {
+proc open_stage {stage {corners {ss ff}}} {
     global build_dir
-    read_views
+    read_views $corners
     read_db $build_dir/$stage.odb
     read_constraints
 }

@@ -28,6 +28,12 @@ set core_height [expr {sqrt($core_area / $core_aspect)}]
 # within 2 rows of the target height and exactly 3:2.
 set rows [expr {4 * round($core_height / $row_height / 4)}]
 set sites [expr {round($rows * $row_height * $core_aspect / $site_width)}]
+# A speed grade keeps the outline of the release that it derives from.
+if {[info exists fixed_outline]} {
+    set rows [dict get $fixed_outline rows]
+    set sites [dict get $fixed_outline sites]
+    puts "Outline held at $rows rows of $sites sites"
+}
 
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_margin
 source $platform/openRoad/make_tracks.tcl
@@ -51,6 +57,9 @@ odb::dbDoubleProperty_create [block] floorplan_utilization $utilization
 # The south band takes the lanes' share of the placed area, widened by the
 # lane band margin of the settings.
 set south_height [expr {$core_height * $lane_band_margin * $lane_area / ($cell_area + $macro_area)}]
+if {[info exists fixed_outline]} {
+    set south_height [dict get $fixed_outline south_height]
+}
 set south_top [expr {$core_bottom + $south_height}]
 puts [format "South band %.2f um high, north band %.2f um" $south_height [expr {$core_top - $south_top}]]
 

@@ -69,7 +69,38 @@ foreach inst $members {
 puts [format "Ring node: %d cells, %.1f um2, in a %.2f um square at %.2f, %.2f um" [llength $members] \
     [instance_area $members] [microns $ring_side] [microns $ring_left] [microns [expr {$ring_top - $ring_side}]]]
 
+# Hold the lanes' direct sources at the band's north edge
+# A speed grade lists the north-band registers that load lane clk_tx
+# registers without staging, and keeps them in a strip above the lanes
+# during global placement, so each such transfer has one short wire.
+set edge_group ""
+if {[info exists lane_edge_registers]} {
+    set band_top [expr {round([$core yMin] + 16 * $lane_height)}]
+    set strip_top [expr {$band_top + [dbu [dict get $lane_edge_registers height]]}]
+    set edge_region [odb::dbRegion_create [block] lane_edge]
+    $edge_region setRegionType INCLUSIVE
+    odb::dbBox_create $edge_region [$core xMin] $band_top [$core xMax] $strip_top
+    set edge_group [odb::dbGroup_create $edge_region lane_edge]
+    set members {}
+    foreach pattern [dict get $lane_edge_registers patterns] {
+        foreach cell [get_cells $pattern] {
+            lappend members [sta::sta_to_db_inst $cell]
+        }
+    }
+    foreach inst [lsort -unique $members] {
+        $edge_group addInst $inst
+    }
+    puts [format "Lane edge: %d registers in %.2f-%.2f um" [llength [lsort -unique $members]] \
+        [microns $band_top] [microns $strip_top]]
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Release the lane edge strip
+if {$edge_group ne ""} {
+    odb::dbGroup_destroy $edge_group
+    odb::dbRegion_destroy $edge_region
+}
 
 # Release the ring node's region
 # Repair adds its new buffers to the groups of the cells that they serve,

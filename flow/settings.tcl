@@ -50,6 +50,7 @@ set clock_port_buffer_cell BUFx12f_ASAP7_75t_L
 # to it. At 5 ps the input ports' first registers ended at +5.2 ps after
 # routing.
 set hold_margin 8.0
+set hold_repair_unrouted 1
 
 # Routing
 set signal_layers M2-M7
@@ -80,3 +81,9 @@ set spare_group {
 set spare_lane_columns 4
 set spare_north_columns 8
 set spare_north_strips 4
+
+# Speed grade
+# A speed grade's own settings come last and replace any of the above.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}

@@ -1,0 +1,35 @@
+# Zenith-ICAL 1.6 GHz speed grade: layout settings
+# The flow reads the block's settings first and these last. clk_tx is
+# 625 ps, set by the grade's make file through TX_PERIOD_PS.
+
+# Outline of release 1.1
+# The floorplan takes the core, the lane band and the rows from release 1.1
+# instead of sizing them from the synthesized area, so that the memories and
+# every pin stand where release 1.1 has them. The band height is release
+# 1.1's figure to the last digit, because the lane pins are spread over it.
+set fixed_outline {
+    rows 436
+    sites 3270
+    south_height 38.364225040632427
+}
+
+# Hold repair
+# Hold is repaired only on the routed layout, one corner a session, so
+# padding is sized on extracted wires at FF and taken back where it costs
+# setup at SS.
+set hold_repair_unrouted 0
+
+# Direct transfers into the lanes
+# These north-band registers load lane clk_tx registers without staging
+# (codes and pilot settings, commit, phase 0, chip index), one clk_tx
+# period apart. Global placement holds them in a strip along the north
+# edge of the lane band.
+set lane_edge_registers {
+    height 5.0
+    patterns {
+        u_config.code_q* u_config.wait_code_q* u_config.code_written_q* u_config.applied_q*
+        u_config.waiting_q* u_config.pilot_en_q* u_config.pilot_en_shadow_q* u_config.pilot_exp_shadow_q*
+        u_config.wait_pilot_en_q* u_config.wait_pilot_exp_q* u_chip.chip_q* u_clocks.phase0_q*
+        u_tracker.u_ctrl.commit_q*
+    }
+}
