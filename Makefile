@@ -105,13 +105,13 @@ place: $(BUILD)/place.def $(BUILD)/reports/place_timing.txt
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/place.def
 	CHECK_INPUT=$(BUILD)/place.odb $(LAYOUT) scripts/check_floorplan.tcl
-	@mkdir -p build/checks/floorplan
+	@mkdir -p $(CHECKS)/floorplan
 	@echo "check a copy with ring_in_valid on the west edge (must fail)"
-	@CHECK_INPUT=$(BUILD)/place.odb BAD_OUTPUT=build/checks/floorplan/ring_west.odb $(LAYOUT) tests/cases/floorplan_ring_west.tcl \
-		> build/checks/floorplan/ring_west_make.log 2>&1 || { tail -5 build/checks/floorplan/ring_west_make.log; exit 1; }
-	@if CHECK_INPUT=build/checks/floorplan/ring_west.odb $(LAYOUT) scripts/check_floorplan.tcl > build/checks/floorplan/ring_west.log 2>&1; then \
+	@CHECK_INPUT=$(BUILD)/place.odb BAD_OUTPUT=$(CHECKS)/floorplan/ring_west.odb $(LAYOUT) tests/cases/floorplan_ring_west.tcl \
+		> $(CHECKS)/floorplan/ring_west_make.log 2>&1 || { tail -5 $(CHECKS)/floorplan/ring_west_make.log; exit 1; }
+	@if CHECK_INPUT=$(CHECKS)/floorplan/ring_west.odb $(LAYOUT) scripts/check_floorplan.tcl > $(CHECKS)/floorplan/ring_west.log 2>&1; then \
 		echo "the floorplan check passed a west ring pin"; exit 1; fi
-	@grep 'FAIL  every pin stands on its edge: ring_in_valid on the west edge, planned north' build/checks/floorplan/ring_west.log
+	@grep 'FAIL  every pin stands on its edge: ring_in_valid on the west edge, planned north' $(CHECKS)/floorplan/ring_west.log
 
 # Scan chains, clock trees, routing and ECO
 # Each stage starts from the database of the one before it, and the shift
@@ -265,7 +265,8 @@ handoff-commit: handoff
 # times the port groups through the model at SS (setup) and FF (hold), and
 # compares them with flat timing of the final layout. It must then fail on
 # a model with one arc slowed and on an abstract with one pin moved.
-ABSTRACT := build/scripts/abstract
+ABSTRACT = $(CHECKS)/abstract
+ABSTRACT_VIEWS ?= $(HANDOFF)
 CHECK_ABSTRACT = ABSTRACT_VIEWS=$(1) ABSTRACT_OUT=$(2) ABSTRACT_DB=$(FINAL)/final.odb ABSTRACT_TOP=$(2)/chip.v \
 	ABSTRACT_MODEL=$(2) ABSTRACT_FLAT=$(ABSTRACT)
 define abstract_case
@@ -287,9 +288,9 @@ check-abstract: handoff
 			|| { tail -5 $(ABSTRACT)/flat_$$corner.log; exit 1; }; \
 		grep '^check_abstract' $(ABSTRACT)/flat_$$corner.log; \
 	done
-	@echo "hand-off views"
-	@$(call abstract_case,$(HANDOFF),$(ABSTRACT))
-	@tclsh tests/cases/abstract_bad_views.tcl $(HANDOFF) $(ABSTRACT)/bad_arc $(ABSTRACT)/bad_edge
+	@echo "hand-off views in $(ABSTRACT_VIEWS)"
+	@$(call abstract_case,$(ABSTRACT_VIEWS),$(ABSTRACT))
+	@tclsh tests/cases/abstract_bad_views.tcl $(ABSTRACT_VIEWS) $(ABSTRACT)/bad_arc $(ABSTRACT)/bad_edge
 	@echo "bad case: the dac_data[0] arc 25% slower (must fail on dac_data)"
 	@{ $(call abstract_case,$(ABSTRACT)/bad_arc,$(ABSTRACT)/bad_arc); } > $(ABSTRACT)/bad_arc.log 2>&1 \
 		&& { cat $(ABSTRACT)/bad_arc.log; echo "abstract check passed a slowed arc"; exit 1; } || true

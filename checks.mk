@@ -67,17 +67,20 @@ signoff-function:
 # the main figures. The hand-off views are built first, because the sign-off
 # command holds the committed ones equal to them. Release 1.1 and its trim
 # hold change are built and judged one after the other, each with its own
-# scripts and configuration.
+# scripts and configuration, and so is the 1.6 GHz grade.
 # Every script runs even when one fails, then the sign-off command, and the
 # verdict covers both.
 signoff:
 	$(MAKE) final handoff
 	$(MAKE) trim-hold-layout trim-hold-handoff trim-hold-synth
+	$(MAKE) grade-1g6-final grade-1g6-views grade-1g6-design
 	@status=0; \
 	$(MAKE) -k clock-report area-report check-spares scan-sim equiv xcheck model check-engines check-abstract hold-report check-update-cycles prove-mutants || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k trim-hold-base trim-hold-pictures trim-hold-checks prove-mutants-trim-hold prove-trim-hold-base || status=1; \
 	signoff run signoff/$(DESIGN)_trim_hold.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k grade-1g6-checks || status=1; \
+	signoff run signoff/$(DESIGN)_1g6.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every script passed; the SIGNOFF lines above are the verdicts"; \
 	else echo "make signoff: NOT signed off (see the lines above)"; fi; \
 	exit $$status
@@ -91,6 +94,7 @@ signoff-early: $(BUILD)/8_scan_stitch.odb
 ci: tools-check
 	$(MAKE) signoff-function
 	$(MAKE) trim-hold-function
+	$(MAKE) grade-1g6-function
 	$(MAKE) check-engines model xcheck prove-mutants
 	$(MAKE) final
 	$(MAKE) check-floorplan check-spares
@@ -140,7 +144,7 @@ check-update-cycles:
 # crossings, each clock) at FF, in each mode, held to the hold margin of the
 # flow's settings. The same report must then fail against a margin above the
 # worst slack.
-HOLD_LOG := build/checks/hold
+HOLD_LOG = $(CHECKS)/hold
 
 .PHONY: hold-report
 
@@ -160,3 +164,48 @@ hold-report: handoff
 			echo "a margin of $$above ps passed"; exit 1; fi; \
 		grep '^HOLD REPORT FAIL' $(HOLD_LOG)/above.log
 	@echo "hold report: pass"
+
+# Worst path of each class, by mode and corner
+# Each session loads one corner. The final database is timed on the SPEF of
+# that corner from its hand-off, where one is built, and any other database
+# on its own SPEF, or on a placement estimate where it has none. The same
+# session must then fail with a class that finds no path, and with its SPEF
+# file missing.
+PATH_CLASS_MODES := func shift
+PATH_CLASS_CORNERS := ss ff
+path_class_spef = $(or $(if $(filter $(abspath $(FINAL)/final.odb),$(abspath $(LAYOUT_DB))),$(wildcard $(HANDOFF)/$(DESIGN)_$(1).spef)),$(LAYOUT_SPEF))
+PATH_CLASSES = CLASS_DB=$(LAYOUT_DB) $(LAYOUT) scripts/path_classes.tcl
+
+define path_class_session
+echo "$(1) mode at $(2), parasitics $(or $(call path_class_spef,$(2)),estimated from placement)"; \
+rm -f $(CHECKS)/path_classes_$(1)_$(2).txt; \
+CLASS_MODE=$(1) CLASS_CORNER=$(2) CLASS_SPEF=$(call path_class_spef,$(2)) CLASS_REPORT=$(CHECKS)/path_classes_$(1)_$(2).txt \
+	$(PATH_CLASSES) > $(CHECKS)/path_classes_$(1)_$(2).log 2>&1 \
+	&& grep '^PATH CLASSES DONE' $(CHECKS)/path_classes_$(1)_$(2).log \
+	|| { status=1; tail -3 $(CHECKS)/path_classes_$(1)_$(2).log; };
+endef
+
+.PHONY: path-classes
+
+path-classes:
+	$(need_layout)
+	@mkdir -p $(CHECKS)
+	@echo "path classes of $(LAYOUT_DB)$(if $(TX_PERIOD_PS), with clk_tx at $(TX_PERIOD_PS) ps)"
+	@status=0; \
+	$(foreach mode,$(PATH_CLASS_MODES),$(foreach corner,$(PATH_CLASS_CORNERS),$(call path_class_session,$(mode),$(corner)))) \
+	test $$status = 0
+	@echo "bad case: a class of lane 16, which the block does not have (must fail)"
+	@CLASS_MODE=func CLASS_CORNER=ss CLASS_SPEF=$(call path_class_spef,ss) CLASS_EXTRA=tests/cases/path_classes_no_lane.tcl \
+		$(PATH_CLASSES) > $(CHECKS)/path_classes_no_lane.log 2>&1 \
+		&& { tail -3 $(CHECKS)/path_classes_no_lane.log; echo "the path class report passed a class with no path"; exit 1; } || true
+	@grep -F 'class lane 16 stages has no setup path' $(CHECKS)/path_classes_no_lane.log \
+		&& grep '^PATH CLASSES FAIL' $(CHECKS)/path_classes_no_lane.log \
+		|| { tail -5 $(CHECKS)/path_classes_no_lane.log; echo "the path class report failed for another reason"; exit 1; }
+	@echo "bad case: a SPEF file that does not exist (must fail)"
+	@CLASS_MODE=func CLASS_CORNER=ss CLASS_SPEF=$(CHECKS)/missing.spef \
+		$(PATH_CLASSES) > $(CHECKS)/path_classes_no_spef.log 2>&1 \
+		&& { tail -3 $(CHECKS)/path_classes_no_spef.log; echo "the path class report passed without its SPEF file"; exit 1; } || true
+	@grep -F 'no file $(CHECKS)/missing.spef' $(CHECKS)/path_classes_no_spef.log \
+		&& grep '^PATH CLASSES FAIL' $(CHECKS)/path_classes_no_spef.log \
+		|| { tail -5 $(CHECKS)/path_classes_no_spef.log; echo "the path class report failed for another reason"; exit 1; }
+	@echo "path classes: $(words $(foreach mode,$(PATH_CLASS_MODES),$(PATH_CLASS_CORNERS))) reports in $(CHECKS), and both bad cases fail"
