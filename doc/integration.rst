@@ -176,14 +176,14 @@ and the block's M9 straps must stay within what is left.
 Clocks
 ------
 
-clk_tx comes from the DAC PLL at 1.475 GHz. clk_div2 and clk_div4 are made
-inside the block by clock gates on the clk_tx root and are never seen at a
-port. Their phase is given by dac_phase (0 in the clk_tx cycle after a
-common rising edge). obs_data is sampled on clk_div2 edges, which are the
-clk_tx edges at which dac_phase becomes 0 or 2, and the trim outputs and
-obs_select change only on the clk_tx edges at which dac_phase becomes 0.
-clk_ring (100 MHz) is asynchronous to all of them. clk_scan runs in scan
-shift only.
+clk_tx comes from the DAC PLL at 1.475 GHz, or at 1.6 GHz for release 1.3
+(see *Release 1.3*). clk_div2 and clk_div4 are made inside the block by
+clock gates on the clk_tx root and are never seen at a port. Their phase is
+given by dac_phase (0 in the clk_tx cycle after a common rising edge).
+obs_data is sampled on clk_div2 edges, which are the clk_tx edges at which
+dac_phase becomes 0 or 2, and the trim outputs and obs_select change only on
+the clk_tx edges at which dac_phase becomes 0. clk_ring (100 MHz) is
+asynchronous to all of them. clk_scan runs in scan shift only.
 
 The block's clock trees start at its clock pins. Balance the chip's tree so
 that the block's registers are clocked with the chip's registers that talk
@@ -335,6 +335,58 @@ The used spares are listed by role in the change's notes
 the spare stage's list. They are no longer free for a later change. The
 four used spare flops are clock tree sinks on clk_div4 leaves and sit on
 scan chains 4, 5, 7 and 15, whose lengths grow by one.
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1.6 GHz speed grade of release 1.1. It is release 1.1's
+RTL laid out again with clk_tx at 625 ps, on release 1.1's die, core,
+memory places and pins, so it takes release 1.1's place on the chip and
+uses the same abstract. Its function is release 1.1's, without the trim
+hold (CONTROL bit 5 reads 0, see *Zenith-ICAL interface*, section
+*Releases*). Its clocks and budgets are derived in *Zenith-ICAL
+specification*, section *1.6 GHz speed grade*.
+
+``make grade-1g6-handoff`` builds the grade's views into
+``build/zenith_ical_1g6/handoff/``. Use the following with the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Use
+   * - abstract
+     - ``handoff/zenith_ical.lef``
+     - release 1.1's abstract, which the grade's own must equal
+   * - timing models
+     - ``handoff/grade_1g6/zenith_ical_ss.lib``,
+       ``handoff/grade_1g6/zenith_ical_ff.lib``
+     - the grade's port timing with clk_tx at 625 ps
+   * - chip constraints
+     - ``handoff/grade_1g6/zenith_ical_func.sdc``,
+       ``handoff/grade_1g6/zenith_ical_shift.sdc``
+     - clk_tx at 625 ps, with the reference arrivals of the grade's own
+       clock tree
+   * - checksums
+     - ``handoff/grade_1g6/checksums.sha256``
+     - checksums of the grade's netlist, GDS and parasitics
+   * - netlist, GDS, parasitics, clock trees, scan chains
+     - ``build/zenith_ical_1g6/handoff/``
+     - built by ``make grade-1g6-handoff`` and not committed. Check the
+       first three against the committed checksums
+
+The port budgets keep their values in picoseconds, so the chip's side of
+each port has the same time as for release 1.1. The figures in *Clocks* and
+*Supply and IR drop* are release 1.1's and do not hold for the grade. Its
+clock tree view gives its own insertion delay and skew, and the
+specification's section gives the memory power estimates of its IR analysis,
+which rise with the clock. Its scan chains are stitched again from its own
+placement, so the grade needs its own scan views for pattern generation. One
+trim code is still 1/256 of a clk_tx period, which is 2.44 ps in the grade,
+and the DAC's timing circuit must take that step size. The grade keeps its
+spare cells, so the trim hold can be added to it later by the same change of
+the metal and via layers.
 
 Ring
 ----

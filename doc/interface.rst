@@ -23,7 +23,7 @@ Ports
      - 1
      -
      -
-     - 1.475 GHz from the DAC PLL
+     - 1.475 GHz from the DAC PLL, 1.6 GHz in release 1.3
    * - clk_ring
      - input
      - 1
@@ -127,6 +127,32 @@ delays are 0. Every port is driven by BUFx4_ASAP7_75t_L and loaded with
 5 fF. obs_data is sampled at clk_div2 edges, which are the clk_tx edges at
 which dac_phase becomes 0 or 2. The clk_div4 outputs change only at clk_tx
 edges at which dac_phase becomes 0.
+
+Releases
+--------
+
+Three releases share these ports and registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - clk_tx
+     - CONTROL bit 5
+   * - 1.1
+     - 1.475 GHz
+     - not stored, reads 0
+   * - 1.2
+     - 1.475 GHz
+     - trim hold (see *Trim hold*)
+   * - 1.3, the 1.6 GHz speed grade
+     - 1.6 GHz
+     - not stored, reads 0
+
+Release 1.3 has release 1.1's function. The trim hold is absent, so a chip
+that moves from release 1.2 to release 1.3 loses it. The port budgets keep
+their values in picoseconds, and every other figure of this document, the
+lane latency included, holds for all three releases.
 
 Transmit path
 -------------
@@ -242,7 +268,7 @@ reset.
      - read/write
      - 0
      - bit 0 loop enable; bit 1 pilot enable; bits 4:2 pilot exponent a;
-       bit 5 trim hold (release 1.2, see *Trim hold*)
+       bit 5 trim hold (release 1.2 only, see *Trim hold*)
    * - 0x001
      - LAG_BASE
      - read/write
@@ -336,8 +362,8 @@ Trim hold
 ---------
 
 CONTROL bit 5 holds the analog timing trims while the gain and offset loop
-goes on. It exists from release 1.2 on. In release 1.1 the bit is not stored
-and reads 0.
+goes on. Only release 1.2 has it. In release 1.1 and in release 1.3 the bit
+is not stored and reads 0 (see *Releases*).
 
 Each set is either held or not, as a whole. A set takes the value of bit 5
 at the clk_div4 edge that ends the cycle after the tracker takes the set's

@@ -3,7 +3,8 @@ Zenith-ICAL specification
 
 Zenith-ICAL corrects the 16 sub-DACs of a four-channel, four-way interleaved
 transmit DAC and tracks their mismatch. Sixteen transmit lanes apply gain,
-offset and a Walsh-coded pilot to every sample at 1.475 GHz. A fold unit
+offset and a Walsh-coded pilot to every sample at 1.475 GHz (1.6 GHz in the
+speed grade of release 1.3, see *1.6 GHz speed grade*). A fold unit
 averages the observation ADC's record of the transmitted signal, despread
 engines correlate the record with each sub-DAC's code, and a tracker runs a
 Kalman update for each sub-DAC. The tracker returns gain and offset to the
@@ -570,7 +571,8 @@ edge. The tracker keeps the
 coefficients, trims and configuration of the last two commits, so that each
 record is measured against the set that was in force while it was folded.
 
-Trim hold. From release 1.2 on, CONTROL bit 5 holds the trims. A set takes
+Trim hold. In release 1.2, CONTROL bit 5 holds the trims. Release 1.1 and
+its 1.6 GHz grade (release 1.3) do not store the bit. A set takes
 the bit at the clk_div4 edge that ends the cycle after the tracker takes
 its channel 0 (the first cycle of the lag phase), and the commit of a held set leaves trim_skew and trim_delay as
 they are while the rest of the commit goes on. The staging goes on in every
@@ -892,3 +894,109 @@ enable and scan input tied low.
 
 The scan shift simulation (``make scan-sim``) shifts a pattern through
 every chain of the final netlist and must fail on a copy with one link cut.
+
+1.6 GHz speed grade
+-------------------
+
+Release 1.3 is a speed grade of release 1.1 for a DAC PLL at 1.6 GHz
+(6.4 GS/s per channel). It is the same RTL, laid out again on every layer
+with clk_tx at 625 ps. Its function and its seven-cycle lane latency are
+release 1.1's, and so are the die and core of *Sizes and margins*, the lane
+band, the memory places, the pins and their order, and the abstract, so the
+grade drops into release 1.1's place on the chip. The trim hold of release
+1.2 is not in the grade. CONTROL bit 5 is not stored and reads 0. The grade
+keeps its spare cells, so the trim hold can reach it later as the same
+change of the metal and via layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+   * - clk_tx
+     - 625 ps
+     - 18.75 ps
+   * - clk_div2
+     - 1250 ps
+     - 37.5 ps
+   * - clk_div4
+     - 2500 ps
+     - 75 ps
+   * - clk_ring, clk_scan
+     - 10 ns
+     - 300 ps
+
+Setup uncertainty is 3% of each period, as in the block. Hold uncertainty
+(8 ps) and the on-chip variation derate (5%) do not change. The port budgets
+are the chip's external delays, so they keep their values in picoseconds
+(see *Zenith-ICAL interface*, section *Ports*). The grade is timed with the
+block's own constraints, ``constraints/func.sdc`` and
+``constraints/shift.sdc``. They take the clk_tx period in ps from the
+environment variable ``TX_PERIOD_PS`` when it is set and use 677.966
+otherwise, and the grade's make file and sign-off configuration set it to
+625. The divided clocks and their uncertainties follow from that period.
+
+The clock tree targets of *Clock tree*, the SLVT share of at most 32% of
+cells, the static IR drop of 3% per rail, routing on M1 to M7 and the
+throughput goal of one estimate set in at most 4,096 clk_div4 cycles are the
+block's. Counts of clock cycles in this document hold for the grade, and
+the times derived from them scale with the clk_tx period. The trim LSB, for
+example, stays 1/256 of a clk_tx period.
+
+The floorplan normally sizes the core and the lane band from the synthesized
+area (see *Floorplan*). The grade's layout settings fix them at release
+1.1's values instead (436 rows of 3270 sites, and a lane band 38.364 um
+high), so that a different synthesis moves no memory and no pin. The band
+height is kept to full precision because the lane pins are spread over it.
+Because the core cannot grow, speed is taken from the threshold voltage,
+which keeps the footprint, before cell size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - slack lost on clk_tx paths
+     - 51.4 ps against release 1.1
+     - 677.966 - 625 = 52.97 ps of period, less the 1.59 ps by which the
+       setup uncertainty falls. Every clk_tx path loses it, and so does
+       every transfer from clk_div2 or clk_div4 into clk_tx, since that
+       transfer is single-cycle at clk_tx
+   * - clk_tx stage budget at SS
+     - about 390 ps of logic and wire
+     - the derivation of *Sizes and margins* with 625 ps and 18.75 ps of
+       uncertainty, the 60 ps of skew included
+   * - sample input budget
+     - 266.25 ps from the pin to the input register, less flop setup and
+       derate
+     - 625 ps less the 340 ps input delay and 18.75 ps of uncertainty
+   * - north band into the lanes
+     - one clk_tx period
+     - see below
+   * - cell area growth
+     - at most about 2% over release 1.1
+     - 2% of the 9,284 um2 of cells raises the starting utilization of
+       the fixed 20,787 um2 core by 0.9 points
+   * - memory power for IR
+     - 3.26, 1.63 and 1.09 mW for each fakeregfile_128x64,
+       fakeregfile_64x64 and fakeram7_256x32
+     - the block's 3.0, 1.5 and 1.0 mW times 1.6 / 1.475, rounded up
+
+Gain and offset reach the lanes through the staging registers in each lane.
+The other transfers into the lanes go from the configuration and the tracker
+in the north band straight into lane clk_tx registers: the code and pilot
+loads on phase0_tx and cfg_apply, the commit enable, phase0_tx and the chip
+index. They form a path class of their own, which must cross from the north
+band into the lanes within one clk_tx period. Their source registers are
+placed at the north edge of the lane band to keep that wire short.
+
+The grade is the sign-off configuration ``zenith_ical_1g6``
+(``signoff/zenith_ical_1g6.toml``) and builds in ``build/zenith_ical_1g6``.
+Its own files are in ``grade/1g6/``. ``grade.mk`` runs every target of the
+block's flow for the grade as ``make grade-1g6-TARGET`` (for example
+``make grade-1g6-final`` and ``make grade-1g6-handoff``). ``settings.tcl``
+holds the layout settings, which the flow reads after the block's.
+``design.py`` writes the grade's design description from the block's
+``design.json``, with clk_tx at 625 ps.
