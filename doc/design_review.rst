@@ -15,6 +15,9 @@ DR-47 come from the review of release 1.0 against the requirements.
 TH-1 to TH-3 come from the review of the plan of the trim hold change of
 release 1.2, made from the released RTL and documents without running
 anything.
+SG-1 to SG-5 come from the review of the plan of the 1.6 GHz grade
+(release 1.3), made from the released records, RTL, constraints and
+floorplan script without running anything.
 
 .. list-table::
    :header-rows: 1
@@ -455,3 +458,45 @@ anything.
        from the next set, with a row in Where requests meet.
      - Bench run hold_timing: writes applied at, one edge before and one
        edge after the sampling edge, each against the model (run R17).
+   * - SG-1
+     - The period costs 51.4 ps on every clk_tx path and on every transfer
+       into clk_tx, counted from release 1.1's own slacks, so the lane
+       carry path would end near -30 ps and the sample inputs near -42 ps.
+     - serious
+     - The grade is budgeted from release 1.1's slacks, with about 390 ps
+       a lane stage.
+     - Run R18, path classes against release 1.1's: lane stages +25.9 ps,
+       sample inputs +51.4 ps on layout B.
+   * - SG-2
+     - The code, pilot, commit, phase 0 and chip index transfers go from
+       the north band straight into lane clk_tx registers, and were the
+       worst class twice.
+     - serious
+     - A class of its own with a one-period budget, its sources held at
+       the lane band's north edge in placement.
+     - Run R18: +40.4 ps at placement and +0.5 ps routed on layout A,
+       +29.6 ps routed on layout B.
+   * - SG-3
+     - A new synthesis moves the core, the lane band and the lane pins.
+     - serious
+     - The grade takes release 1.1's rows, sites and band height as fixed
+       values, and its synthesis adds at most about 2% of cell area.
+     - make grade-1g6-outline (die, rows, memories and pins line for
+       line), make grade-1g6-check-released-abstract, make area-report in
+       the grade's build (63.2%), run R18. The grade's own abstract
+       differs in merged via enclosures (signoff/pending).
+   * - SG-4
+     - Hold repair with only FF loaded cannot see SS setup.
+     - serious
+     - Hold is padded on the routed layout at FF alone, and each round is
+       followed by an SS session in both modes that takes back padding on
+       any path below zero.
+     - Run R18: 848 hold buffers on the sample paths in release 1.1, 286
+       in the grade, none taken back; SS setup +24.0 ps and FF hold
+       +6.7 ps at sign-off.
+   * - SG-5
+     - The grade drops the trim hold without notice.
+     - minor
+     - The interface and the README state that the grade has release
+       1.1's function.
+     - Interface, section Releases; README, section Release 1.3.

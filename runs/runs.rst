@@ -189,3 +189,13 @@ standard-cell area from the placer.
      - 0
      - 11,571 (sign-off cell area, no cell changed)
      - `R17 <r17_release_1_2.rst>`_
+   * - R18 1.6 GHz grade, layouts A and B
+     - b1eaf26 to b6dc775
+     - grade flow and sign-off in the working tree, no release run
+     - +24.0 (sign-off, layout B)
+     - 0
+     - +6.7 (sign-off, layout B)
+     - not measured
+     - 0
+     - 11,239 (sign-off cell area)
+     - `R18 <r18_grade_1g6.rst>`_
