@@ -13,6 +13,7 @@ module zenith_ical_tb;
   localparam int INIT_CYCLES    = 224;
   localparam int MAX_REPORTS    = 30;
   localparam int MAX_LANE_REPORTS = 8;
+  localparam int READ_RING_CYCLES = 30;
 
   localparam int WRITE = 'h01;
   localparam int READ  = 'h02;
@@ -1392,13 +1393,18 @@ module zenith_ical_tb;
     background = 1;
     read_engines();
     $display("FIGURE engines %0d", engines);
-    cycle_limit = cyc + 60000 + 6 * set_period();
+
+    // Four sweeps, one every two sets, then the commit after the last sweep,
+    // which compares its words read after an update of the next set. The run
+    // ends at commit 8, and the limit leaves about one set to spare.
+    cycle_limit = cyc + 60000 + 7 * set_period();
     start_loop(7);
-    for (int r = 0; r < 4; r++) begin
-      wait_commit(r);
+    for (int sweep = 0; sweep < 4; sweep++) begin
+      wait_commit(commits);
       read_states();
       readback(4);
     end
+    wait_commit(commits);
     if (commits >= 3)
       $display("FIGURE estimate_cycles %0d", (commit_k[2] - commit_k[1]) / 4);
     note($sformatf("workload: commits one set (%0d clk_div4 cycles) apart, each 1107 cycles after its set ended; %0d STATE words equal to the model",
@@ -1406,32 +1412,106 @@ module zenith_ical_tb;
     if (state_checks < 160) report($sformatf("workload: only %0d STATE words compared with the model", state_checks));
   endtask
 
-  // Every STATE word after a commit, channel 3 and 2 first, then 0 and 1,
-  // whose updates of the next set run first. A word that met an update of
-  // its channel is not compared. Between them, the last covariance term and
-  // the delay state of channels 0 to 2 are read right after the latest end
-  // that their update may have, so that an update longer than 768 cycles
-  // shows as an old or partial value.
+  // Every STATE word after a commit, and the last covariance term and delay
+  // state of channels 0 to 2 right after the latest end that their update
+  // may have, so that an update longer than 768 cycles shows as an old or
+  // partial value.
+  //
+  // A word is compared only if its read falls between two updates of its
+  // channel and does not span a commit. At 20 engines a set is 3,328
+  // clk_div4 cycles, and each channel's words hold still for 2,347 to 2,558
+  // of them. A read takes 16 to 27 clk_ring cycles, which is 59 to 98
+  // clk_div4 cycles at 677.966 ps and 64 to 106 at 625 ps, so the 70 reads
+  // take about 4,700 and 5,100 cycles. That is more than a set, and with a
+  // fixed channel order the number of reads that meet an update depends on
+  // the clk_tx period. A word is therefore read only if a read of
+  // READ_RING_CYCLES (111 or 120 clk_div4 cycles) still ends before its
+  // channel's next update and the next commit, from the channel whose quiet
+  // time ends first. A sweep then takes 4,950 to 5,800 cycles, and every
+  // word it reads is compared.
   task automatic read_states();
-    read_channel_states(3);
-    probe_update_end(0);
-    read_channel_states(2);
-    probe_update_end(1);
-    read_channel_states(0);
-    read_channel_states(1);
-    probe_update_end(2);
-  endtask
-
-  task automatic read_channel_states(int c);
-    for (int j = 0; j < 16; j++) read_check(ADDR_STATE + 16 * c + j);
-  endtask
-
-  task automatic probe_update_end(int c);
+    int left [4];
+    longint probe_due [3];
     longint start_low;
     longint start_high;
     longint end_high;
-    model.update_interval(model.sets_done, c, start_low, start_high, end_high);
-    wait_until_k(end_high + 8);
+    longint bound;
+    int probe;
+    int channel;
+    longint close;
+    longint earliest;
+    longint k;
+    int waited;
+    int commit_index;
+
+    // Latest update ends of the set in progress
+    commit_index = commits - 1;
+    for (int c = 0; c < 3; c++) begin
+      model.update_interval(model.sets_done, c, start_low, start_high, end_high);
+      probe_due[c] = end_high + 8;
+    end
+    bound = longint'($ceil(READ_RING_CYCLES * ring_period_ns / period_ns));
+    left = '{16, 16, 16, 16};
+    probe = 0;
+    waited = 0;
+
+    while (probe < 3 || left.sum() > 0) begin
+      k = k_now();
+
+      // Probe an update end when it is due
+      if (probe < 3 && (k + bound >= probe_due[probe] || left.sum() == 0)) begin
+        probe_update_end(probe, probe_due[probe]);
+        probe++;
+        continue;
+      end
+
+      // Pick the channel whose quiet time ends first
+      channel = -1;
+      earliest = 0;
+      for (int c = 0; c < 4; c++) begin
+        if (left[c] == 0) continue;
+        close = quiet_until(c, k);
+        if (close - k <= bound) continue;
+        if (channel < 0 || close < earliest) begin
+          channel = c;
+          earliest = close;
+        end
+      end
+      if (channel < 0) begin
+        wait_cycles(4);
+        waited += 4;
+        continue;
+      end
+      read_check(ADDR_STATE + 16 * channel + 16 - left[channel]);
+      left[channel]--;
+    end
+    note($sformatf("workload: STATE words after commit %0d read within %0d clk_div4 cycles, %0d of them waiting for a quiet channel",
+                   commit_index, (k_now() - commit_k[commit_index]) / 4, waited / 4));
+  endtask
+
+  // Edge at which the STATE and COV words of channel c stop holding still
+  // after k, which is k itself while an update may run. The next commit also
+  // ends the quiet time, because a read across it is not compared.
+  function longint quiet_until(int c, longint k);
+    longint start_low;
+    longint start_high;
+    longint end_high;
+    longint next;
+    next = next_commit_k();
+    for (int n = model.sets_done - 1; n <= model.sets_done + 2; n++) begin
+      if (n < 0) continue;
+      model.update_interval(n, c, start_low, start_high, end_high);
+      if (k <= end_high) begin
+        if (k >= start_low) return k;
+        if (next > k && next < start_low) return next;
+        return start_low;
+      end
+    end
+    return k;
+  endfunction
+
+  task automatic probe_update_end(int c, longint due);
+    wait_until_k(due);
     read_check(ADDR_COV + 16 * (4 * c + 3) + zenith_tracker::cov_index(DELAY, DELAY));
     read_check(ADDR_STATE + 4 * (4 * c + 3) + DELAY);
   endtask
