@@ -100,6 +100,7 @@ grade-1g6-checks: grade-1g6-views
 	$(MAKE) --no-print-directory -k $(GRADE_1G6_MAKE) $(GRADE_1G6_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory grade-1g6-check-released-abstract || status=1; \
 	$(MAKE) --no-print-directory grade-1g6-outline || status=1; \
+	$(MAKE) --no-print-directory grade-1g6-abstract-cover || status=1; \
 	exit $$status
 
 # Sign-off of the grade alone
@@ -113,3 +114,23 @@ signoff-1g6:
 	if [ $$status -eq 0 ]; then echo "make signoff-1g6: every script passed; the SIGNOFF line above is the verdict"; \
 	else echo "make signoff-1g6: NOT signed off (see the lines above)"; fi; \
 	exit $$status
+
+# Release 1.1's abstract as a cover for the grade
+# Every shape of the grade's GDS on M1 to M7 that lies where release 1.1's
+# abstract has no obstruction must lie inside a pin shape of the same net in
+# that abstract. The bad case moves tx_data[0]'s metal in its strip by
+# 0.1 um along the edge, out of its pin shape.
+GRADE_1G6_COVER := $(GRADE_1G6)/checks/cover
+ABSTRACT_COVER = $(PYTHON) scripts/abstract_cover.py --abstract handoff/$(DESIGN).lef \
+	--gds $(GRADE_1G6)/final/final.gds --def $(GRADE_1G6)/final/final.def --platform $(PLATFORM_DIR)
+
+.PHONY: grade-1g6-abstract-cover
+grade-1g6-abstract-cover:
+	@$(MAKE) --no-print-directory $(GRADE_1G6_MAKE) final
+	@rm -rf $(GRADE_1G6_COVER) && mkdir -p $(GRADE_1G6_COVER)
+	@$(ABSTRACT_COVER) --report $(GRADE_1G6_COVER)/outside.csv > $(GRADE_1G6_COVER)/cover.log 2>&1; \
+		status=$$?; grep -v '^Warning: DEF UNITS' $(GRADE_1G6_COVER)/cover.log; exit $$status
+	@echo "bad case: tx_data[0] moved out of its pin shape (must fail)"
+	@if $(ABSTRACT_COVER) --report $(GRADE_1G6_COVER)/bad.csv --move 'tx_data[0]:M4:0:0.1' > $(GRADE_1G6_COVER)/bad.log 2>&1; then \
+		echo "the cover check passed a moved shape"; exit 1; fi
+	@grep -E '^M4,tx_data\[0\],.*outside the pin shapes$$' $(GRADE_1G6_COVER)/bad.csv && grep '^ABSTRACT COVER FAIL' $(GRADE_1G6_COVER)/bad.log
