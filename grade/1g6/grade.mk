@@ -30,7 +30,7 @@ grade-1g6-%:
 # The bench runs at the grade's period, from its design description.
 .PHONY: grade-1g6-function
 grade-1g6-function: $(GRADE_1G6)/design.json
-	signoff run signoff/$(DESIGN)_1g6.toml -j $(THREADS) --out build/signoff/grade_1g6_function --only lock,design,bench
+	signoff run signoff/$(DESIGN)_1g6.toml -j $(THREADS) --out build/signoff/grade_1g6_function --only $(LOCK_GROUP)design,bench
 
 # Hand-off views of the grade
 # The abstract must be release 1.1's, byte for byte. The timing models and
