@@ -356,3 +356,103 @@ proc hold_buffer_count {} {
     }
     return $count
 }
+
+# Keep the router out of the pin strips
+# The chip routes to the pins through the strips that the abstract leaves
+# open at the die edge, so metal of the block there outside the pin shapes
+# could short to the chip's wires. Each strip is blocked except for the
+# pins on its layer, at the layer's minimum spacing from them. Each
+# blockage counts as a wire of minimum width, as a neighbouring pin would,
+# since the wide-metal spacing (72 nm) of a wider shape would bar the pins'
+# own access. The blockages are taken out before the final database.
+proc pin_strip_edge {box die} {
+    if {[$box xMin] == [$die xMin]} { return west }
+    if {[$box xMax] == [$die xMax]} { return east }
+    if {[$box yMax] == [$die yMax]} { return north }
+    if {[$box yMin] == [$die yMin]} { return south }
+    return inside
+}
+
+proc pin_strip_obstructions {} {
+    set die [[block] getDieArea]
+    set band [dbu 1.0]
+    set found {}
+    foreach obstruction [[block] getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] eq "NULL" || [$obstruction isSlotObstruction] || [$obstruction isFillObstruction]} continue
+        if {[$box xMax] <= [$die xMin] + $band || [$box xMin] >= [$die xMax] - $band ||
+            [$box yMax] <= [$die yMin] + $band || [$box yMin] >= [$die yMax] - $band} {
+            lappend found $obstruction
+        }
+    }
+    return $found
+}
+
+proc block_pin_strips {} {
+    set die [[block] getDieArea]
+    set tech [[ord::get_db] getTech]
+    if {[llength [pin_strip_obstructions]]} {
+        error "the pin strips already hold [llength [pin_strip_obstructions]] blockages"
+    }
+
+    # Collect each layer's pins by edge
+    set spans {}
+    set depth {}
+    foreach bterm [[block] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [[$box getTechLayer] getName]
+                set edge [pin_strip_edge $box $die]
+                if {$edge eq "inside"} continue
+                if {$edge in {west east}} {
+                    dict lappend spans [list $layer $edge] [list [$box yMin] [$box yMax]]
+                    set extent [expr {$edge eq "west" ? [$box xMax] - [$die xMin] : [$die xMax] - [$box xMin]}]
+                } else {
+                    dict lappend spans [list $layer $edge] [list [$box xMin] [$box xMax]]
+                    set extent [expr {$edge eq "south" ? [$box yMax] - [$die yMin] : [$die yMax] - [$box yMin]}]
+                }
+                if {![dict exists $depth $layer $edge] || $extent > [dict get $depth $layer $edge]} {
+                    dict set depth $layer $edge $extent
+                }
+            }
+        }
+    }
+
+    # Block the gaps between the pins
+    set count 0
+    dict for {key list} $spans {
+        lassign $key layer edge
+        set tech_layer [$tech findLayer $layer]
+        set gap [$tech_layer getSpacing]
+        set extent [dict get $depth $layer $edge]
+        set gaps {}
+        set start [expr {$edge in {west east} ? [$die yMin] : [$die xMin]}]
+        foreach span [lsort -integer -index 0 $list] {
+            lappend gaps [list $start [expr {[lindex $span 0] - $gap}]]
+            set start [expr {max($start, [lindex $span 1] + $gap)}]
+        }
+        lappend gaps [list $start [expr {$edge in {west east} ? [$die yMax] : [$die xMax]}]]
+        foreach piece $gaps {
+            lassign $piece low high
+            if {$high - $low < [$tech_layer getWidth]} continue
+            switch $edge {
+                west { set obstruction [odb::dbObstruction_create [block] $tech_layer [$die xMin] $low [expr {[$die xMin] + $extent}] $high] }
+                east { set obstruction [odb::dbObstruction_create [block] $tech_layer [expr {[$die xMax] - $extent}] $low [$die xMax] $high] }
+                south { set obstruction [odb::dbObstruction_create [block] $tech_layer $low [$die yMin] $high [expr {[$die yMin] + $extent}]] }
+                north { set obstruction [odb::dbObstruction_create [block] $tech_layer $low [expr {[$die yMax] - $extent}] $high [$die yMax]] }
+            }
+            $obstruction setEffectiveWidth [$tech_layer getWidth]
+            incr count
+        }
+    }
+    puts "Blocked the pin strips with $count blockages"
+    return $count
+}
+
+proc clear_pin_strips {} {
+    set obstructions [pin_strip_obstructions]
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    puts "Took out [llength $obstructions] pin strip blockages"
+}

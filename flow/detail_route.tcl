@@ -7,6 +7,11 @@ open_stage 10_global_route
 read_modes
 set_routing_layers -signal $signal_layers -clock $tree_layers
 
+# Block the pin strips
+if {[info exists pin_strip_blockages] && $pin_strip_blockages} {
+    block_pin_strips
+}
+
 # Route
 # Signals stay on M2 to M7 and reach the cell pins on M1. M8 and M9 carry
 # only the supply straps.

@@ -9,6 +9,11 @@ read_modes
 set final_dir $build_dir/final
 file mkdir $final_dir
 
+# Take out the pin strip blockages
+if {[info exists pin_strip_blockages] && $pin_strip_blockages} {
+    clear_pin_strips
+}
+
 # Fill the rows
 # Each threshold voltage needs fillers of its own implant.
 set fillers {}

@@ -33,3 +33,9 @@ set lane_edge_registers {
         u_tracker.u_ctrl.commit_q*
     }
 }
+
+# Pin strips
+# The chip may use release 1.1's abstract, which leaves a strip of M4 to M6
+# open at each pin. The router is kept out of the strips outside the pins,
+# so that the grade's metal there lies inside release 1.1's pin shapes.
+set pin_strip_blockages 1
