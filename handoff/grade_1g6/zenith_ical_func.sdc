@@ -29,8 +29,8 @@ if {![info exists ::zenith_ical_corner]} {
 
 # Reference arrivals, late and early, in ps
 set ::zenith_ical_arrival [dict get {
-    ss {clk_div2 {288.2 245.86} clk_div4 {302.32 255.85} clk_ring {158.48 134.85} clk_tx {301.36 256.59}}
-    ff {clk_div2 {165.04 141.73} clk_div4 {174.93 149.18} clk_ring {94.02 80.97} clk_tx {174.93 150.25}}
+    ss {clk_div2 {287.94 245.53} clk_div4 {304.41 255.56} clk_ring {157.35 133.68} clk_tx {302.52 256.82}}
+    ff {clk_div2 {165.3 141.98} clk_div4 {175.89 150.12} clk_ring {93.95 80.84} clk_tx {175.55 151.32}}
 } $::zenith_ical_corner]
 
 # clk_tx
