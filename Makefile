@@ -316,13 +316,15 @@ check-flow:
 	tclsh scripts/check_flow.tcl $(BUILD) signoff/pending
 
 # Project checks on the layout
-# They take the newest database of the flow, which is the final one once the
-# flow is through. LAYOUT_DB=FILE names another.
+# They take the final database once the flow is through, and the newest
+# stage's before that. A stage whose inputs kept their content keeps its
+# old date, so the dates alone can rank an early stage above the final
+# one. LAYOUT_DB=FILE names another.
 CHECKS := build/scripts$(if $(filter-out build/$(DESIGN),$(BUILD)),/$(notdir $(BUILD)))
 CHECK_KEYS := $(CHECKS)/keys
 FLOORPLAN_DB := $(BUILD)/2_floorplan.odb
 ifndef LAYOUT_DB
-LAYOUT_DB := $(firstword $(shell ls -t $(BUILD)/final/final.odb $(BUILD)/[0-9]*_*.odb 2>/dev/null))
+LAYOUT_DB := $(firstword $(wildcard $(BUILD)/final/final.odb) $(shell ls -t $(BUILD)/[0-9]*_*.odb 2>/dev/null))
 endif
 LAYOUT_STAGE := $(notdir $(basename $(LAYOUT_DB)))
 LAYOUT_SPEF ?= $(firstword $(wildcard $(basename $(LAYOUT_DB)).spef $(dir $(LAYOUT_DB))../$(LAYOUT_STAGE).spef))
