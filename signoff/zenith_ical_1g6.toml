@@ -1,11 +1,6 @@
 include = ["signoff/zenith_ical_1g6.limits.toml", "signoff/zenith_ical_block.toml"]
 design = "build/zenith_ical_1g6/design.json"
 
-# Power and drop on the workload test with seed 2
-# Seed 1 compares one STATE word too few at 625 ps (see signoff/pending), so
-# its run fails and gives no activity. Seed 2 runs the same test and passes.
-power.workload = "test=workload +seed=2"
-
 # The block's constraints with clk_tx at the grade's period
 [[mode]]
 name = "func"
