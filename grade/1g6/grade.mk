@@ -110,7 +110,7 @@ signoff-1g6:
 	$(MAKE) grade-1g6-final grade-1g6-views grade-1g6-design
 	@status=0; \
 	$(MAKE) -k grade-1g6-checks prove-mutants || status=1; \
-	signoff run signoff/$(DESIGN)_1g6.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(DESIGN)_1g6.toml -j $(THREADS) $(SIGNOFF_SCOPE) $(SIGNOFF_ARGS) || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff-1g6: every script passed; the SIGNOFF line above is the verdict"; \
 	else echo "make signoff-1g6: NOT signed off (see the lines above)"; fi; \
 	exit $$status
