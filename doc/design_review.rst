@@ -17,7 +17,8 @@ release 1.2, made from the released RTL and documents without running
 anything.
 SG-1 to SG-5 come from the review of the plan of the 1.6 GHz grade
 (release 1.3), made from the released records, RTL, constraints and
-floorplan script without running anything.
+floorplan script without running anything. SG-6 and SG-7 come from the
+grade's first sign-off run (R18).
 
 .. list-table::
    :header-rows: 1
@@ -500,3 +501,31 @@ floorplan script without running anything.
      - The interface and the README state that the grade has release
        1.1's function.
      - Interface, section Releases; README, section Release 1.3.
+   * - SG-6
+     - The workload reads its 64 STATE words after each commit in a fixed
+       channel order, over the ring at its own 10 ns period, and drops each
+       read that meets an update of its channel. At 625 ps a set is 7.8%
+       shorter in time, so seed 1 compares 159 words against the bench's
+       floor of 160 (seed 4 compares 156), although none differs from the
+       model. The strength of the bench depends on the clk_tx period.
+     - serious
+     - The workload reads a channel's words only while a read of 30
+       clk_ring cycles still ends before the channel's next update and the
+       next commit, taking first the channel whose quiet time ends first
+       (commit 5a4bc27). Every word of its four sweeps is compared, and no
+       check, floor, run or seed changes.
+     - Run R19: 280 to 286 STATE words compared with seeds 1 to 7 at
+       677.966 and 625 ps, against 178 to 192 and 156 to 168 before; the
+       twelve runs pass at both periods.
+   * - SG-7
+     - The chip uses release 1.1's abstract with the grade, which leaves a
+       strip of M4 to M6 open at each pin. The grade's router put 50 M4
+       via landings under the east M6 pins and 8 M5 wire ends into those
+       strips outside release 1.1's pin shapes, where the chip's router
+       may route and short to them.
+     - serious
+     - Before detailed routing, the grade blocks each open strip except
+       for the pins on its layer, at the layer's minimum spacing from
+       them, and takes the blockages out before the final database.
+     - make grade-1g6-abstract-cover: 58 shapes outside on layout B, none
+       on layout C (run R19).

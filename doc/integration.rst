@@ -358,7 +358,8 @@ specification*, section *1.6 GHz speed grade*.
      - Use
    * - abstract
      - ``handoff/zenith_ical.lef``
-     - release 1.1's abstract, which the grade's own must equal
+     - release 1.1's abstract, which covers the grade's metal in the pin
+       strips
    * - timing models
      - ``handoff/grade_1g6/zenith_ical_ss.lib``,
        ``handoff/grade_1g6/zenith_ical_ff.lib``
@@ -375,6 +376,15 @@ specification*, section *1.6 GHz speed grade*.
      - ``build/zenith_ical_1g6/handoff/``
      - built by ``make grade-1g6-handoff`` and not committed. Check the
        first three against the committed checksums
+
+Release 1.1's abstract leaves a strip of M4 to M6 open at each pin. The
+grade's router is kept out of those strips outside the pins, so every shape
+of the grade on M1 to M7 that lies in them lies inside a pin shape of the
+same net in release 1.1's abstract, which ``make grade-1g6-abstract-cover``
+checks on the grade's GDS. The grade's own abstract
+(``handoff/grade_1g6/zenith_ical.lef``) still differs from release 1.1's,
+because its writer merges each access via's outline on both of the via's
+layers into the pin shapes, and the vias differ. Use release 1.1's.
 
 The port budgets keep their values in picoseconds, so the chip's side of
 each port has the same time as for release 1.1. The figures in *Clocks* and

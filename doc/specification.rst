@@ -950,7 +950,12 @@ area (see *Floorplan*). The grade's layout settings fix them at release
 high), so that a different synthesis moves no memory and no pin. The band
 height is kept to full precision because the lane pins are spread over it.
 Because the core cannot grow, speed is taken from the threshold voltage,
-which keeps the footprint, before cell size.
+which keeps the footprint, before cell size. The chip keeps release 1.1's
+abstract, which leaves a strip of M4 to M6 open at each pin, so the
+grade's detailed routing blocks each strip outside the pins on its layer,
+at the layer's minimum spacing from them (one M4 or M5 track of 24 nm, and
+32 nm on M6), and the grade's metal in a strip stays inside release 1.1's
+pin shapes.
 
 .. list-table::
    :header-rows: 1

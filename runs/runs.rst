@@ -199,3 +199,13 @@ standard-cell area from the placer.
      - 0
      - 11,239 (sign-off cell area)
      - `R18 <r18_grade_1g6.rst>`_
+   * - R19 1.6 GHz grade, changed workload, layout C
+     - 5a4bc27 to 44eb896
+     - grade flow, checks and sign-off without the lock in the working tree, no release run
+     - +27.5 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - not measured
+     - 0
+     - 11,239 (sign-off cell area)
+     - `R19 <r19_grade_1g6.rst>`_

@@ -14,6 +14,21 @@ zenith_ical,setup_slack_ns,0.008959
 zenith_ical,synth_cells,64446
 zenith_ical,timed_endpoints,55643
 zenith_ical,wire_length_um,635639
+zenith_ical_1g6,bench_engines,20
+zenith_ical_1g6,bench_estimate_cycles,3328
+zenith_ical_1g6,cell_area_um2,11238.9
+zenith_ical_1g6,core_area_um2,15637.9
+zenith_ical_1g6,die_area_um2,22340.6
+zenith_ical_1g6,excepted_endpoints,228
+zenith_ical_1g6,exceptions,19
+zenith_ical_1g6,hold_slack_ns,0.006136
+zenith_ical_1g6,max_delays_ns,10.625
+zenith_ical_1g6,period_ns,0.625
+zenith_ical_1g6,power_mw,105.688
+zenith_ical_1g6,setup_slack_ns,0.027528
+zenith_ical_1g6,synth_cells,64569
+zenith_ical_1g6,timed_endpoints,55637
+zenith_ical_1g6,wire_length_um,613662
 zenith_ical_trim_hold,bench_engines,20
 zenith_ical_trim_hold,bench_estimate_cycles,3328
 zenith_ical_trim_hold,cell_area_um2,11571
