@@ -58,21 +58,9 @@ xcheck:
 prove-mutants:
 	scripts/prove_mutants
 
-# Lock check in the function runs
-# The workload change of commit 5a4bc27 awaits the lock. Until the lock takes
-# it, the lock check fails on tb/zenith_ical_tb.sv and stops every other
-# group, and the sign-off command refuses a pending row for the lock, so CI
-# runs the function groups with LOCK_GROUP empty and leaves out the early
-# run, which always includes the lock. With LOCK_GROUP empty, make signoff
-# and make signoff-1g6 run every other check. Every target keeps the lock
-# by default.
-LOCK_GROUP ?= lock,
-SIGNOFF_BUT_LOCK := design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults,record
-SIGNOFF_SCOPE = $(if $(LOCK_GROUP),,--only $(SIGNOFF_BUT_LOCK))
-
 # Function checks of the sign-off command, as CI runs them
 signoff-function:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/function --only $(LOCK_GROUP)design,bench,coverage,mutants
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/function --only lock,design,bench,coverage,mutants
 
 # Whole sign-off from a clean build
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
@@ -88,11 +76,11 @@ signoff:
 	$(MAKE) grade-1g6-final grade-1g6-views grade-1g6-design
 	@status=0; \
 	$(MAKE) -k clock-report area-report check-spares scan-sim equiv xcheck model check-engines check-abstract hold-report check-update-cycles prove-mutants || status=1; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_SCOPE) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k trim-hold-base trim-hold-pictures trim-hold-checks prove-mutants-trim-hold prove-trim-hold-base || status=1; \
-	signoff run signoff/$(DESIGN)_trim_hold.toml -j $(THREADS) $(SIGNOFF_SCOPE) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(DESIGN)_trim_hold.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k grade-1g6-checks || status=1; \
-	signoff run signoff/$(DESIGN)_1g6.toml -j $(THREADS) $(SIGNOFF_SCOPE) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(DESIGN)_1g6.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: every script passed; the SIGNOFF lines above are the verdicts"; \
 	else echo "make signoff: NOT signed off (see the lines above)"; fi; \
 	exit $$status
@@ -104,12 +92,13 @@ signoff-early: $(BUILD)/8_scan_stitch.odb
 
 # What continuous integration runs, in order
 ci: tools-check
-	$(MAKE) signoff-function LOCK_GROUP=
-	$(MAKE) trim-hold-function LOCK_GROUP=
-	$(MAKE) grade-1g6-function LOCK_GROUP=
+	$(MAKE) signoff-function
+	$(MAKE) trim-hold-function
+	$(MAKE) grade-1g6-function
 	$(MAKE) check-engines model xcheck prove-mutants
 	$(MAKE) final
 	$(MAKE) check-floorplan check-spares
+	$(MAKE) signoff-early
 	$(MAKE) check-flow
 	$(MAKE) equiv
 	$(MAKE) check-abstract hold-report

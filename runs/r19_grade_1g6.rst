@@ -130,7 +130,8 @@ M4 landings, and 24 pins differ in further shapes.
 Sign-off of layout C
 --------------------
 
-``make signoff-1g6 LOCK_GROUP=`` runs the same command as this run,
+``make signoff-1g6 LOCK_GROUP=`` ran the same command as this run (the
+option was taken out once the lock held the workload change, R20),
 ``signoff run signoff/zenith_ical_1g6.toml --only <every check but the
 lock> --record``, which wrote the grade's rows of ``runs/signoff.csv``:
 

@@ -132,7 +132,7 @@ check-spares-used:
 
 # Function checks of the change, as CI runs them
 trim-hold-function: trim-hold-src
-	signoff run signoff/$(DESIGN)_trim_hold.toml -j $(THREADS) --out build/signoff/trim_hold_function --only $(LOCK_GROUP)design,bench
+	signoff run signoff/$(DESIGN)_trim_hold.toml -j $(THREADS) --out build/signoff/trim_hold_function --only lock,design,bench
 
 # The whole change
 trim-hold: trim-hold-base trim-hold-layout trim-hold-pictures trim-hold-checks

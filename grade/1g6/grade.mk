@@ -30,7 +30,7 @@ grade-1g6-%:
 # The bench runs at the grade's period, from its design description.
 .PHONY: grade-1g6-function
 grade-1g6-function: $(GRADE_1G6)/design.json
-	signoff run signoff/$(DESIGN)_1g6.toml -j $(THREADS) --out build/signoff/grade_1g6_function --only $(LOCK_GROUP)design,bench
+	signoff run signoff/$(DESIGN)_1g6.toml -j $(THREADS) --out build/signoff/grade_1g6_function --only lock,design,bench
 
 # Hand-off views of the grade
 # The abstract must be release 1.1's, byte for byte. The timing models and
@@ -110,7 +110,7 @@ signoff-1g6:
 	$(MAKE) grade-1g6-final grade-1g6-views grade-1g6-design
 	@status=0; \
 	$(MAKE) -k grade-1g6-checks prove-mutants || status=1; \
-	signoff run signoff/$(DESIGN)_1g6.toml -j $(THREADS) $(SIGNOFF_SCOPE) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/$(DESIGN)_1g6.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff-1g6: every script passed; the SIGNOFF line above is the verdict"; \
 	else echo "make signoff-1g6: NOT signed off (see the lines above)"; fi; \
 	exit $$status
