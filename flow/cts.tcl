@@ -45,11 +45,18 @@ detailed_placement
 # Take the memory clock pins off the tree
 # They join the register tree of their clock once it is built, instead of
 # a tree of their own that the builder would balance apart from the flops.
+# Where a clock gate of its own drives a memory clock pin, the gate's
+# clock input comes off instead, and the gate later stands in the leaf
+# buffer's place, so that the memory pin keeps the leaf's arrival.
 set memory_clocks {}
+set gated_memory_clocks [expr {[info exists memory_clock_gates] && $memory_clock_gates}]
 foreach inst [[block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        if {$gated_memory_clocks} {
+            set iterm [memory_gate_clock $iterm]
+        }
         lappend memory_clocks [list $iterm [[$iterm getNet] getName]]
         $iterm disconnect
     }
@@ -156,10 +163,37 @@ proc remove_buffers {buffers} {
     }
 }
 
+# Clock input of the gate that drives a memory clock pin alone
+proc memory_gate_clock {iterm} {
+    set net [$iterm getNet]
+    set gate [[$net getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+        error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no clock gate of its own"
+    }
+    return [$gate findITerm CLK]
+}
+
+# Memory clock pin behind a gate's clock input, or the pin itself
+proc memory_pin {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        return $iterm
+    }
+    foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$term getInst] getMaster] isBlock]} {
+            return $term
+        }
+    }
+    error "[$inst getName] drives no memory clock pin"
+}
+
 # Leaf buffers of memory clock pins, fed from a tree net directly or
 # through one branch buffer
+# A memory's own clock gate takes the leaf's place, with the gate master
+# that the settings pair with the leaf's buffer, and is moved rather than
+# removed between tries.
 proc memory_branch {name master tap shared pins locations branch_location} {
-    global tree_buffers
+    global tree_buffers memory_gate_masters
     set buffers {}
     set feed $tap
     if {$shared} {
@@ -169,6 +203,15 @@ proc memory_branch {name master tap shared pins locations branch_location} {
     }
     set index 0
     foreach iterm $pins location $locations {
+        set gate [$iterm getInst]
+        if {![[$gate getMaster] isBlock]} {
+            $gate swapMaster [[ord::get_db] findMaster [dict get $memory_gate_masters [$master getName]]]
+            $gate setLocation {*}$location
+            $gate setPlacementStatus PLACED
+            $iterm connect $feed
+            incr index
+            continue
+        }
         set leaf [clock_buffer ${name}_$index $master $feed $location]
         $iterm connect [[$leaf findITerm Y] getNet]
         lappend buffers $leaf
@@ -183,7 +226,7 @@ proc memory_branch {name master tap shared pins locations branch_location} {
 proc branch_try {name master tap shared pins locations branch_location sinks before} {
     set buffers [memory_branch $name $master $tap $shared $pins $locations $branch_location]
     estimate_parasitics -placement
-    set arrivals [lmap iterm $pins {clock_arrival $iterm}]
+    set arrivals [lmap iterm $pins {clock_arrival [memory_pin $iterm]}]
     set after [lmap pin $sinks {get_property $pin arrival_max_rise}]
     set middle [expr {([tcl::mathfunc::min {*}$before] + [tcl::mathfunc::max {*}$before]) / 2}]
     set added 0.0
@@ -229,8 +272,9 @@ set group_index 0
 dict for {root_name pins} $groups {
     set locations {}
     foreach iterm $pins {
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        set memory_box [[$iterm getInst] getBBox]
+        set memory_pin [memory_pin $iterm]
+        lassign [$memory_pin getAvgXY] found pin_x pin_y
+        set memory_box [[$memory_pin getInst] getBBox]
         lappend locations [list [expr {round($pin_x)}] [expr {[$memory_box yMin] - [dbu [expr {$macro_halo + $row_height}]]}]]
     }
     set centre_x [expr {round([mean [lmap location $locations {lindex $location 0}]])}]
@@ -297,8 +341,9 @@ dict for {root_name pins} $groups {
     lassign [lrange $best 2 end] arrivals low high added tap shared location
     memory_branch $name $master $tap $shared $pins $locations $location
     foreach iterm $pins arrival $arrivals {
-        dict lappend sinks $clock [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        puts [format "  %s/%s at %.1f ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $arrival]
+        set memory_pin [memory_pin $iterm]
+        dict lappend sinks $clock [get_pins "[[$memory_pin getInst] getName]/[[$memory_pin getMTerm] getName]"]
+        puts [format "  %s/%s at %.1f ps" [[$memory_pin getInst] getName] [[$memory_pin getMTerm] getName] $arrival]
     }
     set how [expr {!$shared ? "on the tap" : $location eq [list $centre_x $centre_y] ? "behind a branch buffer between the memories" : "behind a branch buffer beside the tap's driver"}]
     puts [format "Memory clock pins on %s: %d leaves %s from %s, %s sinks at %.1f to %.1f ps, %.1f ps added to the later ones" \
