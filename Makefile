@@ -29,6 +29,8 @@ include tools/tools.mk
 include checks.mk
 include eco/trim_hold/trim_hold.mk
 include grade/1g6/grade.mk
+include lp/src.mk
+include lp/lp.mk
 
 export PLATFORM_DIR THREADS ENGINES SYNTH_EFFORT
 ifneq ($(strip $(TX_PERIOD_PS)),)

@@ -42,6 +42,30 @@ foreach iterm [$root_net getITerms] {
 $first_net setDoNotTouch 1
 detailed_placement
 
+# Clock input of the gate that drives a memory clock pin alone
+proc memory_gate_clock {iterm} {
+    set net [$iterm getNet]
+    set gate [[$net getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+        error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no clock gate of its own"
+    }
+    return [$gate findITerm CLK]
+}
+
+# Memory clock pin behind a gate's clock input, or the pin itself
+proc memory_pin {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        return $iterm
+    }
+    foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$term getInst] getMaster] isBlock]} {
+            return $term
+        }
+    }
+    error "[$inst getName] drives no memory clock pin"
+}
+
 # Take the memory clock pins off the tree
 # They join the register tree of their clock once it is built, instead of
 # a tree of their own that the builder would balance apart from the flops.
@@ -161,30 +185,6 @@ proc remove_buffers {buffers} {
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $net
     }
-}
-
-# Clock input of the gate that drives a memory clock pin alone
-proc memory_gate_clock {iterm} {
-    set net [$iterm getNet]
-    set gate [[$net getFirstOutput] getInst]
-    if {![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
-        error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no clock gate of its own"
-    }
-    return [$gate findITerm CLK]
-}
-
-# Memory clock pin behind a gate's clock input, or the pin itself
-proc memory_pin {iterm} {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
-        return $iterm
-    }
-    foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[[[$term getInst] getMaster] isBlock]} {
-            return $term
-        }
-    }
-    error "[$inst getName] drives no memory clock pin"
 }
 
 # Leaf buffers of memory clock pins, fed from a tree net directly or
