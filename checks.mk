@@ -209,3 +209,27 @@ path-classes:
 		&& grep '^PATH CLASSES FAIL' $(CHECKS)/path_classes_no_spef.log \
 		|| { tail -5 $(CHECKS)/path_classes_no_spef.log; echo "the path class report failed for another reason"; exit 1; }
 	@echo "path classes: $(words $(foreach mode,$(PATH_CLASS_MODES),$(PATH_CLASS_CORNERS))) reports in $(CHECKS), and both bad cases fail"
+
+# Power by unit and cell class
+# From the power table of a sign-off run (POWER_RUN, its output folder) and
+# the stated memory power of its limits. Cells that synthesis named itself
+# take the unit that they feed in the final netlist. A table with a line cut
+# short must then fail.
+POWER_RUN ?= build/signoff/$(DESIGN)
+POWER_LIMITS ?= signoff/$(DESIGN).limits.toml
+POWER_LOG = $(CHECKS)/power
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	@mkdir -p $(POWER_LOG)
+	@echo "power of $(POWER_RUN) by unit and cell class"
+	@$(PYTHON) scripts/power_breakdown.py $(POWER_RUN)/power/instances.tsv $(POWER_LIMITS) --netlist $(FINAL)/final.v \
+		> $(POWER_LOG)/breakdown.txt 2>&1 || { cat $(POWER_LOG)/breakdown.txt; exit 1; }
+	@cat $(POWER_LOG)/breakdown.txt
+	@echo "bad case: a table with its last line cut short (must fail)"
+	@head -n 1000 $(POWER_RUN)/power/instances.tsv | sed '$$ s/\t[^\t]*$$//' > $(POWER_LOG)/short.tsv
+	@if $(PYTHON) scripts/power_breakdown.py $(POWER_LOG)/short.tsv $(POWER_LIMITS) > $(POWER_LOG)/short.log 2>&1; then \
+		echo "the breakdown passed a table with a short line"; exit 1; fi
+	@grep '^POWER BREAKDOWN FAIL' $(POWER_LOG)/short.log
+	@echo "power breakdown: pass"
