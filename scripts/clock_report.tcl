@@ -138,9 +138,15 @@ foreach pin [all_registers -clock_pins] {
     dict set sinks [get_full_name $pin] [dict create clock [lindex $clocks 0] arrival $arrival inst $name master $master]
 
     # Check that a tree buffer drives the pin
+    # A memory pin may have a clock gate of its own, which a tree buffer
+    # drives in turn.
     set iterm [[$block findInst $name] findITerm [get_name [get_property $pin liberty_port]]]
     set net [$iterm getNet]
     set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver ne "NULL" && [[[$iterm getInst] getMaster] isBlock] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set net [[[$driver getInst] findITerm CLK] getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    }
     if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB|CKINV)} [[[$driver getInst] getMaster] getName]]} {
         lappend untreed [get_full_name $pin]
     }
