@@ -31,6 +31,7 @@ include eco/trim_hold/trim_hold.mk
 include grade/1g6/grade.mk
 include lp/src.mk
 include lp/lp.mk
+include lp/verify.mk
 
 export PLATFORM_DIR THREADS ENGINES SYNTH_EFFORT
 ifneq ($(strip $(TX_PERIOD_PS)),)
