@@ -19,6 +19,10 @@ SG-1 to SG-5 come from the review of the plan of the 1.6 GHz grade
 (release 1.3), made from the released records, RTL, constraints and
 floorplan script without running anything. SG-6 and SG-7 come from the
 grade's first sign-off run (R18).
+PR-1 to PR-4 come from the review of the plan of the low-power derivative
+(release 1.4), made from the requirements, the plan, release 1.1's RTL,
+memory models and records, the kit's memory and clock gate views and the
+sign-off's power and clock checks, without running anything.
 
 .. list-table::
    :header-rows: 1
@@ -529,3 +533,54 @@ grade's first sign-off run (R18).
        them, and takes the blockages out before the final database.
      - make grade-1g6-abstract-cover: 58 shapes outside on layout B, none
        on layout C (run R19).
+   * - PR-1
+     - The memory wrappers have no test enable, test_mode reaches only the
+       clock unit and the ring, and the read phase lives in the fold unit,
+       so the wrappers, the fold, despread and tracker units and the top
+       must change. All are in release 1.1's design description, so its
+       netlist and GDS, and the grade's, would move.
+     - serious
+     - The derivative's RTL is two patches on a copy of release 1.1's
+       sources (lp/, make lp-src), and lp/README.rst lists the files that
+       they touch.
+     - Release 1.1's GDS, final netlist and hand-off netlist rebuilt with
+       the derivative in the tree keep their checksums (make
+       trim-hold-base); make lp-compare runs release 1.1's RTL and the
+       derivative's side by side on the twelve bench runs (run R21).
+   * - PR-2
+     - A drive-2 gate in front of a memory clock pin is about 79 ps at SS
+       and 38 ps at FF, with about 88 ps of output slew at TT against the
+       60 ps limit. Where the pin was, it moves the capture of about 1,030
+       memory inputs 38 ps later at FF, against a worst memory hold of
+       +6.1 ps in the grade.
+     - serious
+     - The gate takes the place of the pin's leaf buffer in the tree, with
+       a drive paired with that buffer's (ICGx8DC for BUFx12f), and the tap
+       is chosen for the arrival at the memory pin. The clock report
+       counts the memory pins, and the hold report has a memory input
+       class.
+     - make lp-checks (clock report, hold report by class) and the
+       sign-off's clocks and slack checks on the derivative (run R21).
+   * - PR-3
+     - The sign-off adds the stated memory power (26.0 mW) to each memory
+       in power_mw, not only in the drop check, so that share cannot fall,
+       and the plan took it for data pin power.
+     - serious
+     - The breakdown is 26.0 mW stated, 1.8 mW leakage and 29.8 mW of
+       memory clock pins, gated to about 7 mW (5 mW with the read phase),
+       for a budget of 76 mW (74 mW).
+     - make power-breakdown on the sign-off's power table and make
+       lp-activity on the workload, before and after (run R21).
+   * - PR-4
+     - The engines' read address is read at the mid-cycle clk_div2 edge. A
+       qualifier that kept the clk_div4-aligned edges would capture the
+       previous word, one on the whole read enable would halve the fold's
+       own reads, and one from the clock unit's divider phase would add a
+       clk_tx crossing.
+     - serious
+     - Only the engines' share of the read enable is qualified, to the
+       mid-cycle edge, with word_q[0] low, a fold clk_div2 register that
+       leaves reset with the dividers.
+     - make lp-compare, which stops on a qualifier of the wrong phase
+       (tests/cases/lp_read_phase_wrong.patch) and on a gate enabled one
+       cycle late (run R21).

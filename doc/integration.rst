@@ -422,3 +422,56 @@ pins at the top of the east edge, and the engines lie between the fold unit
 and the tracker under their accumulator memories. At the chip, bring
 obs_data to the upper part of the east edge and keep the sample bus on the
 west edge at the lanes' heights.
+
+Release 1.4
+-----------
+
+Release 1.4 is the low-power derivative of release 1.1. Its function,
+clocks, budgets, die, core, memory places and pins are release 1.1's, and
+every output carries release 1.1's value in every cycle, so it takes release
+1.1's place on the chip and uses the same abstract. CONTROL bit 5 reads 0,
+as in release 1.1. Each memory clock pin has a clock gate of its own,
+enabled by its port's enable (see *Zenith-ICAL specification*, section
+*Low-power derivative*).
+
+``make lp-views`` builds the derivative's views into
+``build/zenith_ical_lp/handoff/``. Use the following with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Use
+   * - abstract
+     - ``handoff/zenith_ical.lef``
+     - release 1.1's abstract, which covers the derivative's metal in the
+       pin strips
+   * - timing models
+     - ``handoff/lp/zenith_ical_ss.lib``, ``handoff/lp/zenith_ical_ff.lib``
+     - the derivative's port timing
+   * - chip constraints
+     - ``handoff/lp/zenith_ical_func.sdc``,
+       ``handoff/lp/zenith_ical_shift.sdc``
+     - the reference arrivals of the derivative's own clock tree
+   * - checksums
+     - ``handoff/lp/checksums.sha256``
+     - checksums of the derivative's netlist, GDS and parasitics
+   * - netlist, GDS, parasitics, clock trees, scan chains
+     - ``build/zenith_ical_lp/handoff/``
+     - built by ``make lp-views`` and not committed. Check the first three
+       against the committed checksums
+
+As in the grade, the router is kept out of release 1.1's open pin strips
+outside the pins, and ``make lp-abstract-cover`` checks that every shape of
+the derivative on M1 to M7 in those strips lies inside a pin shape of its
+net in release 1.1's abstract. The derivative's own abstract
+(``handoff/lp/zenith_ical.lef``) differs from release 1.1's in its access
+via outlines. Use release 1.1's.
+
+The derivative's scan chains are stitched from its own placement, so it
+needs its own scan views for pattern generation. In shift, test_mode opens
+every memory clock gate, so the memories are clocked on every clk_scan
+edge as in release 1.1. The figures in *Supply and IR drop* are release
+1.1's; the derivative's power and drop are lower (see the README, section
+*Release 1.4*).

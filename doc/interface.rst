@@ -131,7 +131,7 @@ edges at which dac_phase becomes 0.
 Releases
 --------
 
-Three releases share these ports and registers.
+Four releases share these ports and registers.
 
 .. list-table::
    :header-rows: 1
@@ -148,11 +148,16 @@ Three releases share these ports and registers.
    * - 1.3, the 1.6 GHz speed grade
      - 1.6 GHz
      - not stored, reads 0
+   * - 1.4, the low-power derivative
+     - 1.475 GHz
+     - not stored, reads 0
 
-Release 1.3 has release 1.1's function. The trim hold is absent, so a chip
-that moves from release 1.2 to release 1.3 loses it. The port budgets keep
-their values in picoseconds, and every other figure of this document, the
-lane latency included, holds for all three releases.
+Releases 1.3 and 1.4 have release 1.1's function. The trim hold is absent,
+so a chip that moves from release 1.2 to either loses it. Release 1.4
+differs from release 1.1 only in power: its outputs carry release 1.1's
+values in every cycle. The port budgets keep their values in picoseconds,
+and every other figure of this document, the lane latency included, holds
+for all four releases.
 
 Transmit path
 -------------

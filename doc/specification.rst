@@ -1005,3 +1005,74 @@ block's flow for the grade as ``make grade-1g6-TARGET`` (for example
 holds the layout settings, which the flow reads after the block's.
 ``design.py`` writes the grade's design description from the block's
 ``design.json``, with clk_tx at 625 ps.
+
+Low-power derivative
+--------------------
+
+Release 1.4 is a low-power derivative of release 1.1. Its function, clocks,
+port budgets, seven-cycle lane latency, die, rows, memory places, pins and
+abstract are release 1.1's, so it takes release 1.1's place on the chip.
+CONTROL bit 5 is not stored and reads 0. Every output carries release 1.1's
+value in every cycle from reset, for any input. The derivative's power goal
+is at most 80 mW on the sign-off's workload run, against release 1.1's
+98.6 mW.
+
+The kit's memory views charge 1.345 pJ on each rising and each falling edge
+of a memory clock pin, whatever the enables, and release 1.1 clocks every
+memory port on every cycle of its unit's clock. The derivative gives each of
+the 26 memory clock pins a clock gate of its own, enabled by that port's
+enable (``rd_en``, ``wr_en`` or ``en``), with test_mode on the gate's test
+enable so that every memory clock runs in shift. The memories hold their
+read data while a read port is idle, so a dropped edge changes no output.
+
+The engines read the fold buffers at the mid-cycle clk_div2 edge. The
+scheduler launches ``desp_rd_addr`` at a clk_div4 edge, the read port reads
+it at the next clk_div2 edge, and the scheduler captures the word at the
+following clk_div4 edge, whose own read only repeats it. The derivative
+therefore qualifies the engines' share of the read enable with
+``word_q[0]`` low, the fold unit's clk_div2 word count, which leaves reset
+with the dividers and is even before every mid-cycle edge. The fold's own
+read-modify-write reads keep every edge. No clk_tx signal of the clock unit
+is used, since that would add a crossing into the north-east corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory clock pins
+     - Clock
+     - Gate enable
+   * - fold buffers, read (4)
+     - clk_div2
+     - the fold's read, or the engines' read with ``word_q[0]`` low
+   * - fold buffers, write (4)
+     - clk_fold
+     - the fold's write enable
+   * - accumulators, read (8)
+     - clk_div4
+     - the tracker's read of the accumulator
+   * - accumulators, write (8)
+     - clk_desp
+     - the writer's write enable
+   * - tracker memories (2)
+     - clk_trk
+     - the memory's enable
+
+A gate in front of a memory pin would delay the pin by the gate's own delay
+and move every memory input's capture later, against a memory hold time of
+50 ps. The layout therefore puts each gate where release 1.1 has the pin's
+leaf buffer, in the row below its memory, and taps the register tree of its
+clock for it as release 1.1 taps it for the leaf. The gate's drive follows
+the leaf buffer that the tree would give the pin (ICGx8DC for BUFx12f). The
+gate's enable is timed to the gate's clock pin, earlier than the memory
+pin. The project's clock report counts the memory pins as sinks, and the
+hold report's memory class covers the enables, addresses and write data of
+every memory.
+
+The derivative is the sign-off configuration ``zenith_ical_lp``
+(``signoff/zenith_ical_lp.toml``) and builds in ``build/zenith_ical_lp``.
+Its RTL is two patches on a copy of release 1.1's sources (``lp/``), made
+by ``make lp-src``, so that release 1.1, its trim hold change and the grade
+build as before. ``make lp-TARGET`` runs every target of the block's flow
+for the derivative, with the layout settings of ``lp/settings.tcl``, which
+fix release 1.1's outline and block the pin strips as the grade does, and
+repair hold only on the routed layout.
