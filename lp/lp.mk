@@ -99,8 +99,23 @@ lp-checks: lp-views
 signoff-lp:
 	$(MAKE) lp-final lp-views
 	@status=0; \
-	$(MAKE) -k lp-checks prove-mutants || status=1; \
+	$(MAKE) -k lp-checks prove-mutants-lp || status=1; \
 	signoff run signoff/$(DESIGN)_lp.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff-lp: every script passed; the SIGNOFF line above is the verdict"; \
 	else echo "make signoff-lp: NOT signed off (see the lines above)"; fi; \
 	exit $$status
+
+# Proofs of the mutant survivors on the derivative's RTL
+# The block's proofs run on a copy with the derivative's sources, and the
+# proof levels that take units with new ports hold test_mode at 0.
+LP_PROOF := $(LP)/proof
+
+.PHONY: prove-mutants-lp
+prove-mutants-lp: lp-src
+	@rm -rf $(LP_PROOF) && mkdir -p $(LP_PROOF)/scripts $(LP_PROOF)/tools $(LP_PROOF)/tests/cases
+	@cp scripts/prove_mutants scripts/proof_model.tcl $(LP_PROOF)/scripts/
+	@cp tools/prove_mutant.sh $(LP_PROOF)/tools/
+	@cp -r tests/cases/mutants $(LP_PROOF)/tests/cases/
+	@cp -r $(LP_SRC)/rtl $(LP_PROOF)/
+	@patch -s -p1 -d $(LP_PROOF) < tests/cases/lp_proof_levels.patch
+	MUTANT_DIR=$(abspath $(LP))/mutants $(LP_PROOF)/scripts/prove_mutants
