@@ -233,3 +233,27 @@ power-breakdown:
 		echo "the breakdown passed a table with a short line"; exit 1; fi
 	@grep '^POWER BREAKDOWN FAIL' $(POWER_LOG)/short.log
 	@echo "power breakdown: pass"
+
+# Paths into and out of each memory
+# For each memory, its clock arrivals and the worst setup and hold path
+# into its input pins and out through its read data, in the functional mode
+# at SS and at FF, on the final layout and its extracted parasitics. The
+# report must then fail when it is told to expect one memory more.
+MEMORY_LOG = $(CHECKS)/memory_paths
+
+.PHONY: memory-paths
+
+memory-paths: handoff
+	@mkdir -p $(MEMORY_LOG)
+	@status=0; for corner in ss ff; do \
+		MEMORY_CORNER=$$corner MEMORY_DB=$(FINAL)/final.odb MEMORY_SPEF=$(HANDOFF)/$(DESIGN)_$$corner.spef \
+			MEMORY_REPORT=$(MEMORY_LOG)/memory_paths_$$corner.txt $(LAYOUT) scripts/memory_paths.tcl \
+			> $(MEMORY_LOG)/memory_paths_$$corner.log 2>&1 || status=1; \
+		grep -E '^MEMORY PATHS|^memory_paths: [^/]*$$' $(MEMORY_LOG)/memory_paths_$$corner.log; \
+	done; test $$status = 0
+	@echo "bad case: one memory more expected (must fail)"
+	@if MEMORY_CORNER=ss MEMORY_COUNT=15 MEMORY_DB=$(FINAL)/final.odb MEMORY_SPEF=$(HANDOFF)/$(DESIGN)_ss.spef \
+		$(LAYOUT) scripts/memory_paths.tcl > $(MEMORY_LOG)/bad.log 2>&1; then \
+		echo "the memory path report passed with a memory missing"; exit 1; fi
+	@grep -F '14 memories found, 15 expected' $(MEMORY_LOG)/bad.log && grep '^MEMORY PATHS FAIL' $(MEMORY_LOG)/bad.log
+	@echo "memory paths: reports in $(MEMORY_LOG), and the bad case fails"
