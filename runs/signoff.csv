@@ -9,7 +9,7 @@ zenith_ical,exceptions,19
 zenith_ical,hold_slack_ns,0.007397
 zenith_ical,max_delays_ns,10.678
 zenith_ical,period_ns,0.677966
-zenith_ical,power_mw,98.7057
+zenith_ical,power_mw,98.6337
 zenith_ical,setup_slack_ns,0.008959
 zenith_ical,synth_cells,64446
 zenith_ical,timed_endpoints,55643
@@ -39,7 +39,7 @@ zenith_ical_trim_hold,exceptions,19
 zenith_ical_trim_hold,hold_slack_ns,0.007399
 zenith_ical_trim_hold,max_delays_ns,10.678
 zenith_ical_trim_hold,period_ns,0.677966
-zenith_ical_trim_hold,power_mw,98.7092
+zenith_ical_trim_hold,power_mw,98.6373
 zenith_ical_trim_hold,setup_slack_ns,0.009913
 zenith_ical_trim_hold,synth_cells,64396
 zenith_ical_trim_hold,timed_endpoints,55659
