@@ -209,3 +209,23 @@ standard-cell area from the placer.
      - 0
      - 11,239 (sign-off cell area)
      - `R19 <r19_grade_1g6.rst>`_
+   * - R20 release run of releases 1.1, 1.2 and 1.3 on the changed workload
+     - e36cc50
+     - make signoff and the release run of each configuration from a clean checkout
+     - +9.0, +9.9, +27.5 (sign-off)
+     - 0
+     - +7.4, +7.4, +6.1 (sign-off)
+     - not measured
+     - 0
+     - 11,571, 11,571, 11,239 (sign-off cell area)
+     - `R20 <r20_release_1_3_run.rst>`_
+   * - R21 low-power derivative, release 1.4
+     - f67f5c9
+     - make signoff-lp and its release run from a clean checkout
+     - +34.1 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - not measured
+     - 0
+     - 11,302 (sign-off cell area)
+     - `R21 <r21_lp_derivative.rst>`_

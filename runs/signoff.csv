@@ -29,6 +29,21 @@ zenith_ical_1g6,setup_slack_ns,0.027528
 zenith_ical_1g6,synth_cells,64569
 zenith_ical_1g6,timed_endpoints,55637
 zenith_ical_1g6,wire_length_um,613662
+zenith_ical_lp,bench_engines,20
+zenith_ical_lp,bench_estimate_cycles,3328
+zenith_ical_lp,cell_area_um2,11301.8
+zenith_ical_lp,core_area_um2,15637.9
+zenith_ical_lp,die_area_um2,22340.6
+zenith_ical_lp,excepted_endpoints,228
+zenith_ical_lp,exceptions,19
+zenith_ical_lp,hold_slack_ns,0.003392
+zenith_ical_lp,max_delays_ns,10.678
+zenith_ical_lp,period_ns,0.677966
+zenith_ical_lp,power_mw,72.7741
+zenith_ical_lp,setup_slack_ns,0.03409
+zenith_ical_lp,synth_cells,64660
+zenith_ical_lp,timed_endpoints,55691
+zenith_ical_lp,wire_length_um,614617
 zenith_ical_trim_hold,bench_engines,20
 zenith_ical_trim_hold,bench_estimate_cycles,3328
 zenith_ical_trim_hold,cell_area_um2,11571
