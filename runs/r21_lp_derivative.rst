@@ -196,8 +196,9 @@ The worst setup paths are lane adders (g_lane[14].u_lane.low_carry_q to
 total_q[18] and [17] at +34.1 and +42.9 ps, g_lane[12] carry_high_q[0] to
 total_q[18] at +45.1 ps). The worst hold paths are sample inputs in shift
 at FF (tx_data[33], [62], [39] into the lane x_q registers at +3.4, +3.9
-and +4.1 ps), which the flow's own report holds at 8 ps or more and the
-sign-off times with the port's own budget in shift. The path classes
+and +4.1 ps). The flow's own report and ``make hold-report`` put the
+input ports at 8.4 ps or more in both modes; the difference from the
+sign-off's figure was not traced. The path classes
 (``make lp-path-classes``) give the worst of each class: lane stages
 +33.3 ps, sample inputs +79.8 ps, north band into the lanes +35.9 ps,
 memory pins +64.3 ps setup at SS, and scan links +8.1 ps hold at FF.
@@ -218,8 +219,10 @@ memory pin's arrival is not met there. Hold repair covers it: the worst
 hold into a memory is 8.8 ps at FF (u_despread.u_writer.hold_q[42] to
 g_acc[7]'s wdata_in[49]) against release 1.1's 10.5 ps, the hold report's
 memory class passes at 8 ps in both modes, and 833 hold buffers stand
-against release 1.1's 3,290. Every gate enable meets setup at its gate in
-the sign-off's slack check.
+against release 1.1's 3,290. The 26 gate enables were also timed to their
+gates' clock pins in a session on the final layout at SS with the
+extracted parasitics (not a project script): the worst is +579.1 ps, from
+u_fold.word_q[0] to u_fold.u_buf1_lo's read gate.
 
 Sign-off and release run
 ------------------------
