@@ -90,19 +90,26 @@ signoff:
 signoff-early: $(BUILD)/8_scan_stitch.odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/early --early $(BUILD)/8_scan_stitch.def
 
-# What continuous integration runs, in order
+# What continuous integration runs
+# The function checks and the block's flow share no files, so they run side
+# by side, each in its own order, and the layout checks follow.
+.PHONY: ci-function
+
 ci: tools-check
-	$(MAKE) signoff-function
-	$(MAKE) trim-hold-function
-	$(MAKE) grade-1g6-function
-	$(MAKE) check-engines model xcheck prove-mutants
-	$(MAKE) final
+	$(MAKE) -j 2 ci-function final
 	$(MAKE) check-floorplan check-spares
 	$(MAKE) signoff-early
 	$(MAKE) check-flow
 	$(MAKE) equiv
 	$(MAKE) check-abstract hold-report
 	@echo "ci: pass"
+
+ci-function:
+	$(MAKE) -j1 check-update-cycles lp-compare lp-prove-wrappers
+	$(MAKE) -j1 signoff-function
+	$(MAKE) -j1 trim-hold-function
+	$(MAKE) -j1 grade-1g6-function
+	$(MAKE) -j1 check-engines model xcheck prove-mutants
 
 # Tracker update cycles
 # A monitor bound into the tracker times every channel update of two bench
@@ -114,7 +121,6 @@ UPDATE_RUNS := workload:1 lag_search:11
 UPDATE_LOGS := $(foreach run,$(UPDATE_RUNS),$(UPDATE_LOG)/$(firstword $(subst :, ,$(run))).log)
 
 .PHONY: check-update-cycles
-ci: check-update-cycles
 
 check-update-cycles:
 	@mkdir -p $(UPDATE_LOG)

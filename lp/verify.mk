@@ -17,7 +17,6 @@ lp-activity: lp-src
 lp-compare: lp-src
 	@COMPARE_DIR=$(LP_VERIFY)/compare LP_SRC=$(LP_SRC) lp/verify/run_compare
 
-ci: lp-compare lp-prove-wrappers
 
 # Each gated wrapper against release 1.1's, from any equal start state
 # A wrapper whose read gate takes the write enable must differ.
