@@ -241,4 +241,9 @@ without a message.
 CI
 --
 
-CI was not yet timed for this run when the record was first committed.
+``.ci/run`` on a clean clone with an empty HOME and 8 threads passed in
+1,923 s on commit a8a0384, over the 30 minutes allowed, once the lock,
+the early run and the derivative's compare and wrapper proofs (R21) had
+joined it. Commit 19b3f3c runs the function checks and the block's flow
+side by side, and CI then passed in 1,638 s (27.3 minutes) on a clean clone
+of 19b3f3c.

@@ -274,6 +274,14 @@ The static drop fell with the memory pin power: 1.61% on VDD and 1.51% on
 VSS (release 1.1: 2.43% and 2.28%), both at u_fold.u_buf1_lo. Power and drop
 rest on the memories' typical-only views and are estimates.
 
+CI
+--
+
+CI runs ``make lp-compare`` and ``make lp-prove-wrappers``. On a clean
+clone of commit 19b3f3c with an empty HOME and 8 threads, ``.ci/run`` passed
+in 1,638 s (27.3 minutes), with the function checks and the block's flow
+side by side (1,923 s on a8a0384, when they ran one after the other).
+
 Not done
 --------
 
