@@ -158,7 +158,7 @@ hold-report: handoff
 	@mkdir -p $(HOLD_LOG)
 	@status=0; for mode in func shift; do \
 		HOLD_MODE=$$mode HOLD_DB=$(FINAL)/final.odb HOLD_SPEF=$(HANDOFF)/$(DESIGN)_ff.spef \
-			HOLD_REPORT=$(HOLD_LOG)/hold_$$mode.txt $(LAYOUT) scripts/hold_report.tcl > $(HOLD_LOG)/hold_$$mode.log 2>&1 || status=1; \
+			HOLD_REPORT=$(HOLD_LOG)/hold_$$mode.txt HOLD_PATHS_REPORT=$(HOLD_LOG)/hold_paths_$$mode.txt $(LAYOUT) scripts/hold_report.tcl > $(HOLD_LOG)/hold_$$mode.log 2>&1 || status=1; \
 		grep -vE '^(read |generated-by|\[)' $(HOLD_LOG)/hold_$$mode.log; \
 	done; test $$status = 0
 	@worst=$$(sed -n 's/^scan shift[^0-9-]*\([-0-9.]*\).*/\1/p' $(HOLD_LOG)/hold_func.txt); \

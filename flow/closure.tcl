@@ -244,11 +244,26 @@ proc report_routing {stage drc_file {antennas 0}} {
     puts "Routing: $violations router violations, $antennas antenna violations, [llength $unrouted] unrouted nets"
 }
 
+# Extract the routes
+# The technology LEF gives the cuts no resistance, so where the settings
+# list via resistances the cut layers take them first. Without them every
+# via counts as a short, and the clock leaves arrive about a picosecond
+# early against sign-off's extraction.
+proc extract_routes {} {
+    global platform
+    if {[info exists ::via_resistances]} {
+        foreach {layer ohms} $::via_resistances {
+            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        }
+    }
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
+
 # Time on the extracted routes
 # The timer takes the extraction through a SPEF file, read for every scene.
 proc time_routes {stage} {
-    global platform build_dir
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    global build_dir
+    extract_routes
     write_spef $build_dir/$stage.spef
     read_spef $build_dir/$stage.spef
 }
@@ -273,6 +288,20 @@ proc open_routed_stage {corner} {
     set_routing_layers -signal $signal_layers -clock $tree_layers
     set_dont_use $dont_use_cells
     time_routes [stage_name]_start
+    reread_constraints
+}
+
+# Read both modes' constraints again on the extracted routes
+# The port budgets take their reference register from the clock arrivals
+# at the moment the constraints are read, and read before extraction they
+# pick it on arrivals without wires. The scenes must exist before the SPEF
+# is read, so the constraints are read a second time instead of late.
+proc reread_constraints {} {
+    set_mode func
+    read_constraints
+    set_mode shift
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    set_mode func
 }
 
 # Cells with their masters and places, to find what a repair changed

@@ -118,5 +118,8 @@ puts $area
 
 # Time the routed design
 time_routes final
+if {[info exists timing_after_extraction] && $timing_after_extraction} {
+    reread_constraints
+}
 report_stage_timing final
 report_clock_trees final

@@ -30,3 +30,10 @@ set memory_gate_masters {
     BUFx8_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L
     BUFx12f_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
 }
+
+# Routed timing
+# Extraction counts each cut with the via resistance of the platform's RC
+# settings, in ohms, and the routed sessions read the constraints after the
+# parasitics, as sign-off times them.
+set via_resistances {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
+set timing_after_extraction 1

@@ -18,6 +18,7 @@ set spef [setting HOLD_SPEF build/zenith_ical/handoff/zenith_ical_ff.spef]
 set mode [setting HOLD_MODE func]
 set margin [setting HOLD_MARGIN_PS $hold_margin]
 set report_file [setting HOLD_REPORT ""]
+set paths_file [setting HOLD_PATHS_REPORT ""]
 set_thread_count [setting THREADS 4]
 
 proc give_up {reason} {
@@ -49,9 +50,12 @@ foreach macro $memory_masters {
 }
 read_db $input
 set block [[[ord::get_db] getChip] getBlock]
+# Read the parasitics ahead of the constraints
+# The port budgets pick their reference register from the clock arrivals
+# when the constraints are read, as sign-off does after extraction.
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $root/constraints/$mode.sdc
-read_spef $spef
 
 # Sort the hold endpoints into classes
 # A scan input of a flop or the input of a lockup latch is a shift path,
@@ -162,6 +166,13 @@ if {$report_file ne ""} {
     set out [open $report_file w]
     puts $out [join $lines \n]
     close $out
+}
+# Write the three worst paths with their clocks
+# They are laid out as sign-off's hold report lays out its paths, so that
+# the two can be read side by side.
+if {$paths_file ne ""} {
+    report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -format full_clock_expanded \
+        -fields {slew capacitance fanout} -digits 1 > $paths_file
 }
 if {$failed} {
     puts "HOLD REPORT FAIL ($mode, FF): $failed classes below $margin ps"

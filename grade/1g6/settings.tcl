@@ -39,3 +39,10 @@ set lane_edge_registers {
 # open at each pin. The router is kept out of the strips outside the pins,
 # so that the grade's metal there lies inside release 1.1's pin shapes.
 set pin_strip_blockages 1
+
+# Routed timing
+# Extraction counts each cut with the via resistance of the platform's RC
+# settings, in ohms, and the routed sessions read the constraints after the
+# parasitics, as sign-off times them.
+set via_resistances {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
+set timing_after_extraction 1
