@@ -263,3 +263,51 @@ memory-paths: handoff
 		echo "the memory path report passed with a memory missing"; exit 1; fi
 	@grep -F '14 memories found, 15 expected' $(MEMORY_LOG)/bad.log && grep '^MEMORY PATHS FAIL' $(MEMORY_LOG)/bad.log
 	@echo "memory paths: reports in $(MEMORY_LOG), and the bad case fails"
+
+# Memory clock gate enables
+# Every memory clock pin of the low-power derivative has a clock gate of its
+# own, found from the pin. Each gate's enable is timed for setup and hold in
+# both modes at SS and FF, one session each, on the final layout and its
+# hand-off parasitics, and the four sessions are joined into one table. The
+# derivative runs it as make lp-memory-gate-enables. Release 1.1 has no
+# memory gates, so the target fails on its layout, which is also one of the
+# bad cases, beside one gate more expected, a memory pin moved off its gate
+# and an enable cut from its paths.
+# The hand-off views are not a prerequisite, because their key holds the
+# thread count and a run at other THREADS would lay the block out again.
+# They must be built already (make handoff, or make lp-views).
+MEMORY_GATES ?= 26
+GATE_LOG = $(CHECKS)/memory_gates
+GATE_SESSION = GATE_DB=$(FINAL)/final.odb GATE_COUNT=$(MEMORY_GATES) GATE_MODE=func GATE_CORNER=ss \
+	GATE_SPEF=$(HANDOFF)/$(DESIGN)_ss.spef
+
+define memory_gate_bad_case
+@echo "bad case: $(1) (must fail)"
+@if $(GATE_SESSION) $(2) $(LAYOUT) scripts/memory_gates.tcl > $(GATE_LOG)/$(3).log 2>&1; then \
+	echo "the gate report passed $(1)"; exit 1; fi
+@grep -F '$(4)' $(GATE_LOG)/$(3).log && grep '^MEMORY GATES FAIL' $(GATE_LOG)/$(3).log \
+	|| { tail -3 $(GATE_LOG)/$(3).log; echo "the gate report failed $(1) for another reason"; exit 1; }
+endef
+
+.PHONY: memory-gate-enables
+
+memory-gate-enables:
+	@for file in $(FINAL)/final.odb $(HANDOFF)/$(DESIGN)_ss.spef $(HANDOFF)/$(DESIGN)_ff.spef; do \
+		test -f $$file || { echo "no file $$file, which make handoff builds"; exit 1; }; \
+	done
+	@mkdir -p $(GATE_LOG) && rm -f $(GATE_LOG)/gates_*.txt
+	@echo "memory clock gate enables of $(FINAL)/final.odb"
+	@status=0; for mode in func shift; do for corner in ss ff; do \
+		$(GATE_SESSION) GATE_MODE=$$mode GATE_CORNER=$$corner GATE_SPEF=$(HANDOFF)/$(DESIGN)_$$corner.spef \
+			GATE_REPORT=$(GATE_LOG)/gates_$${mode}_$$corner.txt $(LAYOUT) scripts/memory_gates.tcl \
+			> $(GATE_LOG)/gates_$${mode}_$$corner.log 2>&1 || status=1; \
+		grep -E '^(memory_gates|MEMORY GATES)' $(GATE_LOG)/gates_$${mode}_$$corner.log | grep -vE '^memory_gates: (setup|hold) '; \
+	done; done; test $$status = 0
+	@tclsh scripts/memory_gate_table.tcl $(GATE_LOG) $(GATE_LOG)/memory_gates.txt
+	$(call memory_gate_bad_case,one gate more expected,GATE_COUNT=$$(($(MEMORY_GATES) + 1)),count,$(MEMORY_GATES) memory clock gates found)
+	$(call memory_gate_bad_case,a memory clock pin moved off its gate,GATE_EDIT=tests/cases/memory_gate_bypassed.tcl,bypassed,1 of 26: u_fold.u_buf1_lo.u_macro/rclk)
+	$(call memory_gate_bad_case,an enable with no timed path,GATE_SDC=tests/cases/memory_gate_false_path.sdc,false_path,u_fold.u_buf1_lo.u_rd_gate.u_cell/ENA has no setup path)
+	@test -f $(RELEASED)/final/final.odb && test -f $(RELEASED)/handoff/$(DESIGN)_ss.spef \
+		|| { echo "no final layout of release 1.1 in $(RELEASED) for the last bad case"; exit 1; }
+	$(call memory_gate_bad_case,release 1.1's layout without memory gates,GATE_DB=$(RELEASED)/final/final.odb GATE_SPEF=$(RELEASED)/handoff/$(DESIGN)_ss.spef,release_1_1,memory clock pins with no clock gate of their own)
+	@echo "memory gate enables: $(MEMORY_GATES) gates in $(GATE_LOG)/memory_gates.txt, and the four bad cases fail"
