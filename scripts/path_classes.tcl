@@ -104,16 +104,11 @@ if {$tree_built} {
 }
 puts "path_classes: clocks $clocking"
 
-# Read the mode's constraints
-set ::clock_tree_built $tree_built
-if {[catch {read_sdc $root/constraints/$mode.sdc} message]} {
-    give_up "cannot read constraints/$mode.sdc: $message"
-}
-set tx_period [expr {$mode eq "func" ? [format %.3f [get_property [get_clocks clk_tx] period]] : ""}]
-
 # Load the parasitics
-# Without a SPEF the wires are estimated from placement with the flow's
-# layers and RC values.
+# They go in before the constraints, because the port budgets pick their
+# reference register from the clock arrivals at the time the constraints
+# are read. Without a SPEF the wires are estimated from placement with the
+# flow's layers and RC values.
 if {$spef ne ""} {
     if {[catch {read_spef $spef} message]} {
         give_up "cannot read $spef: $message"
@@ -139,6 +134,13 @@ if {$spef ne ""} {
     set parasitics "estimated from placement, no SPEF given"
 }
 puts "path_classes: parasitics $parasitics"
+
+# Read the mode's constraints
+set ::clock_tree_built $tree_built
+if {[catch {read_sdc $root/constraints/$mode.sdc} message]} {
+    give_up "cannot read constraints/$mode.sdc: $message"
+}
+set tx_period [expr {$mode eq "func" ? [format %.3f [get_property [get_clocks clk_tx] period]] : ""}]
 
 # Sort start and end points into groups
 # A register goes by its clock. In functional mode the clk_tx registers of
