@@ -171,10 +171,12 @@ hold-report: handoff
 		grep '^HOLD REPORT FAIL' $(HOLD_LOG)/above.log
 	@echo "hold report: pass"
 
-# Worst path of each class, by mode and corner
+# Three worst endpoints of each class, by mode and corner
 # Each session loads one corner. The final database is timed on the SPEF of
 # that corner from its hand-off, where one is built, and any other database
-# on its own SPEF, or on a placement estimate where it has none. The same
+# on its own SPEF, or on a placement estimate where it has none. Where the
+# memory clock pins have gates of their own, their enables form a class.
+# A class with fewer than three endpoints says so in its rows. The same
 # session must then fail with a class that finds no path, and with its SPEF
 # file missing.
 PATH_CLASS_MODES := func shift

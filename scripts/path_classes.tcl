@@ -142,6 +142,27 @@ if {[catch {read_sdc $root/constraints/$mode.sdc} message]} {
 }
 set tx_period [expr {$mode eq "func" ? [format %.3f [get_property [get_clocks clk_tx] period]] : ""}]
 
+# Find the memory clock gates
+# A memory gate is a clock gate whose output reaches one memory clock pin
+# and nothing else. The derivative's settings put one at every memory clock
+# pin, so there a layout without them fails. Names are kept without their
+# escapes, which the database and the timer write differently.
+set memory_gates [dict create]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} continue
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] in {clk rclk wclk}} {
+            dict set memory_gates [string map {\\ ""} [$inst getName]] 1
+        }
+    }
+}
+if {[info exists memory_clock_gates] && $memory_clock_gates && ![dict size $memory_gates]} {
+    give_up "the settings ask for memory clock gates, and no clock gate drives a memory clock pin alone"
+}
+puts "path_classes: [dict size $memory_gates] memory clock gates"
+
 # Sort start and end points into groups
 # A register goes by its clock. In functional mode the clk_tx registers of
 # each lane form a group of their own (lane0 to lane15), and the lane
@@ -170,6 +191,10 @@ foreach cell [concat [all_registers] [get_cells -quiet -filter "ref_name =~ ICG*
                 dict lappend end_groups memory $pin
             }
         }
+        continue
+    }
+    if {[dict exists $memory_gates [string map {\\ ""} $name]]} {
+        dict lappend end_groups "memory gate" [get_pins $name/ENA]
         continue
     }
     if {[string match ICG* $master]} {
@@ -260,7 +285,11 @@ if {$mode eq "func"} {
     set rules {
         "scan shift" {$start eq "clk_scan" && $end eq "scan link"}
         "scan ports" {$start eq "scan_port" || $end eq "scan_port"}
+        "memory pins" {$start eq "memory" || $end eq "memory"}
     }
+}
+if {[dict size $memory_gates]} {
+    set rules [linsert $rules [lsearch -exact $rules "memory pins"] "memory gate enables" {$end eq "memory gate"}]
 }
 
 # Leave out the scan ports before the chains reach them
@@ -312,7 +341,9 @@ foreach start [lsort -dictionary [dict keys $start_groups]] {
 # Find the worst path per endpoint of each class
 # Each query has one start group and only ends of this class, so the worst
 # path of an endpoint cannot hide a path of the class behind one of another.
+# The three worst endpoints of a class are kept, its worst path first.
 set found [dict create]
+set ranked [dict create]
 set classed [dict create]
 set north_registers [dict create]
 puts "path_classes: [llength $classes] classes, [dict size $start_groups] start and [dict size $end_groups] end groups"
@@ -332,13 +363,16 @@ foreach class $classes {
                     -group_path_count 1000000 -endpoint_path_count 1] {
                     set slack [get_property $path slack]
                     set endpoint [get_full_name [get_property $path endpoint]]
-                    dict set endpoints $endpoint 1
+                    set startpoint [get_full_name [get_property $path startpoint]]
+                    if {![dict exists $endpoints $endpoint] || $slack < [lindex [dict get $endpoints $endpoint] 0]} {
+                        dict set endpoints $endpoint [list $slack $startpoint]
+                    }
                     set key [list $check $endpoint]
                     if {![dict exists $classed $key] || $slack < [dict get $classed $key]} {
                         dict set classed $key $slack
                     }
                     if {$worst eq "" || $slack < [lindex $worst 0]} {
-                        set worst [list $slack [get_full_name [get_property $path startpoint]] $endpoint]
+                        set worst [list $slack $startpoint $endpoint]
                     }
                 }
             }
@@ -347,6 +381,8 @@ foreach class $classes {
             give_up "class $class has no $check path"
         }
         dict set found $class $check [concat $worst [dict size $endpoints]]
+        set others [lsort -real -index 0 [lmap {endpoint entry} [dict remove $endpoints [lindex $worst 2]] {list {*}$entry $endpoint}]]
+        dict set ranked $class $check [concat [list $worst] [lrange $others 0 1]]
         if {$class eq "north band into lanes"} {
             foreach endpoint [dict keys $endpoints] {
                 dict set north_registers [regsub {\[[0-9]+\]\$.*$|\$.*$} [regsub {^g_lane\[[0-9]+\]\.u_lane\.} $endpoint {}] {}] 1
@@ -491,23 +527,35 @@ if {$scan_note ne ""} {
     lappend lines "Scan ports   $scan_note"
 }
 lappend lines ""
-set widths {5 5 10 10}
+set widths {5 10 10}
 foreach class $classes {
     foreach check {setup hold} {
-        lassign [dict get $found $class $check] slack start end count
-        set widths [list [expr {max([lindex $widths 0], [string length $class])}] 5 \
-            [expr {max([lindex $widths 2], [string length $start])}] [expr {max([lindex $widths 3], [string length $end])}]]
+        foreach entry [dict get $ranked $class $check] {
+            lassign $entry slack start end
+            set widths [list [expr {max([lindex $widths 0], [string length $class])}] \
+                [expr {max([lindex $widths 1], [string length $start])}] [expr {max([lindex $widths 2], [string length $end])}]]
+        }
     }
 }
-lassign $widths class_width check_width start_width end_width
-set row_format "%-${class_width}s  %-5s %9s  %-${start_width}s  %-${end_width}s %7s"
-lappend lines "Worst path of each class, one path per endpoint, slack in ps"
+lassign $widths class_width start_width end_width
+set row_format "%-${class_width}s  %-5s %4s %9s  %-${start_width}s  %-${end_width}s %7s"
+lappend lines "Three worst endpoints of each class, the worst path of each endpoint, slack in ps"
 lappend lines ""
-lappend lines [format $row_format class check slack startpoint endpoint paths]
+lappend lines [format $row_format class check rank slack startpoint endpoint paths]
 foreach class $classes {
     foreach check {setup hold} {
-        lassign [dict get $found $class $check] slack start end count
-        lappend lines [format $row_format $class $check [format %.1f $slack] $start $end $count]
+        set ranks [dict get $ranked $class $check]
+        set count [lindex [dict get $found $class $check] 3]
+        foreach rank {1 2 3} {
+            if {$rank <= [llength $ranks]} {
+                lassign [lindex $ranks $rank-1] slack start end
+                lappend lines [string trimright [format $row_format $class $check $rank [format %.1f $slack] $start $end \
+                    [expr {$rank == 1 ? $count : ""}]]]
+            } else {
+                lappend lines [string trimright [format $row_format $class $check $rank - \
+                    "only $count [expr {$count == 1 ? "endpoint" : "endpoints"}] in this class" "" ""]]
+            }
+        }
     }
 }
 if {$mode eq "func"} {
