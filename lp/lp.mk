@@ -82,10 +82,11 @@ lp-abstract-cover: lp-src
 	@grep -E '^M4,tx_data\[0\],.*outside the pin shapes$$' $(LP_COVER)/bad.csv && grep '^ABSTRACT COVER FAIL' $(LP_COVER)/bad.log
 
 # Project checks on the derivative's layout
-# The block's checks in the derivative's build folder, the path classes of
-# its final layout, and the checks against release 1.1's outline and
-# abstract.
-LP_CHECKS := check-floorplan area-report check-spares clock-report scan-sim equiv check-abstract hold-report ir path-classes
+# The block's checks in the derivative's build folder, the path classes and
+# memory gate enables of its final layout, and the checks against release
+# 1.1's outline and abstract.
+LP_CHECKS := check-floorplan area-report check-spares clock-report scan-sim equiv check-abstract hold-report ir path-classes \
+	memory-gate-enables
 
 lp-checks: lp-views
 	@status=0; \
