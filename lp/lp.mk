@@ -88,8 +88,11 @@ lp-abstract-cover: lp-src
 LP_CHECKS := check-floorplan area-report check-spares clock-report scan-sim equiv check-abstract hold-report ir path-classes \
 	memory-gate-enables
 
+# Release 1.1's final layout and views are built first, since the gate
+# report's last bad case and the outline check read them.
 lp-checks: lp-views
 	@status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory -k $(LP_MAKE) $(LP_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory lp-check-released-abstract || status=1; \
 	$(MAKE) --no-print-directory lp-outline || status=1; \

@@ -50,9 +50,9 @@ foreach macro $memory_masters {
 }
 read_db $input
 set block [[[ord::get_db] getChip] getBlock]
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $root/constraints/func.sdc
-read_spef $spef
 
 # Worst path of a query, or none
 proc worst {delay args} {
