@@ -29,8 +29,8 @@ if {![info exists ::zenith_ical_corner]} {
 
 # Reference arrivals, late and early, in ps
 set ::zenith_ical_arrival [dict get {
-    ss {clk_div2 {293.51 248.48} clk_div4 {308.32 260.95} clk_ring {146.95 123.8} clk_tx {305.06 261.73}}
-    ff {clk_div2 {167.15 143.38} clk_div4 {178.67 152.48} clk_ring {85.84 73.41} clk_tx {177.71 153.12}}
+    ss {clk_div2 {293.32 249.18} clk_div4 {309.1 261.69} clk_ring {147.38 124.17} clk_tx {305.33 262.23}}
+    ff {clk_div2 {167.32 143.52} clk_div4 {178.88 152.74} clk_ring {86.16 73.69} clk_tx {177.91 153.31}}
 } $::zenith_ical_corner]
 
 # clk_tx
