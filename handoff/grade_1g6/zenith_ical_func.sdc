@@ -29,8 +29,8 @@ if {![info exists ::zenith_ical_corner]} {
 
 # Reference arrivals, late and early, in ps
 set ::zenith_ical_arrival [dict get {
-    ss {clk_div2 {287.94 245.53} clk_div4 {304.41 255.56} clk_ring {157.35 133.68} clk_tx {302.52 256.82}}
-    ff {clk_div2 {165.3 141.98} clk_div4 {175.89 150.12} clk_ring {93.95 80.84} clk_tx {175.55 151.32}}
+    ss {clk_div2 {285.85 247.05} clk_div4 {303.37 256.56} clk_ring {157.34 133.69} clk_tx {302.47 256.84}}
+    ff {clk_div2 {165.38 141.91} clk_div4 {175.35 150.64} clk_ring {93.92 80.87} clk_tx {175.7 151.15}}
 } $::zenith_ical_corner]
 
 # clk_tx

@@ -27,8 +27,8 @@ if {![info exists ::zenith_ical_corner]} {
 
 # Reference arrivals, late and early, in ps
 set ::zenith_ical_arrival [dict get {
-    ss {clk_scan {305.44 260.74}}
-    ff {clk_scan {175.37 150.86}}
+    ss {clk_scan {306.92 259.24}}
+    ff {clk_scan {175.25 150.96}}
 } $::zenith_ical_corner]
 
 # clk_scan
