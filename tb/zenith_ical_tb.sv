@@ -207,6 +207,21 @@ module zenith_ical_tb;
   int late_checks = 0;
   int state_checks = 0;
 
+  // Reads that no check took, which the workload counts as errors
+  bit reads_must_compare = 0;
+  int dropped_reads = 0;
+
+  // Busy frames repeated, and the most that one read may need
+  int busy_repeats = 0;
+  int busy_peak = 0;
+  int busy_bound = 0;
+
+  // Reads across a commit, and which value a coefficient or trim read saw
+  int across_state = 0;
+  int across_old = 0;
+  int across_new = 0;
+  int across_same = 0;
+
   // STATUS reads whose acquired bits the model can check only after a
   // later commit, with the commits they have waited
   typedef struct {
@@ -236,6 +251,8 @@ module zenith_ical_tb;
     finished = 1;
     check_commit_period();
     errors += ring.errors;
+    $display("bench: %0d busy repeats (at most %0d in one read, %0d allowed), %0d reads not compared, %0d STATE or COV words across a commit, coefficient and trim reads across a commit %0d old, %0d new, %0d unchanged",
+             busy_repeats, busy_peak, busy_repeat_bound(), dropped_reads, across_state, across_old, across_new, across_same);
     $display("bench: test %s seed %0d, %0d cycles, %0d commits, %0d lane checks, %0d reads (%0d STATE or COV words against the model, %0d after a commit, %0d acquired bits), %0d ring frames, peak %0d hypotheses (%s)",
              test_name, seed, cyc, commits, lane_checks, read_checks, state_checks, late_checks, acquired_checks,
              ring.frames_checked, hypothesis_peak, reason);
@@ -702,9 +719,19 @@ module zenith_ical_tb;
         end
       end else if (entry.request > end_high) begin
         kept.push_back(entry);
+      end else begin
+        read_dropped(entry.address, entry.request, entry.done, $sformatf("it met the update of channel %0d in set %0d", s / 4, r));
       end
     end
     late_reads = kept;
+  endfunction
+
+  // A read that no check can take. The workload times every read to a
+  // quiet window of its channel, so there it is an error.
+  function void read_dropped(int address, longint request, longint done, string reason);
+    dropped_reads++;
+    if (reads_must_compare)
+      report($sformatf("read of %03h from k %0d to %0d not compared, because %s", address, request, done, reason));
   endfunction
 
   // Acquired bits of STATUS reads that fell between a channel's update in
@@ -1057,19 +1084,45 @@ module zenith_ical_tb;
   endtask
 
   // Read and check; returns the data
+  // A busy frame is sent again until it is served, up to busy_bound
+  // repeats, and a lost frame up to 11 times.
   task automatic serve_read(int address, output int data, output int status);
     longint request;
     longint done;
-    for (int attempt = 0; attempt < 12; attempt++) begin
+    int repeats;
+    int lost;
+    repeats = 0;
+    lost = 0;
+    busy_bound = busy_repeat_bound();
+    while (repeats <= busy_bound && lost < 12) begin
       ring.access(READ, address, 'h5a5a5a, status, data, request, done);
       if (status & (STATUS_DONE | STATUS_RESET | STATUS_ADDRESS)) begin
+        if (repeats > busy_peak) busy_peak = repeats;
         check_read(address, status, data, request, done);
         return;
       end
+      if (status & STATUS_BUSY) begin
+        repeats++;
+        busy_repeats++;
+      end else begin
+        lost++;
+      end
       repeat (4) @(posedge clk_ring);
     end
-    report($sformatf("read of %03h never done (status %0h)", address, status));
+    if (repeats > busy_bound)
+      report($sformatf("read of %03h still busy after %0d repeats, the most that the longest tracker activity allows",
+                       address, busy_bound));
+    else report($sformatf("read of %03h never done (status %0h)", address, status));
   endtask
+
+  // Repeats that a busy read may need. A STATE or COV read is busy only
+  // while the tracker updates or initializes, and it updates at most four
+  // channels back to back (4 x 768 clk_div4 cycles). A repeat follows the
+  // busy frame by 20 clk_ring cycles or more: 16 until its status is back
+  // and 4 more before it is sent again.
+  function int busy_repeat_bound();
+    return int'($ceil(4.0 * 768.0 * 4.0 * period_ns / (20.0 * ring_period_ns)));
+  endfunction
 
   task automatic read_check(int address);
     int data;
@@ -1087,6 +1140,7 @@ module zenith_ical_tb;
     int expected;
     int s;
     bit known;
+    bit across;
     read_checks++;
     if (status & STATUS_RESET) begin
       if (released() && request - release_edge > 400)
@@ -1120,11 +1174,19 @@ module zenith_ical_tb;
     end else if (address >= ADDR_STATE && address < ADDR_COEF) begin
       known = 0;
       s = (address < ADDR_COV) ? (address - ADDR_STATE) / 4 : (address - ADDR_COV) / 16;
-      if (loop_idle || model.tracker_memory_stable(s, request - release_edge, done - release_edge)) begin
+      across = !loop_idle && quiet_across_commit(s / 4, request - release_edge, done - release_edge);
+      if (across) across_state++;
+      if (!loop_idle && !across && !model.tracker_memory_stable(s, request - release_edge, done - release_edge) &&
+          !(loop_on && model.record_start.size() > 0))
+        read_dropped(address, request - release_edge, done - release_edge, "the loop is stopping");
+      if (loop_idle || across || model.tracker_memory_stable(s, request - release_edge, done - release_edge)) begin
         state_checks++;
         if (model.keep_register(address, data) == 0) begin
           void'(model.hypotheses[0].register_value(address, expected));
-          report($sformatf("read of %03h returned %06h, model %06h", address, data, expected));
+          if (across)
+            report($sformatf("read of %03h across commit %0d returned %06h, the word of its last update is %06h",
+                             address, commits - 1, data, expected));
+          else report($sformatf("read of %03h returned %06h, model %06h", address, data, expected));
         end
       end else if (loop_on && model.record_start.size() > 0) begin
         late_reads.push_back('{address, data, request - release_edge, done - release_edge});
@@ -1135,8 +1197,66 @@ module zenith_ical_tb;
         void'(model.hypotheses[0].register_value(address, expected));
         report($sformatf("read of %03h returned %06h, model %06h", address, data, expected));
       end
+      if (commit_between(request, done)) check_old_or_new(address, data, request);
     end
     if (known && data != expected) report($sformatf("read of %03h returned %06h, expected %06h", address, data, expected));
+  endfunction
+
+  // The commit writes no STATE or COV word, so a read across it returns
+  // the words of the channel's last update, if no update meets the read
+  function bit quiet_across_commit(int c, longint low, longint high);
+    longint edge_k;
+    longint start_low;
+    longint start_high;
+    longint end_high;
+    int r;
+    r = model.sets_done;
+    if (r == 0 || commit_k.size() == 0) return 0;
+    edge_k = commit_k[commit_k.size() - 1];
+    if (low > edge_k || high <= edge_k) return 0;
+    model.update_interval(r - 1, c, start_low, start_high, end_high);
+    if (low <= end_high) return 0;
+    model.update_interval(r, c, start_low, start_high, end_high);
+    return high < start_low;
+  endfunction
+
+  // A coefficient or trim read across a commit returns the whole old or
+  // the whole new value of its register
+  function void check_old_or_new(int address, int data, longint request);
+    int n;
+    int index;
+    int old_value;
+    int new_value;
+    bit old_seen;
+    n = commit_skew.size();
+    if (n == 0) return;
+    void'(model.hypotheses[0].register_value(address, new_value));
+    old_seen = 0;
+    old_value = 0;
+    if (address >= ADDR_TRIM_DELAY) begin
+      index = address - ADDR_TRIM_DELAY;
+      old_value = ((n >= 2) ? commit_delay[n - 2][index] : model.hypotheses[0].base_delay[index]) & 'hff;
+      old_seen = (data == old_value);
+    end else if (address >= ADDR_TRIM_SKEW) begin
+      index = address - ADDR_TRIM_SKEW;
+      old_value = ((n >= 2) ? commit_skew[n - 2][index] : model.hypotheses[0].base_skew[index]) & 'hff;
+      old_seen = (data == old_value);
+    end else begin
+      index = (address >= ADDR_OFFSET) ? address - ADDR_OFFSET : address - ADDR_COEF;
+      for (int h = prev_count - 1; h >= 0; h--) begin
+        old_value = (address >= ADDR_OFFSET) ? prev_offset[h][index] & 'h1ff : prev_gain[h][index];
+        if (data == old_value) old_seen = 1;
+      end
+    end
+    if (model.keep_register(address, data) > 0) begin
+      if (old_seen) across_same++;
+      else across_new++;
+    end else if (old_seen) begin
+      across_old++;
+    end else begin
+      report($sformatf("read of %03h across commit %0d at k %0d returned %06h, neither the old %06h nor the new %06h",
+                       address, n - 1, request - release_edge, data, old_value, new_value));
+    end
   endfunction
 
   function void check_status(int data, longint request, longint done);
@@ -1384,7 +1504,27 @@ module zenith_ical_tb;
 
   // Tests
 
+  // The workload reads every STATE word in four sweeps, each split over
+  // three commit intervals. The first part also probes the update ends,
+  // and the last part reads STATUS until the acquired bit of every channel
+  // is compared, then makes the readback. Every read is timed to a quiet
+  // window of its channel and must be compared. A part must leave a tenth
+  // of the commit interval before the next commit, and every commit is met
+  // by one read across it. The run must compare at least 160 STATE or COV
+  // words and 16 acquired bits with the model, and busy repeats are
+  // bounded as serve_read says.
+  localparam int SWEEPS = 4;
+  localparam int SWEEP_PARTS = 3;
+  localparam int PART_WORDS [SWEEP_PARTS] = '{24, 20, 20};
+  localparam int MARGIN_PERCENT = 10;
+  localparam int STATE_FLOOR = 160;
+  localparam int ACQUIRED_FLOOR = 16;
+
+  int words_left [4];
+  int sweep_margin = -1;
+
   task automatic test_workload();
+    int last;
     tx_mode = TX_TRAFFIC;
     tx_amplitude = 600;
     plant_errors(0.02, 2.0, 0.02, 0.04);
@@ -1394,104 +1534,240 @@ module zenith_ical_tb;
     read_engines();
     $display("FIGURE engines %0d", engines);
 
-    // Four sweeps, one every two sets, then the commit after the last sweep,
-    // which compares its words read after an update of the next set. The run
-    // ends at commit 8, and the limit leaves about one set to spare.
-    cycle_limit = cyc + 60000 + 7 * set_period();
+    // The run ends at the commit after the last part, and the limit leaves
+    // about one set to spare
+    last = SWEEPS * SWEEP_PARTS;
+    cycle_limit = cyc + 60000 + (last - 1) * set_period();
+    reads_must_compare = 1;
     start_loop(7);
-    for (int sweep = 0; sweep < 4; sweep++) begin
-      wait_commit(commits);
-      read_states();
-      readback(4);
-    end
-    wait_commit(commits);
+    for (int sweep = 0; sweep < SWEEPS; sweep++)
+      for (int part = 0; part < SWEEP_PARTS; part++) begin
+        read_across_commit(SWEEP_PARTS * sweep + part);
+        wait_commit(SWEEP_PARTS * sweep + part);
+        sweep_part(sweep, part);
+      end
+    read_across_commit(last);
+    wait_commit(last);
+
+    // Reads still waiting for a commit were never compared
+    foreach (late_reads[i])
+      read_dropped(late_reads[i].address, late_reads[i].request, late_reads[i].done, "no commit came after it");
+    late_reads.delete();
+
     if (commits >= 3)
       $display("FIGURE estimate_cycles %0d", (commit_k[2] - commit_k[1]) / 4);
     note($sformatf("workload: commits one set (%0d clk_div4 cycles) apart, each 1107 cycles after its set ended; %0d STATE words equal to the model",
                    set_period() / 4, state_checks));
-    if (state_checks < 160) report($sformatf("workload: only %0d STATE words compared with the model", state_checks));
+    $display("bench: workload: %0d STATE or COV words and %0d acquired bits compared, %0d reads not compared, %0d busy repeats, smallest sweep margin %0d of %0d clk_div4 cycles (%0.1f%%)",
+             state_checks, acquired_checks, dropped_reads, busy_repeats, sweep_margin, set_period() / 4,
+             100.0 * sweep_margin / (set_period() / 4));
+    $display("FIGURE state_words %0d", state_checks);
+    $display("FIGURE acquired_bits %0d", acquired_checks);
+    $display("FIGURE dropped_reads %0d", dropped_reads);
+    $display("FIGURE busy_repeats %0d", busy_repeats);
+    $display("FIGURE sweep_margin_cycles %0d", sweep_margin);
+    if (state_checks < STATE_FLOOR) report($sformatf("workload: only %0d STATE words compared with the model", state_checks));
+    if (acquired_checks < ACQUIRED_FLOOR)
+      report($sformatf("workload: only %0d acquired bits compared with the model, the floor is %0d", acquired_checks, ACQUIRED_FLOOR));
   endtask
 
-  // Every STATE word after a commit, and the last covariance term and delay
-  // state of channels 0 to 2 right after the latest end that their update
-  // may have, so that an update longer than 768 cycles shows as an old or
-  // partial value.
+  // One part of a sweep, after a commit
   //
-  // A word is compared only if its read falls between two updates of its
-  // channel and does not span a commit. At 20 engines a set is 3,328
-  // clk_div4 cycles, and each channel's words hold still for 2,347 to 2,558
-  // of them. A read takes 16 to 27 clk_ring cycles, which is 59 to 98
-  // clk_div4 cycles at 677.966 ps and 64 to 106 at 625 ps, so the 70 reads
-  // take about 4,700 and 5,100 cycles. That is more than a set, and with a
-  // fixed channel order the number of reads that meet an update depends on
-  // the clk_tx period. A word is therefore read only if a read of
-  // READ_RING_CYCLES (111 or 120 clk_div4 cycles) still ends before its
-  // channel's next update and the next commit, from the channel whose quiet
-  // time ends first. A sweep then takes 4,950 to 5,800 cycles, and every
-  // word it reads is compared.
-  task automatic read_states();
-    int left [4];
+  // At 20 engines a set is 3,328 clk_div4 cycles, and each channel's words
+  // hold still for 2,347 to 2,558 of them. A read takes 16 to 27 clk_ring
+  // cycles, which is 59 to 98 clk_div4 cycles at 677.966 ps and 64 to 106
+  // at 625 ps. A word is read only if a read of READ_RING_CYCLES (111 or
+  // 120 clk_div4 cycles) still ends before its channel's next update and
+  // the next commit, from the channel whose quiet time ends first, so the
+  // order follows the update schedule and not the clk_tx period. A STATUS
+  // read counts for the channels that are quiet for the whole read. The
+  // probes read the last covariance term and delay state of channels 0 to
+  // 2 right after the latest end that their update may have, so that an
+  // update longer than 768 cycles shows as an old or partial value.
+  task automatic sweep_part(int sweep, int part);
     longint probe_due [3];
     longint start_low;
     longint start_high;
     longint end_high;
     longint bound;
-    int probe;
-    int channel;
     longint close;
     longint earliest;
+    longint status_close;
+    longint next;
     longint k;
+    int readback_address [4];
+    int readback_channel [4];
+    bit [3:0] readback_left;
+    bit [3:0] status_left;
+    bit [3:0] quiet;
+    int probe;
+    int words;
+    int choice;
     int waited;
+    int reads;
     int commit_index;
+    int interval;
+    int margin;
 
     // Latest update ends of the set in progress
     commit_index = commits - 1;
+    next = next_commit_k();
     for (int c = 0; c < 3; c++) begin
       model.update_interval(model.sets_done, c, start_low, start_high, end_high);
       probe_due[c] = end_high + 8;
     end
     bound = longint'($ceil(READ_RING_CYCLES * ring_period_ns / period_ns));
-    left = '{16, 16, 16, 16};
-    probe = 0;
+    if (part == 0) words_left = '{16, 16, 16, 16};
+    probe = (part == 0) ? 0 : 3;
+    words = PART_WORDS[part];
+    status_left = (part == SWEEP_PARTS - 1) ? 4'hf : 4'h0;
+    readback_left = 4'h0;
+    if (part == SWEEP_PARTS - 1) begin
+      readback_left = 4'hf;
+      for (int i = 0; i < 4; i++) begin
+        readback_address[i] = readback_pick();
+        readback_channel[i] = word_channel(readback_address[i]);
+      end
+    end
     waited = 0;
+    reads = 0;
 
-    while (probe < 3 || left.sum() > 0) begin
+    while (probe < 3 || words > 0 || readback_left != 0 || status_left != 0) begin
       k = k_now();
 
       // Probe an update end when it is due
-      if (probe < 3 && (k + bound >= probe_due[probe] || left.sum() == 0)) begin
+      if (probe < 3 && (k + bound >= probe_due[probe] || (words == 0 && readback_left == 0 && status_left == 0))) begin
         probe_update_end(probe, probe_due[probe]);
         probe++;
+        reads += 2;
         continue;
       end
 
-      // Pick the channel whose quiet time ends first
-      channel = -1;
+      // Find the channels that stay quiet for a whole read
+      quiet = 4'h0;
+      for (int c = 0; c < 4; c++)
+        if (quiet_until(c, k) - k > bound) quiet[c] = 1;
+
+      // Pick the read whose quiet time ends first: a word (0 to 3), STATUS
+      // (4) or a readback (5 to 8)
+      choice = -1;
       earliest = 0;
       for (int c = 0; c < 4; c++) begin
-        if (left[c] == 0) continue;
+        if (words == 0 || words_left[c] == 0 || !quiet[c]) continue;
         close = quiet_until(c, k);
-        if (close - k <= bound) continue;
-        if (channel < 0 || close < earliest) begin
-          channel = c;
+        if (choice < 0 || close < earliest) begin
+          choice = c;
           earliest = close;
         end
       end
-      if (channel < 0) begin
+      if ((status_left & quiet) != 0) begin
+        status_close = next;
+        for (int c = 0; c < 4; c++)
+          if (status_left[c] && quiet[c] && quiet_until(c, k) < status_close) status_close = quiet_until(c, k);
+        if (choice < 0 || status_close < earliest) begin
+          choice = 4;
+          earliest = status_close;
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (!readback_left[i]) continue;
+        if (readback_channel[i] >= 0 && !quiet[readback_channel[i]]) continue;
+        close = (readback_channel[i] >= 0) ? quiet_until(readback_channel[i], k) : next;
+        if (close - k <= bound) continue;
+        if (choice < 0 || close < earliest) begin
+          choice = 5 + i;
+          earliest = close;
+        end
+      end
+      if (choice < 0) begin
         wait_cycles(4);
         waited += 4;
         continue;
       end
-      read_check(ADDR_STATE + 16 * channel + 16 - left[channel]);
-      left[channel]--;
+
+      // Read it
+      reads++;
+      if (choice < 4) begin
+        read_check(ADDR_STATE + 16 * choice + 16 - words_left[choice]);
+        words_left[choice]--;
+        words--;
+      end else if (choice == 4) begin
+        read_check(ADDR_STATUS);
+        status_left &= ~quiet;
+      end else begin
+        read_check(readback_address[choice - 5]);
+        readback_left[choice - 5] = 0;
+      end
     end
-    note($sformatf("workload: STATE words after commit %0d read within %0d clk_div4 cycles, %0d of them waiting for a quiet channel",
-                   commit_index, (k_now() - commit_k[commit_index]) / 4, waited / 4));
+
+    // Margin to the next commit
+    interval = set_period() / 4;
+    margin = int'((next - k_now()) / 4);
+    if (sweep_margin < 0 || margin < sweep_margin) sweep_margin = margin;
+    note($sformatf("workload: sweep %0d part %0d after commit %0d made %0d reads, %0d clk_div4 cycles of them waiting for a quiet channel, and ended %0d cycles (%0.1f%%) before the next commit",
+                   sweep, part, commit_index, reads, waited / 4, margin, 100.0 * margin / interval));
+    if (commits - 1 != commit_index)
+      report($sformatf("workload: sweep %0d part %0d overran commit %0d", sweep, part, commits - 1));
+    else if (100 * margin < MARGIN_PERCENT * interval)
+      report($sformatf("workload: sweep %0d part %0d ended %0d clk_div4 cycles before commit %0d, less than %0d%% of the %0d-cycle interval",
+                       sweep, part, margin, commit_index + 1, MARGIN_PERCENT, interval));
+  endtask
+
+  // Address of a readback, as readback() draws it
+  function int readback_pick();
+    case (rng.range(0, 7))
+      0: return ADDR_COEF + rng.range(0, 15);
+      1: return ADDR_OFFSET + rng.range(0, 15);
+      2: return ADDR_TRIM_SKEW + rng.range(0, 15);
+      3: return ADDR_TRIM_DELAY + rng.range(0, 3);
+      4: return ADDR_STATE + 4 * rng.range(8, 15) + rng.range(0, 3);
+      5: return ADDR_COV + 16 * rng.range(8, 15) + rng.range(0, 15);
+      6: return ADDR_STATUS;
+      default: return ADDR_STATE + 4 * rng.range(12, 15) + rng.range(0, 3);
+    endcase
+  endfunction
+
+  // Channel of a STATE or COV word, -1 for other registers
+  function int word_channel(int address);
+    if (address >= ADDR_STATE && address < ADDR_COV) return (address - ADDR_STATE) / 16;
+    if (address >= ADDR_COV && address < ADDR_COEF) return (address - ADDR_COV) / 64;
+    return -1;
+  endfunction
+
+  // Meet commit n with one read across it: a STATE or COV word of channel
+  // 1 or 2 for an even n, else a coefficient or trim. Foreign frames stop
+  // for the read, so that the node takes it within a few clk_ring cycles
+  // of the commit edge.
+  task automatic read_across_commit(int n);
+    longint edge_k;
+    longint lead;
+    int address;
+    bit saved;
+    edge_k = next_commit_k();
+    lead = longint'($ceil(5.5 * ring_period_ns / period_ns));
+    if (n % 2 == 0) begin
+      if (rng.chance(50)) address = ADDR_STATE + 4 * rng.range(4, 11) + rng.range(0, 3);
+      else address = ADDR_COV + 16 * rng.range(4, 11) + rng.range(0, 9);
+    end else begin
+      case (rng.range(0, 3))
+        0: address = ADDR_COEF + rng.range(0, 15);
+        1: address = ADDR_OFFSET + rng.range(0, 15);
+        2: address = ADDR_TRIM_SKEW + rng.range(0, 15);
+        default: address = ADDR_TRIM_DELAY + rng.range(0, 3);
+      endcase
+    end
+    wait_until_k(edge_k - lead - longint'($ceil(40 * ring_period_ns / period_ns)));
+    saved = background;
+    background = 0;
+    ring.wait_idle();
+    wait_until_k(edge_k - lead);
+    read_check(address);
+    background = saved;
   endtask
 
   // Edge at which the STATE and COV words of channel c stop holding still
   // after k, which is k itself while an update may run. The next commit also
-  // ends the quiet time, because a read across it is not compared.
+  // ends the quiet time, so that no part of a sweep runs into it.
   function longint quiet_until(int c, longint k);
     longint start_low;
     longint start_high;
