@@ -483,6 +483,11 @@ Where requests meet
    * - Ring readback of COEF, OFFSET or trims during a commit
      - The read returns either the whole old set or the whole new set of
        that register, never a mixture.
+   * - Ring readback of STATE or COV during a commit
+     - The commit writes no STATE or COV word. The read returns the word
+       as the last update of its channel left it, unless an update of
+       that channel meets the read. Channel 0 of the next set can be
+       taken at the clk_div4 edge after the commit.
    * - Ring write to CONTROL bit 5 and the start of a set's channel 0
        update
      - The set takes bit 5 as it stands after every write applied up to
