@@ -251,6 +251,8 @@ module zenith_ical_tb;
     finished = 1;
     check_commit_period();
     errors += ring.errors;
+    foreach (late_reads[i])
+      read_dropped(late_reads[i].address, late_reads[i].request, late_reads[i].done, "no commit came after it");
     $display("bench: %0d busy repeats (at most %0d in one read, %0d allowed), %0d reads not compared, %0d STATE or COV words across a commit, coefficient and trim reads across a commit %0d old, %0d new, %0d unchanged",
              busy_repeats, busy_peak, busy_repeat_bound(), dropped_reads, across_state, across_old, across_new, across_same);
     $display("bench: test %s seed %0d, %0d cycles, %0d commits, %0d lane checks, %0d reads (%0d STATE or COV words against the model, %0d after a commit, %0d acquired bits), %0d ring frames, peak %0d hypotheses (%s)",
