@@ -252,6 +252,11 @@ byte (3 for a read, 6 for a write) only if no earlier access is still in
 its handshake. Otherwise it is not made at all, and the frame leaves with
 busy.
 
+A STATE or COV read can leave with busy only while the tracker initializes
+or updates a channel. The tracker updates at most four channels back to
+back, 3,072 clk_div4 cycles in all, so a read that is repeated after each
+busy frame is served within that time of its first frame.
+
 Register map
 ------------
 
