@@ -244,26 +244,11 @@ proc report_routing {stage drc_file {antennas 0}} {
     puts "Routing: $violations router violations, $antennas antenna violations, [llength $unrouted] unrouted nets"
 }
 
-# Extract the routes
-# The technology LEF gives the cuts no resistance, so where the settings
-# list via resistances the cut layers take them first. Without them every
-# via counts as a short, and the clock leaves arrive about a picosecond
-# early against sign-off's extraction.
-proc extract_routes {} {
-    global platform
-    if {[info exists ::via_resistances]} {
-        foreach {layer ohms} $::via_resistances {
-            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-        }
-    }
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-}
-
 # Time on the extracted routes
 # The timer takes the extraction through a SPEF file, read for every scene.
 proc time_routes {stage} {
-    global build_dir
-    extract_routes
+    global platform build_dir
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build_dir/$stage.spef
     read_spef $build_dir/$stage.spef
 }

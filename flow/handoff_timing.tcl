@@ -1,7 +1,6 @@
 # Zenith-ICAL hand-off timing views
 
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] closure.tcl]
 
 set corner $::env(HANDOFF_CORNER)
 set handoff_dir $build_dir/handoff
@@ -34,7 +33,7 @@ read_db $build_dir/final/final.odb
 
 # Extract the routes
 set spef_file $handoff_dir/${design}_$corner.spef
-extract_routes
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $spef_file.raw
 copy_view $spef_file.raw $spef_file [list {^\*PROGRAM } {*PROGRAM "Zenith-ICAL flow/handoff_timing.tcl (make handoff)"} \
     {^\*VERSION } "*VERSION \"generated from the final layout at [string toupper $corner]\""]

@@ -41,8 +41,6 @@ set lane_edge_registers {
 set pin_strip_blockages 1
 
 # Routed timing
-# Extraction counts each cut with the via resistance of the platform's RC
-# settings, in ohms, and the routed sessions read the constraints after the
-# parasitics, as sign-off times them.
-set via_resistances {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
+# The routed sessions and the final report read the constraints again once
+# the routes are extracted, as sign-off times them.
 set timing_after_extraction 1
