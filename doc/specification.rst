@@ -1068,6 +1068,18 @@ pin. The project's clock report counts the memory pins as sinks, and the
 hold report's memory class covers the enables, addresses and write data of
 every memory.
 
+The gates keep release 1.1's arrival only where their clock's register tree
+offers a tap as early as the leaf. At FF the fold buffers' pins arrive 3 to
+9 ps before release 1.1's, but the despread accumulators' and the tracker
+memories' pins arrive 14 to 25 ps after them (27 to 32 ps at SS, run R22).
+Those memories are clocked from the unit clock gates (clk_desp, clk_trk),
+and the tap search for their memory gates reaches those gates' outputs, so
+no earlier tap exists. A later memory clock shortens the hold of every path
+into the memory. The routed hold repair covers it, and the worst hold into
+a memory at FF is 9.1 ps against release 1.1's 10.5 ps. Only 130 hold
+buffers stand directly in front of memory inputs against release 1.1's 206,
+because the derivative repairs hold on the routed layout alone.
+
 The derivative is the sign-off configuration ``zenith_ical_lp``
 (``signoff/zenith_ical_lp.toml``) and builds in ``build/zenith_ical_lp``.
 Its RTL is two patches on a copy of release 1.1's sources (``lp/``), made
