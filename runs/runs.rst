@@ -229,3 +229,23 @@ standard-cell area from the placer.
      - 0
      - 11,302 (sign-off cell area)
      - `R21 <r21_lp_derivative.rst>`_
+   * - R22 release 1.4 close-out: hold read after extraction
+     - the commit that adds R22
+     - make signoff-lp in the working tree; the grade's sign-off timing
+     - +34.0, grade +28.3 (sign-off)
+     - 0
+     - +6.8, grade +6.1 (sign-off)
+     - not measured
+     - 0
+     - 11,305 (sign-off cell area)
+     - `R22 <r22_lp_closeout.rst>`_
+   * - R23 the stronger workload
+     - the commit that adds R23
+     - the bench's runs on every configuration and release 1.1's function sign-off
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - `R23 <r23_bench_strengthening.rst>`_

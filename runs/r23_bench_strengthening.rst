@@ -1,0 +1,254 @@
+R23: the stronger workload
+==========================
+
+R19 left five places where the workload could miss a fault without saying
+so. This run closed them in the testbench and measured the stronger bench
+on every configuration. The release run of the four configurations on the
+stronger bench was not made in this run (see *Not done*).
+
+The five weaknesses
+-------------------
+
+The workload now ends at commit 12 instead of commit 8, and each of its
+four sweeps is split over three commit intervals (24, 20 and 20 words).
+Every read is timed to a quiet window of its channel, and a read that no
+check takes is an error of the workload run. The testbench states the
+floors and bounds once, in the comment above ``test_workload``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Weakness (R19)
+     - Change and check
+     - Bad input, and the line it fails with
+   * - Acquired bits came only from random STATUS reads (seed 4 at
+       677.966 ps compared none)
+     - The last part of each sweep reads STATUS in quiet windows until
+       every channel's acquired bit is compared. Floor of 16 acquired bits
+       a run.
+     - STATUS bit 6 stuck at 0 in the RTL: ``STATUS read at k 55777 shows
+       channel 2 searching, the model after set 2 has it acquired``. No
+       STATUS reads in the sweeps (bench copy): ``workload: only 5 acquired
+       bits compared with the model, the floor is 16``
+   * - Readback reads timed blindly, 0 to 7 dropped a run
+     - Readback reads are scheduled with the sweep words by quiet window;
+       a read not compared is an error
+     - Reads timed without their own length (bench copy): ``read of 12b
+       from k 33670 to 33862 not compared, because it met the update of
+       channel 2 in set 1``
+   * - Reads across a commit dropped
+     - A STATE or COV read across a commit is compared when no update of
+       its channel meets it, as the new row of *Where requests meet*
+       (*Zenith-ICAL interface*) states; a COEF, OFFSET or trim read
+       across a commit must return the whole old or the whole new value,
+       and which one is counted. Every commit is met by one such read.
+     - STATE and COV readback off by one LSB for 40 clk_div4 cycles after
+       a commit (RTL): ``read of 1a2 across commit 0 returned 000001, the
+       word of its last update is 000000``
+   * - Sweep margin at 625 ps down to 8.4% of a set, and an overrun cost a
+       set
+     - Each part must end at least 10% of the 3,328-cycle commit interval
+       before the next commit; an overrun fails the run
+     - A 40-word part (bench copy): ``workload: sweep 0 part 1 ended 300
+       clk_div4 cycles before commit 2, less than 10% of the 3328-cycle
+       interval``
+   * - A read over 30 clk_ring cycles dropped without a message
+     - A busy frame is repeated and the repeats are counted; past the bound
+       that the interface now states (four channel updates back to back,
+       3,072 clk_div4 cycles, which is 42 repeats at 677.966 ps and 39 at
+       625 ps) the run fails
+     - STATE readback never served (RTL): ``read of 110 still busy after 42
+       repeats, the most that the longest tracker activity allows``
+
+``make bench-bad-cases`` applies each of the six patches in tests/cases to
+a copy of the sources, builds and runs it, and requires the run to fail
+with its check's own message. On the merged tree it ended ``bench bad
+cases: all 6 fail with their own messages``, with the lines quoted above. Three bad inputs patch the testbench copy,
+because no RTL mutant changes the bench's own read timing.
+
+Before and after
+----------------
+
+The workload with seeds 1 to 7 at both periods, before (commit a07113b)
+and after (the bench of this run), measured on the bench's branch before
+it was merged, with the same testbench file. Words are STATE and COV words
+compared; "not compared" is the reads dropped before and 0 after (now an
+error); the margin before is against the two-set span that a sweep had,
+after against the commit interval of a part. CPU is in seconds of one run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Reads
+     - Words
+     - Acquired bits
+     - Not compared
+     - Busy repeats
+     - Smallest margin (cycles)
+     - CPU
+   * - 677.966 ps, seed 1
+     - 296 / 317
+     - 286 / 293
+     - 3 / 28
+     - 4 / 0
+     - 0 / 0
+     - 1,193 (17.9%) / 855 (25.7%)
+     - 1.28 / 1.68
+   * - seed 2
+     - 296 / 317
+     - 282 / 296
+     - 9 / 24
+     - 1 / 0
+     - 0 / 1
+     - 1,137 (17.1%) / 871 (26.2%)
+     - 1.33 / 1.71
+   * - seed 3
+     - 296 / 317
+     - 280 / 292
+     - 6 / 31
+     - 4 / 0
+     - 2 / 0
+     - 1,202 (18.1%) / 885 (26.6%)
+     - 1.15 / 2.29
+   * - seed 4
+     - 296 / 317
+     - 286 / 295
+     - 0 / 28
+     - 1 / 0
+     - 0 / 0
+     - 1,279 (19.2%) / 875 (26.3%)
+     - 1.48 / 2.37
+   * - seed 5
+     - 296 / 317
+     - 284 / 291
+     - 9 / 33
+     - 2 / 0
+     - 0 / 0
+     - 1,135 (17.1%) / 875 (26.3%)
+     - 1.11 / 2.07
+   * - seed 6
+     - 296 / 317
+     - 283 / 294
+     - 9 / 27
+     - 0 / 0
+     - 0 / 0
+     - 1,220 (18.3%) / 860 (25.8%)
+     - 1.76 / 1.70
+   * - seed 7
+     - 296 / 317
+     - 284 / 293
+     - 3 / 24
+     - 2 / 0
+     - 0 / 0
+     - 1,092 (16.4%) / 866 (26.0%)
+     - 1.45 / 1.67
+   * - 625 ps, seed 1
+     - 296 / 317
+     - 280 / 294
+     - 8 / 33
+     - 3 / 0
+     - 0 / 0
+     - 820 (12.3%) / 830 (24.9%)
+     - 1.46 / 2.08
+   * - seed 2
+     - 296 / 317
+     - 285 / 294
+     - 3 / 38
+     - 2 / 0
+     - 0 / 0
+     - 666 (10.0%) / 726 (21.8%)
+     - 1.43 / 2.31
+   * - seed 3
+     - 296 / 317
+     - 281 / 295
+     - 3 / 33
+     - 4 / 0
+     - 0 / 0
+     - 784 (11.8%) / 866 (26.0%)
+     - 1.08 / 1.76
+   * - seed 4
+     - 296 / 317
+     - 282 / 292
+     - 3 / 29
+     - 5 / 0
+     - 0 / 0
+     - 561 (8.4%) / 762 (22.9%)
+     - 1.12 / 1.89
+   * - seed 5
+     - 296 / 317
+     - 280 / 293
+     - 3 / 31
+     - 5 / 0
+     - 0 / 0
+     - 754 (11.3%) / 742 (22.3%)
+     - 1.41 / 1.67
+   * - seed 6
+     - 296 / 317
+     - 280 / 297
+     - 6 / 26
+     - 7 / 0
+     - 0 / 0
+     - 807 (12.1%) / 766 (23.0%)
+     - 1.59 / 1.74
+   * - seed 7
+     - 296 / 317
+     - 282 / 293
+     - 3 / 29
+     - 5 / 0
+     - 0 / 0
+     - 787 (11.8%) / 762 (22.9%)
+     - 1.04 / 1.88
+
+Every workload run now compares 7 STATE or COV words across a commit. The
+eleven other runs of design.json compare exactly what they did before
+(lanes 0 words, ring 54, reset_tx 1, reset_ring 2, reset_min 1,
+reset_commit 0, dr5 27, dr6 166, dr9 50, lag_search 67, restart 151); their
+reads that meet an update stay counts, as before. The twelve runs together
+took 12.4 s of CPU before and 14.6 s after, and FIGURE estimate_cycles stays
+3,328 at 20 engines.
+
+The twelve runs pass on every configuration: release 1.1, the trim hold
+change (its own twelve runs, with its own cases), the grade at 625 ps and
+the derivative. The trim hold change's RTL, design and bench patches apply
+to the stronger bench without fuzz. ``make check-engines`` passes with the
+workload at 12 engines.
+
+Function sign-off on release 1.1
+--------------------------------
+
+``make signoff-function`` (lock, design, bench, coverage and mutants of
+release 1.1) on the working tree with the stronger bench:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 81 s
+   PASS  coverage     3 of 3 items passed, 86 s
+   OPEN  mutants      1 of 2 items passed, 372 s
+         fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+   figures: ... bench_state_words=293 bench_acquired_bits=28 bench_dropped_reads=0 bench_busy_repeats=0 bench_sweep_margin_cycles=855
+
+Coverage is unchanged at 98.90% of lines and 98.27% of branches. The
+mutant draw is R20's: 24 of 30 caught, with the same six survivors (4, 5,
+10, 12, 15 and 17), and 17 of 20 in control. The stronger reads catch no
+further mutant, because each survivor changes no output (``make
+prove-mutants``, R11 and R15), and the sign-off's proof step again stopped
+each at its CPU limit, so the mutant row of signoff/pending stands as it
+was.
+
+Not done
+--------
+
+- The release run of the four configurations on the stronger bench, from
+  one clean checkout, was not started: with the derivative's and the
+  grade's rebuild of R22 it needs about five hours of sign-off, which this
+  session could not hold. Power and drop on the new workload are therefore
+  not taken, and runs/signoff.csv is unchanged.
+- Weaknesses that remain: a STATE or COV word of channel 3 is not compared
+  across a commit, because the documents say only that its update ends
+  before the commit; STATUS's commit count and bits 2 and 3 are not
+  compared across a commit, and an acquired-bit comparison deferred past
+  two commits is dropped with only the floor to guard it; the busy bound
+  (42 repeats) lies far above anything seen (one repeat); the other runs'
+  reads that meet an update stay counts, not errors (reset_tx 16, dr5 14,
+  dr6 4, lag_search 16, restart 66).
