@@ -226,19 +226,38 @@ four fails with its own message. Worst slack at the gates' ENA pins, in ps:
 
 .. code-block:: text
 
-   gate (.u_cell)          func SS setup/hold  func FF setup/hold  shift SS setup  shift FF hold
-   g_acc[0..7] read        1979.0 / 244.3      2322.4 / 114.0      9048.5          114.0
-   g_acc[0..7] write       1877.8 / 191.8      2276.0 /  83.6      8947.2           83.6
-   u_buf0_hi, u_buf0_lo rd  600.1 / 341.7       973.2 / 163.7      8984.8          163.7
-   u_buf1_hi, u_buf1_lo rd  576.8 / 367.3       963.2 / 177.1      8961.6          177.1
-   u_buf*_hi, u_buf*_lo wr  733.9 / 335.8      1020.3 / 161.9      9118.7          161.9
-   u_cov_mem               1784.2 / 239.8      2226.9 / 107.0      8853.7          107.0
-   u_state_mem              872.5 / 338.5      1785.3 / 156.0      7942.0          156.0
-   worst func SS setup    576.8 ps at u_fold.u_buf1_lo.u_rd_gate.u_cell (from u_fold.word_q[0])
-   worst func FF hold      83.6 ps at u_despread.g_acc[4].u_acc.u_wr_gate.u_cell (from u_writer.job_q[7])
+   gate                   func SS setup/hold  func FF setup/hold  shift SS setup  shift FF hold
+   g_acc[0].u_rd_gate       2043.6   333.4   2354.1   148.0   9113.1   148.0
+   g_acc[0].u_wr_gate       1877.8   303.0   2281.4   126.4   8947.2   126.4
+   g_acc[1].u_rd_gate       2068.3   281.1   2364.2   125.9   9137.8   125.9
+   g_acc[1].u_wr_gate       1885.8   323.4   2281.3   132.2   8955.2   132.2
+   g_acc[2].u_rd_gate       2077.5   292.0   2376.3   135.6   9147.0   135.6
+   g_acc[2].u_wr_gate       1923.3   274.7   2299.5   118.0   8992.8   118.0
+   g_acc[3].u_rd_gate       2108.6   274.0   2381.5   125.3   9178.1   125.3
+   g_acc[3].u_wr_gate       1993.1   269.1   2327.7   115.8   9062.6   115.8
+   g_acc[4].u_rd_gate       2139.3   244.3   2391.8   114.0   9208.8   114.0
+   g_acc[4].u_wr_gate       2026.6   191.8   2338.9    83.6   9096.1    83.6
+   g_acc[5].u_rd_gate       2049.1   302.6   2354.2   139.6   9118.6   139.6
+   g_acc[5].u_wr_gate       1995.4   219.0   2326.6    96.0   9064.9    96.0
+   g_acc[6].u_rd_gate       2029.2   336.1   2348.5   160.2   9098.7   160.2
+   g_acc[6].u_wr_gate       1894.6   341.0   2278.5   150.5   8964.1   150.5
+   g_acc[7].u_rd_gate       1979.0   455.4   2322.4   210.0   9048.5   210.0
+   g_acc[7].u_wr_gate       1884.4   394.2   2276.0   180.3   8953.8   180.3
+   u_buf0_hi.u_rd_gate       600.6   341.7    973.7   163.7   8985.3   163.7
+   u_buf0_hi.u_wr_gate       840.9   335.8   1081.9   161.9   9225.7   161.9
+   u_buf0_lo.u_rd_gate       600.1   342.2    973.2   164.4   8984.8   164.4
+   u_buf0_lo.u_wr_gate       840.0   336.6   1080.7   162.7   9224.8   162.7
+   u_buf1_hi.u_rd_gate       576.9   367.3    963.3   177.1   8961.7   177.1
+   u_buf1_hi.u_wr_gate       734.5   359.0   1021.0   170.8   9119.3   170.8
+   u_buf1_lo.u_rd_gate       576.8   367.3    963.2   177.1   8961.6   177.1
+   u_buf1_lo.u_wr_gate       733.9   359.4   1020.3   171.2   9118.7   171.2
+   u_cov_mem.u_gate         1784.2   239.8   2226.9   107.0   8853.7   107.0
+   u_state_mem.u_gate        872.5   338.5   1785.3   156.0   7942.0   156.0
 
-Each row above is the worst of its group; the report gives all 26 gates.
-R21's ad-hoc figure (+579.1 ps) and this report's (+576.8 ps) differ by the
+The worst setup is +576.8 ps (func SS, at u_fold.u_buf1_lo's read gate, from
+u_fold.word_q[0]) and the worst hold +83.6 ps (FF, at g_acc[4]'s write
+gate, from u_despread.u_writer.job_q[7]). The shift mode's hold at SS equals
+the functional mode's and is left out. R21's ad-hoc figure (+579.1 ps) and this report's (+576.8 ps) differ by the
 rebuilt layout.
 
 Path classes

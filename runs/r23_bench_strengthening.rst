@@ -201,10 +201,71 @@ after against the commit interval of a part. CPU is in seconds of one run.
      - 1.04 / 1.88
 
 Every workload run now compares 7 STATE or COV words across a commit. The
-eleven other runs of design.json compare exactly what they did before
-(lanes 0 words, ring 54, reset_tx 1, reset_ring 2, reset_min 1,
-reset_commit 0, dr5 27, dr6 166, dr9 50, lag_search 67, restart 151); their
-reads that meet an update stay counts, as before. The twelve runs together
+eleven other runs of design.json compare exactly what they did before, and
+their reads that meet an update stay counts, as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Reads
+     - Words
+     - Acquired bits
+     - Not compared
+   * - lanes, reset_commit
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ring
+     - 145
+     - 54
+     - 20
+     - 0
+   * - reset_tx
+     - 34
+     - 1
+     - 7
+     - 16
+   * - reset_ring
+     - 6
+     - 2
+     - 0
+     - 0
+   * - reset_min
+     - 6
+     - 1
+     - 4
+     - 0
+   * - dr5
+     - 165
+     - 27
+     - 26
+     - 14
+   * - dr6
+     - 330
+     - 166
+     - 0
+     - 4
+   * - dr9
+     - 248
+     - 50
+     - 12
+     - 0
+   * - lag_search
+     - 293
+     - 67
+     - 52
+     - 16
+   * - restart
+     - 237
+     - 151
+     - 36
+     - 66
+
+The ring run's busy frames (4 before) no longer count as repeats, because
+its deliberate collisions bypass the repeat path; restart repeats 4 busy
+reads. The twelve runs together
 took 12.4 s of CPU before and 14.6 s after, and FIGURE estimate_cycles stays
 3,328 at 20 engines.
 
