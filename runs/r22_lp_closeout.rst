@@ -361,8 +361,9 @@ buffers stand directly in front of memory inputs against release 1.1's
 CI
 --
 
-The CI time of this run's commits is in the record of the release run
-that follows.
+On a clean clone of commit 77cd95c, which holds this run's changes and
+R23's stronger bench, with an empty HOME and 8 threads, ``.ci/run`` passed
+in 1,337 s (22.3 minutes).
 
 Not done
 --------
