@@ -297,6 +297,87 @@ prove-mutants``, R11 and R15), and the sign-off's proof step again stopped
 each at its CPU limit, so the mutant row of signoff/pending stands as it
 was.
 
+Sign-off on the stronger bench
+------------------------------
+
+From a clean clone of commit 3255ec1 with the lock's copy, an empty build
+folder and an empty HOME, at 8 threads, ``make signoff
+SIGNOFF_ARGS=--record`` ran from 04:14 to 05:59 UTC on 25 December 2026
+and ``make signoff-lp SIGNOFF_ARGS=--record`` from 05:59 to 06:33 UTC.
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1340 s
+   SIGNOFF OPEN zenith_ical (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, levels, faults, record
+   OPEN  rebuilt      5 of 7 items passed, 2 s
+   OPEN  mutants      1 of 2 items passed, 1302 s
+   SIGNOFF OPEN zenith_ical_trim_hold (not signed off): 28 passed; open: mutants, rebuilt; not applicable: antenna, levels, faults, record
+   OPEN  rebuilt      6 of 7 items passed, 2 s
+   OPEN  mutants      1 of 2 items passed, 1295 s
+   SIGNOFF OPEN zenith_ical_1g6 (not signed off): 27 passed; open: mutants, rebuilt; not applicable: frozen, antenna, levels, faults, record
+   make signoff: NOT signed off (see the lines above)
+   OPEN  rebuilt      6 of 7 items passed, 2 s
+   OPEN  mutants      1 of 2 items passed, 1215 s
+   SIGNOFF OPEN zenith_ical_lp (not signed off): 27 passed; open: mutants, rebuilt; not applicable: frozen, antenna, levels, faults, record
+   make signoff-lp: every script passed; the SIGNOFF line above is the verdict
+
+Each configuration is open on its rows of signoff/pending alone. ``make
+signoff`` ends "NOT signed off" for one project script, the trim hold
+change's own equivalence (``EQUIV FAIL: no answer``), which is its
+``trim_hold_equiv`` row; every other script passed and every bad case
+failed. The bench compared 293 STATE or COV words and 28 acquired bits in
+the workload run at 677.966 ps (294 and 33 at 625 ps), with no read left
+uncompared, no busy repeat and a smallest margin of 855 cycles (830 at
+625 ps).
+
+The rebuilt layouts equal their committed checksums: release 1.1's GDS,
+final netlist and hand-off netlist (``make trim-hold-base``), the trim hold
+change's GDS and hand-off netlist (ae5afa42..., c8c62cd9..., as in R20),
+the grade's netlist, GDS and both SPEFs (handoff/grade_1g6, R22's layout),
+and the derivative's netlist, GDS and both SPEFs (handoff/lp, R22's
+layout).
+
+Power moves with the longer workload, which reads the memories more often.
+Power and drop rest on the memories' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Power, R20 / R21 / R22
+     - Power, R23
+     - Drop VDD / VSS, R23
+     - Setup / hold, R23
+   * - release 1.1
+     - 98.63 mW (R20)
+     - 99.14 mW
+     - 2.43% / 2.28%
+     - +9.0 / +7.4 ps
+   * - release 1.2, trim hold
+     - 98.64 mW (R20)
+     - 99.15 mW
+     - 2.43% / 2.28%
+     - +9.9 / +7.4 ps
+   * - release 1.3, grade
+     - 105.7 mW (R19)
+     - 106.28 mW
+     - 2.63% / 2.47%
+     - +28.3 / +6.1 ps
+   * - release 1.4, derivative
+     - 72.77 mW (R21), 72.81 mW (R22)
+     - 73.05 mW
+     - 1.61% / 1.52%
+     - +34.0 / +6.8 ps
+
+Coverage is 98.90% of lines and 98.27% of branches on release 1.1, the
+grade and the derivative, and 98.90% and 98.28% on the trim hold change.
+The mutant draws of release 1.1, the trim hold change and the grade stand
+at 24 of 30 with release 1.1's six survivors, and the derivative's at 25
+of 30 with five of them, as in R20 and R21, and the sign-off's
+proof step again stopped each at its CPU limit, so each configuration's
+mutant row of signoff/pending stands as it was. runs/signoff.csv takes the
+figures recorded by these runs.
+
 CI
 --
 
