@@ -2,9 +2,9 @@ R23: the stronger workload
 ==========================
 
 R19 left five places where the workload could miss a fault without saying
-so. This run closed them in the testbench and measured the stronger bench
-on every configuration. The release run of the four configurations on the
-stronger bench was not made in this run (see *Not done*).
+so. This run closed them in the testbench, measured the stronger bench on
+every configuration, and made the recorded sign-off and the release run of
+all four configurations on it from one clean checkout of commit 3255ec1.
 
 The five weaknesses
 -------------------
@@ -321,7 +321,27 @@ and ``make signoff-lp SIGNOFF_ARGS=--record`` from 05:59 to 06:33 UTC.
    SIGNOFF OPEN zenith_ical_lp (not signed off): 27 passed; open: mutants, rebuilt; not applicable: frozen, antenna, levels, faults, record
    make signoff-lp: every script passed; the SIGNOFF line above is the verdict
 
-Each configuration is open on its rows of signoff/pending alone. ``make
+The release run of each configuration followed on the same build, one
+at a time (``signoff run signoff/CONFIG.toml --release``), release 1.1 at
+``-j 8`` until 06:51 UTC and the grade, the derivative and the trim hold
+change at ``-j 14`` until 07:37 UTC:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1060 s
+   SIGNOFF FAIL zenith_ical (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, levels, faults
+   FAIL  rebuilt      6 of 7 items passed, 2 s
+   FAIL  mutants      1 of 2 items passed, 723 s
+   SIGNOFF FAIL zenith_ical_1g6 (not signed off): 28 passed; failed: mutants, rebuilt; not applicable: frozen, antenna, levels, faults
+   FAIL  rebuilt      6 of 7 items passed, 2 s
+   FAIL  mutants      1 of 2 items passed, 661 s
+   SIGNOFF FAIL zenith_ical_lp (not signed off): 28 passed; failed: mutants, rebuilt; not applicable: frozen, antenna, levels, faults
+   FAIL  rebuilt      5 of 7 items passed, 2 s
+   FAIL  mutants      1 of 2 items passed, 710 s
+   SIGNOFF FAIL zenith_ical_trim_hold (not signed off): 29 passed; failed: mutants, rebuilt; not applicable: antenna, levels, faults
+
+Each configuration is open on its rows of signoff/pending alone, and each
+release run fails on those rows alone. ``make
 signoff`` ends "NOT signed off" for one project script, the trim hold
 change's own equivalence (``EQUIV FAIL: no answer``), which is its
 ``trim_hold_equiv`` row; every other script passed and every bad case
@@ -389,11 +409,8 @@ passed in 1,337 s (22.3 minutes), against 1,638 s on 19b3f3c.
 Not done
 --------
 
-- The release run of the four configurations on the stronger bench, from
-  one clean checkout, was not started: with the derivative's and the
-  grade's rebuild of R22 it needs about five hours of sign-off, which this
-  session could not hold. Power and drop on the new workload are therefore
-  not taken, and runs/signoff.csv is unchanged.
+- None of the four configurations is signed off: each release run fails
+  on its rows of signoff/pending, as listed there.
 - Weaknesses that remain: a STATE or COV word of channel 3 is not compared
   across a commit, because the documents say only that its update ends
   before the commit; STATUS's commit count and bits 2 and 3 are not
