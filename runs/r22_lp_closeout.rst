@@ -80,7 +80,7 @@ layout tool's extraction of the same DEF gives the flow's SPEF exactly, so
 the difference is in the extractor. With the sign-off's SPEF in the flow's
 timer the capture clock moves 1.0 ps later and the path lands 1.5 ps from
 the sign-off's slack, of which about 0.5 ps is delay calculation and the
-rest is the reference pick. The constraints' helper gives the layout tool
+rest is the reference pick. The sign-off's SDC library gives the layout tool
 its own version of ``at_mean_arrival`` built from ``report_arrival``, and
 with identical parasitics it still picks a different register (0.9 ps
 apart).
