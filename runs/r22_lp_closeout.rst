@@ -372,6 +372,5 @@ Not done
   the sign-off's. The remainder lies in the sign-off's own extraction,
   which the flow cannot run, and is explained above path by path.
 - The grade's whole sign-off and release run, and the derivative's release
-  run, wait for the release run of the stronger bench.
-- runs/signoff.csv still holds R21's figures of the derivative; the
-  recorded sign-off of that release run renews them.
+  run, were left to the release run of the stronger bench, which R23 made
+  on these layouts; R23's recorded sign-off also renewed runs/signoff.csv.
