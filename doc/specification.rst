@@ -143,7 +143,9 @@ The minimum length of ring_rst_n is 4 clk_ring cycles. A ring reset alone
 clears the ring node's frame pipeline and its side of the handshake. It does
 not touch the configuration or the loop. A write whose handshake had reached
 the clk_div4 side before the ring reset is completed there; a write that had
-not is lost. A read in flight is lost.
+not is lost. A read in flight is lost. A STATE or COV read that is waiting
+for the tracker on the clk_div4 side is finished there, and its answer
+acknowledges nothing; the node's next access is taken after it.
 
 The loop's own start is not part of the reset. After the release, the
 tracker's initialization sequencer writes the initial states and covariances
@@ -331,10 +333,15 @@ Offset window
 -------------
 
 The window of channel ``c`` has four observed slot sums and four transmitted
-slot sums. Its lag ``L_w = lag_base + l_c`` is fixed when obs_select
-changes, with ``l_c`` computed as in *Tracker* from the delay state and the
-delay trim that the last commit staged, so that no update in progress can
-move it. Without the trim hold that is the trim in force. Write ``L_w = 4q + m``
+slot sums. Its lag ``L_w = lag_base + l_w`` is fixed when obs_select
+changes. ``l_w`` is the lag that the last commit put in force for the
+channel: ``l_c`` of *Tracker*, computed from the delay state that the
+channel's last update before that commit left and the delay trim that this
+update staged (16 until the first commit after a reset). No update in
+progress moves it, a search of the same channel included, so a window placed
+during its own channel's update takes the lag from before that update. The
+window also keeps the channel's delay trim in force at that edge, for the
+check in *Measurements*. Write ``L_w = 4q + m``
 (``m`` = 0 to 3). The window starts at absolute chip count ``K0``.
 
 ::
@@ -434,10 +441,8 @@ the commit. The update reads the lag
    l_c = clamp(16 + ((Dl_(4c+3) + (tD_c << 8) + 8192) >>> 14), 0, 31)
 
 from the current delay state of sub-DAC ``4c + 3`` and the delay trim
-``tD_c`` that was in force during the record (for a window, the trim that
-the last commit staged when obs_select changes, which is the one in force
-unless that commit was held), so that the lag follows the delay that the
-trim leaves, and then reads ``P_s``
+``tD_c`` that was in force during the record, so that the lag follows the
+delay that the trim leaves, and then reads ``P_s``
 and ``D_s``, the accumulator word at lag ``l_c`` for each of the four
 sub-DACs of the channel.
 
@@ -456,7 +461,10 @@ during the record, so that ``l_c = l*``. Either way the update of a
 searching channel makes no measurement (it predicts and computes the
 outputs from the states) and uses up a fresh window, since that window was
 taken at the lag before the search. Measurements start at the channel's
-next update, which keeps every update within its cycle budget.
+next update, which keeps every update within its cycle budget. A window
+placed before the commit that puts the found lag in force keeps the lag from
+before the search, so its offset is measured only where that lag is the
+found one (see *Measurements*).
 
 An update of an acquired channel in which any of its four sub-DACs is not
 valid makes no measurement, and the channel returns to searching. A change
@@ -501,7 +509,13 @@ record:
 Measurements are made only in an update of an acquired channel whose four
 sub-DACs are all valid: the gain measurement for each sub-DAC, the timing
 measurements (``zS`` for each sub-DAC, ``zD`` for all four), and the offset
-measurement if the channel has a fresh window. ``codes_ok`` is taken from the
+measurement if the channel has a fresh window that was taken at the
+channel's lag. That is, ``L_w`` must equal ``lag_base + l``, where
+``lag_base`` is the record's and ``l`` is computed as ``l_c`` from the
+current delay state and the delay trim that the window kept. So no offset is
+measured from a window placed at a lag that the channel's samples did not
+have: before a search, or a delay state that crossed half a channel sample,
+moved the lag, or with another lag base, as across a loop disable. ``codes_ok`` is taken from the
 record's codes. The rule keeps the channels' pilots apart at every lag. If
 code ``a`` has a higher class ``H`` than code ``b``, flipping bit ``H`` of the
 chip index flips every chip of ``a`` and, at any chip shift, no chip of

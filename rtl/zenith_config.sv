@@ -92,9 +92,11 @@ module zenith_config #(
   logic [24:0]            lane_q;
   logic                   rb_req_q;
   logic [11:0]            rb_addr_q;
+  logic                   lost_q;
 
   logic                   take;
   logic                   serve;
+  logic                   answer;
   logic                   in_tracker;
   logic                   in_lanes;
   logic                   addr_error;
@@ -168,6 +170,7 @@ module zenith_config #(
   // once, so that a request raised before the reset is never served.
   assign take  = armed_q & req_sync & ~taken_q & ~ack_q & ~lane_wait_q & ~rb_req_q & ~rb_ack;
   assign serve = taken_q;
+  assign answer = (serve && (write_q || (!in_tracker && !in_lanes))) || lane_wait_q || (rb_req_q && rb_ack);
 
   // Take the ring's fields into this domain once the request is seen, and
   // decode them in the next cycle, so that no logic sits on the crossing.
@@ -186,6 +189,7 @@ module zenith_config #(
       ack_q       <= 1'b0;
       lane_wait_q <= 1'b0;
       rb_req_q    <= 1'b0;
+      lost_q      <= 1'b0;
     end
     else begin
       if (!req_sync) begin
@@ -205,8 +209,18 @@ module zenith_config #(
         rb_req_q <= 1'b0;
       end
 
+      // A request that falls before its answer, as at a ring reset, is
+      // lost: its answer acknowledges nothing, so that it cannot complete
+      // the node's next access
+      if (answer) begin
+        lost_q <= 1'b0;
+      end
+      else if ((taken_q || lane_wait_q || rb_req_q) && !req_sync) begin
+        lost_q <= 1'b1;
+      end
+
       // Acknowledge until the request falls
-      if ((serve && (write_q || (!in_tracker && !in_lanes))) || lane_wait_q || (rb_req_q && rb_ack)) begin
+      if (answer && req_sync && !lost_q) begin
         ack_q <= 1'b1;
       end
       else if (!req_sync) begin

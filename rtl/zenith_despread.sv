@@ -31,6 +31,7 @@ module zenith_despread #(
   output logic [2:0]        set_pilot_exp,
   output logic [127:0]      set_trim_skew,
   output logic [31:0]       set_trim_delay,
+  output logic [9:0]        set_lag_base,
   output logic              set_end,
   output logic              desp_clk_en,
   output logic              desp_tail_clk_en
@@ -100,6 +101,7 @@ module zenith_despread #(
     .set_pilot_exp  (set_pilot_exp),
     .set_trim_skew  (set_trim_skew),
     .set_trim_delay (set_trim_delay),
+    .set_lag_base   (set_lag_base),
     .set_end        (set_end),
     .desp_clk_en    (desp_clk_en),
     .desp_tail_clk_en (desp_tail_clk_en)

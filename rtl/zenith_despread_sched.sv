@@ -36,6 +36,7 @@ module zenith_despread_sched #(
   output logic [2:0]        set_pilot_exp,
   output logic [127:0]      set_trim_skew,
   output logic [31:0]       set_trim_delay,
+  output logic [9:0]        set_lag_base,
   output logic              set_end,
   output logic              desp_clk_en,
   output logic              desp_tail_clk_en
@@ -182,6 +183,7 @@ module zenith_despread_sched #(
   assign set_pilot_exp  = rec_pilot_exp[result_half_q];
   assign set_trim_skew  = rec_trim_skew[result_half_q];
   assign set_trim_delay = rec_trim_delay[result_half_q];
+  assign set_lag_base   = rec_lag_base[result_half_q];
 
   // Run the engine clock from the first capture to the last write
   assign engine_run = start_now | set_active_q | word_valid_q | round_done_q | writer_busy;

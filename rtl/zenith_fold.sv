@@ -28,6 +28,8 @@ module zenith_fold (
   output logic              arm,
   output logic [1:0]        win_channel,
   output logic [3:0][7:0]   win_start_chip,
+  output logic [9:0]        win_lag,
+  output logic [7:0]        win_trim,
   output logic              win_ready,
   output logic [3:0][23:0]  s_obs,
   output logic [1:0][127:0] rec_codes,
@@ -93,6 +95,7 @@ module zenith_fold (
     .commit           (commit),
     .act_lag_base     (act_lag_base),
     .trk_lag          (trk_lag),
+    .trim_delay       (trim_delay),
     .tx_done          (tx_done),
     .start_ready      (start_ready),
     .rec_start        (rec_start),
@@ -108,6 +111,8 @@ module zenith_fold (
     .arm              (arm),
     .win_channel      (win_channel),
     .win_start_chip   (win_start_chip),
+    .win_lag          (win_lag),
+    .win_trim         (win_trim),
     .win_ready        (win_ready),
     .active           (fold_active)
   );

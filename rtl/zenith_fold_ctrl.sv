@@ -9,6 +9,7 @@ module zenith_fold_ctrl (
   input  logic            commit,
   input  logic [9:0]      act_lag_base,
   input  logic [3:0][4:0] trk_lag,
+  input  logic [3:0][7:0] trim_delay,
   input  logic            tx_done,
   output logic            start_ready,
   output logic            rec_start,
@@ -24,6 +25,8 @@ module zenith_fold_ctrl (
   output logic            arm,
   output logic [1:0]      win_channel,
   output logic [3:0][7:0] win_start_chip,
+  output logic [9:0]      win_lag,
+  output logic [7:0]      win_trim,
   output logic            win_ready,
   output logic            active
 );
@@ -57,6 +60,8 @@ module zenith_fold_ctrl (
   logic [1:0]      win_channel_q;
   logic [1:0]      win_offset_q;
   logic [3:0][7:0] start_chip_q;
+  logic [9:0]      win_lag_q;
+  logic [7:0]      win_trim_q;
   logic            win_ready_q;
 
   logic            loop_rise;
@@ -243,10 +248,14 @@ module zenith_fold_ctrl (
     end
   end
 
-  // Fix the window's start chips when the observation switches
+  // Fix the window's start chips when the observation switches, and keep
+  // its lag and the channel's delay trim in force for the tracker, which
+  // measures offsets only where the channel's lag still matches
   always_ff @(posedge clk_div4) begin
     if (settle_q && !arm_q && slot == 6'd0) begin
       start_chip_q <= start_chip;
+      win_lag_q    <= window_lag;
+      win_trim_q   <= trim_delay[next_channel_q];
     end
   end
 
@@ -261,6 +270,8 @@ module zenith_fold_ctrl (
   assign arm              = arm_q;
   assign win_channel      = win_channel_q;
   assign win_start_chip   = start_chip_q;
+  assign win_lag          = win_lag_q;
+  assign win_trim         = win_trim_q;
   assign win_ready        = win_ready_q;
   assign active           = ~fold_idle | rec_done_q;
 

@@ -77,6 +77,8 @@ module zenith_ical #(
   logic              arm;
   logic [1:0]        win_channel;
   logic [3:0][7:0]   win_start_chip;
+  logic [9:0]        win_lag;
+  logic [7:0]        win_trim;
   logic              win_ready;
   logic [3:0][23:0]  s_obs;
   logic [1:0][127:0] rec_codes;
@@ -98,6 +100,7 @@ module zenith_ical #(
   logic [2:0]        set_pilot_exp;
   logic [127:0]      set_trim_skew;
   logic [31:0]       set_trim_delay;
+  logic [9:0]        set_lag_base;
 
   // Tracker
   logic              trk_acc_rd;
@@ -231,6 +234,8 @@ module zenith_ical #(
     .arm            (arm),
     .win_channel    (win_channel),
     .win_start_chip (win_start_chip),
+    .win_lag        (win_lag),
+    .win_trim       (win_trim),
     .win_ready      (win_ready),
     .s_obs          (s_obs),
     .rec_codes      (rec_codes),
@@ -272,6 +277,7 @@ module zenith_ical #(
     .set_pilot_exp  (set_pilot_exp),
     .set_trim_skew  (set_trim_skew),
     .set_trim_delay (set_trim_delay),
+    .set_lag_base   (set_lag_base),
     .set_end        (set_end),
     .desp_clk_en    (desp_clk_en),
     .desp_tail_clk_en (desp_tail_clk_en)
@@ -289,11 +295,14 @@ module zenith_ical #(
     .set_pilot_exp  (set_pilot_exp),
     .set_trim_skew  (set_trim_skew),
     .set_trim_delay (set_trim_delay),
+    .set_lag_base   (set_lag_base),
     .set_end        (set_end),
     .q              (q),
     .r              (r),
     .win_ready      (win_ready),
     .win_channel    (win_channel),
+    .win_lag        (win_lag),
+    .win_trim       (win_trim),
     .s_obs          (s_obs),
     .s_tx           (s_tx),
     .rb_req         (rb_req),

@@ -12,11 +12,14 @@ module zenith_tracker (
   input  logic [2:0]       set_pilot_exp,
   input  logic [127:0]     set_trim_skew,
   input  logic [31:0]      set_trim_delay,
+  input  logic [9:0]       set_lag_base,
   input  logic             set_end,
   input  logic [3:0][23:0] q,
   input  logic [3:0][23:0] r,
   input  logic             win_ready,
   input  logic [1:0]       win_channel,
+  input  logic [9:0]       win_lag,
+  input  logic [7:0]       win_trim,
   input  logic [3:0][23:0] s_obs,
   input  logic [3:0][25:0] s_tx,
   input  logic             rb_req,
@@ -54,6 +57,7 @@ module zenith_tracker (
   logic [1:0][2:0]  slot_pilot_q;
   logic [1:0][31:0] slot_skew_q;
   logic [1:0][7:0]  slot_delay_q;
+  logic [1:0][9:0]  slot_lag_base_q;
   logic [1:0]       slot_codes_ok_q;
   logic             chan_pending;
   logic [1:0]       chan_index;
@@ -185,6 +189,7 @@ module zenith_tracker (
       slot_pilot_q[event_channel[0]] <= set_pilot_exp;
       slot_skew_q[event_channel[0]] <= set_skew_channel[event_channel];
       slot_delay_q[event_channel[0]] <= set_delay_channel[event_channel];
+      slot_lag_base_q[event_channel[0]] <= set_lag_base;
       slot_codes_ok_q[event_channel[0]] <= codes_ok;
     end
   end
@@ -257,6 +262,7 @@ module zenith_tracker (
     .chan_pilot_exp  (slot_pilot_q[chan_current[0]]),
     .chan_trim_skew  (slot_skew_q[chan_current[0]]),
     .chan_trim_delay (slot_delay_q[chan_current[0]]),
+    .chan_lag_base   (slot_lag_base_q[chan_current[0]]),
     .chan_codes_ok   (slot_codes_ok_q[chan_current[0]]),
     .chan_take       (chan_take),
     .chan_current    (chan_current),
@@ -265,6 +271,8 @@ module zenith_tracker (
     .r               (r),
     .win_ready       (win_ready),
     .win_channel     (win_channel),
+    .win_lag         (win_lag),
+    .win_trim        (win_trim),
     .s_obs           (s_obs),
     .s_tx            (s_tx),
     .win_pending     (win_pending),

@@ -11,6 +11,7 @@ module zenith_tracker_ctrl (
   input  logic [2:0]       chan_pilot_exp,
   input  logic [31:0]      chan_trim_skew,
   input  logic [7:0]       chan_trim_delay,
+  input  logic [9:0]       chan_lag_base,
   input  logic             chan_codes_ok,
   output logic             chan_take,
   output logic [1:0]       chan_current,
@@ -19,6 +20,8 @@ module zenith_tracker_ctrl (
   input  logic [3:0][23:0] r,
   input  logic             win_ready,
   input  logic [1:0]       win_channel,
+  input  logic [9:0]       win_lag,
+  input  logic [7:0]       win_trim,
   input  logic [3:0][23:0] s_obs,
   input  logic [3:0][25:0] s_tx,
   output logic             win_pending,
@@ -168,6 +171,8 @@ module zenith_tracker_ctrl (
   logic [1:0]         sub_q;
   logic [1:0]         pick_q;
   logic [3:0]         fresh_q;
+  logic [3:0][9:0]    fresh_lag_q;
+  logic [3:0][7:0]    fresh_trim_q;
   logic               win_seen_q;
   logic               acc_rd_q;
   logic [3:0]         acc_sub_q;
@@ -209,6 +214,7 @@ module zenith_tracker_ctrl (
   logic signed [23:0] meas_noise_q [4];
   logic               all_valid_q;
   logic               window_ok_q;
+  logic [9:0]         window_lag_now;
 
   logic [3:0]         subdac;
   logic [4:0]         lag;
@@ -279,6 +285,10 @@ module zenith_tracker_ctrl (
 
   assign subdac = {chan_q, sub_q};
   assign lag = record_lag_q;
+
+  // The lag that the channel's samples had during its fresh window, by the
+  // current delay state and the delay trim in force during the window
+  assign window_lag_now = chan_lag_base + 10'(lag_of(state_rdata[23:0], fresh_trim_q[chan_q]));
   assign codes = chan_codes;
   assign trims = chan_trim_skew;
   assign win_pending = win_ready != win_seen_q;
@@ -823,6 +833,11 @@ module zenith_tracker_ctrl (
     end
     if (phase_q == PHASE_LAG) begin
       record_lag_q <= lag_of(state_rdata[23:0], chan_trim_delay);
+      window_ok_q <= window_ok_q && (window_lag_now == fresh_lag_q[chan_q]);
+    end
+    if ((phase_q == PHASE_CAPTURE) && (step_q == 5'd7)) begin
+      fresh_lag_q[win_channel] <= win_lag;
+      fresh_trim_q[win_channel] <= win_trim;
     end
 
     // Measure only when all four sub-DACs are valid
