@@ -17,7 +17,7 @@ diff -ruN a/rtl/zenith_config.sv b/rtl/zenith_config.sv
    logic                   loop_running;
    logic                   pilot_en_shadow_q;
    logic [2:0]             pilot_exp_shadow_q;
-@@ -127,7 +129,7 @@
+@@ -129,7 +131,7 @@
      case (addr_q[11:4])
        8'h00: begin
          case (addr_q[3:0])
@@ -26,7 +26,7 @@ diff -ruN a/rtl/zenith_config.sv b/rtl/zenith_config.sv
            4'h1:    local_data = {14'd0, lag_shadow_q};
            4'h2:    local_data = {commit_count, acquired, codes_refused, waiting_q, loop_running, init_done};
            4'h3:    local_data = 24'(ENGINES);
-@@ -254,6 +256,7 @@
+@@ -268,6 +270,7 @@
    always_ff @(posedge clk_div4) begin
      if (rst_div4) begin
        loop_write_q       <= 1'b0;
@@ -34,7 +34,7 @@ diff -ruN a/rtl/zenith_config.sv b/rtl/zenith_config.sv
        pilot_en_shadow_q  <= 1'b0;
        pilot_exp_shadow_q <= 3'd0;
        lag_shadow_q       <= 10'd0;
-@@ -266,6 +269,7 @@
+@@ -280,6 +283,7 @@
          loop_write_q       <= wdata_q[0];
          pilot_en_shadow_q  <= wdata_q[1];
          pilot_exp_shadow_q <= wdata_q[4:2];
@@ -42,7 +42,7 @@ diff -ruN a/rtl/zenith_config.sv b/rtl/zenith_config.sv
        end
        if (addr_q == 12'h001) begin
          lag_shadow_q <= wdata_q[9:0];
-@@ -333,6 +337,7 @@
+@@ -347,6 +351,7 @@
    end
  
    assign loop_enable = loop_enable_q;
@@ -61,7 +61,7 @@ diff -ruN a/rtl/zenith_ical.sv b/rtl/zenith_ical.sv
    logic              cfg_apply;
    logic [127:0]      act_codes;
    logic              act_pilot_en;
-@@ -282,6 +283,7 @@
+@@ -288,6 +289,7 @@
      .clk_trk        (clk_trk),
      .rst_div4       (rst_div4),
      .loop_enable    (loop_enable),
@@ -69,7 +69,7 @@ diff -ruN a/rtl/zenith_ical.sv b/rtl/zenith_ical.sv
      .sub_done       (sub_done),
      .sub_done_idx   (sub_done_idx),
      .acc_rdata      (acc_rdata),
-@@ -346,6 +348,7 @@
+@@ -355,6 +357,7 @@
      .rb_ack         (rb_ack),
      .rb_data        (rb_data),
      .loop_enable    (loop_enable),
@@ -88,7 +88,7 @@ diff -ruN a/rtl/zenith_tracker.sv b/rtl/zenith_tracker.sv
    input  logic             sub_done,
    input  logic [3:0]       sub_done_idx,
    input  logic [63:0]      acc_rdata,
-@@ -46,6 +47,8 @@
+@@ -49,6 +50,8 @@
    logic [3:0][7:0]  set_delay_channel;
    logic [3:0][8:0]  channel_class;
    logic             codes_ok;
@@ -97,7 +97,7 @@ diff -ruN a/rtl/zenith_tracker.sv b/rtl/zenith_tracker.sv
    logic             channel_event;
    logic [1:0]       event_channel;
    logic [3:0]       waiting_q;
-@@ -196,6 +199,20 @@
+@@ -201,6 +204,20 @@
      end
    end
  
@@ -118,9 +118,9 @@ diff -ruN a/rtl/zenith_tracker.sv b/rtl/zenith_tracker.sv
    // Time the commit from the end of the set
    // The commit waits for a fixed count rather than for the end of the
    // update, so that commits come exactly one set apart whatever the
-@@ -258,6 +275,9 @@
-     .chan_trim_skew  (slot_skew_q[chan_current[0]]),
+@@ -264,6 +281,9 @@
      .chan_trim_delay (slot_delay_q[chan_current[0]]),
+     .chan_lag_base   (slot_lag_base_q[chan_current[0]]),
      .chan_codes_ok   (slot_codes_ok_q[chan_current[0]]),
 +    .trims_held      (held_q[0]),
 +    .offsets_blocked (held_q[1] | held_q[2]),
@@ -131,9 +131,9 @@ diff -ruN a/rtl/zenith_tracker.sv b/rtl/zenith_tracker.sv
 diff -ruN a/rtl/zenith_tracker_ctrl.sv b/rtl/zenith_tracker_ctrl.sv
 --- a/rtl/zenith_tracker_ctrl.sv
 +++ b/rtl/zenith_tracker_ctrl.sv
-@@ -12,6 +12,9 @@
-   input  logic [31:0]      chan_trim_skew,
+@@ -13,6 +13,9 @@
    input  logic [7:0]       chan_trim_delay,
+   input  logic [9:0]       chan_lag_base,
    input  logic             chan_codes_ok,
 +  input  logic             trims_held,
 +  input  logic             offsets_blocked,
@@ -141,15 +141,15 @@ diff -ruN a/rtl/zenith_tracker_ctrl.sv b/rtl/zenith_tracker_ctrl.sv
    output logic             chan_take,
    output logic [1:0]       chan_current,
    output logic             chan_running,
-@@ -209,6 +212,7 @@
-   logic signed [23:0] meas_noise_q [4];
+@@ -215,6 +218,7 @@
    logic               all_valid_q;
    logic               window_ok_q;
+   logic [9:0]         window_lag_now;
 +  logic               window_use;
  
    logic [3:0]         subdac;
    logic [4:0]         lag;
-@@ -286,6 +290,8 @@
+@@ -296,6 +300,8 @@
    assign chan_current = chan_q;
    assign chan_running = (phase_q != PHASE_IDLE) && (phase_q != PHASE_CAPTURE) && (phase_q != PHASE_COMMIT);
    assign busy = phase_q != PHASE_IDLE;
@@ -158,7 +158,7 @@ diff -ruN a/rtl/zenith_tracker_ctrl.sv b/rtl/zenith_tracker_ctrl.sv
  
    // Measure gain and validity from each accumulator word
    assign acc_phase = acc_rdata[31:0];
-@@ -336,7 +342,7 @@
+@@ -346,7 +352,7 @@
    // Select the measurement of the state being updated
    always_comb begin
      case (pick_q)
@@ -167,7 +167,7 @@ diff -ruN a/rtl/zenith_tracker_ctrl.sv b/rtl/zenith_tracker_ctrl.sv
        default: measured = all_valid_q;
      endcase
    end
-@@ -440,7 +446,7 @@
+@@ -450,7 +456,7 @@
          end
        end
        PHASE_LOAD: begin
@@ -176,7 +176,7 @@ diff -ruN a/rtl/zenith_tracker_ctrl.sv b/rtl/zenith_tracker_ctrl.sv
            mul_issue = 1'b1;
            mul_mode = MODE_OFFSET;
            mul_group = GROUP_OFFSET;
-@@ -572,7 +578,7 @@
+@@ -582,7 +588,7 @@
            state_en = 1'b1;
            state_addr = {2'b00, subdac, step_q[1:0]};
          end
@@ -185,7 +185,7 @@ diff -ruN a/rtl/zenith_tracker_ctrl.sv b/rtl/zenith_tracker_ctrl.sv
            state_en = 1'b1;
            state_addr = {3'b010, chan_q, step_q[0], sub_q};
          end
-@@ -802,8 +808,10 @@
+@@ -812,8 +818,10 @@
            if (commit_due) begin
              commit_q <= 1'b1;
              trim_update_q <= 1'b1;
