@@ -96,7 +96,8 @@ Ports
      - 1
      - clk_div4
      - 1,085 ps
-     - 1 for one clk_div4 cycle at each commit
+     - 1 for one clk_div4 cycle at each commit, and once after the
+       release (not a commit, so the commit count stays 0)
    * - ring_in_data, ring_in_valid
      - input
      - 8, 1
@@ -184,9 +185,14 @@ obs_select 4. These values are reached by the fourth clk_tx edge after rst_n
 falls and are never unknown, even from an unknown start state. The first
 sample accepted is the one at the release edge R + 1 (see *Resets* in the
 specification), and the first dac_data result of it appears 7 edges later.
+dac_data stays 0 until that first result, after edge R + 8.
 
 The ring node keeps passing frames while the clk_tx family is in reset. A
 ring reset alone has no effect on the transmit path or the loop.
+ring_out_valid is 0 from the third clk_ring edge after ring_rst_n falls.
+Bytes that reach the node before the third clk_ring edge after ring_rst_n
+rises are dropped, and the first valid byte from that edge on starts a
+frame.
 
 Ring frames
 -----------
@@ -233,10 +239,13 @@ Status byte of a served frame:
        frame (see below for when a busy write is still made)
    * - 2
      - reset: the clk_tx family was in reset during the access; a write
-       may still be made after the reset ends, so repeat it
+       may still be made after the reset ends, so repeat it. The node
+       sees the release through a two-flop synchronizer on clk_ring, so an
+       access that starts less than two clk_ring cycles after edge R + 4
+       can still leave with this status
    * - 3
-     - address: no register at this address; a read returns 0 (bit 0 is
-       also set, so the status is 0x09)
+     - address: no register at this address. A read or a write is not
+       made and leaves with 0x09 (bit 0 is also set), and a read returns 0
    * - 7 to 4
      - 0
 
@@ -250,12 +259,17 @@ busy write may still be made later, which is harmless since writes only set
 a value. The node serves one access at a time. An access starts at its
 byte (3 for a read, 6 for a write) only if no earlier access is still in
 its handshake. Otherwise it is not made at all, and the frame leaves with
-busy.
+busy. With a two-flop synchronizer each way, a handshake ends within 10
+clk_ring cycles of its start byte at the rated clocks, except a STATE or
+COV read that waits for the tracker. A read that leaves with busy or with
+the reset status carries bytes 4 to 6 as they came.
 
-A STATE or COV read can leave with busy only while the tracker initializes
-or updates a channel. The tracker updates at most four channels back to
-back, 3,072 clk_div4 cycles in all, so a read that is repeated after each
-busy frame is served within that time of its first frame.
+A STATE or COV read can leave with busy only while the tracker initializes,
+updates a channel, or holds its state memory for the 8 clk_div4 cycles in
+which it stores a closed offset window's sums. The tracker updates at most
+four channels back to back and stores at most one window between them,
+3,072 clk_div4 cycles in all, so a read that is repeated after each busy
+frame is served within that time of its first frame.
 
 Register map
 ------------
@@ -287,7 +301,7 @@ reset.
    * - 0x002
      - STATUS
      - read
-     - 0
+     - 0x000008
      - bit 0 initialization done; bit 1 loop running (a record, window or
        set in progress, or a commit due); bit 2 a set is waiting for the next commit; bit 3 the
        codes in force break the code rule; bits 7:4 channel 3 to 0
@@ -371,8 +385,8 @@ STATUS bit 2 is 1 from the APPLY write until that commit.
 Trim hold
 ---------
 
-CONTROL bit 5 holds the analog timing trims while the gain and offset loop
-goes on. Only release 1.2 has it. In release 1.1 and in release 1.3 the bit
+CONTROL bit 5 holds the analog timing trims while the gain loop goes on.
+Offsets are not measured while the trims are held and for two sets after. Only release 1.2 has it. In release 1.1 and in release 1.3 the bit
 is not stored and reads 0 (see *Releases*).
 
 Each set is either held or not, as a whole. A set takes the value of bit 5
@@ -508,6 +522,10 @@ Where requests meet
      - The reset clears bit 5, the hold values and the trims. The reset
        trims are sent once after the release, and the next set is not
        held unless bit 5 is written again.
+   * - Ring readback of STATE or COV and an update of its channel
+     - The read returns each word as it was before the update or as the
+       update leaves it. An update writes each word once (a search writes
+       the delay word, then the same value again).
    * - Ring readback of STATE or COV while the tracker uses its memory
      - The tracker has priority. The read waits; if it is not served within
        the node's 8-cycle window, the frame leaves with busy.

@@ -133,7 +133,8 @@ least 17 clock edges with their reset asserted. Every functional clock gate
 (fold, despread, tracker) is enabled while its domain's reset is asserted,
 so that its flops see the reset too. After the release, trim_update is 1 in
 the first clk_div4 cycle (from edge R + 4) with both trim words at 0, so
-that the DAC takes the reset trims. A reset of the clk_tx family
+that the DAC takes the reset trims. That pulse is not a commit, and the
+commit count stays 0. A reset of the clk_tx family
 alone clears the configuration registers, the tracker, the coefficients, the
 trims and every record and set in progress. The ring node is not touched. A
 ring frame addressed to the block while the clk_tx family is in reset passes
@@ -291,7 +292,8 @@ Record and window timing
 ------------------------
 
 While the loop is enabled, the fold unit starts record 0 at the second
-period boundary after the loop enable, and record ``r + 1`` at the first
+period boundary after the clk_div4 edge that follows the one at which the
+loop enable acts, and record ``r + 1`` at the first
 period boundary after the start of set ``r`` that is also the second
 period boundary or later after commit ``r - 1`` (commit ``-1`` is the loop
 enable). The whole period skipped after a change lets the observation path,
@@ -475,16 +477,23 @@ wrong lag.
 The search needs a single clear peak. Walsh codes repeat at some whole-chip
 shifts, so codes of one channel that are equal or share their low bits can
 give a second peak as high as the true one, and the channel then stays
-searching. With the example table of the interface every other lag scores
-at most an eighth of the true peak for a channel inside the window, and a
+searching. With the example table of the interface and a pilot that meets the
+condition below, every other lag scores at most an eighth of the true peak
+for a channel inside the window, and a
 channel up to 24 channel samples outside the window is not acquired.
 Further out a shifted copy of a code can pass the test, so set the lag base
 with every channel well inside the window. A sub-DAC on code 0 or 1 is
 never valid, so its channel is never acquired.
 
 A channel with the pilot on and valid codes is acquired in its update from
-set 0, at most 18 periods plus one set, 48 cycles of write-out and 768
-cycles of updates after the loop enable (5,296 clk_div4 cycles or 14.4 us
+set 0 if the pilot amplitude ``2^a`` is at least a third of the transmitted
+samples' rms value (for samples uniform in +-A, ``2^a >= A/6``). The
+samples add to every phase sum a term whose standard deviation is about 8
+times their rms value, against a peak of ``256 G 2^a``, so with a weaker
+pilot the 2x rule can fail and the channel stays searching. Set 0 starts
+at most 18 periods and 2 cycles after the loop enable acts, so the channel
+is acquired at most that time plus one set, 48 cycles of write-out and 768
+cycles of updates after the enable acts (5,298 clk_div4 cycles or 14.4 us
 at 20 engines). The commit of set 0 puts its trims and coefficients into
 force. The delay trim corrects at most half a clk_tx period (two channel
 samples), so a channel further than that from ``lag_base + 16`` is followed
@@ -622,7 +631,10 @@ A write that sets the loop enable moves the shadows as that same write
 leaves them. A rising loop enable acts only once no record,
 window or set is in progress and no commit is due (STATUS bit 1 is 0);
 until then it waits. The lanes get them as synchronous transfers from
-clk_div4 into clk_tx at the commit's clk_tx edge.
+clk_div4 into clk_tx at the commit's clk_tx edge. At a rising loop enable
+the lanes load the configuration that it puts into force at the first
+clk_tx edge after the clk_div4 edge at which the enable acts, as at a
+commit.
 
 When the loop enable falls, no new record starts, sets in progress finish,
 and the last commit stays in force.
