@@ -686,7 +686,10 @@ cell and memory area of the netlist by the starting utilization of 63%,
 and takes the multiple of 4 rows nearest to the height of that area at
 exactly 3:2. Sizes and margins gives the figures of the current synthesis.
 The core is split into two bands at the height that gives both the same
-utilization.
+utilization. Release 1.1 fixed the outline at 436 rows of 3,270 sites with a lane
+band 38.36 um high. Every later layout of the block, its speed grade and its
+low-power derivative keep these figures, so that an RTL change moves no
+memory or pin.
 
 Every port stands on the edge that the table below gives. The samples enter
 on the west edge. The DAC data, the divider phase, the trim words and the

@@ -28,7 +28,7 @@ set core_height [expr {sqrt($core_area / $core_aspect)}]
 # within 2 rows of the target height and exactly 3:2.
 set rows [expr {4 * round($core_height / $row_height / 4)}]
 set sites [expr {round($rows * $row_height * $core_aspect / $site_width)}]
-# A speed grade keeps the outline of the release that it derives from.
+# A released block keeps its outline.
 if {[info exists fixed_outline]} {
     set rows [dict get $fixed_outline rows]
     set sites [dict get $fixed_outline sites]

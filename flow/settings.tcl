@@ -21,6 +21,18 @@ set min_row_piece 14.0
 # rest, since each lane strip is a placement region of its own.
 set lane_band_margin 1.15
 
+# Released outline
+# Once released, the block keeps release 1.1's core, lane band and rows
+# instead of sizing them from the synthesized area, so that every memory and
+# pin stays where the chip has them after an RTL change. The band height is
+# the released figure to the last digit, because the lane pins are spread
+# over it. The speed grade and the low-power derivative keep it too.
+set fixed_outline {
+    rows 436
+    sites 3270
+    south_height 38.364225040632427
+}
+
 # The ring node's region under the ring pins is sized for this share of its
 # area, which leaves room for repair and the tree.
 set ring_region_utilization 0.4

@@ -1,15 +1,6 @@
 # Zenith-ICAL low-power derivative: layout settings
 # The flow reads the block's settings first and these last.
 
-# Outline of release 1.1
-# The floorplan takes the core, the lane band and the rows from release 1.1,
-# so that the memories and every pin stand where release 1.1 has them.
-set fixed_outline {
-    rows 436
-    sites 3270
-    south_height 38.364225040632427
-}
-
 # Hold repair
 # Hold is repaired only on the routed layout, one corner a session.
 set hold_repair_unrouted 0

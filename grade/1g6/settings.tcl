@@ -2,17 +2,6 @@
 # The flow reads the block's settings first and these last. clk_tx is
 # 625 ps, set by the grade's make file through TX_PERIOD_PS.
 
-# Outline of release 1.1
-# The floorplan takes the core, the lane band and the rows from release 1.1
-# instead of sizing them from the synthesized area, so that the memories and
-# every pin stand where release 1.1 has them. The band height is release
-# 1.1's figure to the last digit, because the lane pins are spread over it.
-set fixed_outline {
-    rows 436
-    sites 3270
-    south_height 38.364225040632427
-}
-
 # Hold repair
 # Hold is repaired only on the routed layout, one corner a session, so
 # padding is sized on extracted wires at FF and taken back where it costs
