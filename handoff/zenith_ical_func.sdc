@@ -29,8 +29,8 @@ if {![info exists ::zenith_ical_corner]} {
 
 # Reference arrivals, late and early, in ps
 set ::zenith_ical_arrival [dict get {
-    ss {clk_div2 {292.61 249.16} clk_div4 {300.32 251.85} clk_ring {148.76 125.46} clk_tx {301.48 255.86}}
-    ff {clk_div2 {166.01 142.25} clk_div4 {173.14 147.5} clk_ring {87.34 74.64} clk_tx {180.56 154.7}}
+    ss {clk_div2 {272.22 226.84} clk_div4 {301.04 252.81} clk_ring {151.03 128.58} clk_tx {286.13 243.75}}
+    ff {clk_div2 {156.78 132.49} clk_div4 {173.21 148.24} clk_ring {89.66 77.05} clk_tx {168.69 145.21}}
 } $::zenith_ical_corner]
 
 # clk_tx

@@ -27,8 +27,8 @@ if {![info exists ::zenith_ical_corner]} {
 
 # Reference arrivals, late and early, in ps
 set ::zenith_ical_arrival [dict get {
-    ss {clk_scan {304.94 259.86}}
-    ff {clk_scan {178.1 153.02}}
+    ss {clk_scan {296.25 254.15}}
+    ff {clk_scan {171.18 148.35}}
 } $::zenith_ical_corner]
 
 # clk_scan
