@@ -259,9 +259,12 @@ if {![string match AO21* [[$load_cell getMaster] getName]] ||
 }
 
 # Trim load selects
-# Every trim register loads through a mux whose A side takes the load
-# select (the commit or the reset) and whose B side takes the keep select.
-# Both are the one net that all 160 muxes share apart from the reset tree.
+# Every trim register loads through an AND-OR cell whose A side takes the
+# load select (the commit or the reset) with the staged value, and whose B
+# side takes the register's own output with the keep select, the load
+# select's complement. The keep pins all hang below one load select net.
+# The router's repair may have cloned that net's OR cell for a few load
+# pins, so a load pin may also come from a copy with the same inputs.
 set trim_registers [lsort -dictionary [lmap name [dict keys $registers] {
     expr {[regexp {^u_tracker\.u_ctrl\.trim_(skew|delay)_q\[} $name] ? $name : [continue]}
 }]]
@@ -277,27 +280,49 @@ foreach name $trim_registers {
         dict lappend roots [$root getName] [list $iterm $parity [string index [pin_name $iterm] 0]]
     }
 }
-set load_pins {}
-set keep_pins {}
+
+# The keep select: 160 B pins of one polarity below one root
+set trim_keep ""
 dict for {name entries} $roots {
-    if {[llength $entries] != 160} continue
-    set sides [lsort -unique [lmap entry $entries {lindex $entry 2}]]
-    set parities [lsort -unique [lmap entry $entries {lindex $entry 1}]]
-    if {[llength $sides] != 1 || $parities ne "0"} {
-        error "trim select $name comes on sides $sides with parities $parities"
+    set keep_entries [lmap entry $entries {expr {[lindex $entry 2] eq "B" ? $entry : [continue]}}]
+    if {[llength $keep_entries] != 160} continue
+    set parities [lsort -unique [lmap entry $keep_entries {lindex $entry 1}]]
+    if {[llength $parities] != 1} {
+        error "keep select $name comes with parities $parities"
     }
-    if {$sides eq "A"} {
-        set trim_load [[block] findNet $name]
-        set load_pins [lmap entry $entries {lindex $entry 0}]
-    } else {
-        set trim_keep [[block] findNet $name]
-        set keep_pins [lmap entry $entries {lindex $entry 0}]
+    set trim_keep [[block] findNet $name]
+    set keep_parity $parities
+    set keep_pins [lmap entry $keep_entries {lindex $entry 0}]
+}
+if {$trim_keep eq ""} {
+    error "no net drives the keep select of all 160 trim registers"
+}
+
+# The load select: A pins of the other polarity below the same root, or
+# below a copy of its cell with the same input roots
+proc input_roots {net} {
+    set inst [driver $net]
+    return [list [[$inst getMaster] getName] [lsort [lmap iterm [input_pins $inst] {lindex [root_of [$iterm getNet]] 0}]]]
+}
+set load_parity [expr {!$keep_parity}]
+set keep_function [lindex [input_roots $trim_keep] 1]
+set load_pins {}
+set copies {}
+dict for {name entries} $roots {
+    set net [[block] findNet $name]
+    if {$net ne $trim_keep && ([driver $net] eq "NULL" || [lindex [input_roots $net] 1] ne $keep_function)} continue
+    foreach entry $entries {
+        lassign $entry iterm parity side
+        if {$side ne "A" || $parity != $load_parity} continue
+        lappend load_pins $iterm
+        if {$net ne $trim_keep} { dict incr copies $name }
     }
 }
+set trim_load $trim_keep
 if {[llength $load_pins] != 160 || [llength $keep_pins] != 160} {
     error "trim selects: [llength $load_pins] load pins and [llength $keep_pins] keep pins"
 }
-puts "Trim selects: load [$trim_load getName] ([tree_loads $trim_load] pins), keep [$trim_keep getName] ([tree_loads $trim_keep] pins)"
+puts "Trim selects: load [$trim_load getName] ([tree_loads $trim_load] pins) on parity $load_parity, keep on parity $keep_parity, load pins on copies: $copies"
 
 # Start of a set's first update
 # The record lag register loads in the lag phase, so its mux takes the
@@ -412,6 +437,7 @@ foreach name {
     not_channel0 not_lag_run held_load held_keep
     held0_n held0 held0_next held1_n held1 held1_next held2_n held2 held2_next
     offsets_blocked window_use window_use_n
+    not_reset_flag not_reset_0 not_reset_1 not_reset_2 not_reset_3
 } {
     set net [odb::dbNet_create [block] trim_hold_eco_$name]
     if {$net eq "NULL"} {
@@ -422,6 +448,20 @@ foreach name {
 }
 proc net {name} {
     return [dict get $::new $name]
+}
+
+# The reset's complement near a point
+# Where the reset tree has no inverted net, a spare inverter makes one from
+# the nearest true net.
+proc not_reset_near {role point} {
+    global reset_tree reset_parity
+    foreach entry $reset_tree {
+        if {[lindex $entry 1] != $reset_parity} {
+            return [nearest_of $reset_tree [expr {!$reset_parity}] $point]
+        }
+    }
+    gate inv $role [list A [nearest_of $reset_tree $reset_parity $point]] [net $role] $point
+    return [net $role]
 }
 
 # Lay one gate on the spare nearest its placed inputs
@@ -535,7 +575,7 @@ foreach iterm $read_data_pins {
 }
 
 # Tracker: start of a set's first update and the three hold values
-set not_reset_here [nearest_of $reset_tree [expr {!$reset_parity}] $flag_point]
+set not_reset_here [not_reset_near not_reset_flag $flag_point]
 gate nand2 start_channel [list A [lindex $channel_n 0] B [lindex $channel_n 1]] [net not_channel0]
 gate nand2 start_lag [list A $lag_phase B $not_reset_here] [net not_lag_run]
 gate nor2 start_load [list A [net not_channel0] B [net not_lag_run]] [net held_load]
@@ -579,9 +619,10 @@ foreach load_group [clusters $load_pins] keep_group [clusters $keep_pins] {
     set keep_net [odb::dbNet_create [block] trim_hold_eco_trim_keep_$cluster]
     touch $load_net
     touch $keep_net
-    set here [nearest_of $reset_tree [expr {!$reset_parity}] $point]
-    gate oa21 trim_load_$cluster [list A1 [nearest_of [tree_of $trim_load] 0 $point] A2 [nearest_of [tree_of $trim_load] 0 $point] B [net held0_n]] $load_net $point
-    gate oa21 trim_keep_$cluster [list A1 [nearest_of [tree_of $trim_keep] 0 $point] A2 [net held0] B $here] $keep_net $point
+    set here [not_reset_near not_reset_$cluster $point]
+    set load_source [nearest_of [tree_of $trim_load] $load_parity $point]
+    gate oa21 trim_load_$cluster [list A1 $load_source A2 $load_source B [net held0_n]] $load_net $point
+    gate oa21 trim_keep_$cluster [list A1 [nearest_of [tree_of $trim_keep] $keep_parity $point] A2 [net held0] B $here] $keep_net $point
     foreach iterm $load_group {
         attach $iterm $load_net
     }
