@@ -29,8 +29,8 @@ if {![info exists ::zenith_ical_corner]} {
 
 # Reference arrivals, late and early, in ps
 set ::zenith_ical_arrival [dict get {
-    ss {clk_div2 {292.62 249.16} clk_div4 {298.41 253.99} clk_ring {148.9 125.63} clk_tx {301.49 255.87}}
-    ff {clk_div2 {165.99 142.29} clk_div4 {173.25 147.52} clk_ring {87.44 74.78} clk_tx {180.56 154.71}}
+    ss {clk_div2 {272.23 226.84} clk_div4 {300.98 252.99} clk_ring {151.05 128.59} clk_tx {286.13 243.75}}
+    ff {clk_div2 {156.79 132.5} clk_div4 {173.49 148.02} clk_ring {89.67 77.06} clk_tx {169.11 144.8}}
 } $::zenith_ical_corner]
 
 # clk_tx
