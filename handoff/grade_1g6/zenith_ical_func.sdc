@@ -29,8 +29,8 @@ if {![info exists ::zenith_ical_corner]} {
 
 # Reference arrivals, late and early, in ps
 set ::zenith_ical_arrival [dict get {
-    ss {clk_div2 {285.85 247.05} clk_div4 {303.37 256.56} clk_ring {157.34 133.69} clk_tx {302.47 256.84}}
-    ff {clk_div2 {165.38 141.91} clk_div4 {175.35 150.64} clk_ring {93.92 80.87} clk_tx {175.7 151.15}}
+    ss {clk_div2 {287.68 249.96} clk_div4 {304.85 256.14} clk_ring {149.85 126.4} clk_tx {299.84 256.72}}
+    ff {clk_div2 {166.9 142.51} clk_div4 {175.62 149.92} clk_ring {88.07 75.51} clk_tx {175.64 151.53}}
 } $::zenith_ical_corner]
 
 # clk_tx

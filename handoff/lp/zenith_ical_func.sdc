@@ -29,8 +29,8 @@ if {![info exists ::zenith_ical_corner]} {
 
 # Reference arrivals, late and early, in ps
 set ::zenith_ical_arrival [dict get {
-    ss {clk_div2 {293.32 249.18} clk_div4 {309.1 261.69} clk_ring {147.38 124.17} clk_tx {305.33 262.23}}
-    ff {clk_div2 {167.32 143.52} clk_div4 {178.88 152.74} clk_ring {86.16 73.69} clk_tx {177.91 153.31}}
+    ss {clk_div2 {297.62 252.28} clk_div4 {305.68 258.11} clk_ring {148.19 126.11} clk_tx {292.27 249.4}}
+    ff {clk_div2 {167.95 144.06} clk_div4 {177.48 150.95} clk_ring {87.91 75.5} clk_tx {174.02 149.33}}
 } $::zenith_ical_corner]
 
 # clk_tx

@@ -27,8 +27,8 @@ if {![info exists ::zenith_ical_corner]} {
 
 # Reference arrivals, late and early, in ps
 set ::zenith_ical_arrival [dict get {
-    ss {clk_scan {311.86 263.56}}
-    ff {clk_scan {178.82 153.32}}
+    ss {clk_scan {302.79 258.94}}
+    ff {clk_scan {174.98 151.87}}
 } $::zenith_ical_corner]
 
 # clk_scan
