@@ -21,7 +21,7 @@ gds = "build/zenith_ical_trim_hold/final/final.gds"
 [frozen]
 start = "build/zenith_ical/final/final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
-except = ["spare_16_2_flop", "spare_18_2_flop", "spare_19_1_flop", "spare_20_2_flop"]
+except = ["spare_16_2_flop", "spare_18_2_flop", "spare_19_2_flop", "spare_20_2_flop"]
 reason = "the trim hold bit and the three set hold values are spare flops of release 1.1, which the change clocks from clk_div4 leaves and stitches into the scan chains"
 
 [[goal]]

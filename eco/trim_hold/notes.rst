@@ -35,7 +35,8 @@ instance number, and fails when the structure differs from the one below.
        u_config.addr_q
      - tapped
    * - rst_div4 and its complement
-     - the nearest net of the reset buffer tree, of the polarity needed
+     - the nearest net of the reset buffer tree; where the tree has no net
+       of the polarity needed, a spare inverter makes it
      - tapped
    * - CONTROL read data bit 5
      - the data net of the u_config.rdata_q[5] load mux that the bit 4 mux
@@ -57,9 +58,11 @@ instance number, and fails when the structure differs from the one below.
      - cut: the four loads that feed other registers than the flag itself
        move to the gated flag, the flag's own update keeps it
    * - trim load select and keep select
-     - the two nets that all 160 trim muxes (128 skew, 32 delay bits) share
-       apart from the reset tree, on their A and B sides
-     - cut: the 160 A pins and 160 B pins move to the gated selects
+     - each trim register (128 skew, 32 delay bits) loads through an AO32
+       cell, whose A1 pin takes the load select (commit or reset) and whose
+       B2 pin takes its complement; the keep pins hang below one OR cell,
+       and the load pins below it or a copy of it with the same inputs
+     - cut: the 160 A1 pins and 160 B2 pins move to the gated selects
    * - clk_div4
      - the nearest leaf net of the ungated clk_div4 tree among the leaves of
        the configuration registers and the tracker's own set registers
@@ -73,7 +76,8 @@ Spares within reach
 -------------------
 
 Free spares of each type within 20 um of the bounding box of each register
-group, in the released final database. A group of ten cells stands every
+group, counted in run R17 on the first release 1.1 database (GDS 7cb50e75).
+The spare grid is the same on every layout of the block. A group of ten cells stands every
 22 um in x and 9 to 10 um in y over the north band.
 
 .. list-table::
@@ -125,8 +129,8 @@ two sets after a held set, as *Zenith-ICAL specification*, section
 Spares used
 -----------
 
-31 spares in 11 groups: 4 flops, 4 AO22, 4 inverters, 4 NAND2, 4 NOR2,
-9 OA21 and 2 AO21. No buffer is used. The list with each spare's role is
+36 spares: 4 flops, 4 AO22, 9 inverters, 4 NAND2, 4 NOR2, 9 OA21 and
+2 AO21. No buffer is used. The list with each spare's role is
 written by the script to ``used_spares.csv`` in the change's build folder.
 
 .. list-table::
@@ -138,22 +142,24 @@ written by the script to ``used_spares.csv`` in the change's build folder.
      - spare_16_2_flop (hold bit), spare_16_2_inv (its true output),
        spare_17_1_nor2 (data and reset), spare_16_2_ao22 (load mux)
    * - CONTROL bit 5 read back
-     - spare_16_2_nand2 (address 0), spare_16_2_nor2 (local read),
-       spare_16_2_ao21 (read data bit 5)
+     - spare_16_2_nand2 (address 0), spare_16_1_nor2 (local read),
+       spare_17_1_ao21 (read data bit 5)
    * - start of a set's first update
-     - spare_18_2_nand2 (channel 0), spare_20_2_nand2 (lag phase out of
-       reset), spare_19_2_nor2 (load), spare_18_2_oa21 (keep)
+     - spare_19_2_nand2 (channel 0), spare_18_2_nand2 (lag phase out of
+       reset), spare_19_2_nor2 (load), spare_19_2_oa21 (keep),
+       spare_18_2_inv (reset complement)
    * - hold values of the last three sets
-     - spare_18_2_flop, spare_20_2_flop, spare_19_1_flop (held 0 to 2),
-       spare_18_2_inv, spare_20_2_inv, spare_19_1_inv, spare_18_2_ao22,
+     - spare_18_2_flop, spare_19_2_flop, spare_20_2_flop (held 0 to 2),
+       spare_17_2_inv, spare_19_2_inv, spare_20_2_inv, spare_18_2_ao22,
        spare_19_2_ao22, spare_20_2_ao22
    * - offset measurement block
-     - spare_19_1_nand2 (either earlier set held), spare_19_1_nor2 (window
-       flag in use), spare_18_2_ao21 (its complement)
+     - spare_20_2_nand2 (either earlier set held), spare_20_2_nor2 (window
+       flag in use), spare_20_2_ao21 (its complement)
    * - trim selects, four clusters a polarity
-     - spare_17_2_oa21, spare_17_3_oa21, spare_18_4_oa21, spare_18_3_oa21
-       (load), spare_17_1_oa21, spare_16_4_oa21, spare_19_3_oa21,
-       spare_20_4_oa21 (keep)
+     - spare_18_2_oa21, spare_17_3_oa21, spare_18_4_oa21, spare_18_3_oa21
+       (load), spare_17_2_oa21, spare_16_4_oa21, spare_19_3_oa21,
+       spare_20_4_oa21 (keep), spare_17_1_inv, spare_17_3_inv,
+       spare_18_4_inv, spare_19_3_inv (reset complement of each cluster)
 
 Each OA21x2 drives one cluster of 32 to 43 select pins, the delay trims
 and three bands of skew trims, so no net carries more than 43 of the 320
