@@ -8,6 +8,9 @@ read_modes
 set_routing_layers -signal $signal_layers -clock $tree_layers
 set_dont_use $dont_use_cells
 time_routes 12_eco_start
+if {[info exists timing_after_extraction] && $timing_after_extraction} {
+    reread_constraints
+}
 report_stage_timing 12_eco_start
 
 # Find what is left to mend

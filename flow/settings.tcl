@@ -64,6 +64,11 @@ set clock_port_buffer_cell BUFx12f_ASAP7_75t_L
 set hold_margin 8.0
 set hold_repair_unrouted 1
 
+# Routed timing
+# The routed sessions and the final report read the constraints again once
+# the routes are extracted, as sign-off times them.
+set timing_after_extraction 1
+
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -21,8 +21,3 @@ set memory_gate_masters {
     BUFx8_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L
     BUFx12f_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
 }
-
-# Routed timing
-# The routed sessions and the final report read the constraints again once
-# the routes are extracted, as sign-off times them.
-set timing_after_extraction 1

@@ -28,8 +28,3 @@ set lane_edge_registers {
 # open at each pin. The router is kept out of the strips outside the pins,
 # so that the grade's metal there lies inside release 1.1's pin shapes.
 set pin_strip_blockages 1
-
-# Routed timing
-# The routed sessions and the final report read the constraints again once
-# the routes are extracted, as sign-off times them.
-set timing_after_extraction 1
