@@ -2164,6 +2164,148 @@ module zenith_ical_tb;
     readback(4);
   endtask
 
+  // ring_rst_n while a STATE or COV read waits for the initialization,
+  // then one write or read near the moment that the tracker answers it
+  task automatic lost_read_access(int command, int offset, int value, output int address, output real start,
+                                  output int status, output int data, output int readback);
+    real ratio;
+    longint answer;
+    longint target;
+    longint request;
+    longint done;
+    int first;
+    int repeats;
+    int read_status;
+    ratio = ring_period_ns / period_ns;
+
+    // Restart the clk_tx family at a random phase to clk_ring
+    ring.wait_idle();
+    pulse_tx_reset(TX_RESET_MIN + rng.range(0, 15));
+    wait_released();
+    answer = release_edge + 4 + 4 * INIT_CYCLES;
+
+    // Send the read that waits, byte 3 about 12 clk_ring cycles after R
+    address = rng.chance(50) ? ADDR_STATE + rng.range(0, 63) : ADDR_COV + 16 * rng.range(0, 15) + rng.range(0, 9);
+    wait_cycles(longint'(rng.range(6, 10) * ratio));
+    @(posedge clk_ring);
+    void'(ring.queue_access(READ, address, 0, 1));
+
+    // Reset the ring node 5 cycles after byte 3, for the minimum length
+    repeat (9) @(negedge clk_ring);
+    ring_rst_n = 0;
+    repeat (RING_RESET_MIN) @(negedge clk_ring);
+    ring_rst_n = 1;
+
+    // Time the start byte (6 for a write, 3 for a read) to the answer plus offset
+    first = (command == WRITE) ? 6 : 3;
+    target = answer + longint'((offset - first - 2) * ratio);
+    while (cyc < target) @(negedge clk_tx);
+    @(posedge clk_ring);
+    ring.access(command, (command == WRITE) ? ADDR_Q : ADDR_ENGINES, value, status, data, request, done);
+    start = (real'(request - answer) + (first - 3 + 0.5) * ratio) / ratio;
+    if (command == READ) read_checks++;
+
+    // Read Q[0] back once the initialization is over
+    while (cyc < answer + 400) @(negedge clk_tx);
+    repeats = 0;
+    do begin
+      ring.access(READ, ADDR_Q, 0, read_status, readback, request, done);
+      repeats++;
+    end while (read_status == STATUS_BUSY && repeats < 4);
+    read_checks++;
+    if (read_status != STATUS_DONE) begin
+      report($sformatf("ring_lost: Q[0] read back with status %02h after the lost read", read_status));
+      readback = -1;
+    end
+  endtask
+
+  // Sweep a write and a read across the answer of a lost tracker read
+  task automatic test_ring_lost();
+    int status;
+    int data;
+    int readback;
+    int value;
+    int address;
+    int met [2];
+    int done_count [2];
+    int busy_count [2];
+    int made_late;
+    int floor_count;
+    real start;
+    tx_mode = TX_SMALL;
+    tx_amplitude = 100;
+    power_up();
+    read_engines();
+    met = '{0, 0};
+    done_count = '{0, 0};
+    busy_count = '{0, 0};
+    made_late = 0;
+
+    // An access meets the answer when the tracker answers within the 9
+    // clk_ring cycles from its start byte to the byte that carries its
+    // outcome. The 21 offsets put about 9 of each kind there.
+    floor_count = 7;
+
+    for (int offset = -14; offset <= 6; offset++) begin
+
+      // Write Q[0], then read it back
+      value = 'h687b2f ^ ((offset + 16) << 4);
+      lost_read_access(WRITE, offset, value, address, start, status, data, readback);
+      if (start > -9.0 && start <= 0.0) met[0]++;
+      note($sformatf("ring_lost: %03h lost, write Q[0] = %06h with byte 6 at %.1f clk_ring cycles from the answer: status %02h, Q[0] reads %06h",
+                     address, value, start, status, readback));
+      if (status == STATUS_DONE) begin
+        done_count[0]++;
+        if (readback != value)
+          report($sformatf("ring_lost: write of %06h to Q[0] left done at %.1f clk_ring cycles from the answer but was not made (Q[0] reads %06h)",
+                           value, start, readback));
+      end else if (status == STATUS_BUSY) begin
+        busy_count[0]++;
+        if (readback == value) made_late++;
+        else if (readback != Q_RESET)
+          report($sformatf("ring_lost: Q[0] reads %06h after a busy write of %06h, neither value", readback, value));
+      end else begin
+        report($sformatf("ring_lost: write to Q[0] at %.1f clk_ring cycles from the answer left with status %02h, expected done or busy",
+                         start, status));
+      end
+
+      // The node takes its next access once the lost read has finished, so
+      // an access that starts 4 clk_ring cycles after the answer is served
+      if (start >= 4.0 && status != STATUS_DONE)
+        report($sformatf("ring_lost: write to Q[0] %.1f clk_ring cycles after the answer left with status %02h, expected done",
+                         start, status));
+
+      // Read ENGINES, then check that Q[0] kept its reset value
+      lost_read_access(READ, offset, 0, address, start, status, data, readback);
+      if (start > -9.0 && start <= 0.0) met[1]++;
+      note($sformatf("ring_lost: %03h lost, read ENGINES with byte 3 at %.1f clk_ring cycles from the answer: status %02h, data %06h",
+                     address, start, status, data));
+      if (status == STATUS_DONE) begin
+        done_count[1]++;
+        if (data != engines)
+          report($sformatf("ring_lost: read of ENGINES left done at %.1f clk_ring cycles from the answer with %06h, expected %06h",
+                           start, data, engines));
+      end else if (status == STATUS_BUSY) begin
+        busy_count[1]++;
+      end else begin
+        report($sformatf("ring_lost: read of ENGINES at %.1f clk_ring cycles from the answer left with status %02h, expected done or busy",
+                         start, status));
+      end
+      if (start >= 4.0 && status != STATUS_DONE)
+        report($sformatf("ring_lost: read of ENGINES %.1f clk_ring cycles after the answer left with status %02h, expected done",
+                         start, status));
+      if (readback >= 0 && readback != Q_RESET)
+        report($sformatf("ring_lost: Q[0] reads %06h after a clk_tx reset and no write, expected %06h", readback, Q_RESET));
+    end
+
+    // Require the sweep to have met the answer often enough
+    note($sformatf("ring_lost: writes %0d done, %0d busy (%0d made later), %0d met the answer; reads %0d done, %0d busy, %0d met the answer",
+                   done_count[0], busy_count[0], made_late, met[0], done_count[1], busy_count[1], met[1]));
+    if (met[0] < floor_count || met[1] < floor_count)
+      report($sformatf("ring_lost: only %0d writes and %0d reads met the answer, at least %0d of each needed",
+                       met[0], met[1], floor_count));
+  endtask
+
   // Minimum resets from a random state
   task automatic test_reset_min();
     tx_mode = TX_MIXED;
@@ -3041,6 +3183,7 @@ module zenith_ical_tb;
       "ring": cycle_limit = 60000;
       "reset_tx": cycle_limit = 90000;
       "reset_ring": cycle_limit = 70000;
+      "ring_lost": cycle_limit = 100000;
       "reset_min": cycle_limit = 40000;
       "reset_commit": cycle_limit = 160000;
       "dr5": cycle_limit = 240000;
@@ -3062,6 +3205,7 @@ module zenith_ical_tb;
       "ring": test_ring();
       "reset_tx": test_reset_tx();
       "reset_ring": test_reset_ring();
+      "ring_lost": test_ring_lost();
       "reset_min": test_reset_min();
       "reset_commit": test_reset_commit();
       "dr5": test_dr5();
