@@ -245,7 +245,7 @@ diff -ruN a/tb/ring_bfm.sv b/tb/ring_bfm.sv
 diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 --- a/tb/zenith_ical_tb.sv
 +++ b/tb/zenith_ical_tb.sv
-@@ -173,6 +173,7 @@
+@@ -174,6 +174,7 @@
    int q_reg [4];
    int r_reg [4];
    int control_reg = 0;
@@ -253,7 +253,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    int lag_base_reg = 0;
    int code_reg [16];
    bit apply_write_active = 0;
-@@ -218,6 +219,21 @@
+@@ -234,6 +235,21 @@
    late_status_t late_status [$];
    int acquired_checks = 0;
  
@@ -275,7 +275,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    // Reporting
  
    function void report(string text);
-@@ -238,6 +254,7 @@
+@@ -258,6 +274,7 @@
      $display("bench: test %s seed %0d, %0d cycles, %0d commits, %0d lane checks, %0d reads (%0d STATE or COV words against the model, %0d after a commit, %0d acquired bits), %0d ring frames, peak %0d hypotheses (%s)",
               test_name, seed, cyc, commits, lane_checks, read_checks, state_checks, late_checks, acquired_checks,
               ring.frames_checked, hypothesis_peak, reason);
@@ -283,7 +283,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      if (lane_errors > 0) $display("bench: %0d lane samples differ from the model", lane_errors);
      if (errors == 0) $display("BENCH PASS");
      else begin
-@@ -267,6 +284,10 @@
+@@ -287,6 +304,10 @@
      end
    end
  
@@ -294,7 +294,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    initial begin
      real phase;
      wait (started);
-@@ -275,9 +296,39 @@
+@@ -295,9 +316,39 @@
      forever begin
        #(ring_period_ns / 2.0) clk_ring = 1;
        #(ring_period_ns / 2.0) clk_ring = 0;
@@ -334,7 +334,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    always @(posedge clk_tx) begin
      cyc <= cyc + 1;
      if (cyc >= cycle_limit && !finished) begin
-@@ -616,6 +667,7 @@
+@@ -636,6 +687,7 @@
      int skew [16];
      int delay [4];
      int r;
@@ -342,7 +342,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      update_rise = t;
      r = commits;
      if (k % 4 != 0) report($sformatf("trim_update rose at k %0d, not at a clk_div4 edge", k));
-@@ -638,6 +690,7 @@
+@@ -658,6 +710,7 @@
      prev_cfg = lane_cfg;
  
      moved = config_regs.commit();
@@ -350,7 +350,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      left = model.commit(r, k, moved);
      if (left > hypothesis_peak) hypothesis_peak = left;
      for (int s = 0; s < 16; s++) skew[s] = int'($signed(trim_skew[8 * s +: 8]));
-@@ -652,6 +705,9 @@
+@@ -672,6 +725,9 @@
            $display("  trim_delay[%0d] expected %0d seen %0d", c, model.hypotheses[0].delay_trim[c], delay[c]);
        describe_commit(r);
      end
@@ -360,7 +360,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      check_late_reads(r);
      check_late_status(r);
  
-@@ -662,14 +718,18 @@
+@@ -682,14 +738,18 @@
      lane_cfg = moved;
      lane_from = t + 1;
      commit_k.push_back(k);
@@ -382,7 +382,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    endfunction
  
    // Compare the STATE and COV reads that fell after a channel's update in
-@@ -741,6 +801,97 @@
+@@ -771,6 +831,97 @@
                         seen ? "acquired" : "searching", r, model.hypotheses[0].acquired[c] ? "acquired" : "searching"));
    endfunction
  
@@ -480,7 +480,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    // Print what the model measured in the set, to help find a difference
    function void describe_commit(int r);
      zenith_tracker h;
-@@ -806,6 +957,10 @@
+@@ -836,6 +987,10 @@
                       model.set_start(2)));
    endfunction
  
@@ -491,7 +491,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    function void select_changed(longint t, longint k);
      longint boundary;
      longint start;
-@@ -831,6 +986,10 @@
+@@ -861,6 +1016,10 @@
        window_lag_base = model.configs[model.configs.size() - 1].lag_base;
        window_delay_trim = int'($signed(trim_delay[8 * window_channel +: 8]));
        windows_open++;
@@ -502,7 +502,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      end else if (obs_select == 3'd4) begin
        start = boundary - RECORD_CHIPS;
        if (k != boundary) report($sformatf("obs_select returned to 4 %0d clk_tx cycles after a period boundary", k - boundary));
-@@ -880,6 +1039,11 @@
+@@ -910,6 +1069,11 @@
      lane_from = 0;
      update_rise = -100;
      control_reg = 0;
@@ -514,7 +514,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      lag_base_reg = 0;
      for (int i = 0; i < 4; i++) begin
        q_reg[i] = Q_RESET;
-@@ -950,7 +1114,7 @@
+@@ -980,7 +1144,7 @@
    // Update what the bench knows after a write was made
    function void written(int address, int data);
      if (address == ADDR_CONTROL) begin
@@ -523,7 +523,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
        config_regs.write_control(data);
      end else if (address == ADDR_LAG_BASE) begin
        lag_base_reg = data & 'h3ff;
-@@ -968,8 +1132,21 @@
+@@ -998,8 +1162,21 @@
      end
    endfunction
  
@@ -546,7 +546,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      if (address == ADDR_LAG_BASE) return 'h3ff;
      if (address >= ADDR_CODE && address < ADDR_CODE + 16) return 'hff;
      return 'hffffff;
-@@ -1128,6 +1305,13 @@
+@@ -1193,6 +1370,13 @@
        end else if (loop_on && model.record_start.size() > 0) begin
          late_reads.push_back('{address, data, request - release_edge, done - release_edge});
        end
@@ -560,7 +560,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      end else begin
        known = 0;
        if (!commit_between(request, done) && model.keep_register(address, data) == 0) begin
-@@ -1173,7 +1357,7 @@
+@@ -1296,7 +1480,7 @@
    // Loop set-up
  
    function int control_value(bit enable, bit pilot, int exponent);
@@ -569,7 +569,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    endfunction
  
    task automatic read_engines();
-@@ -1226,7 +1410,7 @@
+@@ -1349,7 +1533,7 @@
        ring.access(WRITE, ADDR_CONTROL, control_value(1, shadow.pilot_enable, shadow.exponent), status, data, request, done);
        if (status & STATUS_DONE) begin
          enable_high = done + 8;
@@ -578,7 +578,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
          config_regs.loop_enable();
          break;
        end
-@@ -1702,6 +1886,7 @@
+@@ -2060,6 +2244,7 @@
      read_check(ADDR_LAG_BASE);
      read_check(ADDR_STATUS);
      read_check(ADDR_Q + 1);
@@ -586,7 +586,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      background = 0;
      ring.wait_idle();
    endtask
-@@ -2502,6 +2687,7 @@
+@@ -3002,6 +3187,7 @@
      loop_on = 0;
      wait_until_k(model.set_start(4) + 4 * 1300);
      if (commits != 3) report($sformatf("restart: %0d commits in the second run, expected 3", commits));
@@ -594,7 +594,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      void'(model.skipped_set(3, completed_before(3, drop_low, drop_high)));
      loop_idle = 1;
      read_reg(ADDR_STATUS, data, status);
-@@ -2539,6 +2725,9 @@
+@@ -3039,6 +3225,9 @@
      commits_before += commits;
      commits = 0;
      commit_k.delete();
@@ -604,7 +604,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      windows_open = 0;
      windows_done = 0;
      model.restart();
-@@ -2554,6 +2743,447 @@
+@@ -3054,6 +3243,447 @@
      check_never_measured();
    endtask
  
@@ -1052,7 +1052,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    // STATUS bit 1 while a record, window or set is in progress or a commit is due
    task automatic check_running(string name);
      int data;
-@@ -2575,7 +3205,7 @@
+@@ -3075,7 +3705,7 @@
      enable_cfg = shadow.copy();
      ring.access(WRITE, ADDR_CONTROL, control_value(1, shadow.pilot_enable, shadow.exponent), status, data, request, done);
      if (status != STATUS_DONE) report($sformatf("loop enable write status %02h", status));
@@ -1061,7 +1061,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      config_regs.loop_enable();
      note($sformatf("loop enable raised between k %0d and %0d, before its commit", request - release_edge, done + 8 - release_edge));
      if (done + 8 - release_edge > high) report($sformatf("loop enable landed after k %0d", high));
-@@ -2611,7 +3241,7 @@
+@@ -3111,7 +3741,7 @@
      ring.wait_idle();
      ring.access(WRITE, ADDR_CONTROL, control_value(0, shadow.pilot_enable, shadow.exponent), status, data, request, done);
      if (status != STATUS_DONE) report($sformatf("loop disable write status %02h", status));
@@ -1070,7 +1070,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      drop_low = request - release_edge;
      drop_high = done + 8 - release_edge;
      note($sformatf("loop enable dropped between k %0d and %0d, in %s", drop_low, drop_high, name));
-@@ -2626,6 +3256,9 @@
+@@ -3126,6 +3756,9 @@
      commits_before += commits;
      commits = 0;
      commit_k.delete();
@@ -1080,7 +1080,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      windows_open = 0;
      windows_done = 0;
      record0_start = -1;
-@@ -2664,6 +3297,53 @@
+@@ -3164,6 +3797,54 @@
  
    // Run
  
@@ -1105,6 +1105,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +      "ring": return 60000;
 +      "reset_tx": return 90000;
 +      "reset_ring": return 70000;
++      "ring_lost": return 100000;
 +      "reset_min": return 40000;
 +      "reset_commit": return 160000;
 +      "dr5": return 240000;
@@ -1134,7 +1135,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    initial begin
      int value;
      if ($value$plusargs("test=%s", test_name)) ;
-@@ -2677,28 +3357,30 @@
+@@ -3177,29 +3858,30 @@
      enable_cfg = new();
      config_regs = new();
      clear_bench_state();
@@ -1144,6 +1145,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 -      "ring": cycle_limit = 60000;
 -      "reset_tx": cycle_limit = 90000;
 -      "reset_ring": cycle_limit = 70000;
+-      "ring_lost": cycle_limit = 100000;
 -      "reset_min": cycle_limit = 40000;
 -      "reset_commit": cycle_limit = 160000;
 -      "dr5": cycle_limit = 240000;
@@ -1182,7 +1184,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
        "workload": test_workload();
        "lanes": test_lanes();
        "ring": test_ring();
-@@ -2711,10 +3393,11 @@
+@@ -3213,10 +3895,11 @@
        "dr9": test_dr9();
        "lag_search": test_lag_search();
        "restart": test_restart();
