@@ -45,10 +45,10 @@ check-engines:
 		grep -q '^FIGURE estimate_cycles 5504$$' $(ENGINE_RUN)/workload.log || { echo "estimate period at 12 engines is not 5504 cycles"; exit 1; }
 	@echo "engine count check: pass"
 
-# Bad cases of the workload's read checks
+# Bad cases of the bench's read checks
 # Each patch goes on a copy of the sources, and its run must fail with the
-# message of the check that it aims at. It takes about nine minutes, so CI
-# leaves it out.
+# message of the check that it aims at. It takes more than nine minutes, so
+# CI leaves it out.
 .PHONY: bench-bad-cases
 bench-bad-cases:
 	scripts/bench_bad_cases.sh $(CHECKS)

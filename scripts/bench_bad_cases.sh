@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Bad cases of the workload's read checks
+# Bad cases of the bench's read checks
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -21,6 +21,8 @@ cases=(
   "bench_across_commit_bad.patch|+test=workload +seed=1 +period_ns=0.677966|across commit [0-9]+ returned"
   "bench_margin_bad.patch|+test=workload +seed=1 +period_ns=0.625|workload: sweep [0-9]+ part [0-9]+ (ended .* less than|overran)"
   "bench_long_read_bad.patch|+test=workload +seed=1 +period_ns=0.677966|still busy after [0-9]+ repeats"
+  "bench_ring_lost_floor_bad.patch|+test=ring_lost +seed=14 +period_ns=0.677966|ring_lost: only 0 writes and 0 reads met the answer"
+  "bench_ring_lost_unserved_bad.patch|+test=ring_lost +seed=14 +period_ns=0.677966|clk_ring cycles after the answer left with status 100, expected done$"
 )
 
 failed=0
