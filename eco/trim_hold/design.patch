@@ -1,7 +1,7 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -72,17 +72,17 @@
+@@ -72,17 +72,16 @@
      "plusargs": [
        "+test=workload +seed=1",
        "+test=lanes +seed=2",
@@ -10,7 +10,7 @@ diff -ruN a/design.json b/design.json
 -      "+test=reset_ring +seed=5",
 -      "+test=reset_min +seed=6",
 +      "+test=ring,reset_tx +seed=3",
-+      "+test=reset_ring,reset_min +seed=5",
++      "+test=reset_ring,reset_min,ring_lost +seed=5",
        "+test=reset_commit +seed=7",
        "+test=dr5 +seed=8",
        "+test=dr6 +seed=9",
@@ -18,7 +18,6 @@ diff -ruN a/design.json b/design.json
        "+test=lag_search +seed=11",
        "+test=restart +seed=12",
 -      "+test=ring_lost +seed=14"
-+      "+test=ring_lost +seed=14",
 +      "+test=trim_hold,hold_timing +seed=13",
 +      "+test=th1 +seed=15"
      ],
