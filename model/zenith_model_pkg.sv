@@ -426,6 +426,12 @@ package zenith_model_pkg;
     int base_skew [SUBDACS];
     int base_delay [CHANNELS];
 
+    // Lag staged by each channel's last update, the lags put in force by
+    // commit r of this run, and those in force when the loop was enabled
+    int staged_lag [CHANNELS];
+    int lag_history [$][CHANNELS];
+    int base_lag [CHANNELS];
+
     // Windows below window_done are used or replaced
     int window_done [CHANNELS];
     int window_lag [int];
@@ -437,8 +443,10 @@ package zenith_model_pkg;
     bit acquired [CHANNELS];
     int found_lag [CHANNELS];
 
-    // Windows used by an update that measured the offset
+    // Windows used by an update that measured the offset, and the lag of
+    // the channel when an update that could measure it used the window
     bit window_measured [int];
+    int window_check [int];
 
     // Noise that sub-DACs from noise_switch on take, for a ring write that
     // lands during the update
@@ -480,6 +488,8 @@ package zenith_model_pkg;
         staged_delay[c] = 0;
         delay_trim[c] = 0;
         base_delay[c] = 0;
+        staged_lag[c] = 16;
+        base_lag[c] = 16;
         window_done[c] = 0;
         acquired[c] = 0;
         found_lag[c] = -1;
@@ -489,9 +499,11 @@ package zenith_model_pkg;
       noise_switch = 4;
       skew_history.delete();
       delay_history.delete();
+      lag_history.delete();
       window_lag.delete();
       window_use.delete();
       window_measured.delete();
+      window_check.delete();
     endfunction
 
     function zenith_tracker copy();
@@ -511,10 +523,14 @@ package zenith_model_pkg;
       other.delay_history = delay_history;
       other.base_skew = base_skew;
       other.base_delay = base_delay;
+      other.staged_lag = staged_lag;
+      other.lag_history = lag_history;
+      other.base_lag = base_lag;
       other.window_done = window_done;
       other.window_lag = window_lag;
       other.window_use = window_use;
       other.window_measured = window_measured;
+      other.window_check = window_check;
       other.acquired = acquired;
       other.found_lag = found_lag;
       other.noise_switch = noise_switch;
@@ -544,6 +560,9 @@ package zenith_model_pkg;
       if (skew_history.size() != other.skew_history.size()) return 0;
       foreach (skew_history[i])
         if (skew_history[i] != other.skew_history[i] || delay_history[i] != other.delay_history[i]) return 0;
+      if (staged_lag != other.staged_lag || base_lag != other.base_lag) return 0;
+      if (lag_history.size() != other.lag_history.size()) return 0;
+      foreach (lag_history[i]) if (lag_history[i] != other.lag_history[i]) return 0;
       return 1;
     endfunction
 
@@ -605,7 +624,10 @@ package zenith_model_pkg;
       staged_gain[s] = gain_coefficient(state[s][GAIN]);
       staged_offset[s] = offset_coefficient(state[s][OFFSET], staged_gain[s]);
       staged_skew[s] = trim_word(state[s][SKEW]);
-      if (s % 4 == 3) staged_delay[s / 4] = trim_word(state[s][DELAY]);
+      if (s % 4 == 3) begin
+        staged_delay[s / 4] = trim_word(state[s][DELAY]);
+        staged_lag[s / 4] = lag_of_delay(state[s][DELAY], staged_delay[s / 4]);
+      end
     endfunction
 
     // Channel update, with the slot sums of a fresh window if use_window is set
@@ -767,6 +789,14 @@ package zenith_model_pkg;
       delay_trim = staged_delay;
       skew_history.push_back(staged_skew);
       delay_history.push_back(staged_delay);
+      lag_history.push_back(staged_lag);
+    endfunction
+
+    // Lag in force for windows of channel c after the first commits of this run
+    function int lag_in_force(int c, int commits);
+      if (commits <= 0 || lag_history.size() == 0) return base_lag[c];
+      if (commits > lag_history.size()) return lag_history[lag_history.size() - 1][c];
+      return lag_history[commits - 1][c];
     endfunction
 
     // Register values held by the tracker and the lanes
@@ -888,6 +918,9 @@ package zenith_model_pkg;
         hypotheses[h].delay_history.delete();
         hypotheses[h].base_skew = hypotheses[h].skew_trim;
         hypotheses[h].base_delay = hypotheses[h].delay_trim;
+        for (int c = 0; c < CHANNELS; c++)
+          hypotheses[h].base_lag[c] = hypotheses[h].lag_in_force(c, hypotheses[h].lag_history.size());
+        hypotheses[h].lag_history.delete();
       end
     endfunction
 
@@ -936,6 +969,18 @@ package zenith_model_pkg;
       w.lag_base = lag_base;
       w.delay_trim = delay_trim;
       windows.push_back(w);
+      place_window(w);
+    endfunction
+
+    // Fix the lag of a window from the commits of this run before its
+    // select edge. No update in progress moves it, not even a search of
+    // the window's own channel.
+    function void place_window(zenith_window w);
+      int commits;
+      commits = 0;
+      foreach (commit_edge[r]) if (commit_edge[r] >= 0 && commit_edge[r] < w.k_select) commits = r + 1;
+      foreach (hypotheses[h])
+        hypotheses[h].window_lag[w.id] = effective_lag_base(w.lag_base) + hypotheses[h].lag_in_force(w.channel, commits);
     endfunction
 
     // Configuration in force while record r was folded
@@ -1070,20 +1115,6 @@ package zenith_model_pkg;
       int definite;
       int maybe;
       longint no_sums [4];
-      int delay_state;
-      longint select_limit;
-
-      // Fix the lag of windows selected before the commit of this set. The
-      // lag comes from the delay state at the last commit, which no update
-      // of this channel has moved before its update in this set.
-      delay_state = h.state[4 * c + 3][DELAY];
-      select_limit = (r < commit_edge.size() && commit_edge[r] >= 0) ? commit_edge[r] : longint'(1) <<< 62;
-      foreach (windows[i]) begin
-        w = windows[i];
-        if (w.channel != c || w.id < h.window_done[c] || h.window_lag.exists(w.id)) continue;
-        if (w.k_select < select_limit)
-          h.window_lag[w.id] = effective_lag_base(w.lag_base) + lag_of_delay(delay_state, w.delay_trim);
-      end
 
       // A window counts only if it was complete when the update started
       foreach (no_sums[p]) no_sums[p] = 0;
@@ -1110,11 +1141,17 @@ package zenith_model_pkg;
       next.push_back(h);
     endfunction
 
+    // The offset is measured only if the channel's lag, from its delay
+    // state before this update and the delay trim that the window kept, is
+    // still the window's. The window is used up either way.
     function void use_window(zenith_tracker v, int r, int c, int id, zenith_set_results results, zenith_config cfg);
       longint s_obs [4];
       longint s_tx [4];
+      int lag_now;
+      lag_now = effective_lag_base(cfg.lag_base) + lag_of_delay(v.state[4 * c + 3][DELAY], windows[id].delay_trim);
       window_sums(windows[id], v.window_lag[id], s_obs, s_tx);
-      v.update_channel(c, r, results, cfg, 1, s_obs, s_tx, q, rr);
+      v.update_channel(c, r, results, cfg, lag_now == v.window_lag[id], s_obs, s_tx, q, rr);
+      if (v.measured_timing[c]) v.window_check[id] = lag_now;
       v.window_done[c] = id + 1;
       v.window_use[id] = r;
       v.window_measured[id] = v.measured_offset[c];

@@ -2716,9 +2716,11 @@ module zenith_ical_tb;
                      $signed(trim_delay[23:16]), $signed(trim_delay[31:24])));
       for (int j = 0; j < 4; j++) read_check(ADDR_STATE + 16 * 3 + 4 * j + rng.range(0, 3));
 
-      // Read channel 0's offset states once its next update has ended. Its
-      // update in set 0 moves its lag before window 0 opens, and that
-      // window must still take the lag of the enable.
+      // Read channel 0's offset states once its next update has ended.
+      // Window 0 is placed while its search in set 0 runs and keeps the
+      // enable's lag of 16, far from the lag found, so set 1 uses it up
+      // without an offset measurement and the states stay at 0 until
+      // window 4.
       if (n < 4) begin
         model.update_interval(model.sets_done, 0, start_low, start_high, end_high);
         wait_until_k(end_high + 8);
