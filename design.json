@@ -81,7 +81,8 @@
       "+test=dr6 +seed=9",
       "+test=dr9 +seed=10",
       "+test=lag_search +seed=11",
-      "+test=restart +seed=12"
+      "+test=restart +seed=12",
+      "+test=window_lag +seed=13"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2779,6 +2779,229 @@ module zenith_ical_tb;
     check_held("DR-34", 3, 4'b0111);
   endtask
 
+  // Offset windows against the channel's lag
+  // Channel 0 starts two channel samples early, so its search in set 0
+  // finds lag 14 while window 0, placed during that search, keeps the lag
+  // of the enable. Two sub-DACs apart the offsets have opposite signs, so a
+  // window read two samples off shows about twice the offset. The small
+  // offset Q of the first run keeps such an error visible after the next
+  // good window. The loop is then dropped, the DAC offsets change sign and
+  // the lag base moves up by two. In the second run every channel searches
+  // again, and window 1 is placed after channel 1's search but before the
+  // commit that puts its new lag in force. A large offset Q there lets
+  // every window correct nearly all that it measures.
+  localparam int WINDOW_COMMITS = 8;
+
+  // Offsets that window id gives at its own lag, in LSB
+  function void window_reading(int id, output real value [4]);
+    zenith_window w;
+    longint s_obs [4];
+    longint s_tx [4];
+    int s;
+    w = model.windows[id];
+    model.log.slot_sums(w.channel, w.k_start, model.hypotheses[0].window_lag[id], s_obs, s_tx);
+    for (int p = 0; p < 4; p++) begin
+      s = 4 * w.channel + p;
+      value[p] = real'(sat24(64 * s_obs[p] - ((longint'(model.hypotheses[0].state[s][GAIN]) * s_tx[p]) >>> 12))) / 65536.0;
+    end
+  endfunction
+
+  // Windows from first_id on that an update refused because the channel's
+  // lag had moved, with the largest error that they would have left
+  function int refused_windows(int first_id, string name, output real worst);
+    zenith_tracker h;
+    zenith_window w;
+    real value [4];
+    real error;
+    int count;
+    h = model.hypotheses[0];
+    count = 0;
+    worst = 0.0;
+    foreach (model.windows[id]) begin
+      if (id < first_id || !h.window_check.exists(id) || h.window_check[id] == h.window_lag[id]) continue;
+      w = model.windows[id];
+      window_reading(id, value);
+      count++;
+      for (int p = 0; p < 4; p++) begin
+        error = value[p] - plant.offset[4 * w.channel + p];
+        if (error < 0.0) error = -error;
+        if (error > worst) worst = error;
+      end
+      note($sformatf("%s: window %0d of channel %0d placed at lag %0d (lag base %0d), the channel at %0d when set %0d used it, no offset measured",
+                     name, id, w.channel, h.window_lag[id], effective_lag_base(w.lag_base), h.window_check[id], h.window_use[id]));
+      note($sformatf("%s: read at its lag it gives %0.1f %0.1f %0.1f %0.1f LSB, the plant has %0.1f %0.1f %0.1f %0.1f",
+                     name, value[0], value[1], value[2], value[3], plant.offset[4 * w.channel], plant.offset[4 * w.channel + 1],
+                     plant.offset[4 * w.channel + 2], plant.offset[4 * w.channel + 3]));
+    end
+    return count;
+  endfunction
+
+  // Commit that first measures channel 0's offsets from a window at or
+  // after first_id, or -1
+  function int channel0_measured(int first_id);
+    zenith_tracker h;
+    h = model.hypotheses[0];
+    foreach (h.window_use[id])
+      if (id >= first_id && model.windows[id].channel == 0 && h.window_measured[id]) return h.window_use[id];
+    return -1;
+  endfunction
+
+  // Wait for the commit that carries channel 0's first offset measurement
+  // of the run, then check every lane's offset coefficient and channel 0's
+  // offset states against the model and the plant. A channel not measured
+  // in this run yet is held to the offsets of the run before.
+  task automatic check_window_phase(int first_id, real previous [16], string name);
+    zenith_tracker h;
+    int data;
+    int status;
+    int offset;
+    int wanted;
+    int worst;
+    int measured;
+    bit [3:0] fresh;
+    real target;
+    real state;
+    real error;
+    real worst_state;
+    longint start_low;
+    longint start_high;
+    longint end_high;
+    measured = -1;
+    for (int n = 0; n < WINDOW_COMMITS && measured < 0; n++) begin
+      wait_commit(n);
+      measured = channel0_measured(first_id);
+      note($sformatf("%s: commit %0d lags %0d %0d %0d %0d, acquired %04b, trim_delay %0d %0d %0d %0d", name, n,
+                     model.hypotheses[0].measured_lag[0], model.hypotheses[0].measured_lag[1],
+                     model.hypotheses[0].measured_lag[2], model.hypotheses[0].measured_lag[3],
+                     4'(model.hypotheses[0].acquired_bits() >> 4), $signed(trim_delay[7:0]), $signed(trim_delay[15:8]),
+                     $signed(trim_delay[23:16]), $signed(trim_delay[31:24])));
+    end
+    if (measured < 0) begin
+      report($sformatf("%s: no offset measurement of channel 0 by commit %0d", name, WINDOW_COMMITS - 1));
+      return;
+    end
+
+    // Channels that a window of this run has measured by that commit
+    h = model.hypotheses[0];
+    fresh = '0;
+    foreach (h.window_use[id])
+      if (id >= first_id && h.window_measured[id] && h.window_use[id] <= measured) fresh[model.windows[id].channel] = 1;
+
+    // Coefficients in force after that commit
+    worst = 0;
+    for (int s = 0; s < 16; s++) begin
+      read_reg(ADDR_OFFSET + s, data, status);
+      if (status != STATUS_DONE) continue;
+      offset = int'(sign_extend(data, 9));
+      target = fresh[s / 4] ? plant.offset[s] : previous[s];
+      wanted = -int'($floor(target / plant.gain[s] + 0.5));
+      if (offset - wanted > worst) worst = offset - wanted;
+      if (wanted - offset > worst) worst = wanted - offset;
+      if (offset > wanted + 1 || offset < wanted - 1)
+        report($sformatf("%s: OFFSET[%0d] %0d after commit %0d, the plant needs %0d", name, s, offset, measured, wanted));
+    end
+    if (commits != measured + 1) note($sformatf("%s: commit %0d came during the OFFSET reads", name, commits - 1));
+    note($sformatf("%s: commit %0d measured channel 0's offsets first, every OFFSET within %0d of the plant's need (channels %04b measured in this run)",
+                   name, measured, worst, fresh));
+
+    // Offset states of channel 0 once its next update has ended
+    model.update_interval(model.sets_done, 0, start_low, start_high, end_high);
+    wait_until_k(end_high + 8);
+    worst_state = 0.0;
+    for (int s = 0; s < 4; s++) begin
+      read_reg(ADDR_STATE + 4 * s + OFFSET, data, status);
+      if (status != STATUS_DONE) continue;
+      state = real'(sign_extend(data, 24)) / 65536.0;
+      error = state - plant.offset[s];
+      if (error < 0.0) error = -error;
+      if (error > worst_state) worst_state = error;
+      if (error > 1.0)
+        report($sformatf("%s: offset state of sub-DAC %0d %0.2f LSB, the plant %0.2f", name, s, state, plant.offset[s]));
+    end
+    note($sformatf("%s: offset states of channel 0 within %0.2f LSB of the plant", name, worst_state));
+  endtask
+
+  task automatic test_window_lag();
+    int q [4];
+    int r [4];
+    int codes [16];
+    int lag_base;
+    int first_id;
+    int refused;
+    real previous [16];
+    real sign;
+    real worst;
+    tx_mode = TX_SMALL;
+    tx_amplitude = 64;
+    plant_clean();
+    plant.whole_samples = 1;
+    for (int s = 0; s < 16; s++) begin
+      sign = (s % 4 < 2) ? 1.0 : -1.0;
+      plant.gain[s] = 1.0 + rng.uniform(-0.02, 0.02);
+      plant.skew[s] = rng.uniform(-0.01, 0.01);
+      plant.offset[s] = sign * ((s < 4) ? rng.uniform(12.0, 20.0) : rng.uniform(4.0, 10.0));
+    end
+    plant.delay[0] = rng.uniform(-0.48, -0.40);
+    for (int c = 1; c < 4; c++) plant.delay[c] = rng.uniform(-0.08, 0.08);
+    plant.latency = 100 + rng.range(0, 40);
+    lag_base = plant.latency - 16;
+    power_up();
+    background = 1;
+    read_engines();
+    q = '{16, 16, 16, 16};
+    r = '{'h400, 'h400, 'h400, 'h400};
+    set_noise(q, r);
+    codes = DEFAULT_CODES;
+    configure_loop(7, codes, lag_base, 1);
+    note($sformatf("window lag: channels at lags %0.2f %0.2f %0.2f %0.2f of the window from lag base %0d",
+                   16.0 + 4.0 * plant.delay[0], 16.0 + 4.0 * plant.delay[1], 16.0 + 4.0 * plant.delay[2],
+                   16.0 + 4.0 * plant.delay[3], lag_base));
+    note($sformatf("window lag: offsets of channel 0 %0.1f %0.1f %0.1f %0.1f LSB", plant.offset[0], plant.offset[1],
+                   plant.offset[2], plant.offset[3]));
+
+    // First run: window 0 keeps the enable's lag
+    first_id = model.windows.size();
+    previous = plant.offset;
+    enable_loop();
+    check_window_phase(first_id, previous, "window lag, first run");
+    refused = refused_windows(first_id, "window lag, first run", worst);
+    if (!model.hypotheses[0].window_check.exists(first_id) ||
+        model.hypotheses[0].window_check[first_id] == model.hypotheses[0].window_lag[first_id])
+      report("window lag: window 0 was not refused, so the first run tests nothing");
+    else if (worst < 4.0)
+      report($sformatf("window lag: window 0 at its lag is off the plant by only %0.1f LSB, so the first run tests nothing", worst));
+
+    // Drop the loop inside the next set, before its channel 0 is complete
+    drop_loop(model.set_start(commits + 1) + 4 * 100,
+              model.set_start(commits + 1) + 4 * 128 * (channel_round(engines, 0) + 1), "the set after the checks");
+    wait_commit(commits);
+    loop_on = 0;
+    wait_until_k(model.set_start(commits + 1) + 4 * 300);
+    void'(model.skipped_set(commits, completed_before(commits, drop_low, drop_high)));
+    loop_idle = 1;
+
+    // Second run: new offsets, two lags further on, and a new pilot
+    // exponent so that the lanes show the loop enable
+    foreach (previous[s]) plant.offset[s] = -previous[s];
+    q[OFFSET] = 'h100000;
+    set_noise(q, r);
+    lag_base += 2;
+    configure_loop(6, codes, lag_base, 1);
+    note($sformatf("window lag: offsets change sign, lag base %0d, channel 0 now at lag %0d, the others at 14 until their trims follow",
+                   lag_base, 16 + plant.shift_of(0) - 2));
+    first_id = model.windows.size();
+    restart_loop();
+    check_window_phase(first_id, previous, "window lag, second run");
+    refused = refused_windows(first_id, "window lag, second run", worst);
+    if (refused == 0) report("window lag: no window of the second run was refused, so it tests nothing");
+    else if (worst < 4.0)
+      report($sformatf("window lag: the refused windows are off the plant by only %0.1f LSB, so the second run tests nothing", worst));
+    read_check(ADDR_STATUS);
+
+    // Let one more commit come, so that the model takes the state reads
+    wait_commit(commits);
+  endtask
+
   // Loop enable dropped and raised again without a reset
   // The enable falls early in set 1, so that set 0 is still committed and
   // set 1 skips every channel. The trims of commit 0 stay in force across
@@ -3038,6 +3261,7 @@ module zenith_ical_tb;
     config_regs = new();
     clear_bench_state();
     case (test_name)
+      "window_lag": cycle_limit = 260000;
       "workload": cycle_limit = 100000;
       "lanes": cycle_limit = 70000;
       "ring": cycle_limit = 60000;
@@ -3059,6 +3283,7 @@ module zenith_ical_tb;
     $display("bench: test %s seed %0d clk_tx period %0.6f ns", test_name, seed, period_ns);
     started = 1;
     case (test_name)
+      "window_lag": test_window_lag();
       "workload": test_workload();
       "lanes": test_lanes();
       "ring": test_ring();
