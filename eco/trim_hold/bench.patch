@@ -1,57 +1,57 @@
 diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
 --- a/model/zenith_model_pkg.sv
 +++ b/model/zenith_model_pkg.sv
-@@ -426,10 +426,17 @@
-     int base_skew [SUBDACS];
-     int base_delay [CHANNELS];
+@@ -432,10 +432,16 @@
+     int lag_history [$][CHANNELS];
+     int base_lag [CHANNELS];
  
-+    // Delay trims that the last commit staged, held or not, which place the
-+    // offset windows
++    // Delay trims that the last commit staged, held or not
 +    int window_trim [CHANNELS];
 +
      // Windows below window_done are used or replaced
      int window_done [CHANNELS];
      int window_lag [int];
  
-+    // Windows placed with a delay trim other than the one in force
++    // Windows placed with a delay trim in force other than the staged one
 +    bit window_off_trim [int];
 +
      // Set whose update used each window
      int window_use [int];
  
-@@ -480,6 +487,7 @@
-         staged_delay[c] = 0;
-         delay_trim[c] = 0;
+@@ -490,6 +496,7 @@
          base_delay[c] = 0;
+         staged_lag[c] = 16;
+         base_lag[c] = 16;
 +        window_trim[c] = 0;
          window_done[c] = 0;
          acquired[c] = 0;
          found_lag[c] = -1;
-@@ -490,6 +498,7 @@
-       skew_history.delete();
+@@ -501,6 +508,7 @@
        delay_history.delete();
+       lag_history.delete();
        window_lag.delete();
 +      window_off_trim.delete();
        window_use.delete();
        window_measured.delete();
-     endfunction
-@@ -511,8 +520,10 @@
-       other.delay_history = delay_history;
-       other.base_skew = base_skew;
-       other.base_delay = base_delay;
+       window_check.delete();
+@@ -526,8 +534,10 @@
+       other.staged_lag = staged_lag;
+       other.lag_history = lag_history;
+       other.base_lag = base_lag;
 +      other.window_trim = window_trim;
        other.window_done = window_done;
        other.window_lag = window_lag;
 +      other.window_off_trim = window_off_trim;
        other.window_use = window_use;
        other.window_measured = window_measured;
-       other.acquired = acquired;
-@@ -760,13 +771,17 @@
+       other.window_check = window_check;
+@@ -782,13 +792,18 @@
        return bits;
      endfunction
  
 -    function void commit();
-+    // A held commit keeps the trims in force and moves everything else
++    // A held commit keeps the trims in force and moves everything else,
++    // the window lags included
 +    function void commit(bit held);
        gain_coef = staged_gain;
        offset_coef = staged_offset;
@@ -66,10 +66,10 @@ diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
 +      window_trim = staged_delay;
 +      skew_history.push_back(skew_trim);
 +      delay_history.push_back(delay_trim);
+       lag_history.push_back(staged_lag);
      endfunction
  
-     // Register values held by the tracker and the lanes
-@@ -846,6 +861,17 @@
+@@ -876,6 +891,17 @@
  
      zenith_set_results last_results;
  
@@ -87,7 +87,7 @@ diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
      function new(zenith_sample_log sample_log);
        log = sample_log;
        engines = 16;
-@@ -872,6 +898,12 @@
+@@ -902,6 +928,12 @@
          q[i] = Q_RESET;
          rr[i] = R_RESET;
        end
@@ -100,7 +100,7 @@ diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
      endfunction
  
      // A new run after the loop enable fell: the tracker, its windows and
-@@ -883,6 +915,9 @@
+@@ -913,6 +945,9 @@
        commit_edge.delete();
        enable_edge = -1;
        sets_done = 0;
@@ -110,7 +110,7 @@ diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
        foreach (hypotheses[h]) begin
          hypotheses[h].skew_history.delete();
          hypotheses[h].delay_history.delete();
-@@ -915,6 +950,19 @@
+@@ -948,6 +983,19 @@
        else rr[index - 4] = value;
      endfunction
  
@@ -130,7 +130,19 @@ diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
      function void loop_enabled(longint k_edge, zenith_config cfg);
        enable_edge = k_edge;
        configs.push_back(cfg.copy());
-@@ -987,7 +1035,7 @@
+@@ -979,8 +1027,10 @@
+       int commits;
+       commits = 0;
+       foreach (commit_edge[r]) if (commit_edge[r] >= 0 && commit_edge[r] < w.k_select) commits = r + 1;
+-      foreach (hypotheses[h])
++      foreach (hypotheses[h]) begin
+         hypotheses[h].window_lag[w.id] = effective_lag_base(w.lag_base) + hypotheses[h].lag_in_force(w.channel, commits);
++        if (w.delay_trim != hypotheses[h].window_trim[w.channel]) hypotheses[h].window_off_trim[w.id] = 1;
++      end
+     endfunction
+ 
+     // Configuration in force while record r was folded
+@@ -1032,7 +1082,7 @@
        while (commit_edge.size() <= r) commit_edge.push_back(-1);
        commit_edge[r] = k_edge;
        update_set(r, CHANNELS);
@@ -139,7 +151,7 @@ diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
        configs.push_back(moved.copy());
        sets_done = r + 1;
        return hypotheses.size();
-@@ -1017,6 +1065,18 @@
+@@ -1062,6 +1112,18 @@
        results.despread(record, cfg);
        last_results = results;
        work = hypotheses;
@@ -158,37 +170,16 @@ diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
        for (int c = 0; c < channels; c++) begin
          update_interval(r, c, start_low, start_high, end_high);
          noise_forks(start_low, end_high, work);
-@@ -1075,14 +1135,17 @@
- 
-       // Fix the lag of windows selected before the commit of this set. The
-       // lag comes from the delay state at the last commit, which no update
--      // of this channel has moved before its update in this set.
-+      // of this channel has moved before its update in this set, and the
-+      // delay trim that the commit staged.
-       delay_state = h.state[4 * c + 3][DELAY];
-       select_limit = (r < commit_edge.size() && commit_edge[r] >= 0) ? commit_edge[r] : longint'(1) <<< 62;
-       foreach (windows[i]) begin
-         w = windows[i];
-         if (w.channel != c || w.id < h.window_done[c] || h.window_lag.exists(w.id)) continue;
--        if (w.k_select < select_limit)
--          h.window_lag[w.id] = effective_lag_base(w.lag_base) + lag_of_delay(delay_state, w.delay_trim);
-+        if (w.k_select < select_limit) begin
-+          h.window_lag[w.id] = effective_lag_base(w.lag_base) + lag_of_delay(delay_state, h.window_trim[c]);
-+          if (w.delay_trim != h.window_trim[c]) h.window_off_trim[w.id] = 1;
-+        end
-       end
- 
-       // A window counts only if it was complete when the update started
-@@ -1114,7 +1177,8 @@
-       longint s_obs [4];
-       longint s_tx [4];
+@@ -1150,7 +1212,8 @@
+       int lag_now;
+       lag_now = effective_lag_base(cfg.lag_base) + lag_of_delay(v.state[4 * c + 3][DELAY], windows[id].delay_trim);
        window_sums(windows[id], v.window_lag[id], s_obs, s_tx);
--      v.update_channel(c, r, results, cfg, 1, s_obs, s_tx, q, rr);
-+      v.update_channel(c, r, results, cfg, !offsets_blocked, s_obs, s_tx, q, rr);
+-      v.update_channel(c, r, results, cfg, lag_now == v.window_lag[id], s_obs, s_tx, q, rr);
++      v.update_channel(c, r, results, cfg, !offsets_blocked && lag_now == v.window_lag[id], s_obs, s_tx, q, rr);
 +      if (v.measured_offset[c] && v.window_off_trim.exists(id)) off_trim_measured++;
+       if (v.measured_timing[c]) v.window_check[id] = lag_now;
        v.window_done[c] = id + 1;
        v.window_use[id] = r;
-       v.window_measured[id] = v.measured_offset[c];
 diff -ruN a/model/zenith_model_tb.sv b/model/zenith_model_tb.sv
 --- a/model/zenith_model_tb.sv
 +++ b/model/zenith_model_tb.sv
@@ -245,7 +236,7 @@ diff -ruN a/tb/ring_bfm.sv b/tb/ring_bfm.sv
 diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 --- a/tb/zenith_ical_tb.sv
 +++ b/tb/zenith_ical_tb.sv
-@@ -173,6 +173,7 @@
+@@ -174,6 +174,7 @@
    int q_reg [4];
    int r_reg [4];
    int control_reg = 0;
@@ -253,7 +244,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    int lag_base_reg = 0;
    int code_reg [16];
    bit apply_write_active = 0;
-@@ -218,6 +219,21 @@
+@@ -234,6 +235,21 @@
    late_status_t late_status [$];
    int acquired_checks = 0;
  
@@ -275,7 +266,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    // Reporting
  
    function void report(string text);
-@@ -238,6 +254,7 @@
+@@ -258,6 +274,7 @@
      $display("bench: test %s seed %0d, %0d cycles, %0d commits, %0d lane checks, %0d reads (%0d STATE or COV words against the model, %0d after a commit, %0d acquired bits), %0d ring frames, peak %0d hypotheses (%s)",
               test_name, seed, cyc, commits, lane_checks, read_checks, state_checks, late_checks, acquired_checks,
               ring.frames_checked, hypothesis_peak, reason);
@@ -283,7 +274,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      if (lane_errors > 0) $display("bench: %0d lane samples differ from the model", lane_errors);
      if (errors == 0) $display("BENCH PASS");
      else begin
-@@ -267,6 +284,10 @@
+@@ -287,6 +304,10 @@
      end
    end
  
@@ -294,7 +285,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    initial begin
      real phase;
      wait (started);
-@@ -275,9 +296,39 @@
+@@ -295,9 +316,39 @@
      forever begin
        #(ring_period_ns / 2.0) clk_ring = 1;
        #(ring_period_ns / 2.0) clk_ring = 0;
@@ -334,7 +325,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    always @(posedge clk_tx) begin
      cyc <= cyc + 1;
      if (cyc >= cycle_limit && !finished) begin
-@@ -616,6 +667,7 @@
+@@ -636,6 +687,7 @@
      int skew [16];
      int delay [4];
      int r;
@@ -342,7 +333,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      update_rise = t;
      r = commits;
      if (k % 4 != 0) report($sformatf("trim_update rose at k %0d, not at a clk_div4 edge", k));
-@@ -638,6 +690,7 @@
+@@ -658,6 +710,7 @@
      prev_cfg = lane_cfg;
  
      moved = config_regs.commit();
@@ -350,7 +341,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      left = model.commit(r, k, moved);
      if (left > hypothesis_peak) hypothesis_peak = left;
      for (int s = 0; s < 16; s++) skew[s] = int'($signed(trim_skew[8 * s +: 8]));
-@@ -652,6 +705,9 @@
+@@ -672,6 +725,9 @@
            $display("  trim_delay[%0d] expected %0d seen %0d", c, model.hypotheses[0].delay_trim[c], delay[c]);
        describe_commit(r);
      end
@@ -360,7 +351,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      check_late_reads(r);
      check_late_status(r);
  
-@@ -662,14 +718,18 @@
+@@ -682,14 +738,18 @@
      lane_cfg = moved;
      lane_from = t + 1;
      commit_k.push_back(k);
@@ -382,7 +373,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    endfunction
  
    // Compare the STATE and COV reads that fell after a channel's update in
-@@ -741,6 +801,97 @@
+@@ -771,6 +831,97 @@
                         seen ? "acquired" : "searching", r, model.hypotheses[0].acquired[c] ? "acquired" : "searching"));
    endfunction
  
@@ -480,7 +471,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    // Print what the model measured in the set, to help find a difference
    function void describe_commit(int r);
      zenith_tracker h;
-@@ -806,6 +957,10 @@
+@@ -836,6 +987,10 @@
                       model.set_start(2)));
    endfunction
  
@@ -491,7 +482,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    function void select_changed(longint t, longint k);
      longint boundary;
      longint start;
-@@ -831,6 +986,10 @@
+@@ -861,6 +1016,10 @@
        window_lag_base = model.configs[model.configs.size() - 1].lag_base;
        window_delay_trim = int'($signed(trim_delay[8 * window_channel +: 8]));
        windows_open++;
@@ -502,7 +493,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      end else if (obs_select == 3'd4) begin
        start = boundary - RECORD_CHIPS;
        if (k != boundary) report($sformatf("obs_select returned to 4 %0d clk_tx cycles after a period boundary", k - boundary));
-@@ -880,6 +1039,11 @@
+@@ -910,6 +1069,11 @@
      lane_from = 0;
      update_rise = -100;
      control_reg = 0;
@@ -514,7 +505,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      lag_base_reg = 0;
      for (int i = 0; i < 4; i++) begin
        q_reg[i] = Q_RESET;
-@@ -950,7 +1114,7 @@
+@@ -980,7 +1144,7 @@
    // Update what the bench knows after a write was made
    function void written(int address, int data);
      if (address == ADDR_CONTROL) begin
@@ -523,7 +514,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
        config_regs.write_control(data);
      end else if (address == ADDR_LAG_BASE) begin
        lag_base_reg = data & 'h3ff;
-@@ -968,8 +1132,21 @@
+@@ -998,8 +1162,21 @@
      end
    endfunction
  
@@ -546,7 +537,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      if (address == ADDR_LAG_BASE) return 'h3ff;
      if (address >= ADDR_CODE && address < ADDR_CODE + 16) return 'hff;
      return 'hffffff;
-@@ -1128,6 +1305,13 @@
+@@ -1193,6 +1370,13 @@
        end else if (loop_on && model.record_start.size() > 0) begin
          late_reads.push_back('{address, data, request - release_edge, done - release_edge});
        end
@@ -560,7 +551,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      end else begin
        known = 0;
        if (!commit_between(request, done) && model.keep_register(address, data) == 0) begin
-@@ -1173,7 +1357,7 @@
+@@ -1296,7 +1480,7 @@
    // Loop set-up
  
    function int control_value(bit enable, bit pilot, int exponent);
@@ -569,7 +560,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    endfunction
  
    task automatic read_engines();
-@@ -1226,7 +1410,7 @@
+@@ -1349,7 +1533,7 @@
        ring.access(WRITE, ADDR_CONTROL, control_value(1, shadow.pilot_enable, shadow.exponent), status, data, request, done);
        if (status & STATUS_DONE) begin
          enable_high = done + 8;
@@ -578,7 +569,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
          config_regs.loop_enable();
          break;
        end
-@@ -1702,6 +1886,7 @@
+@@ -2060,6 +2244,7 @@
      read_check(ADDR_LAG_BASE);
      read_check(ADDR_STATUS);
      read_check(ADDR_Q + 1);
@@ -586,7 +577,15 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      background = 0;
      ring.wait_idle();
    endtask
-@@ -2502,6 +2687,7 @@
+@@ -2977,6 +3162,7 @@
+     wait_commit(commits);
+     loop_on = 0;
+     wait_until_k(model.set_start(commits + 1) + 4 * 300);
++    decide_hold(commits);
+     void'(model.skipped_set(commits, completed_before(commits, drop_low, drop_high)));
+     loop_idle = 1;
+ 
+@@ -3085,6 +3271,7 @@
      loop_on = 0;
      wait_until_k(model.set_start(4) + 4 * 1300);
      if (commits != 3) report($sformatf("restart: %0d commits in the second run, expected 3", commits));
@@ -594,7 +593,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      void'(model.skipped_set(3, completed_before(3, drop_low, drop_high)));
      loop_idle = 1;
      read_reg(ADDR_STATUS, data, status);
-@@ -2539,6 +2725,9 @@
+@@ -3122,6 +3309,9 @@
      commits_before += commits;
      commits = 0;
      commit_k.delete();
@@ -604,7 +603,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      windows_open = 0;
      windows_done = 0;
      model.restart();
-@@ -2554,6 +2743,447 @@
+@@ -3137,6 +3327,447 @@
      check_never_measured();
    endtask
  
@@ -1052,7 +1051,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    // STATUS bit 1 while a record, window or set is in progress or a commit is due
    task automatic check_running(string name);
      int data;
-@@ -2575,7 +3205,7 @@
+@@ -3158,7 +3789,7 @@
      enable_cfg = shadow.copy();
      ring.access(WRITE, ADDR_CONTROL, control_value(1, shadow.pilot_enable, shadow.exponent), status, data, request, done);
      if (status != STATUS_DONE) report($sformatf("loop enable write status %02h", status));
@@ -1061,7 +1060,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      config_regs.loop_enable();
      note($sformatf("loop enable raised between k %0d and %0d, before its commit", request - release_edge, done + 8 - release_edge));
      if (done + 8 - release_edge > high) report($sformatf("loop enable landed after k %0d", high));
-@@ -2611,7 +3241,7 @@
+@@ -3194,7 +3825,7 @@
      ring.wait_idle();
      ring.access(WRITE, ADDR_CONTROL, control_value(0, shadow.pilot_enable, shadow.exponent), status, data, request, done);
      if (status != STATUS_DONE) report($sformatf("loop disable write status %02h", status));
@@ -1070,7 +1069,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      drop_low = request - release_edge;
      drop_high = done + 8 - release_edge;
      note($sformatf("loop enable dropped between k %0d and %0d, in %s", drop_low, drop_high, name));
-@@ -2626,6 +3256,9 @@
+@@ -3209,6 +3840,9 @@
      commits_before += commits;
      commits = 0;
      commit_k.delete();
@@ -1080,7 +1079,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      windows_open = 0;
      windows_done = 0;
      record0_start = -1;
-@@ -2664,6 +3297,53 @@
+@@ -3247,6 +3881,54 @@
  
    // Run
  
@@ -1100,6 +1099,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +  // Watchdog of each test, in clk_tx cycles
 +  function longint test_cycles(string name);
 +    case (name)
++      "window_lag": return 260000;
 +      "workload": return 100000;
 +      "lanes": return 70000;
 +      "ring": return 60000;
@@ -1134,11 +1134,12 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    initial begin
      int value;
      if ($value$plusargs("test=%s", test_name)) ;
-@@ -2677,28 +3357,30 @@
+@@ -3260,29 +3942,30 @@
      enable_cfg = new();
      config_regs = new();
      clear_bench_state();
 -    case (test_name)
+-      "window_lag": cycle_limit = 260000;
 -      "workload": cycle_limit = 100000;
 -      "lanes": cycle_limit = 70000;
 -      "ring": cycle_limit = 60000;
@@ -1179,10 +1180,10 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
 +
 +  task automatic run_test(string name);
 +    case (name)
+       "window_lag": test_window_lag();
        "workload": test_workload();
        "lanes": test_lanes();
-       "ring": test_ring();
-@@ -2711,10 +3393,11 @@
+@@ -3296,10 +3979,11 @@
        "dr9": test_dr9();
        "lag_search": test_lag_search();
        "restart": test_restart();

@@ -1,7 +1,7 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -72,16 +72,16 @@
+@@ -72,17 +72,17 @@
      "plusargs": [
        "+test=workload +seed=1",
        "+test=lanes +seed=2",
@@ -16,8 +16,9 @@ diff -ruN a/design.json b/design.json
        "+test=dr6 +seed=9",
        "+test=dr9 +seed=10",
        "+test=lag_search +seed=11",
--      "+test=restart +seed=12"
-+      "+test=restart +seed=12",
+       "+test=restart +seed=12",
+-      "+test=window_lag +seed=13"
++      "+test=window_lag +seed=13",
 +      "+test=trim_hold,hold_timing +seed=13",
 +      "+test=th1 +seed=15"
      ],
