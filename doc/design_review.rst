@@ -349,8 +349,10 @@ sign-off's power and clock checks, without running anything.
      - moderate
      - The window lag comes from the delay state and trim of the last
        commit, which no update in progress can change.
-     - Run ``lag_search``: channel 0's offset states, read bit for bit against
-       the model, follow a window taken at the committed lag.
+     - Run ``lag_search``: channel 0's window 0 keeps the enable's lag and
+       is used up without an offset measurement. Run ``window_lag``: no
+       offset is measured from a window whose lag the channel no longer
+       has, and the offsets end within 1 LSB of the plant's.
    * - DR-39
      - obs_select changes one clk_div4 cycle after the boundary, so the
        settling period is 1,008 channel samples, not the stated 1,024.

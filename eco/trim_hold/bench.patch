@@ -1,57 +1,57 @@
 diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
 --- a/model/zenith_model_pkg.sv
 +++ b/model/zenith_model_pkg.sv
-@@ -426,10 +426,17 @@
-     int base_skew [SUBDACS];
-     int base_delay [CHANNELS];
+@@ -432,10 +432,16 @@
+     int lag_history [$][CHANNELS];
+     int base_lag [CHANNELS];
  
-+    // Delay trims that the last commit staged, held or not, which place the
-+    // offset windows
++    // Delay trims that the last commit staged, held or not
 +    int window_trim [CHANNELS];
 +
      // Windows below window_done are used or replaced
      int window_done [CHANNELS];
      int window_lag [int];
  
-+    // Windows placed with a delay trim other than the one in force
++    // Windows placed with a delay trim in force other than the staged one
 +    bit window_off_trim [int];
 +
      // Set whose update used each window
      int window_use [int];
  
-@@ -480,6 +487,7 @@
-         staged_delay[c] = 0;
-         delay_trim[c] = 0;
+@@ -490,6 +496,7 @@
          base_delay[c] = 0;
+         staged_lag[c] = 16;
+         base_lag[c] = 16;
 +        window_trim[c] = 0;
          window_done[c] = 0;
          acquired[c] = 0;
          found_lag[c] = -1;
-@@ -490,6 +498,7 @@
-       skew_history.delete();
+@@ -501,6 +508,7 @@
        delay_history.delete();
+       lag_history.delete();
        window_lag.delete();
 +      window_off_trim.delete();
        window_use.delete();
        window_measured.delete();
-     endfunction
-@@ -511,8 +520,10 @@
-       other.delay_history = delay_history;
-       other.base_skew = base_skew;
-       other.base_delay = base_delay;
+       window_check.delete();
+@@ -526,8 +534,10 @@
+       other.staged_lag = staged_lag;
+       other.lag_history = lag_history;
+       other.base_lag = base_lag;
 +      other.window_trim = window_trim;
        other.window_done = window_done;
        other.window_lag = window_lag;
 +      other.window_off_trim = window_off_trim;
        other.window_use = window_use;
        other.window_measured = window_measured;
-       other.acquired = acquired;
-@@ -760,13 +771,17 @@
+       other.window_check = window_check;
+@@ -782,13 +792,18 @@
        return bits;
      endfunction
  
 -    function void commit();
-+    // A held commit keeps the trims in force and moves everything else
++    // A held commit keeps the trims in force and moves everything else,
++    // the window lags included
 +    function void commit(bit held);
        gain_coef = staged_gain;
        offset_coef = staged_offset;
@@ -66,10 +66,10 @@ diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
 +      window_trim = staged_delay;
 +      skew_history.push_back(skew_trim);
 +      delay_history.push_back(delay_trim);
+       lag_history.push_back(staged_lag);
      endfunction
  
-     // Register values held by the tracker and the lanes
-@@ -846,6 +861,17 @@
+@@ -876,6 +891,17 @@
  
      zenith_set_results last_results;
  
@@ -87,7 +87,7 @@ diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
      function new(zenith_sample_log sample_log);
        log = sample_log;
        engines = 16;
-@@ -872,6 +898,12 @@
+@@ -902,6 +928,12 @@
          q[i] = Q_RESET;
          rr[i] = R_RESET;
        end
@@ -100,7 +100,7 @@ diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
      endfunction
  
      // A new run after the loop enable fell: the tracker, its windows and
-@@ -883,6 +915,9 @@
+@@ -913,6 +945,9 @@
        commit_edge.delete();
        enable_edge = -1;
        sets_done = 0;
@@ -110,7 +110,7 @@ diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
        foreach (hypotheses[h]) begin
          hypotheses[h].skew_history.delete();
          hypotheses[h].delay_history.delete();
-@@ -915,6 +950,19 @@
+@@ -948,6 +983,19 @@
        else rr[index - 4] = value;
      endfunction
  
@@ -130,7 +130,19 @@ diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
      function void loop_enabled(longint k_edge, zenith_config cfg);
        enable_edge = k_edge;
        configs.push_back(cfg.copy());
-@@ -987,7 +1035,7 @@
+@@ -979,8 +1027,10 @@
+       int commits;
+       commits = 0;
+       foreach (commit_edge[r]) if (commit_edge[r] >= 0 && commit_edge[r] < w.k_select) commits = r + 1;
+-      foreach (hypotheses[h])
++      foreach (hypotheses[h]) begin
+         hypotheses[h].window_lag[w.id] = effective_lag_base(w.lag_base) + hypotheses[h].lag_in_force(w.channel, commits);
++        if (w.delay_trim != hypotheses[h].window_trim[w.channel]) hypotheses[h].window_off_trim[w.id] = 1;
++      end
+     endfunction
+ 
+     // Configuration in force while record r was folded
+@@ -1032,7 +1082,7 @@
        while (commit_edge.size() <= r) commit_edge.push_back(-1);
        commit_edge[r] = k_edge;
        update_set(r, CHANNELS);
@@ -139,7 +151,7 @@ diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
        configs.push_back(moved.copy());
        sets_done = r + 1;
        return hypotheses.size();
-@@ -1017,6 +1065,18 @@
+@@ -1062,6 +1112,18 @@
        results.despread(record, cfg);
        last_results = results;
        work = hypotheses;
@@ -158,37 +170,16 @@ diff -ruN a/model/zenith_model_pkg.sv b/model/zenith_model_pkg.sv
        for (int c = 0; c < channels; c++) begin
          update_interval(r, c, start_low, start_high, end_high);
          noise_forks(start_low, end_high, work);
-@@ -1075,14 +1135,17 @@
- 
-       // Fix the lag of windows selected before the commit of this set. The
-       // lag comes from the delay state at the last commit, which no update
--      // of this channel has moved before its update in this set.
-+      // of this channel has moved before its update in this set, and the
-+      // delay trim that the commit staged.
-       delay_state = h.state[4 * c + 3][DELAY];
-       select_limit = (r < commit_edge.size() && commit_edge[r] >= 0) ? commit_edge[r] : longint'(1) <<< 62;
-       foreach (windows[i]) begin
-         w = windows[i];
-         if (w.channel != c || w.id < h.window_done[c] || h.window_lag.exists(w.id)) continue;
--        if (w.k_select < select_limit)
--          h.window_lag[w.id] = effective_lag_base(w.lag_base) + lag_of_delay(delay_state, w.delay_trim);
-+        if (w.k_select < select_limit) begin
-+          h.window_lag[w.id] = effective_lag_base(w.lag_base) + lag_of_delay(delay_state, h.window_trim[c]);
-+          if (w.delay_trim != h.window_trim[c]) h.window_off_trim[w.id] = 1;
-+        end
-       end
- 
-       // A window counts only if it was complete when the update started
-@@ -1114,7 +1177,8 @@
-       longint s_obs [4];
-       longint s_tx [4];
+@@ -1150,7 +1212,8 @@
+       int lag_now;
+       lag_now = effective_lag_base(cfg.lag_base) + lag_of_delay(v.state[4 * c + 3][DELAY], windows[id].delay_trim);
        window_sums(windows[id], v.window_lag[id], s_obs, s_tx);
--      v.update_channel(c, r, results, cfg, 1, s_obs, s_tx, q, rr);
-+      v.update_channel(c, r, results, cfg, !offsets_blocked, s_obs, s_tx, q, rr);
+-      v.update_channel(c, r, results, cfg, lag_now == v.window_lag[id], s_obs, s_tx, q, rr);
++      v.update_channel(c, r, results, cfg, !offsets_blocked && lag_now == v.window_lag[id], s_obs, s_tx, q, rr);
 +      if (v.measured_offset[c] && v.window_off_trim.exists(id)) off_trim_measured++;
+       if (v.measured_timing[c]) v.window_check[id] = lag_now;
        v.window_done[c] = id + 1;
        v.window_use[id] = r;
-       v.window_measured[id] = v.measured_offset[c];
 diff -ruN a/model/zenith_model_tb.sv b/model/zenith_model_tb.sv
 --- a/model/zenith_model_tb.sv
 +++ b/model/zenith_model_tb.sv
@@ -586,7 +577,15 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      background = 0;
      ring.wait_idle();
    endtask
-@@ -3002,6 +3187,7 @@
+@@ -3119,6 +3304,7 @@
+     wait_commit(commits);
+     loop_on = 0;
+     wait_until_k(model.set_start(commits + 1) + 4 * 300);
++    decide_hold(commits);
+     void'(model.skipped_set(commits, completed_before(commits, drop_low, drop_high)));
+     loop_idle = 1;
+ 
+@@ -3227,6 +3413,7 @@
      loop_on = 0;
      wait_until_k(model.set_start(4) + 4 * 1300);
      if (commits != 3) report($sformatf("restart: %0d commits in the second run, expected 3", commits));
@@ -594,7 +593,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      void'(model.skipped_set(3, completed_before(3, drop_low, drop_high)));
      loop_idle = 1;
      read_reg(ADDR_STATUS, data, status);
-@@ -3039,6 +3225,9 @@
+@@ -3264,6 +3451,9 @@
      commits_before += commits;
      commits = 0;
      commit_k.delete();
@@ -604,7 +603,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      windows_open = 0;
      windows_done = 0;
      model.restart();
-@@ -3054,6 +3243,447 @@
+@@ -3279,6 +3469,447 @@
      check_never_measured();
    endtask
  
@@ -1052,7 +1051,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
    // STATUS bit 1 while a record, window or set is in progress or a commit is due
    task automatic check_running(string name);
      int data;
-@@ -3075,7 +3705,7 @@
+@@ -3300,7 +3931,7 @@
      enable_cfg = shadow.copy();
      ring.access(WRITE, ADDR_CONTROL, control_value(1, shadow.pilot_enable, shadow.exponent), status, data, request, done);
      if (status != STATUS_DONE) report($sformatf("loop enable write status %02h", status));
@@ -1061,7 +1060,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      config_regs.loop_enable();
      note($sformatf("loop enable raised between k %0d and %0d, before its commit", request - release_edge, done + 8 - release_edge));
      if (done + 8 - release_edge > high) report($sformatf("loop enable landed after k %0d", high));
-@@ -3111,7 +3741,7 @@
+@@ -3336,7 +3967,7 @@
      ring.wait_idle();
      ring.access(WRITE, ADDR_CONTROL, control_value(0, shadow.pilot_enable, shadow.exponent), status, data, request, done);
      if (status != STATUS_DONE) report($sformatf("loop disable write status %02h", status));
@@ -1070,7 +1069,7 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      drop_low = request - release_edge;
      drop_high = done + 8 - release_edge;
      note($sformatf("loop enable dropped between k %0d and %0d, in %s", drop_low, drop_high, name));
-@@ -3126,6 +3756,9 @@
+@@ -3351,6 +3982,9 @@
      commits_before += commits;
      commits = 0;
      commit_k.delete();
@@ -1080,122 +1079,31 @@ diff -ruN a/tb/zenith_ical_tb.sv b/tb/zenith_ical_tb.sv
      windows_open = 0;
      windows_done = 0;
      record0_start = -1;
-@@ -3164,6 +3797,54 @@
- 
-   // Run
- 
-+  // Tests named in +test, separated by commas
-+  string test_list [$];
-+
-+  function void split_tests(string names);
-+    int start;
-+    start = 0;
-+    for (int i = 0; i <= names.len(); i++)
-+      if (i == names.len() || names[i] == ",") begin
-+        test_list.push_back(names.substr(start, i - 1));
-+        start = i + 1;
-+      end
-+  endfunction
-+
-+  // Watchdog of each test, in clk_tx cycles
-+  function longint test_cycles(string name);
-+    case (name)
-+      "workload": return 100000;
-+      "lanes": return 70000;
-+      "ring": return 60000;
-+      "reset_tx": return 90000;
-+      "reset_ring": return 70000;
-+      "ring_lost": return 100000;
-+      "reset_min": return 40000;
-+      "reset_commit": return 160000;
-+      "dr5": return 240000;
-+      "dr6": return 200000;
-+      "dr9": return 380000;
-+      "lag_search": return 240000;
-+      "restart": return 280000;
+@@ -3419,6 +4053,9 @@
+       "lag_search": return 240000;
+       "window_lag": return 260000;
+       "restart": return 280000;
 +      "trim_hold": return 260000;
 +      "hold_timing": return 200000;
 +      "th1": return 160000;
-+      default: return 0;
-+    endcase
-+  endfunction
-+
-+  // Leave the last test with the ring idle and both resets asserted, as at
-+  // the start, so that the next one powers up the same way
-+  task automatic next_test();
-+    background = 0;
-+    ring.wait_idle();
-+    plant.whole_samples = 0;
+       default: return 0;
+     endcase
+   endfunction
+@@ -3429,6 +4066,7 @@
+     background = 0;
+     ring.wait_idle();
+     plant.whole_samples = 0;
 +    drift = 0;
-+    pending.delete();
-+    assert_tx_reset();
-+    wait_cycles(RESET_SETTLE + 2);
-+  endtask
-+
-   initial begin
-     int value;
-     if ($value$plusargs("test=%s", test_name)) ;
-@@ -3177,29 +3858,30 @@
-     enable_cfg = new();
-     config_regs = new();
-     clear_bench_state();
--    case (test_name)
--      "workload": cycle_limit = 100000;
--      "lanes": cycle_limit = 70000;
--      "ring": cycle_limit = 60000;
--      "reset_tx": cycle_limit = 90000;
--      "reset_ring": cycle_limit = 70000;
--      "ring_lost": cycle_limit = 100000;
--      "reset_min": cycle_limit = 40000;
--      "reset_commit": cycle_limit = 160000;
--      "dr5": cycle_limit = 240000;
--      "dr6": cycle_limit = 200000;
--      "dr9": cycle_limit = 380000;
--      "lag_search": cycle_limit = 240000;
--      "restart": cycle_limit = 280000;
--      default: begin
--        $display("ERROR unknown test %s", test_name);
-+    split_tests(test_name);
-+    foreach (test_list[i])
-+      if (test_cycles(test_list[i]) == 0) begin
-+        $display("ERROR unknown test %s", test_list[i]);
-         $display("BENCH FAIL");
-         $finish;
-       end
--    endcase
-     $display("bench: test %s seed %0d clk_tx period %0.6f ns", test_name, seed, period_ns);
-     started = 1;
--    case (test_name)
-+    foreach (test_list[i]) begin
-+      if (i > 0) begin
-+        rng = new(seed + i);
-+        note($sformatf("next test %s, seed %0d", test_list[i], seed + i));
-+        next_test();
-+      end
-+      cycle_limit = cyc + test_cycles(test_list[i]);
-+      run_test(test_list[i]);
-+    end
-+    ring.wait_idle();
-+    finish_bench("done");
-+  end
-+
-+  task automatic run_test(string name);
-+    case (name)
-       "workload": test_workload();
-       "lanes": test_lanes();
-       "ring": test_ring();
-@@ -3213,10 +3895,11 @@
-       "dr9": test_dr9();
+     pending.delete();
+     assert_tx_reset();
+     wait_cycles(RESET_SETTLE + 2);
+@@ -3450,6 +4088,9 @@
        "lag_search": test_lag_search();
+       "window_lag": test_window_lag();
        "restart": test_restart();
 +      "trim_hold": test_trim_hold();
 +      "hold_timing": test_hold_timing();
 +      "th1": test_th1();
        default: ;
      endcase
--    ring.wait_idle();
--    finish_bench("done");
--  end
-+  endtask
- 
- endmodule
+   endtask

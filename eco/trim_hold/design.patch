@@ -1,13 +1,13 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -72,17 +72,16 @@
+@@ -72,16 +72,16 @@
      "plusargs": [
        "+test=workload +seed=1",
        "+test=lanes +seed=2",
 -      "+test=ring +seed=3",
 -      "+test=reset_tx +seed=4",
--      "+test=reset_ring +seed=5",
+-      "+test=reset_ring,ring_lost +seed=5",
 -      "+test=reset_min +seed=6",
 +      "+test=ring,reset_tx +seed=3",
 +      "+test=reset_ring,reset_min,ring_lost +seed=5",
@@ -15,9 +15,9 @@ diff -ruN a/design.json b/design.json
        "+test=dr5 +seed=8",
        "+test=dr6 +seed=9",
        "+test=dr9 +seed=10",
-       "+test=lag_search +seed=11",
-       "+test=restart +seed=12",
--      "+test=ring_lost +seed=14"
+       "+test=lag_search,window_lag +seed=11",
+-      "+test=restart +seed=12"
++      "+test=restart +seed=12",
 +      "+test=trim_hold,hold_timing +seed=13",
 +      "+test=th1 +seed=15"
      ],
