@@ -27,8 +27,8 @@ if {![info exists ::zenith_ical_corner]} {
 
 # Reference arrivals, late and early, in ps
 set ::zenith_ical_arrival [dict get {
-    ss {clk_scan {296.25 254.15}}
-    ff {clk_scan {171.18 148.35}}
+    ss {clk_scan {295.83 254.58}}
+    ff {clk_scan {171.51 148.02}}
 } $::zenith_ical_corner]
 
 # clk_scan

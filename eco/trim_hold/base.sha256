@@ -1,3 +1,3 @@
-c07a79e309f2b6248117d504e473eef9508ddc484f5d7a47d52bbc49c5275b74  build/zenith_ical/final/final.gds
-7e480ef851c6f296cfdcf408b8eb4403137e649c0c5190e49af6ba3a418c85c0  build/zenith_ical/final/final.v
-5af429193fd046a5a56b19633b927dc06ff7ff5c688956501ebdaae18226dcae  build/zenith_ical/handoff/zenith_ical.v
+674fd4d85be6f72105241768f6fcd1fe6b91a778eea59b9e986dbab2ce1fe29a  build/zenith_ical/final/final.gds
+00a3106879bfaa0fa15076442e3e4dbfbe3b9512afb91e904ebf04e33f14cc5b  build/zenith_ical/final/final.v
+6e9e11c4e6802b15959ad4e55038516ed8f21582f129e2683c54a202bffc64cf  build/zenith_ical/handoff/zenith_ical.v
