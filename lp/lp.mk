@@ -4,7 +4,9 @@
 # comes from lp/src.mk, and every target of the block's flow runs in the
 # derivative's build folder as lp-TARGET.
 
-LP_ECO := 12_1_hold:eco_hold 12_2_setup:eco_setup 12_3_hold:eco_hold 12_eco:eco_setup
+# The routed rounds end with hold: the last setup round's resizing took a
+# scan link from +8.1 to +3.4 ps at FF on the corrected RTL's layout.
+LP_ECO := 12_1_hold:eco_hold 12_2_setup:eco_setup 12_3_hold:eco_hold 12_4_setup:eco_setup 12_eco:eco_hold
 LP_RTL ?= $(addprefix $(LP_SRC)/,$(sort $(wildcard rtl/*.sv)) $(sort $(wildcard rtl/lib/*.sv)))
 LP_MAKE = BUILD=$(LP) GRADE_SETTINGS=$(LP_DIR)/settings.tcl RTL_FILES="$(LP_RTL)" ECO_STAGES="$(LP_ECO)"
 

@@ -7,7 +7,9 @@
 GRADE_1G6 := build/$(DESIGN)_1g6
 GRADE_1G6_DIR := grade/1g6
 GRADE_1G6_PERIOD_PS := 625
-GRADE_1G6_ECO := 12_1_hold:eco_hold 12_2_setup:eco_setup 12_3_hold:eco_hold 12_eco:eco_setup
+# The routed rounds end with hold, so that no setup round's resizing is
+# left to take a hold end under the margin.
+GRADE_1G6_ECO := 12_1_hold:eco_hold 12_2_setup:eco_setup 12_3_hold:eco_hold 12_4_setup:eco_setup 12_eco:eco_hold
 GRADE_1G6_MAKE = BUILD=$(GRADE_1G6) TX_PERIOD_PS=$(GRADE_1G6_PERIOD_PS) \
 	GRADE_SETTINGS=$(GRADE_1G6_DIR)/settings.tcl GRADE_SYNTH=tools/grade_1g6_synth.tcl \
 	ECO_STAGES="$(GRADE_1G6_ECO)"
