@@ -29,8 +29,8 @@ if {![info exists ::zenith_ical_corner]} {
 
 # Reference arrivals, late and early, in ps
 set ::zenith_ical_arrival [dict get {
-    ss {clk_div2 {287.68 249.96} clk_div4 {304.85 256.14} clk_ring {149.85 126.4} clk_tx {299.84 256.72}}
-    ff {clk_div2 {166.9 142.51} clk_div4 {175.62 149.92} clk_ring {88.07 75.51} clk_tx {175.64 151.53}}
+    ss {clk_div2 {287.75 250.03} clk_div4 {304.88 256.21} clk_ring {149.65 126.46} clk_tx {299.74 256.72}}
+    ff {clk_div2 {167.23 142.79} clk_div4 {175.88 149.73} clk_ring {88.04 75.47} clk_tx {175.63 151.46}}
 } $::zenith_ical_corner]
 
 # clk_tx

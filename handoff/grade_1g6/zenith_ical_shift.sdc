@@ -27,8 +27,8 @@ if {![info exists ::zenith_ical_corner]} {
 
 # Reference arrivals, late and early, in ps
 set ::zenith_ical_arrival [dict get {
-    ss {clk_scan {307.64 264.11}}
-    ff {clk_scan {177.59 154.13}}
+    ss {clk_scan {307.97 264.44}}
+    ff {clk_scan {178.41 153.67}}
 } $::zenith_ical_corner]
 
 # clk_scan

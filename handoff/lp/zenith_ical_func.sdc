@@ -29,8 +29,8 @@ if {![info exists ::zenith_ical_corner]} {
 
 # Reference arrivals, late and early, in ps
 set ::zenith_ical_arrival [dict get {
-    ss {clk_div2 {297.62 252.28} clk_div4 {305.68 258.11} clk_ring {148.19 126.11} clk_tx {292.27 249.4}}
-    ff {clk_div2 {167.95 144.06} clk_div4 {177.48 150.95} clk_ring {87.91 75.5} clk_tx {174.02 149.33}}
+    ss {clk_div2 {297.03 251.76} clk_div4 {304.81 259.71} clk_ring {148.55 126.36} clk_tx {293.32 248.83}}
+    ff {clk_div2 {167.67 143.8} clk_div4 {177.7 151.15} clk_ring {88.08 75.67} clk_tx {174.2 149.48}}
 } $::zenith_ical_corner]
 
 # clk_tx

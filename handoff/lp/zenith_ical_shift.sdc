@@ -27,8 +27,8 @@ if {![info exists ::zenith_ical_corner]} {
 
 # Reference arrivals, late and early, in ps
 set ::zenith_ical_arrival [dict get {
-    ss {clk_scan {302.79 258.94}}
-    ff {clk_scan {174.98 151.87}}
+    ss {clk_scan {303.91 258.5}}
+    ff {clk_scan {175.1 152.15}}
 } $::zenith_ical_corner]
 
 # clk_scan
