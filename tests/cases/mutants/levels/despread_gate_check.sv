@@ -29,6 +29,7 @@ module despread_gate_check (
   logic [2:0]        set_pilot_exp;
   logic [127:0]      set_trim_skew;
   logic [31:0]       set_trim_delay;
+  logic [9:0]        set_lag_base;
   logic              set_end;
   logic              desp_clk_en;
   logic              desp_tail_clk_en;

@@ -27,6 +27,7 @@ module despread_level (
   output logic [2:0]        set_pilot_exp,
   output logic [127:0]      set_trim_skew,
   output logic [31:0]       set_trim_delay,
+  output logic [9:0]        set_lag_base,
   output logic              set_end,
   output logic              desp_clk_en,
   output logic              desp_tail_clk_en

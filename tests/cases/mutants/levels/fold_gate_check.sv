@@ -40,6 +40,8 @@ module fold_gate_check (
   logic              arm;
   logic [1:0]        win_channel;
   logic [3:0][7:0]   win_start_chip;
+  logic [9:0]        win_lag;
+  logic [7:0]        win_trim;
   logic              win_ready;
   logic [3:0][23:0]  s_obs;
   logic [1:0][127:0] rec_codes;

@@ -8,6 +8,7 @@ module fold_start_check (
   input  logic            commit,
   input  logic [9:0]      act_lag_base,
   input  logic [3:0][4:0] trk_lag,
+  input  logic [3:0][7:0] trim_delay,
   input  logic            tx_done
 );
 
@@ -32,6 +33,8 @@ module fold_start_check (
   logic            arm;
   logic [1:0]      win_channel;
   logic [3:0][7:0] win_start_chip;
+  logic [9:0]      win_lag;
+  logic [7:0]      win_trim;
   logic            win_ready;
   logic            active;
 
