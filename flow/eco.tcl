@@ -45,6 +45,14 @@ if {$setup_worst < 0 || $hold_worst < $hold_margin || $electrical > 0} {
     global_route -start_incremental
     repair_stage
 
+    # Mend the new hold buffers' slews
+    # The hold repair comes after the design repair, and on the corrected
+    # RTL's layout one of its buffers drove 325.7 ps against the 320 ps
+    # limit once routed, so the design repair runs again with room in hand.
+    with_scan_ports_free 0 {
+        repair_design -slew_margin 10 -cap_margin 10
+    }
+
     # Place only new and resized cells
     # Every other cell is locked, so that the routes around it stay valid.
     set locked {}

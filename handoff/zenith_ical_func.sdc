@@ -30,7 +30,7 @@ if {![info exists ::zenith_ical_corner]} {
 # Reference arrivals, late and early, in ps
 set ::zenith_ical_arrival [dict get {
     ss {clk_div2 {272.51 227.09} clk_div4 {300.37 253.51} clk_ring {151.03 128.58} clk_tx {285.1 244.77}}
-    ff {clk_div2 {156.86 132.69} clk_div4 {173.25 148.2} clk_ring {89.66 77.05} clk_tx {168.61 145.28}}
+    ff {clk_div2 {156.86 132.69} clk_div4 {173.56 147.91} clk_ring {89.66 77.05} clk_tx {168.61 145.28}}
 } $::zenith_ical_corner]
 
 # clk_tx

@@ -27,7 +27,7 @@ if {![info exists ::zenith_ical_corner]} {
 
 # Reference arrivals, late and early, in ps
 set ::zenith_ical_arrival [dict get {
-    ss {clk_scan {295.83 254.58}}
+    ss {clk_scan {296.52 253.9}}
     ff {clk_scan {171.51 148.02}}
 } $::zenith_ical_corner]
 

@@ -1,3 +1,3 @@
-674fd4d85be6f72105241768f6fcd1fe6b91a778eea59b9e986dbab2ce1fe29a  build/zenith_ical/final/final.gds
-00a3106879bfaa0fa15076442e3e4dbfbe3b9512afb91e904ebf04e33f14cc5b  build/zenith_ical/final/final.v
-6e9e11c4e6802b15959ad4e55038516ed8f21582f129e2683c54a202bffc64cf  build/zenith_ical/handoff/zenith_ical.v
+e6efb722fb3b0faa9f4fa89630f0d1a4549795b584397da7b182109ea9de4646  build/zenith_ical/final/final.gds
+a39b597fc09c1dc57e8e2b6c376432f7b72a8030be7a7925a92d8f32b46b0af4  build/zenith_ical/final/final.v
+c86ddfff67dfc83d2e9b2d2303d3419eb93d4c6cc31844fdb49213a7f00397e3  build/zenith_ical/handoff/zenith_ical.v
