@@ -27,8 +27,8 @@ if {![info exists ::zenith_ical_corner]} {
 
 # Reference arrivals, late and early, in ps
 set ::zenith_ical_arrival [dict get {
-    ss {clk_scan {295.96 254.62}}
-    ff {clk_scan {171.23 148.38}}
+    ss {clk_scan {297.45 253.1}}
+    ff {clk_scan {170.87 148.73}}
 } $::zenith_ical_corner]
 
 # clk_scan
