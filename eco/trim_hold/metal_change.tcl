@@ -437,7 +437,7 @@ foreach name {
     not_channel0 not_lag_run held_load held_keep
     held0_n held0 held0_next held1_n held1 held1_next held2_n held2 held2_next
     offsets_blocked window_use window_use_n
-    not_reset_flag not_reset_0 not_reset_1 not_reset_2 not_reset_3
+    not_reset_flag not_reset_0 not_reset_1 not_reset_2 not_reset_3 not_control_local
 } {
     set net [odb::dbNet_create [block] trim_hold_eco_$name]
     if {$net eq "NULL"} {
@@ -569,7 +569,14 @@ gate nor2 hold_data [list A $wdata_5_n B [nearest_of $reset_tree $reset_parity $
 gate ao22 hold_mux [list A1 $write_select A2 [net trim_hold_data] B1 $keep_select B2 [net trim_hold]] [net trim_hold_next]
 gate nand2 read_address [list A [lindex $address_zero 0] B [lindex $address_zero 1]] [net not_control_read]
 gate nor2 read_local [list A [net not_control_read] B $other_returns] [net control_read]
-gate ao21 read_bit [list A1 [net trim_hold] A2 [net control_read] B $read_data] [net read_data_5]
+# An inverting load mux takes the read data in the complement, which must
+# then fall where bit 5 reads 1
+if {[regexp {^(AOI|OAI|NAND|NOR)} [[$read_mux getMaster] getName]]} {
+    gate inv read_local_n [list A [net control_read]] [net not_control_local]
+    gate oa21 read_bit [list A1 [net trim_hold_n] A2 [net not_control_local] B $read_data] [net read_data_5]
+} else {
+    gate ao21 read_bit [list A1 [net trim_hold] A2 [net control_read] B $read_data] [net read_data_5]
+}
 foreach iterm $read_data_pins {
     attach $iterm [net read_data_5]
 }

@@ -40,7 +40,7 @@ instance number, and fails when the structure differs from the one below.
      - tapped
    * - CONTROL read data bit 5
      - the data net of the u_config.rdata_q[5] load mux that the bit 4 mux
-       does not share
+       does not share, in the complement where that mux inverts
      - cut: both mux pins move to the new read data
    * - read returns of a lane or the tracker
      - the B input of the AO21 that drives the read load select, whose cone
@@ -129,8 +129,8 @@ two sets after a held set, as *Zenith-ICAL specification*, section
 Spares used
 -----------
 
-36 spares: 4 flops, 4 AO22, 9 inverters, 4 NAND2, 4 NOR2, 9 OA21 and
-2 AO21. No buffer is used. The list with each spare's role is
+37 spares: 4 flops, 4 AO22, 10 inverters, 4 NAND2, 4 NOR2, 10 OA21 and
+1 AO21. No buffer is used. The list with each spare's role is
 written by the script to ``used_spares.csv`` in the change's build folder.
 
 .. list-table::
@@ -143,7 +143,8 @@ written by the script to ``used_spares.csv`` in the change's build folder.
        spare_17_1_nor2 (data and reset), spare_16_2_ao22 (load mux)
    * - CONTROL bit 5 read back
      - spare_16_2_nand2 (address 0), spare_16_1_nor2 (local read),
-       spare_17_1_ao21 (read data bit 5)
+       spare_16_1_inv (its complement), spare_17_1_oa21 (read data bit 5,
+       in the complement that the inverting load mux takes)
    * - start of a set's first update
      - spare_19_2_nand2 (channel 0), spare_18_2_nand2 (lag phase out of
        reset), spare_19_2_nor2 (load), spare_19_2_oa21 (keep),

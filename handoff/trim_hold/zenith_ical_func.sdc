@@ -29,8 +29,8 @@ if {![info exists ::zenith_ical_corner]} {
 
 # Reference arrivals, late and early, in ps
 set ::zenith_ical_arrival [dict get {
-    ss {clk_div2 {272.51 227.1} clk_div4 {301.11 253} clk_ring {151.05 128.59} clk_tx {285.26 244.61}}
-    ff {clk_div2 {156.86 132.69} clk_div4 {173.6 147.98} clk_ring {89.67 77.06} clk_tx {169.09 144.8}}
+    ss {clk_div2 {272.51 227.1} clk_div4 {301.16 252.96} clk_ring {151.05 128.59} clk_tx {285.26 244.61}}
+    ff {clk_div2 {156.86 132.69} clk_div4 {173.33 148.26} clk_ring {89.67 77.06} clk_tx {168.8 145.1}}
 } $::zenith_ical_corner]
 
 # clk_tx

@@ -27,8 +27,8 @@ if {![info exists ::zenith_ical_corner]} {
 
 # Reference arrivals, late and early, in ps
 set ::zenith_ical_arrival [dict get {
-    ss {clk_scan {297.45 253.1}}
-    ff {clk_scan {170.87 148.73}}
+    ss {clk_scan {296.25 254.32}}
+    ff {clk_scan {171.78 147.83}}
 } $::zenith_ical_corner]
 
 # clk_scan
