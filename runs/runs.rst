@@ -249,3 +249,14 @@ standard-cell area from the placer.
      - not measured
      - not measured
      - `R23 <r23_bench_strengthening.rst>`_
+   * - R24 corrected RTL, every configuration laid out again
+     - 320b1f3
+     - sign-off of release 1.1, the trim hold change, the grade and the
+       derivative
+     - +37.8 (release 1.1, sign-off)
+     - 0
+     - +9.2 (release 1.1, sign-off)
+     - 0
+     - 0
+     - 11,469 (release 1.1, sign-off cell area)
+     - `R24 <r24_rtl_faults.rst>`_
