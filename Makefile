@@ -265,8 +265,8 @@ handoff-commit: handoff
 
 # Abstract views against flat timing
 # The check reads the abstract and a timing model into a top of its own,
-# times the port groups through the model at SS (setup) and FF (hold), and
-# compares them with flat timing of the final layout. It must then fail on
+# times every port through the model at SS (setup) and FF (hold), and
+# compares each with flat timing of the final layout. It must then fail on
 # a model with one arc slowed and on an abstract with one pin moved.
 ABSTRACT = $(CHECKS)/abstract
 ABSTRACT_VIEWS ?= $(HANDOFF)

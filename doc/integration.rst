@@ -85,18 +85,19 @@ paths, since the model relates every arc to clk_tx.
 
 ``make check-abstract`` reads the abstract and a timing model into a small
 top that holds the block, applies the func constraints, and compares the
-worst setup slack at SS and hold slack at FF of each port group with flat
-timing of the final layout. The model agrees within 1.2 ps, and the check
-allows 5 ps. The model carries no clock reconvergence credit inside the
-block, so flat timing is compared without it too. Setup of rst_n,
-ring_rst_n and scan_in is listed and not compared, since those bounds ignore
-clock latency and the model's setup arcs hold it. Through the model these
-bounds read later by the synchronizer's or chain head's clock arrival. The
-check also holds the abstract's pins equal to the netlist's ports, each on
-its planned edge, and shows that it fails on a model with one arc slowed
-and on an abstract with one pin on the wrong edge. The timing models hold
-func mode only, so time scan shift at the chip flat, with the netlist, the
-parasitics and the shift constraints.
+setup slack at SS and hold slack at FF of every port with flat timing of the
+final layout, so that an arc that is wrong on any one port shows, and not
+only on the worst port of a group. The check allows 5 ps a port, and on the
+layouts of run R25 every port agrees within 1.4 ps. The model carries no
+clock reconvergence credit inside the block, so flat timing is compared
+without it too. Setup of rst_n, ring_rst_n and scan_in is listed and not
+compared, since those bounds ignore clock latency and the model's setup arcs
+hold it. Through the model these bounds read later by the synchronizer's or
+chain head's clock arrival. The check also holds the abstract's pins equal
+to the netlist's ports, each on its planned edge, and shows that it fails on
+a model with one arc slowed and on an abstract with one pin on the wrong
+edge. The timing models hold func mode only, so time scan shift at the chip
+flat, with the netlist, the parasitics and the shift constraints.
 
 Placement and pins
 ------------------

@@ -11,7 +11,9 @@ file mkdir $out_dir
 source $root/scripts/pin_edges.tcl
 set planned_edges [pin_edges $root/doc]
 
-# Port groups whose worst slack is compared, with the ports' direction
+# Port groups, with the ports' direction
+# Every port's slack is compared; a group's line gives the worst slack on
+# each side and the port whose two slacks differ most.
 # Setup on the bounded groups is listed and not compared: their bound
 # ignores clock latency, which the model's setup arcs hold inside, and the
 # chip's session also drops the budget clock's latency on the launch side.
@@ -36,9 +38,9 @@ set bounded {scan_in rst_n ring_rst_n}
 # Agreement of the model with flat timing, in ps
 # The model's tables are interpolated in slew and load where flat timing
 # computes each stage, and the port drivers' delays are derated in the chip's
-# session. Both stayed under 1.2 ps here. 5 ps is a quarter of the clk_tx
-# setup uncertainty, and far below the 20 ps or more that a wrong arc or a
-# pin on another edge moves a group's slack.
+# session. Every port stayed within 1.4 ps on the layouts of run R25. 5 ps
+# is a quarter of the clk_tx setup uncertainty, and far below the 20 ps or
+# more that a wrong arc or a pin on another edge moves a port's slack.
 set tolerance 5.0
 
 proc fail {message} {
@@ -341,59 +343,102 @@ switch $role {
             set sta_crpr_enabled 0
         }
 
-        # Find the worst slack of each port group
+        # Find the worst slack at each port
+        # A port's slack is that of the worst path through it, so that an
+        # arc off on any one port shows, and not only on a group's worst.
         set out [open $out_dir/slack_${role}_$corner.txt w]
+        set property [expr {$delay eq "max" ? "slack_max" : "slack_min"}]
         foreach {group direction patterns} $port_groups {
-            set side [expr {$direction eq "in" ? "-from" : "-to"}]
-            set worst none
-            foreach path [find_timing_paths $side [get_ports $patterns] -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
-                set slack [get_property $path slack]
-                if {$worst eq "none" || $slack < $worst} { set worst $slack }
+            set ports [get_ports $patterns]
+            if {![llength $ports]} {
+                fail "no port matches $patterns"
             }
-            puts $out [format "%s %s %s" $group $delay [expr {$worst eq "none" ? $worst : [format %.2f $worst]}]]
+            foreach port $ports {
+                set slack [get_property $port $property]
+                if {$slack eq "INF" || abs($slack) > 1e20} {
+                    set slack none
+                } else {
+                    set slack [format %.2f $slack]
+                }
+                puts $out [format "%s %s %s %s" $group [get_full_name $port] $delay $slack]
+            }
         }
         close $out
         puts "check_abstract: wrote $out_dir/slack_${role}_$corner.txt"
     }
 
     compare {
-        # Compare the model's slack with flat timing, group by group
+        # Compare the model's slack with flat timing, port by port
+        # Each group's line gives the worst slack of either side, and the
+        # largest difference of any one of its ports, with that port.
         set report {}
         set misses 0
         set compared 0
-        lappend report [format "%-12s %-4s %-5s %9s %9s %9s %9s  %s" group dir check model flat diff tolerance result]
+        lappend report [format "%-12s %-4s %-5s %9s %9s %9s %-18s %9s  %s" group dir check model flat diff port tolerance result]
         foreach corner {ss ff} {
             foreach role {model flat} {
                 set slacks($role) {}
                 foreach line [read_lines $::env(ABSTRACT_[string toupper $role])/slack_${role}_$corner.txt] {
                     if {$line eq ""} continue
-                    if {[llength $line] != 3 || ![regexp {^(-?[0-9]+\.[0-9]+|none)$} [lindex $line 2]]} {
+                    if {[llength $line] != 4 || ![regexp {^(-?[0-9]+\.[0-9]+|none)$} [lindex $line 3]]} {
                         fail "slack_${role}_$corner.txt: cannot parse '$line'"
                     }
-                    dict set slacks($role) [lindex $line 0] [lindex $line 2]
+                    dict set slacks($role) [lindex $line 0] [lindex $line 1] [lindex $line 3]
                 }
             }
+            set check [expr {$corner eq "ss" ? "setup" : "hold"}]
             foreach {group direction patterns} $port_groups {
                 if {![dict exists $slacks(model) $group] || ![dict exists $slacks(flat) $group]} {
                     fail "no slack of $group at $corner"
                 }
-                set model [dict get $slacks(model) $group]
-                set flat [dict get $slacks(flat) $group]
-                set check [expr {$corner eq "ss" ? "setup" : "hold"}]
-                if {$model eq "none" || $flat eq "none"} {
-                    set result [expr {$model eq $flat ? "untimed in both" : "FAIL"}]
+                set model_ports [dict get $slacks(model) $group]
+                set flat_ports [dict get $slacks(flat) $group]
+                if {[lsort [dict keys $model_ports]] ne [lsort [dict keys $flat_ports]]} {
+                    fail "the ports of $group at $corner differ between the model and flat timing"
+                }
+                set worst(model) none
+                set worst(flat) none
+                set difference -
+                set worst_port -
+                set mixed {}
+                set timed 0
+                foreach port [lsort -dictionary [dict keys $model_ports]] {
+                    set model [dict get $model_ports $port]
+                    set flat [dict get $flat_ports $port]
+                    foreach role {model flat} {
+                        set value [set $role]
+                        if {$value ne "none" && ($worst($role) eq "none" || $value < $worst($role))} {
+                            set worst($role) $value
+                        }
+                    }
+                    if {$model eq "none" || $flat eq "none"} {
+                        if {$model ne $flat} { lappend mixed $port }
+                        continue
+                    }
+                    incr timed
+                    set this [expr {$model - $flat}]
+                    if {$difference eq "-" || abs($this) > abs($difference)} {
+                        set difference $this
+                        set worst_port $port
+                    }
+                }
+                if {[llength $mixed]} {
+                    set result "FAIL"
+                    set worst_port [lindex $mixed 0]
                     set difference -
+                } elseif {$difference eq "-"} {
+                    set result "untimed in both"
                 } elseif {$group in $bounded && $check eq "setup"} {
-                    set difference [format %+.2f [expr {$model - $flat}]]
+                    set difference [format %+.2f $difference]
                     set result "bound, listed"
                 } else {
-                    set difference [format %+.2f [expr {$model - $flat}]]
-                    set result [expr {abs($model - $flat) <= $tolerance ? "pass" : "FAIL"}]
-                    incr compared
+                    set result [expr {abs($difference) <= $tolerance ? "pass" : "FAIL"}]
+                    set difference [format %+.2f $difference]
+                    incr compared $timed
                 }
                 if {$result eq "FAIL"} { incr misses }
-                lappend report [format "%-12s %-4s %-5s %9s %9s %9s %9s  %s" $group $direction $check $model $flat $difference \
-                    [format %.1f $tolerance] $result]
+                lappend report [format "%-12s %-4s %-5s %9s %9s %9s %-18s %9s  %s" $group $direction $check \
+                    $worst(model) $worst(flat) $difference $worst_port [format %.1f $tolerance] $result]
             }
         }
         set out [open $out_dir/report.txt w]
@@ -404,9 +449,9 @@ switch $role {
             fail "no slack was compared"
         }
         if {$misses} {
-            fail "$misses port groups differ from flat timing by more than $tolerance ps"
+            fail "$misses port groups have a port whose slack differs from flat timing by more than $tolerance ps, or is timed on one side only"
         }
-        puts "ABSTRACT CHECK PASS: $compared port group slacks within $tolerance ps of flat timing"
+        puts "ABSTRACT CHECK PASS: $compared port slacks within $tolerance ps of flat timing"
     }
 
     default {
