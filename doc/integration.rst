@@ -73,15 +73,18 @@ timing views only, so every figure that passes through a memory is an
 estimate.
 
 The chip constraints hold what the chip needs at the block's ports. The
-clocks and crossings inside the block are left out, because the timing
-model holds them. Budgets count from the mean clock arrival at the block's
-port registers (see *Zenith-ICAL interface*, section *Ports*). Each budget
-is set against a virtual clock whose source latency is the late and early
-clock arrival at a register near that mean, at the corner that the Tcl
-variable ``zenith_ical_corner`` names (``ss`` or ``ff``, ``ss`` when you do
-not set it). The obs_data budget on clk_div2 and the trim and obs_select
-budgets on clk_div4 count two and four clk_tx cycles through multicycle
-paths, since the model relates every arc to clk_tx.
+clocks and crossings inside the block are left out, because the timing model
+holds them. A crossing's hold exception also holds for a port whose budget
+counts from a clock on one side of it (scan_in into a chain head in the ring
+node), so it is written again with the budget clocks. Budgets count from the
+mean clock arrival at the block's port registers (see *Zenith-ICAL
+interface*, section *Ports*). Each budget is set against a virtual clock
+whose source latency is the late and early clock arrival at a register near
+that mean, at the corner that the Tcl variable ``zenith_ical_corner`` names
+(``ss`` or ``ff``, ``ss`` when you do not set it). The obs_data budget on
+clk_div2 and the trim and obs_select budgets on clk_div4 count two and four
+clk_tx cycles through multicycle paths, since the model relates every arc to
+clk_tx.
 
 ``make check-abstract`` reads the abstract and a timing model into a small
 top that holds the block, applies the func constraints, and compares the

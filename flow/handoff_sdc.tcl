@@ -199,12 +199,47 @@ proc command_text {command words} {
 
 # Sort the commands the chip needs
 # Constraints on clocks inside the block, its derates and its crossings are
-# left out, since the timing model holds them.
+# left out, since the timing model holds them; a crossing's hold exception
+# is kept in the budget clocks' terms.
 proc touches_ports {words} {
     foreach word $words {
         if {[llength $word] == 2 && [lindex $word 0] in {ports all}} { return 1 }
     }
     return 0
+}
+
+# A crossing's hold exception between clocks also holds for the ports
+# whose budget counts from a clock on one side of it, since in the block
+# such a port is launched or captured by that clock. The chip launches and
+# captures ports by the budget clocks, so the exception is written again
+# with them: inputs from the budget clocks of the launching side, outputs
+# to the budget clocks of the capturing side.
+proc crossing_hold_text {words} {
+    global budget_directions
+    set found [options $words {-setup -hold}]
+    if {![dict exists $found -hold] || [dict exists $found -setup] || [dict exists $found values]
+            || ![dict exists $found -from] || ![dict exists $found -to]
+            || [lindex [dict get $found -from] 0] ne "clocks" || [lindex [dict get $found -to] 0] ne "clocks"} {
+        return {}
+    }
+    set lines {}
+    foreach {direction side other} {in -from -to out -to -from} {
+        set budgets {}
+        foreach clock [lindex [dict get $found $side] 1] {
+            if {[dict exists $budget_directions $clock $direction]} {
+                lappend budgets ${clock}_registers
+            }
+        }
+        if {![llength $budgets]} continue
+        set budget_text "\[get_clocks {$budgets}\]"
+        set clock_text [object_text [dict get $found $other]]
+        if {$direction eq "in"} {
+            lappend lines "set_false_path -hold -from $budget_text -to $clock_text"
+        } else {
+            lappend lines "set_false_path -hold -from $clock_text -to $budget_text"
+        }
+    }
+    return $lines
 }
 
 set sections {}
@@ -220,6 +255,8 @@ foreach entry $records {
             set_false_path - set_max_delay - set_min_delay - set_multicycle_path {
                 if {[touches_ports $words]} {
                     lappend kept [command_text $command $words]
+                } elseif {$command eq "set_false_path"} {
+                    lappend kept {*}[crossing_hold_text $words]
                 }
             }
         }
@@ -236,9 +273,10 @@ puts $out "# A chip needs these to time the block's ports with the timing model 
 puts $out "# its place: the clocks at the clock ports, the port budgets with the driver"
 puts $out "# and load that they assume, the mode's case analysis and the exceptions on"
 puts $out "# ports. Clocks generated inside the block, its crossings and its derates"
-puts $out "# are left out, because the model holds them. The ports keep the block's"
-puts $out "# names, so read the file where the block's pins are the ports, or map"
-puts $out "# them to the instance's pins."
+puts $out "# are left out, because the model holds them, except that a crossing's"
+puts $out "# hold exception is written again for the budget clocks on its sides. The"
+puts $out "# ports keep the block's names, so read the file where the block's pins are"
+puts $out "# the ports, or map them to the instance's pins."
 puts $out "#"
 puts $out "# The model's delay arcs are nominal, so derate the block by 5% as the rest"
 puts $out "# of the chip. The model has no clock reconvergence credit inside the"

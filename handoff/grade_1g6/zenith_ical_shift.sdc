@@ -5,9 +5,10 @@
 # its place: the clocks at the clock ports, the port budgets with the driver
 # and load that they assume, the mode's case analysis and the exceptions on
 # ports. Clocks generated inside the block, its crossings and its derates
-# are left out, because the model holds them. The ports keep the block's
-# names, so read the file where the block's pins are the ports, or map
-# them to the instance's pins.
+# are left out, because the model holds them, except that a crossing's
+# hold exception is written again for the budget clocks on its sides. The
+# ports keep the block's names, so read the file where the block's pins are
+# the ports, or map them to the instance's pins.
 #
 # The model's delay arcs are nominal, so derate the block by 5% as the rest
 # of the chip. The model has no clock reconvergence credit inside the

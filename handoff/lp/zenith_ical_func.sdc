@@ -5,9 +5,10 @@
 # its place: the clocks at the clock ports, the port budgets with the driver
 # and load that they assume, the mode's case analysis and the exceptions on
 # ports. Clocks generated inside the block, its crossings and its derates
-# are left out, because the model holds them. The ports keep the block's
-# names, so read the file where the block's pins are the ports, or map
-# them to the instance's pins.
+# are left out, because the model holds them, except that a crossing's
+# hold exception is written again for the budget clocks on its sides. The
+# ports keep the block's names, so read the file where the block's pins are
+# the ports, or map them to the instance's pins.
 #
 # The model's delay arcs are nominal, so derate the block by 5% as the rest
 # of the chip. The model has no clock reconvergence credit inside the
@@ -142,3 +143,14 @@ set_false_path -hold -from [get_ports {rst_n}]
 set_input_delay -clock clk_ring 0 [get_ports {ring_rst_n}]
 set_max_delay -ignore_clock_latency 677.966 -from [get_ports {ring_rst_n}]
 set_false_path -hold -from [get_ports {ring_rst_n}]
+
+# Ring crossings
+# clk_ring is asynchronous to the clk_tx family. Every crossing passes the
+# four-phase handshake through two-flop synchronizers, so the data and
+# request wires are bounded to one clk_tx period, which keeps the data
+# settled before the synchronized request can sample it, and hold is not checked.
+set_false_path -hold -from [get_clocks {clk_ring_registers}] -to [get_clocks {clk_tx}]
+set_false_path -hold -from [get_clocks {clk_ring}] -to [get_clocks {clk_tx_registers clk_div4_registers}]
+# The acknowledge and the read data return the same way.
+set_false_path -hold -from [get_clocks {clk_tx_registers clk_div2_registers}] -to [get_clocks {clk_ring}]
+set_false_path -hold -from [get_clocks {clk_tx}] -to [get_clocks {clk_ring_registers}]
