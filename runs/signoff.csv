@@ -26,19 +26,19 @@ zenith_ical_1g6,bench_engines,20
 zenith_ical_1g6,bench_estimate_cycles,3328
 zenith_ical_1g6,bench_state_words,294
 zenith_ical_1g6,bench_sweep_margin_cycles,830
-zenith_ical_1g6,cell_area_um2,11239.4
+zenith_ical_1g6,cell_area_um2,11372.8
 zenith_ical_1g6,core_area_um2,15637.9
 zenith_ical_1g6,die_area_um2,22340.6
 zenith_ical_1g6,excepted_endpoints,228
 zenith_ical_1g6,exceptions,19
-zenith_ical_1g6,hold_slack_ns,0.006059
+zenith_ical_1g6,hold_slack_ns,0.007266
 zenith_ical_1g6,max_delays_ns,10.625
 zenith_ical_1g6,period_ns,0.625
-zenith_ical_1g6,power_mw,106.282
-zenith_ical_1g6,setup_slack_ns,0.028312
-zenith_ical_1g6,synth_cells,64569
-zenith_ical_1g6,timed_endpoints,55637
-zenith_ical_1g6,wire_length_um,613735
+zenith_ical_1g6,power_mw,107.927
+zenith_ical_1g6,setup_slack_ns,0.036216
+zenith_ical_1g6,synth_cells,65251
+zenith_ical_1g6,timed_endpoints,56083
+zenith_ical_1g6,wire_length_um,640469
 zenith_ical_lp,bench_acquired_bits,28
 zenith_ical_lp,bench_busy_repeats,0
 zenith_ical_lp,bench_dropped_reads,0
