@@ -172,7 +172,7 @@ straps under the pad (``make ir`` writes the map to
 ``build/zenith_ical/reports/bump_map.txt``). The specification allows 3%
 static drop per rail in all. With that bump map the block's own drop is
 2.43% on VDD and 2.28% on VSS, and its power on the testbench's workload is
-98.7 mW (run R15). Both are estimates, because the memories have typical
+98.13 mW (sign-off, run R25). Both are estimates, because the memories have typical
 timing and power views only. The specification budgets 3 mW for each 128x64
 register file, 1.5 mW for each 64x64 and 1 mW for each 256x32 memory. The chip's bumps, package and any grid between the bumps
 and the block's M9 straps must stay within what is left.
@@ -478,4 +478,4 @@ needs its own scan views for pattern generation. In shift, test_mode opens
 every memory clock gate, so the memories are clocked on every clk_scan
 edge as in release 1.1. The figures in *Supply and IR drop* are release
 1.1's; the derivative's power and drop are lower (see the README, section
-*Release 1.4*).
+*Releases*).

@@ -251,8 +251,7 @@ standard-cell area from the placer.
      - `R23 <r23_bench_strengthening.rst>`_
    * - R24 corrected RTL, every configuration laid out again
      - 320b1f3
-     - sign-off of release 1.1, the trim hold change, the grade and the
-       derivative
+     - sign-off of release 1.1, the trim hold change and the derivative
      - +37.8 (release 1.1, sign-off)
      - 0
      - +9.2 (release 1.1, sign-off)
@@ -260,3 +259,15 @@ standard-cell area from the placer.
      - 0
      - 11,469 (release 1.1, sign-off cell area)
      - `R24 <r24_rtl_faults.rst>`_
+   * - R25 abstract check port by port, release run of all four
+       configurations
+     - 7976682 (clean checkout)
+     - sign-off sequence of release 1.1, the trim hold change, the grade and
+       the derivative
+     - +37.8 (release 1.1, sign-off)
+     - 0
+     - +9.2 (release 1.1, sign-off)
+     - 0
+     - 0
+     - 11,469 (release 1.1, sign-off cell area)
+     - `R25 <r25_release_run.rst>`_
